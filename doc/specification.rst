@@ -1,0 +1,447 @@
+Varde-HLR specification
+=======================
+
+Varde-HLR finds the clipped highlights of every video frame of a 1080p60
+surgical endoscope and rebuilds their clipped color channels from the colors
+around them. It is one flat block, ``varde_hlr``, in IHP SG13G2 at 117.5 MHz,
+with ten single-port SRAM macros. The ports, stream formats, registers and
+reset rules are in the interface description (*Varde-HLR interface*). This
+document describes what the block computes, how it is built, and the sizes
+and margins behind it.
+
+The block works in two passes over each frame. Pass 1 takes the live frame,
+labels its 8-connected clipped regions in one raster pass, records which
+provisional labels belong together, and sums the colors of the unclipped
+pixels around each region. Each pixel's provisional label goes to the frame
+buffer. In vertical blanking the resolver merges the provisional labels and
+turns the border colors of each region into two color ratios. Pass 2 takes the
+same frame one frame later, replayed with its labels, and multiplies the
+ratios back into the clipped channels.
+
+Function
+--------
+
+Clipping and labels
+~~~~~~~~~~~~~~~~~~~
+
+A pixel has 10-bit red, green and blue. It is clipped when any channel is at
+or above the clip level of its frame. Labels are 9 bits. Labels 1 to 511 are
+provisional region labels, allocated in raster order from 1 at every frame,
+and 0 means no label. A clipped pixel that needs a new label when all 511 are
+in use keeps its clipped flag with label 0, is never rebuilt, and raises the
+label overflow event.
+
+Pixels are visited in raster order, pixel a (even column) before pixel b (odd
+column) of each beat. The causal neighbors of a pixel are NW, N, NE (row
+above) and W. A neighbor outside the frame is absent. A neighbor is
+*labeled* when it is clipped and its label is not 0. A clipped pixel takes its
+label from the first rule that applies:
+
+1. N is labeled: N's label.
+2. NE is labeled: NE's label. If W is labeled, NE's and W's labels are
+   merged, otherwise if NW is labeled, NE's and NW's labels are merged.
+3. W is labeled: W's label.
+4. NW is labeled: NW's label.
+5. Otherwise a new label, or 0 when none is left.
+
+A merge of two equal labels is not requested. A clipped neighbor with label 0
+gives no label and no merge, so label 0 never reaches the equivalence table.
+
+Border samples
+~~~~~~~~~~~~~~
+
+An unclipped pixel that is 8-adjacent to a clipped pixel is a border pixel. It
+counts once, for the label of its first clipped neighbor in raster order
+(NW, N, NE, W, E, SW, S, SE). Pass 1 applies the rule while it streams:
+
+* An unclipped pixel whose causal neighbors include a clipped one is counted
+  now, for the first clipped one of NW, N, NE and W.
+* A clipped pixel counts each of its causal neighbors that is present,
+  unclipped and not counted yet, in the order NW, N, NE, W, for its own label.
+* A pixel counted for label 0 is marked as counted, but its color is dropped.
+
+The samples that one pixel contributes form one *update*: its label, the sum
+of the colors (up to four pixels) and the number of pixels. When pixel a and
+pixel b of a beat both make an update for the same label, the two are added
+into one update. Otherwise the update of pixel a comes before that of pixel b.
+
+Statistics arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+A statistics entry holds a red, green and blue mantissa of 18 bits, a shared
+exponent ``e`` and a count. The sum it stands for is the mantissa times
+``2^e``. Allocating a label sets its entry to zero. The count adds the number
+of pixels of every update and saturates at 15.
+
+Two helpers define every addition. ``align(v, k)`` is ``v`` when ``k`` is 0
+and ``(v + 2^(k-1)) >> k`` otherwise (round half up).
+``normalize(t, e)`` returns ``(t, e)`` when every channel of ``t`` is below
+``2^18``, and ``((t + 1) >> 1, e + 1)`` for all three channels otherwise.
+
+* An update ``u`` is added to an entry ``m`` with exponent ``e`` as
+  ``normalize(m + align(u, e), e)``, channel by channel.
+* The resolver adds a child entry ``c`` into its root ``r`` by aligning both to
+  ``E = max(e_r, e_c)``:
+  ``normalize(align(m_r, E - e_r) + align(m_c, E - e_c), E)``.
+
+The order of the additions is part of the function, because rounding makes
+it matter. Updates are added in stream order. Children are folded in
+ascending label order.
+
+The exponent stays at or below 14 because no frame holds more than
+``1920 x 2047`` samples of at most 1023.
+
+Resolution
+~~~~~~~~~~
+
+The equivalence table links the larger root of a merge under the smaller
+one, so the root of every set of merged labels is its smallest label, whatever
+the order of the merges. After the last beat of frame *n* the resolver works
+through labels 1 to N, the number allocated:
+
+1. Flatten: every label's entry is set to its root. One ascending pass is
+   enough, because a parent is never larger than its child.
+2. Fold: every child's statistics are added into its root, in ascending
+   child order.
+3. Divide: every root's ratio word is computed, and every label's word (its
+   root's) is written into both copies of the ratio bank.
+
+A ratio word has a 2-bit reference channel and two 15-bit ratios in unsigned
+4.11 format:
+
+=========== =================================================================
+bits        content
+=========== =================================================================
+31:30       reference channel: 0 none (no rebuild), 1 red, 2 green, 3 blue
+29:15       first ratio: the first non-reference channel in the order red,
+            green, blue, divided by the reference
+14:0        second ratio: the other non-reference channel
+=========== =================================================================
+
+The reference is the channel with the smallest mantissa, with ties going to
+green, then red, then blue. Each ratio is ``min(32767, floor(x * 2048 /
+ref))``. The word is 0 when the root's count is below the minimum sample
+count of the frame, or when the reference mantissa is 0.
+
+The reference is the channel least likely to clip, so a clipped green channel
+is rebuilt from an unclipped red or blue one. Dividing by green alone, as
+an R/G and B/G pair would, cannot rebuild green, and holding four ratios
+(R/G, B/G and their inverses) does not fit a 32-bit ratio word. When the
+reference is green, the two ratios are exactly R/G and B/G.
+
+Rebuilding
+~~~~~~~~~~
+
+Pass 2 rebuilds a pixel when the frame is paired with a resolved frame whose
+rebuild enable was set, the pixel's label field has the clipped flag and a
+label from 1 to the frame's label count, and the label's ratio word has a
+reference. With reference value ``v`` (the input reference channel) and the
+frame's clip level ``T``, each non-reference channel ``x`` with ratio ``q``
+becomes:
+
+* ``x`` when ``x < T`` (not clipped), otherwise
+* ``min(4095, max(x, (v * q + 1024) >> 11))``.
+
+The reference channel passes unchanged. Every output channel is 12 bits,
+and a channel that is not rebuilt is its input with two zero bits on top.
+When the reference channel is itself clipped, its value is a lower bound, so
+the rebuilt channels are lower bounds too and never fall below their input.
+
+Frames
+~~~~~~
+
+The frame geometry and the other settings are taken when the first beat of a
+frame is accepted, so a frame is processed with one set of settings. The
+resolver and pass 2 use the settings stored with the frame. A frame has
+``width / 2`` beats per line and ``height`` lines. The block follows its own
+count, so a wrong ``tlast`` is reported but does not move a line. The events
+and framing rules are given in the interface description.
+
+Pass 1 runs on frame *n* with equivalence and statistics banks ``n mod 2``.
+Frame *n* can start only once the resolver has finished frame *n - 2*. The
+resolver writes ratio bank ``n mod 2`` only after pass 2 has finished the
+replay of frame *n - 2*. Pass 1 can therefore run up to three frames ahead of
+pass 2, and a replay that stops will stop pass 1 after that.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+Every unit is one module in one file, and all run on ``clk`` except the
+register file.
+
+==================== ========================================================
+module               function
+==================== ========================================================
+``varde_hlr``        top level: ports, bank selects, macro instances
+``hlr_regs``         APB4 register file on ``pclk``, interrupt
+``hlr_cdc``          configuration from ``pclk`` to ``clk`` and events back,
+                     both by toggle handshake
+``hlr_p1_ingress``   pass-1 input register, clip detection, framing, stream
+                     ready and reservations
+``hlr_linebuf``      line-buffer banks, read-ahead window, write queues
+``hlr_labeler``      label decision for both pixels of a beat, label
+                     allocation, merge and sample forming, label output FIFO
+``hlr_merge``        pending-merge queue and union-find engine
+``hlr_stats``        border accumulator: update queue, write-back cache and
+                     table engine
+``hlr_resolver``     flatten, fold and divide, bank ownership, frame handover
+``hlr_divider``      radix-2 divider of two numerators by one denominator
+``hlr_p2_fill``      pass-2 ratio lookup, fill multipliers, output FIFO
+``hlr_sram_512x64``, ``hlr_sram_512x32``, ``hlr_sram_512x16``
+                     macro wrappers with the capture register
+``hlr_clock_gate``   wrapper of ``sg13g2_slgcp_1``
+``hlr_sync``         two-flop synchronizer
+``hlr_reset_sync``   reset synchronizer, bypassed by ``test_mode``
+==================== ========================================================
+
+``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter, set from the first
+synthesis to come nearest 31,000 placed cells.
+
+Pass-1 pipeline
+~~~~~~~~~~~~~~~
+
+Edges are counted from the rising edge at which a beat is accepted.
+
+====== =====================================================================
+edge   stage
+====== =====================================================================
+0      beat in the input register; line-buffer read issued (stage 0)
+1      clip flags, colors and position registered (stage 1)
+2      previous-row window registered beside the labeler (stage 2)
+3      labels of a and b registered; line-buffer word written (stage 3)
+4      label beat in the output register, ``m_lbl_tvalid`` high
+====== =====================================================================
+
+The pass-1 latency is 4 cycles against a limit of 5. The only stall is at
+``s_pix_tready``, before a beat is accepted, and no stage ever stops. A beat
+that starts a frame may wait in the input register until its banks are free,
+and that wait counts as contention.
+
+The label decision of a beat depends on the label of pixel b of the beat
+before, which is W of pixel a, and pixel b depends on pixel a. The whole
+chain from the previous beat's registered labels through both decisions to the
+stage-3 registers closes in one cycle. The counted marks of the row above that
+a beat sets are carried to the next beat in the same loop.
+
+Line buffer
+~~~~~~~~~~~
+
+The line buffer holds the row above, one 64-bit word per beat, on two
+512x64 banks. Word ``x`` of a row is in bank ``x mod 2`` at address
+``x >> 1``. Each pixel of a word has 32 bits:
+
+=============== ====================================================
+bits (pixel)    content
+=============== ====================================================
+31              clipped
+30              unclipped: counted in its own row (by itself, or for
+                pixel a by pixel b). Clipped: this pixel counted its
+                W neighbor.
+29:0            unclipped: color (R 29:20, G 19:10, B 9:0).
+                Clipped: label in 8:0, other bits 0.
+=============== ====================================================
+
+A pixel of the row above counts as counted when its own bit 30 says so, or
+when the pixel to its right is clipped and has its bit 30 set. The flags and
+low body bits of both pixels sit in the middle of the 64-bit word, next to the
+macro's address pins, and the colors on the outer bits:
+
+=========== ====================================
+word bits   content
+=========== ====================================
+63:43       pixel b, body bits 29:9
+42:34       pixel b, body bits 8:0
+33:32       pixel b, bits 31:30
+31:30       pixel a, bits 31:30
+29:21       pixel a, body bits 8:0
+20:0        pixel a, body bits 29:9
+=========== ====================================
+
+Reads run two words ahead. With ``M = width / 2`` beats per line, beat ``x``
+reads word ``x + 2`` of the row above when ``x <= M - 3``, and beats ``M - 2``
+and ``M - 1`` read words 0 and 1 of the row being written, for the next row.
+A read is issued when its beat leaves the input register, the macro samples
+it at edge 1 and the word is captured at the macro pins at edge 2. Beat
+``x`` takes word ``x + 1`` from the capture register of its bank when it
+enters stage 2. With ``M`` even and one beat per cycle, reads alternate
+between the banks, and the beat's own word, written at stage 3, goes to the
+other bank. Gaps in the stream make reads and writes meet on one bank. The
+read then wins and the write waits in a queue of its bank, which drains in
+any cycle its bank is not read. Acceptance stops while a queue is nearly
+full, so no write is lost. A queued write always lands before the row below
+reads that word, because the width is at least 64 pixels.
+
+Positions outside the frame (the row above row 0, the word left of beat 0 and
+right of beat ``M - 1``) read as unclipped and counted, so they give no label,
+no merge and no sample.
+
+Reservations
+~~~~~~~~~~~~
+
+Every accepted beat reserves one entry in the label output FIFO, one bundle
+in the merge queue and one in the statistics queue. The reservation in a
+queue is returned at stage 3 when the beat turns out to have nothing for it
+(no clipped pixel for the merge queue, no clipped pixel in the beat or its
+causal neighbors for the statistics queue), unless the beat ends the frame.
+``s_pix_tready`` is registered and high only when every counter has room for
+one more beat after the current cycle. With the return at stage 3, three
+beats are in flight, so a merge queue of 4 takes clip-free video at one beat
+per cycle. The label FIFO holds 7 beats: the pipeline, the ready round trip
+and one.
+
+Union-find
+~~~~~~~~~~
+
+The merge queue holds up to ``MERGE_QUEUE_DEPTH`` bundles, one per beat:
+an allocation, up to two merges, and the end-of-frame flag. A merge that
+equals one already waiting in the queue is dropped. The engine works through
+the bundles in order on the equivalence bank of their frame:
+
+* An allocation writes the label as its own parent.
+* A merge finds both roots and, when they differ, writes the smaller root as
+  the parent of the larger.
+* The end-of-frame flag reports the frame done once everything before it has
+  been written.
+
+The engine keeps the roots of its last four labels in registers, updated on
+every link, so a repeated or chained merge needs no find read. A find read
+costs two cycles, because the macro's word is captured before it is used.
+
+Border accumulator
+~~~~~~~~~~~~~~~~~~
+
+The statistics queue holds 8 bundles: an allocation, up to two updates and
+the end-of-frame flag. The accumulator keeps four entries in a write-back
+cache with least-recently-used replacement. An allocation puts a zero entry
+in the cache without a read. An update that misses writes the victim back and
+reads the entry from the table. An update adds into its cache entry in one
+cycle, so updates of one label can follow each other every cycle. At the end
+of the frame every cached entry is written back. Because every update is
+applied to the full entry, the result does not depend on the cache.
+
+Resolver and divider
+~~~~~~~~~~~~~~~~~~~~
+
+The resolver starts on frame *n* when pass 1 has ended it, the merge engine
+and the accumulator have both reported it done, and pass 2 has released ratio
+bank ``n mod 2``. It then owns the equivalence, statistics and ratio banks of
+that parity. The divider divides the two non-reference sums by the reference
+sum together, one quotient bit of each per cycle, in 16 cycles. The budget is
+20,000 cycles for 511 labels, under 12 line periods of 1080p60 (one line is
+1,740.7 cycles), against 45 lines of vertical blanking. When it is done the
+resolver stores the frame's clip level, geometry, label count and rebuild
+enable with the ratio bank, marks the bank ready for pass 2, and frees the
+equivalence and statistics banks for frame *n + 2*.
+
+Pass-2 pipeline
+~~~~~~~~~~~~~~~
+
+A replay beat carries two pixels of 30-bit color, each with its 10-bit label
+field. Pixel a reads copy a and pixel b reads copy b of the frame's ratio bank.
+
+====== =====================================================================
+edge   stage
+====== =====================================================================
+0      beat in the input register, which drives the ratio addresses
+1      ratio macros sample the addresses
+2      ratio words captured at the macro pins
+3      reference value, ratios and clip tests registered beside the
+       multipliers
+4, 5   products of the reference and each ratio
+6      rounded, saturated and selected channels
+7      rebuilt beat in the output register, ``m_rgb_tvalid`` high
+====== =====================================================================
+
+The pass-2 latency is 7 cycles against a limit of 8. Like pass 1, pass 2
+stalls only at ``s_rpl_tready`` and ends in a FIFO of 10 beats, the pipeline
+and the ready round trip and one. The first beat of a paired frame waits in
+the input register until the frame's ratio bank is ready, and that wait
+counts as contention.
+
+After a core reset, a replayed frame that starts before pass-1 frame 0 has
+ended belongs to the time before the reset, so it passes through unrebuilt.
+The first replayed frame that starts after that is the replay of pass-1
+frame 0, and pairing goes on from there in order. A paired frame is finished
+when its last beat (by its stored geometry) has read its ratios, or when the
+next frame starts, and its ratio bank is then released.
+
+Memories
+~~~~~~~~
+
+All ten macros are ``RM_IHPSG13_1P_*_c2_bm_bist``, 191.34 um high, with every
+pin on one long edge. The BIST inputs are tied off, ``A_DLY`` is tied high and
+the bit masks are all ones. The two-port 1024x32 shape that the current memory
+release withdraws is never used, and the build fails on any reference to it.
+
+=============== ==================== ============ ===========================
+table           macros               width        use
+=============== ==================== ============ ===========================
+line buffer     2 x 512x64           784.48 um    by beat parity, 480 words
+                                                  used in each
+equivalence     2 x 512x16           236.8 um     one bank per frame parity
+statistics      2 x 512x64           784.48 um    one bank per frame parity
+ratios          4 x 512x32           416.64 um    two banks of two copies
+=============== ==================== ============ ===========================
+
+An equivalence word holds the parent in bits 8:0. A statistics word holds
+the count in bits 63:60, the exponent in 59:54 and the red, green and blue
+mantissas in 53:36, 35:18 and 17:0.
+
+Every macro output is captured by a register in the wrapper, with no logic
+before it other than the register's load enable. The slow-corner clock to
+output is 6.45 to 6.48 ns, which leaves about 1.1 ns of the 8.51 ns period
+after OCV, uncertainty and the capture setup, before the clock lead is added.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ========= ====================== ===================================
+clock     port      period                 domain
+========= ========= ====================== ===================================
+``clk``   ``clk``   8.51 ns (117.5 MHz)    pass 1, resolver, pass 2, macros
+``pclk``  ``pclk``  20 ns (50 MHz)         APB register file
+========= ========= ====================== ===================================
+
+The two clocks are asynchronous. In mode ``shift`` both run at 40 ns,
+``scan_en`` and ``test_mode`` are high, and the chains shift. In mode
+``func`` both are low. ``rst_n`` resets the core domain and ``presetn`` the
+APB domain, each through its own synchronizer, which ``test_mode`` bypasses.
+
+Clock gates on their own activity enables sit in front of the pass-2
+datapath, the resolver and divider, the accumulator's cache and the register
+file. ``scan_en`` forces every gate open. There are eight scan chains:
+``scan_in[6:0]`` and ``scan_out[6:0]`` on ``clk``, ``scan_in[7]`` and
+``scan_out[7]`` on ``pclk``. No chain ends on a synchronizer's first stage.
+
+The SRAM clock pins lead the register clock by 0.6 to 0.8 ns at the slow
+corner, which gives the read path its margin. The macros' input hold (about
+1.0 ns at the slow corner and 0.4 ns at the fast one) is not fully covered by
+the lead, which shrinks by about half at the fast corner, so about 550 hold
+delay cells on macro inputs are in the cell budget.
+
+The block is one flat level, so its flat timing is its own timing and no
+separate flat analysis across levels is needed.
+
+Budgets
+-------
+
+=========================== ====================================== =============
+item                        plan                                   limit
+=========================== ====================================== =============
+pass-1 latency              4 cycles                               5
+pass-2 latency              7 cycles                               8
+spare cycles at 1080p60     37% (0.632 beats per cycle in video)   stalls fit
+resolver                    20,000 cycles at 511 labels            blanking
+SRAM read path              6.8 ns with OCV, 1.1 ns left           8.26 ns
+placed cells                31,000, about 550 of them hold cells   4 to 16 deep
+utilization                 52% at placement                       fixed at
+                                                                   RTL freeze
+IR drop                     27 mV per rail at the slow corner      2.5%
+=========================== ====================================== =============
+
+At 1080p60 a line of 1,920 pixels is 960 beats in 1,740.7 cycles of
+117.5 MHz, so 0.552 beats per cycle on average and 0.632 within a line's
+active part leave 37% of the cycles for stalls.

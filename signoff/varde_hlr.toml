@@ -1,0 +1,43 @@
+include = "signoff/varde_hlr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/varde_hlr/results/1_synth.v"
+odb = "build/varde_hlr/results/6_final.odb"
+gds = "build/varde_hlr/results/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/varde_hlr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/varde_hlr_shift.sdc"]
+
+# driver and load of every port, from the interface description
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# full-rate streaming at the smallest and largest accepted merge queue
+[[extra_bench]]
+top = "varde_hlr_tb"
+files = ["tb/hlr_model.sv", "tb/varde_hlr_tb.sv"]
+plusargs = ["+test=backtoback"]
+defines = ["HLR_MERGE_QUEUE_DEPTH=4"]
+
+[[extra_bench]]
+top = "varde_hlr_tb"
+files = ["tb/hlr_model.sv", "tb/varde_hlr_tb.sv"]
+plusargs = ["+test=backtoback"]
+defines = ["HLR_MERGE_QUEUE_DEPTH=16"]
