@@ -1,0 +1,68 @@
+# Top-level simulation
+
+SIM_BUILD   := build/tb
+SIM_SEED    ?= 1
+SIM_PERIOD  ?= 8.51
+SIM_TESTS   := workload backtoback backpressure labels511 merges statistics border framing apb \
+               reset_core reset_apb reset_min
+SIM_DEPTHS  := 4 8 16
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS  := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               tb/cells/sg13g2_slgcp_1.v
+SIM_RTL     := $(sort $(wildcard rtl/*.sv))
+SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/varde_hlr_tb.sv
+SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fatal -Wno-lint -Wno-style \
+               --x-assign unique --x-initial unique -j 4
+
+.PHONY: sim sim-build sim-depths reset-x $(addprefix sim-,$(SIM_TESTS))
+
+# Build one bench per merge queue depth
+$(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.mk
+	@mkdir -p $(SIM_BUILD)/depth$*
+	@echo "sim: building the bench, merge queue depth $*"
+	verilator $(SIM_FLAGS) -DHLR_MERGE_QUEUE_DEPTH=$* -Mdir $(SIM_BUILD)/depth$* -o Vvarde_hlr_tb \
+	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/depth$*/build.log 2>&1 || \
+	  { tail -40 $(SIM_BUILD)/depth$*/build.log; exit 1; }
+
+sim-build: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
+
+# Run one test and judge it by its last line, as sign-off does
+define sim_run
+	@echo "sim: $(1) at depth $(2)"
+	@start=$$(date +%s.%N); \
+	$(SIM_BUILD)/depth$(2)/Vvarde_hlr_tb +test=$(1) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_BUILD)/$(1)_d$(2).log 2>&1; status=$$?; \
+	end=$$(date +%s.%N); \
+	grep -E '^(FIGURE|ERROR)' $(SIM_BUILD)/$(1)_d$(2).log | head -20; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_BUILD)/$(1)_d$(2).log)" = "BENCH PASS" ] && \
+	   ! grep -q 'BENCH FAIL' $(SIM_BUILD)/$(1)_d$(2).log; then \
+	  echo "sim: $(1) at depth $(2) PASS in $$(echo "$$end - $$start" | bc) s"; \
+	else \
+	  echo "sim: $(1) at depth $(2) FAIL (exit $$status), see $(SIM_BUILD)/$(1)_d$(2).log"; exit 1; \
+	fi
+endef
+
+$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
+	$(call sim_run,$*,8)
+
+# Every test at the configured depth, then a summary
+sim: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
+	@passed=0; failed=0; \
+	for test in $(SIM_TESTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-$$test; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# The full-rate test at every merge queue depth
+sim-depths: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/Vvarde_hlr_tb)
+	$(foreach depth,$(SIM_DEPTHS),$(call sim_run,backtoback,$(depth))
+	)
+
+# Four-state reset check in Icarus
+reset-x:
+	tb/reset_x.sh $(SIM_BUILD)/reset_x
