@@ -30,7 +30,7 @@
   ],
   "bench": {
     "top": "varde_hlr_tb",
-    "files": ["tb/hlr_model.sv", "tb/varde_hlr_tb.sv"],
+    "files": ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/varde_hlr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
