@@ -1,0 +1,457 @@
+// Border accumulator
+
+module hlr_stats (
+  input  logic             clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic             scan_en,
+
+  input  logic             sb_valid,
+  input  logic             sb_parity,
+  input  logic             sb_eof,
+  input  logic             sb_alloc_valid,
+  input  logic [8:0]       sb_alloc_label,
+  input  logic [1:0]       sb_update_valid,
+  input  logic [1:0][8:0]  sb_update_label,
+  input  logic [1:0][12:0] sb_update_red,
+  input  logic [1:0][12:0] sb_update_green,
+  input  logic [1:0][12:0] sb_update_blue,
+  input  logic [1:0][3:0]  sb_update_count,
+  output logic             pop,
+
+  output logic             st_enable,
+  output logic             st_write,
+  output logic             st_bank,
+  output logic [8:0]       st_addr,
+  output logic [63:0]      st_wdata,
+  input  logic [63:0]      st0_rdata,
+  input  logic [63:0]      st1_rdata,
+
+  output logic             frame_done,
+  output logic             frame_done_parity
+);
+
+  localparam int DEPTH = 8;
+
+  typedef enum logic [1:0] {
+    ITEM_ALLOC,
+    ITEM_UPDATE,
+    ITEM_EOF
+  } item_t;
+
+  typedef enum logic [1:0] {
+    STEP_START,
+    STEP_WRITE_BACK,
+    STEP_FILL
+  } step_t;
+
+  // Table word: count 63:60, exponent 59:54, mantissas 53:36, 35:18, 17:0
+  typedef struct packed {
+    logic [3:0]  count;
+    logic [3:0]  exponent;
+    logic [17:0] red;
+    logic [17:0] green;
+    logic [17:0] blue;
+  } entry_t;
+
+  // Bundle queue
+  logic [DEPTH-1:0]  slot_busy;
+  logic [DEPTH-1:0]  slot_parity;
+  logic [DEPTH-1:0]  slot_eof;
+  logic [DEPTH-1:0]  slot_alloc;
+  logic [8:0]        slot_alloc_label [DEPTH];
+  logic [1:0]        slot_update [DEPTH];
+  logic [1:0][8:0]   slot_label [DEPTH];
+  logic [1:0][12:0]  slot_red [DEPTH];
+  logic [1:0][12:0]  slot_green [DEPTH];
+  logic [1:0][12:0]  slot_blue [DEPTH];
+  logic [1:0][3:0]   slot_count [DEPTH];
+  logic [2:0]        head;
+  logic [2:0]        tail;
+  logic [3:0]        head_taken;
+  logic [3:0]        head_items;
+  logic [3:0]        head_pick;
+  logic              head_take;
+  logic              head_free;
+  logic              head_pick_update1;
+
+  // Lookup stage
+  logic              l_valid;
+  item_t             l_type;
+  logic              l_parity;
+  logic [8:0]        l_label;
+  logic [12:0]       l_red;
+  logic [12:0]       l_green;
+  logic [12:0]       l_blue;
+  logic [3:0]        l_count;
+  logic              l_go;
+  logic [3:0]        l_hit_way;
+
+  // Execute stage
+  logic              x_valid;
+  item_t             x_type;
+  step_t             x_step;
+  logic              x_parity;
+  logic [8:0]        x_label;
+  logic [12:0]       x_red;
+  logic [12:0]       x_green;
+  logic [12:0]       x_blue;
+  logic [3:0]        x_count;
+  logic              x_hit;
+  logic [3:0]        x_way;
+  logic              x_done;
+  logic              x_read;
+  logic              x_write_back;
+  logic              x_fill;
+  logic              x_alloc;
+  logic              x_update;
+  logic              x_eof;
+
+  // Cache
+  logic              cache_clk;
+  logic              cache_enable;
+  logic [3:0]        cache_valid;
+  logic [3:0][8:0]   cache_label;
+  entry_t [3:0]      cache_entry;
+  logic [3:0][1:0]   cache_rank;
+  logic [3:0]        victim_way;
+  logic [3:0]        flush_way;
+  logic [3:0]        spill_way;
+  logic [3:0]        touch_way;
+  logic [1:0]        touch_rank;
+  logic [3:0]        new_way;
+  logic [3:0]        effective_valid;
+  logic [3:0][8:0]   effective_label;
+
+  // Update arithmetic
+  logic [63:0]       read_word;
+  entry_t            operand;
+  entry_t            updated;
+  entry_t            spill;
+  logic              spill_valid;
+  logic [8:0]        spill_label;
+  logic [18:0]       sum_red;
+  logic [18:0]       sum_green;
+  logic [18:0]       sum_blue;
+  logic [17:0]       half_red;
+  logic [17:0]       half_green;
+  logic [17:0]       half_blue;
+  logic              carry_out;
+  logic [4:0]        count_sum;
+
+  // ---------------------------------------------------------------- bundle queue
+  always_ff @(posedge clk) begin
+    if (sb_valid) begin
+      slot_parity[tail]      <= sb_parity;
+      slot_eof[tail]         <= sb_eof;
+      slot_alloc[tail]       <= sb_alloc_valid;
+      slot_alloc_label[tail] <= sb_alloc_label;
+      slot_update[tail]      <= sb_update_valid;
+      slot_label[tail]       <= sb_update_label;
+      slot_red[tail]         <= sb_update_red;
+      slot_green[tail]       <= sb_update_green;
+      slot_blue[tail]        <= sb_update_blue;
+      slot_count[tail]       <= sb_update_count;
+    end
+  end
+
+  // Take the head bundle item by item: allocation, update 0, update 1, end of frame
+  assign head_items = {slot_eof[head], slot_update[head], slot_alloc[head]} & ~head_taken;
+  assign head_pick  = head_items & (~head_items + 4'd1);
+  assign head_take  = slot_busy[head] && (head_items != 4'd0) && (!l_valid || l_go);
+  assign head_free  = slot_busy[head] && ((head_items == 4'd0) || (head_take && (head_items == head_pick)));
+  assign head_pick_update1 = head_pick[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy  <= '0;
+      head       <= '0;
+      tail       <= '0;
+      head_taken <= '0;
+      pop        <= 1'b0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (sb_valid && (tail == 3'(i))) begin
+          slot_busy[i] <= 1'b1;
+        end else if (head_free && (head == 3'(i))) begin
+          slot_busy[i] <= 1'b0;
+        end
+      end
+      if (sb_valid) begin
+        tail <= tail + 3'd1;
+      end
+      if (head_free) begin
+        head       <= head + 3'd1;
+        head_taken <= '0;
+      end else if (head_take) begin
+        head_taken <= head_taken | head_pick;
+      end
+      pop <= head_free;
+    end
+  end
+
+  // ---------------------------------------------------------------- lookup
+  always_ff @(posedge clk) begin
+    if (head_take) begin
+      l_parity <= slot_parity[head];
+      l_red    <= slot_red[head][head_pick_update1];
+      l_green  <= slot_green[head][head_pick_update1];
+      l_blue   <= slot_blue[head][head_pick_update1];
+      l_count  <= slot_count[head][head_pick_update1];
+      if (head_pick[0]) begin
+        l_type  <= ITEM_ALLOC;
+        l_label <= slot_alloc_label[head];
+      end else if (head_pick[3]) begin
+        l_type  <= ITEM_EOF;
+        l_label <= slot_alloc_label[head];
+      end else begin
+        l_type  <= ITEM_UPDATE;
+        l_label <= slot_label[head][head_pick_update1];
+      end
+    end
+  end
+
+  // Look up against the tags as they will be after this cycle's fill or allocation
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      effective_valid[i] = cache_valid[i] || new_way[i];
+      effective_label[i] = new_way[i] ? x_label : cache_label[i];
+      l_hit_way[i]       = effective_valid[i] && (effective_label[i] == l_label);
+    end
+  end
+
+  assign l_go = l_valid && (!x_valid || x_done);
+
+  // ---------------------------------------------------------------- execute
+  assign x_alloc  = x_valid && (x_type == ITEM_ALLOC);
+  assign x_update = x_valid && (x_type == ITEM_UPDATE);
+  assign x_eof    = x_valid && (x_type == ITEM_EOF);
+
+  assign x_read       = x_update && !x_hit && (x_step == STEP_START);
+  assign x_write_back = x_valid && (x_step == STEP_WRITE_BACK);
+  assign x_fill       = x_valid && (x_step == STEP_FILL);
+  assign x_done       = (x_update && x_hit) || x_alloc || x_fill || (x_eof && (cache_valid == 4'd0));
+
+  // Least recently used way, and the first valid way for the flush
+  always_comb begin
+    flush_way = '0;
+    for (int i = 3; i >= 0; i--) begin
+      victim_way[i] = (cache_rank[i] == 2'd3);
+      if (cache_valid[i]) begin
+        flush_way = 4'(1 << i);
+      end
+    end
+  end
+
+  // Way that goes to the table: the victim of an allocation or miss, or the flushed way
+  always_comb begin
+    if (x_eof) begin
+      spill_way = flush_way;
+    end else if (x_alloc) begin
+      spill_way = victim_way;
+    end else begin
+      spill_way = x_way;
+    end
+  end
+
+  always_comb begin
+    spill = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (spill_way[i]) begin
+        spill = spill | cache_entry[i];
+      end
+    end
+  end
+
+  always_comb begin
+    touch_rank = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (touch_way[i]) begin
+        touch_rank = touch_rank | cache_rank[i];
+      end
+    end
+  end
+
+  assign new_way   = x_alloc ? victim_way : (x_fill ? x_way : 4'd0);
+  assign touch_way = x_alloc ? victim_way : x_way;
+
+  // Table port: a miss reads first and writes its victim back in the next cycle
+
+  always_comb begin
+    spill_label = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (spill_way[i]) begin
+        spill_label = spill_label | cache_label[i];
+      end
+    end
+  end
+
+  assign spill_valid = ((x_alloc || x_write_back) && ((spill_way & cache_valid) != 4'd0)) || (x_eof && (cache_valid != 4'd0));
+
+  assign st_enable = x_read || spill_valid;
+  assign st_write  = !x_read;
+  assign st_bank   = x_parity;
+  assign st_addr   = x_read ? x_label : spill_label;
+  assign st_wdata  = {spill.count, 2'b00, spill.exponent, spill.red, spill.green, spill.blue};
+
+  // ---------------------------------------------------------------- update arithmetic
+  // The operand is a cached entry, or the table word captured for a miss
+  assign read_word = x_parity ? st1_rdata : st0_rdata;
+
+  always_comb begin
+    if (x_fill) begin
+      operand = {read_word[63:60], read_word[57:54], read_word[53:0]};
+    end else begin
+      operand = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (x_way[i]) begin
+          operand = operand | cache_entry[i];
+        end
+      end
+    end
+  end
+
+  // Align the update to the entry exponent, rounding half up through the carry in
+  function automatic logic [18:0] channel_sum(input logic [17:0] mantissa, input logic [12:0] value,
+                                              input logic [3:0] exponent);
+    logic [13:0] shifted;
+    shifted = {value, 1'b0} >> exponent;
+    return {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
+  endfunction
+
+  // Same sum plus one, halved: the normalized channel when any channel carries out
+  function automatic logic [17:0] channel_half(input logic [17:0] mantissa, input logic [12:0] value,
+                                               input logic [3:0] exponent);
+    logic [13:0] shifted;
+    logic [18:0] total;
+    shifted = {value, 1'b0} >> exponent;
+    total   = {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
+    return 18'((20'(total) + 20'd1) >> 1);
+  endfunction
+
+  assign sum_red    = channel_sum(operand.red, x_red, operand.exponent);
+  assign sum_green  = channel_sum(operand.green, x_green, operand.exponent);
+  assign sum_blue   = channel_sum(operand.blue, x_blue, operand.exponent);
+  assign half_red   = channel_half(operand.red, x_red, operand.exponent);
+  assign half_green = channel_half(operand.green, x_green, operand.exponent);
+  assign half_blue  = channel_half(operand.blue, x_blue, operand.exponent);
+  assign carry_out  = sum_red[18] || sum_green[18] || sum_blue[18];
+  assign count_sum  = {1'b0, operand.count} + {1'b0, x_count};
+
+  // Normalize in one step: halve all three channels when any reaches 2^18
+  always_comb begin
+    updated.count    = count_sum[4] ? 4'd15 : count_sum[3:0];
+    updated.exponent = operand.exponent + {3'd0, carry_out};
+    updated.red      = carry_out ? half_red : sum_red[17:0];
+    updated.green    = carry_out ? half_green : sum_green[17:0];
+    updated.blue     = carry_out ? half_blue : sum_blue[17:0];
+  end
+
+  // ---------------------------------------------------------------- stage registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l_valid    <= 1'b0;
+      x_valid    <= 1'b0;
+      x_step     <= STEP_START;
+      frame_done <= 1'b0;
+    end else begin
+      if (head_take) begin
+        l_valid <= 1'b1;
+      end else if (l_go) begin
+        l_valid <= 1'b0;
+      end
+
+      if (l_go) begin
+        x_valid <= 1'b1;
+      end else if (x_done) begin
+        x_valid <= 1'b0;
+      end
+
+      if (x_read) begin
+        x_step <= STEP_WRITE_BACK;
+      end else if (x_write_back) begin
+        x_step <= STEP_FILL;
+      end else if (x_fill) begin
+        x_step <= STEP_START;
+      end
+
+      frame_done <= x_eof && x_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l_go) begin
+      x_type   <= l_type;
+      x_parity <= l_parity;
+      x_label  <= l_label;
+      x_red    <= l_red;
+      x_green  <= l_green;
+      x_blue   <= l_blue;
+      x_count  <= l_count;
+      x_hit    <= (l_hit_way != 4'd0);
+      x_way    <= l_hit_way;
+    end else if (x_read) begin
+      x_way <= victim_way;
+    end
+    if (x_eof) begin
+      frame_done_parity <= x_parity;
+    end
+  end
+
+  // ---------------------------------------------------------------- cache
+  assign cache_enable = (slot_busy != '0) || l_valid || x_valid;
+
+  hlr_clock_gate u_cache_gate (
+    .clk         (clk),
+    .enable      (cache_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cache_clk)
+  );
+
+  always_ff @(posedge cache_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_valid <= '0;
+      cache_rank  <= {2'd3, 2'd2, 2'd1, 2'd0};
+    end else begin
+      if (x_eof) begin
+        cache_valid <= cache_valid & ~flush_way;
+      end else begin
+        cache_valid <= cache_valid | new_way;
+      end
+
+      // Make the touched way the most recent
+      if (x_done && !x_eof) begin
+        for (int i = 0; i < 4; i++) begin
+          if (touch_way[i]) begin
+            cache_rank[i] <= 2'd0;
+          end else if (cache_rank[i] < touch_rank) begin
+            cache_rank[i] <= cache_rank[i] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge cache_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (new_way[i]) begin
+        cache_label[i] <= x_label;
+      end
+      if (x_alloc && victim_way[i]) begin
+        cache_entry[i] <= '0;
+      end else if (((x_update && x_hit) || x_fill) && x_way[i]) begin
+        cache_entry[i] <= updated;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- checks
+  // The ingress reservation keeps the queue from overflowing
+  assert property (@(posedge clk) disable iff (!rst_n) sb_valid |-> !slot_busy[tail] || (head_free && (head == tail)));
+
+  // The exponent stays within four bits, and table words carry no higher exponent bits
+  assert property (@(posedge clk) disable iff (!rst_n) (x_update && x_hit) || x_fill |-> !(carry_out && (operand.exponent == 4'd15)));
+  assert property (@(posedge clk) disable iff (!rst_n) x_fill |-> read_word[59:58] == 2'b00);
+
+endmodule
