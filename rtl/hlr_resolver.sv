@@ -1,0 +1,636 @@
+// Label resolver
+
+module hlr_resolver (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              frame_start,
+  input  logic              frame_start_parity,
+  input  logic              frame_end,
+  input  logic              frame_end_parity,
+  input  logic [9:0]        frame_clip_level,
+  input  logic [10:0]       frame_width,
+  input  logic [10:0]       frame_height,
+  input  logic [3:0]        frame_min_samples,
+  input  logic              frame_rebuild_en,
+  input  logic              frame_label_count_valid,
+  input  logic              frame_label_count_parity,
+  input  logic [9:0]        frame_label_count,
+  input  logic              merge_frame_done,
+  input  logic              merge_frame_done_parity,
+  input  logic              stats_frame_done,
+  input  logic              stats_frame_done_parity,
+  output logic [1:0]        bank_free,
+
+  output logic              active,
+  output logic              parity,
+  output logic              eq_enable,
+  output logic              eq_write,
+  output logic [8:0]        eq_addr,
+  output logic [15:0]       eq_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]       eq0_rdata,
+  input  logic [15:0]       eq1_rdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic              st_enable,
+  output logic              st_write,
+  output logic [8:0]        st_addr,
+  output logic [63:0]       st_wdata,
+  input  logic [63:0]       st0_rdata,
+  input  logic [63:0]       st1_rdata,
+  output logic              rt_active,
+  output logic              rt_enable,
+  output logic              rt_write,
+  output logic [8:0]        rt_addr,
+  output logic [31:0]       rt_wdata,
+  input  logic [31:0]       ratio_a0_rdata,
+  input  logic [31:0]       ratio_a1_rdata,
+
+  output logic [1:0]        ratio_bank_ready,
+  output logic [1:0][9:0]   bank_clip_level,
+  output logic [1:0][10:0]  bank_width,
+  output logic [1:0][10:0]  bank_height,
+  output logic [1:0][9:0]   bank_label_count,
+  output logic [1:0]        bank_rebuild_en,
+  input  logic              p2_frame_done,
+  input  logic              p2_frame_done_parity,
+  output logic              ev_resolve_done,
+  output logic [15:0]       resolve_cycles
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    FLAT_START,
+    FLAT_PARENT,
+    FLAT_ROOT,
+    FLAT_MISS_READ,
+    FLAT_MISS_LOAD,
+    FLAT_FLUSH,
+    DIV_ENTRY,
+    DIV_CHILD,
+    DIV_COPY,
+    DIV_DRAIN
+  } state_t;
+
+  localparam logic [1:0] REF_RED   = 2'd1;
+  localparam logic [1:0] REF_GREEN = 2'd2;
+  localparam logic [1:0] REF_BLUE  = 2'd3;
+
+  // Frame bookkeeping per parity
+  logic [1:0]       frame_ended;
+  logic [1:0]       merge_done;
+  logic [1:0]       stats_done;
+  logic [1:0][9:0]  frame_clip;
+  logic [1:0][10:0] frame_columns;
+  logic [1:0][10:0] frame_lines;
+  logic [1:0][3:0]  frame_samples;
+  logic [1:0]       frame_rebuild;
+  logic [1:0][9:0]  frame_labels;
+
+  logic start;
+  logic finish;
+
+  assign start = !active && frame_ended[parity] && merge_done[parity] && stats_done[parity]
+                 && !ratio_bank_ready[parity];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_free        <= 2'b11;
+      frame_ended      <= 2'b00;
+      merge_done       <= 2'b00;
+      stats_done       <= 2'b00;
+      ratio_bank_ready <= 2'b00;
+      parity           <= 1'b0;
+      ev_resolve_done  <= 1'b0;
+      resolve_cycles   <= 16'd0;
+    end else begin
+      ev_resolve_done <= finish;
+      if (frame_start) begin
+        bank_free[frame_start_parity] <= 1'b0;
+      end
+      if (frame_end) begin
+        frame_ended[frame_end_parity] <= 1'b1;
+      end
+      if (merge_frame_done) begin
+        merge_done[merge_frame_done_parity] <= 1'b1;
+      end
+      if (stats_frame_done) begin
+        stats_done[stats_frame_done_parity] <= 1'b1;
+      end
+      if (p2_frame_done) begin
+        ratio_bank_ready[p2_frame_done_parity] <= 1'b0;
+      end
+      if (finish) begin
+        bank_free[parity]        <= 1'b1;
+        frame_ended[parity]      <= 1'b0;
+        merge_done[parity]       <= 1'b0;
+        stats_done[parity]       <= 1'b0;
+        ratio_bank_ready[parity] <= 1'b1;
+        parity                   <= !parity;
+        resolve_cycles           <= cycle_count;
+      end
+    end
+  end
+
+  // Store the settings of each frame at its end
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      frame_clip[frame_end_parity]    <= frame_clip_level;
+      frame_columns[frame_end_parity] <= frame_width;
+      frame_lines[frame_end_parity]   <= frame_height;
+      frame_samples[frame_end_parity] <= frame_min_samples;
+      frame_rebuild[frame_end_parity] <= frame_rebuild_en;
+    end
+    if (frame_label_count_valid) begin
+      frame_labels[frame_label_count_parity] <= frame_label_count;
+    end
+  end
+
+  // Hand the settings to pass 2 with the ratio bank
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      bank_clip_level[parity]  <= frame_clip[parity];
+      bank_width[parity]       <= frame_columns[parity];
+      bank_height[parity]      <= frame_lines[parity];
+      bank_label_count[parity] <= frame_labels[parity];
+      bank_rebuild_en[parity]  <= frame_rebuild[parity];
+    end
+  end
+
+  // Gate the working registers and the divider
+  logic work_clk;
+
+  hlr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (start || active),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  // Working registers
+  state_t      state;
+  logic [1:0]  wait_count;
+  logic [9:0]  label;
+  logic [15:0] cycle_count;
+  logic        acc_valid;
+  logic [8:0]  acc_label;
+  logic [63:0] acc;
+  logic [63:0] child;
+  logic [8:0]  root_label;
+  logic        fold_a_valid;
+  logic        fold_b_valid;
+  logic        fold_c_valid;
+  logic        div_busy;
+  logic [8:0]  div_label;
+  logic [1:0]  div_ref;
+
+  logic [9:0]  label_count;
+  logic [3:0]  min_samples;
+  logic [8:0]  label_low;
+  logic [8:0]  next_label;
+  logic        last_label;
+
+  assign label_count = frame_labels[parity];
+  assign min_samples = frame_samples[parity];
+  assign label_low   = label[8:0];
+  assign next_label  = label_low + 9'd1;
+  assign last_label  = (label == label_count);
+
+  // Read data of the owned banks
+  logic [8:0]  eq_parent;
+  logic [63:0] st_entry;
+  logic [31:0] rt_word;
+
+  assign eq_parent = parity ? eq1_rdata[8:0] : eq0_rdata[8:0];
+  assign st_entry  = parity ? st1_rdata : st0_rdata;
+  assign rt_word   = parity ? ratio_a1_rdata : ratio_a0_rdata;
+
+  // Reference channel and numerators of a root entry
+  logic [3:0]  entry_count;
+  logic [17:0] entry_red;
+  logic [17:0] entry_green;
+  logic [17:0] entry_blue;
+  logic        ref_is_green;
+  logic        ref_is_red;
+  logic [1:0]  entry_ref;
+  logic [17:0] entry_denominator;
+  logic [17:0] entry_first;
+  logic [17:0] entry_second;
+  logic        entry_zero;
+
+  assign entry_count = st_entry[63:60];
+  assign entry_red   = st_entry[53:36];
+  assign entry_green = st_entry[35:18];
+  assign entry_blue  = st_entry[17:0];
+
+  assign ref_is_green      = (entry_green <= entry_red) && (entry_green <= entry_blue);
+  assign ref_is_red        = !ref_is_green && (entry_red <= entry_blue);
+  assign entry_ref         = ref_is_green ? REF_GREEN : (ref_is_red ? REF_RED : REF_BLUE);
+  assign entry_denominator = ref_is_green ? entry_green : (ref_is_red ? entry_red : entry_blue);
+  assign entry_first       = ref_is_red ? entry_green : entry_red;
+  assign entry_second      = (ref_is_green || ref_is_red) ? entry_blue : entry_green;
+
+  // The smallest mantissa is 0 exactly when any mantissa is 0
+  assign entry_zero = (entry_count < min_samples) || (entry_red == 18'd0) || (entry_green == 18'd0)
+                      || (entry_blue == 18'd0);
+
+  // Divider
+  logic        div_start;
+  logic        div_done;
+  logic [14:0] quotient_first;
+  logic [14:0] quotient_second;
+
+  hlr_divider u_divider (
+    .clk              (work_clk),
+    .rst_n            (rst_n),
+    .start            (div_start),
+    .numerator_first  (entry_first),
+    .numerator_second (entry_second),
+    .denominator      (entry_denominator),
+    .done             (div_done),
+    .quotient_first   (quotient_first),
+    .quotient_second  (quotient_second)
+  );
+
+  // Sequencer
+  state_t      state_next;
+  logic [1:0]  wait_next;
+  logic [9:0]  label_next;
+  logic        acc_valid_next;
+  logic        acc_load;
+  logic        child_load;
+  logic        root_load;
+  logic        fold_go;
+  logic        div_busy_next;
+  logic        eq_read_next;
+  logic        eq_write_next;
+  logic [8:0]  eq_addr_next;
+  logic        st_read_next;
+  logic        st_write_next;
+  logic [8:0]  st_addr_next;
+  logic        rt_read_next;
+  logic        rt_write_next;
+  logic [8:0]  rt_addr_next;
+  logic [31:0] rt_wdata_next;
+  logic        entry_is_root;
+  logic        acc_hit;
+  logic        child_blocked;
+
+  assign entry_is_root = (eq_parent == label_low);
+  assign acc_hit       = acc_valid && (eq_parent == acc_label);
+  assign child_blocked = div_done || (div_busy && (div_label == root_label));
+
+  always_comb begin
+    state_next     = state;
+    wait_next      = (wait_count != 2'd0) ? wait_count - 2'd1 : 2'd0;
+    label_next     = label;
+    acc_valid_next = acc_valid;
+    acc_load       = 1'b0;
+    child_load     = 1'b0;
+    root_load      = 1'b0;
+    fold_go        = 1'b0;
+    div_start      = 1'b0;
+    div_busy_next  = div_busy;
+    finish         = 1'b0;
+    eq_read_next   = 1'b0;
+    eq_write_next  = 1'b0;
+    eq_addr_next   = label_low;
+    st_read_next   = 1'b0;
+    st_write_next  = 1'b0;
+    st_addr_next   = label_low;
+    rt_read_next   = 1'b0;
+    rt_write_next  = 1'b0;
+    rt_addr_next   = label_low;
+    rt_wdata_next  = rt_word;
+
+    // Write a finished ratio word ahead of everything else on the ratio port
+    if (div_done) begin
+      rt_write_next = 1'b1;
+      rt_addr_next  = div_label;
+      rt_wdata_next = {div_ref, quotient_first, quotient_second};
+      div_busy_next = 1'b0;
+    end
+
+    if (wait_count == 2'd0) begin
+      unique case (state)
+        IDLE: begin
+          if (start) begin
+            state_next     = FLAT_START;
+            label_next     = 10'd1;
+            acc_valid_next = 1'b0;
+          end
+        end
+
+        FLAT_START: begin
+          if (label_count == 10'd0) begin
+            state_next = DIV_DRAIN;
+          end else begin
+            eq_read_next = 1'b1;
+            st_read_next = 1'b1;
+            state_next   = FLAT_PARENT;
+            wait_next    = 2'd2;
+          end
+        end
+
+        // A parent equal to the cached root is a root, so its child folds at once
+        FLAT_PARENT: begin
+          if (!entry_is_root && !acc_hit) begin
+            eq_read_next = 1'b1;
+            eq_addr_next = eq_parent;
+            state_next   = FLAT_ROOT;
+            wait_next    = 2'd2;
+          end else begin
+            child_load = !entry_is_root;
+            fold_go    = !entry_is_root;
+            label_next = label + 10'd1;
+            if (last_label) begin
+              state_next = FLAT_FLUSH;
+            end else begin
+              eq_read_next = 1'b1;
+              eq_addr_next = next_label;
+              st_read_next = 1'b1;
+              st_addr_next = next_label;
+              wait_next    = 2'd2;
+            end
+          end
+        end
+
+        FLAT_ROOT: begin
+          eq_write_next = 1'b1;
+          child_load    = 1'b1;
+          root_load     = 1'b1;
+          if (acc_hit) begin
+            fold_go    = 1'b1;
+            label_next = label + 10'd1;
+            state_next = last_label ? FLAT_FLUSH : FLAT_START;
+          end else begin
+            st_write_next = acc_valid;
+            st_addr_next  = acc_label;
+            state_next    = FLAT_MISS_READ;
+          end
+        end
+
+        FLAT_MISS_READ: begin
+          st_read_next = 1'b1;
+          st_addr_next = root_label;
+          state_next   = FLAT_MISS_LOAD;
+          wait_next    = 2'd2;
+        end
+
+        FLAT_MISS_LOAD: begin
+          acc_load       = 1'b1;
+          acc_valid_next = 1'b1;
+          fold_go        = 1'b1;
+          label_next     = label + 10'd1;
+          if (last_label) begin
+            state_next = FLAT_FLUSH;
+          end else begin
+            eq_read_next = 1'b1;
+            eq_addr_next = next_label;
+            st_read_next = 1'b1;
+            st_addr_next = next_label;
+            state_next   = FLAT_PARENT;
+            wait_next    = 2'd2;
+          end
+        end
+
+        // Write the cached root back once the last fold has landed
+        FLAT_FLUSH: begin
+          if (!fold_a_valid && !fold_b_valid && !fold_c_valid) begin
+            label_next = 10'd1;
+            if (acc_valid) begin
+              st_write_next  = 1'b1;
+              st_addr_next   = acc_label;
+              acc_valid_next = 1'b0;
+            end else begin
+              eq_read_next = 1'b1;
+              eq_addr_next = 9'd1;
+              st_read_next = 1'b1;
+              st_addr_next = 9'd1;
+              state_next   = DIV_ENTRY;
+              wait_next    = 2'd2;
+            end
+          end
+        end
+
+        // Both the parent and the statistics of the label are read, so a root goes
+        // straight to the divider
+        DIV_ENTRY: begin
+          if (!entry_is_root) begin
+            root_load  = 1'b1;
+            state_next = DIV_CHILD;
+          end else if (entry_zero ? !div_done : (!div_busy || div_done)) begin
+            if (entry_zero) begin
+              rt_write_next = 1'b1;
+              rt_addr_next  = label_low;
+              rt_wdata_next = 32'd0;
+            end else begin
+              div_start     = 1'b1;
+              div_busy_next = 1'b1;
+            end
+            label_next = label + 10'd1;
+            if (last_label) begin
+              state_next = DIV_DRAIN;
+            end else begin
+              eq_read_next = 1'b1;
+              eq_addr_next = next_label;
+              st_read_next = 1'b1;
+              st_addr_next = next_label;
+              wait_next    = 2'd2;
+            end
+          end
+        end
+
+        // A child of the root in the divider waits for its word
+        DIV_CHILD: begin
+          if (!child_blocked) begin
+            rt_read_next = 1'b1;
+            rt_addr_next = root_label;
+            state_next   = DIV_COPY;
+            wait_next    = 2'd2;
+          end
+        end
+
+        DIV_COPY: begin
+          if (!div_done) begin
+            rt_write_next = 1'b1;
+            rt_addr_next  = label_low;
+            rt_wdata_next = rt_word;
+            label_next    = label + 10'd1;
+            if (last_label) begin
+              state_next = DIV_DRAIN;
+            end else begin
+              eq_read_next = 1'b1;
+              eq_addr_next = next_label;
+              st_read_next = 1'b1;
+              st_addr_next = next_label;
+              state_next   = DIV_ENTRY;
+              wait_next    = 2'd2;
+            end
+          end
+        end
+
+        DIV_DRAIN: begin
+          if (!div_busy) begin
+            finish     = 1'b1;
+            state_next = IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Sequencer and request registers
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= IDLE;
+      wait_count   <= 2'd0;
+      active       <= 1'b0;
+      label        <= 10'd0;
+      acc_valid    <= 1'b0;
+      fold_a_valid <= 1'b0;
+      fold_b_valid <= 1'b0;
+      fold_c_valid <= 1'b0;
+      div_busy     <= 1'b0;
+      eq_enable    <= 1'b0;
+      eq_write     <= 1'b0;
+      st_enable    <= 1'b0;
+      st_write     <= 1'b0;
+      rt_enable    <= 1'b0;
+      rt_write     <= 1'b0;
+      cycle_count  <= 16'd0;
+    end else begin
+      state        <= state_next;
+      wait_count   <= wait_next;
+      label        <= label_next;
+      acc_valid    <= acc_valid_next;
+      fold_a_valid <= fold_go;
+      fold_b_valid <= fold_a_valid;
+      fold_c_valid <= fold_b_valid;
+      div_busy     <= div_busy_next;
+      eq_enable    <= eq_read_next || eq_write_next;
+      eq_write     <= eq_write_next;
+      st_enable    <= st_read_next || st_write_next;
+      st_write     <= st_write_next;
+      rt_enable    <= rt_read_next || rt_write_next;
+      rt_write     <= rt_write_next;
+      if (start) begin
+        active      <= 1'b1;
+        cycle_count <= 16'd1;
+      end else if (finish) begin
+        active <= 1'b0;
+      end else if (cycle_count != 16'hffff) begin
+        cycle_count <= cycle_count + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    eq_addr  <= eq_addr_next;
+    st_addr  <= st_addr_next;
+    rt_addr  <= rt_addr_next;
+    rt_wdata <= rt_wdata_next;
+    if (root_load) begin
+      root_label <= eq_parent;
+    end
+    if (child_load) begin
+      child <= st_entry;
+    end
+    if (div_start) begin
+      div_label <= label_low;
+      div_ref   <= entry_ref;
+    end
+  end
+
+  assign rt_active = active;
+  assign eq_wdata  = {7'd0, root_label};
+
+  // Fold stage A: align the entry with the smaller exponent
+  logic [5:0]  acc_exponent;
+  logic [5:0]  child_exponent;
+  logic        acc_larger;
+  logic [5:0]  exponent_gap;
+  logic [4:0]  count_sum;
+  logic [2:0][17:0] acc_mantissa;
+  logic [2:0][17:0] child_mantissa;
+
+  assign acc_exponent   = acc[59:54];
+  assign child_exponent = child[59:54];
+  assign acc_larger     = (acc_exponent >= child_exponent);
+  assign exponent_gap   = acc_larger ? acc_exponent - child_exponent : child_exponent - acc_exponent;
+  assign count_sum      = {1'b0, acc[63:60]} + {1'b0, child[63:60]};
+  assign acc_mantissa   = acc[53:0];
+  assign child_mantissa = child[53:0];
+
+  logic [3:0]       align_count;
+  logic [5:0]       align_exponent;
+  logic [2:0][17:0] align_large;
+  logic [2:0][18:0] align_small;
+  logic             align_round;
+
+  // The smaller operand keeps one fraction bit, so the rounding of align() becomes
+  // the carry-in of the addition in stage B
+  always_ff @(posedge work_clk) begin
+    if (fold_a_valid) begin
+      align_count    <= count_sum[4] ? 4'd15 : count_sum[3:0];
+      align_exponent <= acc_larger ? acc_exponent : child_exponent;
+      align_round    <= (exponent_gap != 6'd0);
+      for (int channel = 0; channel < 3; channel++) begin
+        align_large[channel] <= acc_larger ? acc_mantissa[channel] : child_mantissa[channel];
+        align_small[channel] <= {(acc_larger ? child_mantissa[channel] : acc_mantissa[channel]), 1'b0}
+                                >> exponent_gap[3:0];
+      end
+    end
+  end
+
+  // Fold stage B: add
+  logic [3:0]       sum_count;
+  logic [5:0]       sum_exponent;
+  logic [2:0][18:0] sum_mantissa;
+
+  always_ff @(posedge work_clk) begin
+    if (fold_b_valid) begin
+      sum_count    <= align_count;
+      sum_exponent <= align_exponent;
+      for (int channel = 0; channel < 3; channel++) begin
+        sum_mantissa[channel] <= 19'(({1'b0, align_large[channel], 1'b0} + {1'b0, align_small[channel]}
+                                      + {19'd0, align_round}) >> 1);
+      end
+    end
+  end
+
+  // Fold stage C: normalize into the cached root
+  logic             sum_overflow;
+  logic [2:0][17:0] normal_mantissa;
+
+  assign sum_overflow = sum_mantissa[0][18] || sum_mantissa[1][18] || sum_mantissa[2][18];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      normal_mantissa[channel] = sum_overflow ? 18'((sum_mantissa[channel] + 19'd1) >> 1)
+                                              : sum_mantissa[channel][17:0];
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (acc_load) begin
+      acc       <= st_entry;
+      acc_label <= root_label;
+    end else if (fold_c_valid) begin
+      acc <= {sum_count, sum_exponent + {5'd0, sum_overflow}, normal_mantissa};
+    end
+  end
+
+  assign st_wdata = acc;
+
+  // Invariants
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) rt_enable && rt_write |-> !ratio_bank_ready[parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) active |-> !bank_free[parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) frame_start |-> bank_free[frame_start_parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) fold_a_valid |-> (exponent_gap <= 6'd14));
+  assert property (@(posedge clk) disable iff (!rst_n) !(acc_load && fold_c_valid));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule
