@@ -40,10 +40,9 @@ module hlr_stats (
     ITEM_EOF
   } item_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     STEP_START,
-    STEP_WRITE_BACK,
-    STEP_FILL
+    STEP_WRITE_BACK
   } step_t;
 
   // Table word: count 63:60, exponent 59:54, mantissas 53:36, 35:18, 17:0
@@ -103,10 +102,14 @@ module hlr_stats (
   logic              x_done;
   logic              x_read;
   logic              x_write_back;
-  logic              x_fill;
+  logic              x_hit_update;
   logic              x_alloc;
   logic              x_update;
   logic              x_eof;
+
+  // Fill stage: a miss adds its update to the captured table word
+  logic              f_valid;
+  logic [3:0]        f_way;
 
   // Cache
   logic              cache_clk;
@@ -115,6 +118,7 @@ module hlr_stats (
   logic [3:0][8:0]   cache_label;
   entry_t [3:0]      cache_entry;
   logic [3:0][1:0]   cache_rank;
+  logic [3:0][1:0]   rank_after_fill;
   logic [3:0]        victim_way;
   logic [3:0]        flush_way;
   logic [3:0]        spill_way;
@@ -125,6 +129,12 @@ module hlr_stats (
   logic [3:0][8:0]   effective_label;
 
   // Update arithmetic
+  logic [5:0]        arith_select;
+  logic [5:0]        arith_select_next;
+  logic [12:0]       arith_red;
+  logic [12:0]       arith_green;
+  logic [12:0]       arith_blue;
+  logic [3:0]        arith_count;
   logic [63:0]       read_word;
   entry_t            operand;
   entry_t            updated;
@@ -228,16 +238,34 @@ module hlr_stats (
   assign x_update = x_valid && (x_type == ITEM_UPDATE);
   assign x_eof    = x_valid && (x_type == ITEM_EOF);
 
+  // A hit, an allocation and the flush wait while the fill stage owns the arithmetic and the
+  // order of use. A miss reads in that cycle, so back-to-back misses take two cycles each.
   assign x_read       = x_update && !x_hit && (x_step == STEP_START);
   assign x_write_back = x_valid && (x_step == STEP_WRITE_BACK);
-  assign x_fill       = x_valid && (x_step == STEP_FILL);
-  assign x_done       = (x_update && x_hit) || x_alloc || x_fill || (x_eof && (cache_valid == 4'd0));
+  assign x_hit_update = x_update && x_hit && !f_valid;
+  assign x_done       = x_hit_update || x_write_back || (x_alloc && !f_valid) ||
+                        (x_eof && !f_valid && (cache_valid == 4'd0));
+
+  // Pick the victim from the order after this cycle's fill
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rank_after_fill[i] = cache_rank[i];
+      for (int j = 0; j < 4; j++) begin
+        if (f_valid && f_way[j] && (i != j) && (cache_rank[i] < cache_rank[j])) begin
+          rank_after_fill[i] = cache_rank[i] + 2'd1;
+        end
+      end
+      if (f_valid && f_way[i]) begin
+        rank_after_fill[i] = 2'd0;
+      end
+    end
+  end
 
   // Least recently used way, and the first valid way for the flush
   always_comb begin
     flush_way = '0;
     for (int i = 3; i >= 0; i--) begin
-      victim_way[i] = (cache_rank[i] == 2'd3);
+      victim_way[i] = (rank_after_fill[i] == 2'd3);
       if (cache_valid[i]) begin
         flush_way = 4'(1 << i);
       end
@@ -273,8 +301,8 @@ module hlr_stats (
     end
   end
 
-  assign new_way   = x_alloc ? victim_way : (x_fill ? x_way : 4'd0);
-  assign touch_way = x_alloc ? victim_way : x_way;
+  assign new_way   = (x_alloc && !f_valid) ? victim_way : (x_write_back ? x_way : 4'd0);
+  assign touch_way = f_valid ? f_way : (x_alloc ? victim_way : x_way);
 
   // Table port: a miss reads first and writes its victim back in the next cycle
 
@@ -287,7 +315,8 @@ module hlr_stats (
     end
   end
 
-  assign spill_valid = ((x_alloc || x_write_back) && ((spill_way & cache_valid) != 4'd0)) || (x_eof && (cache_valid != 4'd0));
+  assign spill_valid = (((x_alloc && !f_valid) || x_write_back) && ((spill_way & cache_valid) != 4'd0)) ||
+                       (x_eof && !f_valid && (cache_valid != 4'd0));
 
   assign st_enable = x_read || spill_valid;
   assign st_write  = !x_read;
@@ -296,19 +325,38 @@ module hlr_stats (
   assign st_wdata  = {spill.count, 2'b00, spill.exponent, spill.red, spill.green, spill.blue};
 
   // ---------------------------------------------------------------- update arithmetic
-  // The operand is a cached entry, or the table word captured for a miss
-  assign read_word = x_parity ? st1_rdata : st0_rdata;
+  // Select the operand and the update one cycle ahead: the fill stage takes the captured word
+  // of its bank, a hit its way.
+  always_comb begin
+    if (x_write_back) begin
+      arith_select_next = {x_parity, !x_parity, 4'd0};
+    end else if (l_go) begin
+      arith_select_next = {2'b00, l_hit_way};
+    end else begin
+      arith_select_next = {2'b00, x_way};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arith_select <= arith_select_next;
+    if (l_go && !x_write_back) begin
+      arith_red   <= l_red;
+      arith_green <= l_green;
+      arith_blue  <= l_blue;
+      arith_count <= l_count;
+    end else begin
+      arith_red   <= x_red;
+      arith_green <= x_green;
+      arith_blue  <= x_blue;
+      arith_count <= x_count;
+    end
+  end
 
   always_comb begin
-    if (x_fill) begin
-      operand = {read_word[63:60], read_word[57:54], read_word[53:0]};
-    end else begin
-      operand = '0;
-      for (int i = 0; i < 4; i++) begin
-        if (x_way[i]) begin
-          operand = operand | cache_entry[i];
-        end
-      end
+    read_word = (st0_rdata & {64{arith_select[4]}}) | (st1_rdata & {64{arith_select[5]}});
+    operand   = {read_word[63:60], read_word[57:54], read_word[53:0]};
+    for (int i = 0; i < 4; i++) begin
+      operand = operand | (cache_entry[i] & {$bits(entry_t){arith_select[i]}});
     end
   end
 
@@ -330,14 +378,14 @@ module hlr_stats (
     return 18'((20'(total) + 20'd1) >> 1);
   endfunction
 
-  assign sum_red    = channel_sum(operand.red, x_red, operand.exponent);
-  assign sum_green  = channel_sum(operand.green, x_green, operand.exponent);
-  assign sum_blue   = channel_sum(operand.blue, x_blue, operand.exponent);
-  assign half_red   = channel_half(operand.red, x_red, operand.exponent);
-  assign half_green = channel_half(operand.green, x_green, operand.exponent);
-  assign half_blue  = channel_half(operand.blue, x_blue, operand.exponent);
+  assign sum_red    = channel_sum(operand.red, arith_red, operand.exponent);
+  assign sum_green  = channel_sum(operand.green, arith_green, operand.exponent);
+  assign sum_blue   = channel_sum(operand.blue, arith_blue, operand.exponent);
+  assign half_red   = channel_half(operand.red, arith_red, operand.exponent);
+  assign half_green = channel_half(operand.green, arith_green, operand.exponent);
+  assign half_blue  = channel_half(operand.blue, arith_blue, operand.exponent);
   assign carry_out  = sum_red[18] || sum_green[18] || sum_blue[18];
-  assign count_sum  = {1'b0, operand.count} + {1'b0, x_count};
+  assign count_sum  = {1'b0, operand.count} + {1'b0, arith_count};
 
   // Normalize in one step: halve all three channels when any reaches 2^18
   always_comb begin
@@ -354,6 +402,7 @@ module hlr_stats (
       l_valid    <= 1'b0;
       x_valid    <= 1'b0;
       x_step     <= STEP_START;
+      f_valid    <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       if (head_take) begin
@@ -371,10 +420,10 @@ module hlr_stats (
       if (x_read) begin
         x_step <= STEP_WRITE_BACK;
       end else if (x_write_back) begin
-        x_step <= STEP_FILL;
-      end else if (x_fill) begin
         x_step <= STEP_START;
       end
+
+      f_valid <= x_write_back;
 
       frame_done <= x_eof && x_done;
     end
@@ -399,8 +448,14 @@ module hlr_stats (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (x_write_back) begin
+      f_way <= x_way;
+    end
+  end
+
   // ---------------------------------------------------------------- cache
-  assign cache_enable = (slot_busy != '0) || l_valid || x_valid;
+  assign cache_enable = (slot_busy != '0) || l_valid || x_valid || f_valid;
 
   hlr_clock_gate u_cache_gate (
     .clk         (clk),
@@ -414,14 +469,14 @@ module hlr_stats (
       cache_valid <= '0;
       cache_rank  <= {2'd3, 2'd2, 2'd1, 2'd0};
     end else begin
-      if (x_eof) begin
+      if (x_eof && !f_valid) begin
         cache_valid <= cache_valid & ~flush_way;
       end else begin
         cache_valid <= cache_valid | new_way;
       end
 
       // Make the touched way the most recent
-      if (x_done && !x_eof) begin
+      if (f_valid || x_hit_update || (x_alloc && !f_valid)) begin
         for (int i = 0; i < 4; i++) begin
           if (touch_way[i]) begin
             cache_rank[i] <= 2'd0;
@@ -438,9 +493,9 @@ module hlr_stats (
       if (new_way[i]) begin
         cache_label[i] <= x_label;
       end
-      if (x_alloc && victim_way[i]) begin
+      if (x_alloc && !f_valid && victim_way[i]) begin
         cache_entry[i] <= '0;
-      end else if (((x_update && x_hit) || x_fill) && x_way[i]) begin
+      end else if ((x_hit_update && x_way[i]) || (f_valid && f_way[i])) begin
         cache_entry[i] <= updated;
       end
     end
@@ -451,7 +506,10 @@ module hlr_stats (
   assert property (@(posedge clk) disable iff (!rst_n) sb_valid |-> !slot_busy[tail] || (head_free && (head == tail)));
 
   // The exponent stays within four bits, and table words carry no higher exponent bits
-  assert property (@(posedge clk) disable iff (!rst_n) (x_update && x_hit) || x_fill |-> !(carry_out && (operand.exponent == 4'd15)));
-  assert property (@(posedge clk) disable iff (!rst_n) x_fill |-> read_word[59:58] == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) x_hit_update || f_valid |-> !(carry_out && (operand.exponent == 4'd15)));
+  assert property (@(posedge clk) disable iff (!rst_n) f_valid |-> read_word[59:58] == 2'b00);
+
+  // A miss never meets the fill of the one before it in the write-back step
+  assert property (@(posedge clk) disable iff (!rst_n) x_write_back |-> !f_valid);
 
 endmodule
