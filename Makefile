@@ -1,0 +1,200 @@
+# Varde-HLR
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# Pin the thread count so that runs repeat, and two flows fit side by side
+NUM_CORES := 4
+PYTHON    ?= python3
+export TMPDIR := /tmp
+
+# SCRATCH=1 runs the flow on the scratch top in build/flow_scratch/rtl
+ifeq ($(SCRATCH),1)
+BUILD   := build/flow_scratch
+SOURCES := $(sort $(wildcard build/flow_scratch/rtl/*.sv build/flow_scratch/rtl/*.v))
+# the scratch top is far smaller than the real design: give it the planned core
+SCRATCH_ARGS := VARDE_CORE_WIDTH=2480
+else
+BUILD   := build/varde_hlr
+SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.v))
+endif
+
+RESULTS := $(BUILD)/results/ihp-sg13g2/varde_hlr/base
+REPORTS := $(BUILD)/reports/ihp-sg13g2/varde_hlr/base
+LOGS    := $(BUILD)/logs/ihp-sg13g2/varde_hlr/base
+STAMPS  := $(BUILD)/stamps
+KIT_MK  := $(BUILD)/kit/macros.mk
+WITHDRAWN := flow/varde_hlr/withdrawn.txt
+
+# MERGE_QUEUE_DEPTH (4 to 16) overrides the RTL's default depth
+ifneq ($(MERGE_QUEUE_DEPTH),)
+DEPTH_ARGS := VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)
+endif
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  VARDE_ROOT=$(CURDIR) \
+  VARDE_SOURCES="$(abspath $(SOURCES))" \
+  VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) \
+  NUM_CORES=$(NUM_CORES) $(SCRATCH_ARGS) $(DEPTH_ARGS)
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+# Environment of the flow's own OpenROAD scripts
+FLOW_ENV = VARDE_ROOT=$(CURDIR) VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) VARDE_BUILD=$(CURDIR)/$(BUILD) \
+  VARDE_RESULTS=$(CURDIR)/$(RESULTS) VARDE_REPORTS=$(CURDIR)/$(REPORTS)
+
+# Stage inputs, compared by content (scripts/stamp.sh)
+FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
+SYNTH_INPUTS  := $(SOURCES) flow/varde_hlr/config.mk constraints/varde_hlr_flow.sdc \
+                 constraints/varde_hlr_common.sdc $(WITHDRAWN) scripts/setup_kit.py
+FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow/varde_hlr/floorplan_post.tcl \
+                 flow/varde_hlr/floorplan.tcl flow/varde_hlr/tapcell.tcl flow/varde_hlr/pdn.tcl \
+                 flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
+GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
+DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_post.tcl $(FLOW_LIB)
+
+.PHONY: all help setup synth floorplan place gp ci check-floorplan place-timing signoff-early tests layout-png depth-counts \
+        test-withdrawn test-flow-check test-check-floorplan clean-flow FORCE
+FORCE:
+
+all: place
+
+help:
+	@echo "make setup            macro list from the installed SRAM kit, withdrawn shapes refused"
+	@echo "make synth            synthesis, netlist checked for withdrawn macros, cells counted"
+	@echo "make floorplan        core from the synthesized area, macros, scan flops, keep-outs, grid"
+	@echo "make place            pins, global placement, scan chains, repair, detailed placement, placed timing"
+	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
+	@echo "make check-floorplan  floorplan and scan check of the placed design"
+	@echo "make signoff-early    signoff run --early on the globally placed database"
+	@echo "make layout-png       picture of the placed layout"
+	@echo "make depth-counts     synthesized cell counts at merge queue depths 4, 8 and 16"
+	@echo "make tests            the checks' own tests on planted faults"
+	@echo "Variables: SCRATCH=1 (scratch top), MERGE_QUEUE_DEPTH=4..16"
+
+# Stamps
+$(STAMPS)/params.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" | cmp -s - $@ || echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" > $@
+$(STAMPS)/synth.in: $(STAMPS)/params.txt FORCE
+	@test -n "$(SOURCES)" || { echo "no RTL: $(if $(filter 1,$(SCRATCH)),build/flow_scratch/rtl,rtl)/*.sv is empty"; exit 1; }
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(STAMPS)/params.txt
+$(STAMPS)/fp.in: FORCE
+	@scripts/stamp.sh $@ $(FP_INPUTS)
+$(STAMPS)/gp.in: FORCE
+	@scripts/stamp.sh $@ $(GP_INPUTS)
+$(STAMPS)/dp.in: FORCE
+	@scripts/stamp.sh $@ $(DP_INPUTS)
+
+# Macro list
+setup: $(KIT_MK)
+$(KIT_MK): $(STAMPS)/synth.in
+	$(PYTHON) scripts/setup_kit.py --withdrawn $(WITHDRAWN) --out $(BUILD)/kit $(SOURCES)
+	@touch $@
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.in $(KIT_MK)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_2_yosys.v $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
+	$(PYTHON) scripts/synth_count.py $(REPORTS)/synth_stat.txt $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_count.txt
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/fp.in
+	$(ORFS) do-floorplan
+
+# Placement
+gp: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/gp.in
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/dp.in
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $@ $(BUILD)/placed.odb
+
+place-timing: $(REPORTS)/place_timing.txt
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc
+	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
+	@mv $(REPORTS)/place_timing.tmp $@
+	@sed -n '/^== summary/,/^== end summary/p' $@
+
+# CI flow through global placement, then the checks
+ci: $(RESULTS)/3_3_place_gp.odb
+	@for mode in func shift; do \
+	  $(FLOW_ENV) VARDE_MODE=$$mode VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/flow_check.tcl 2>&1 \
+	    | tee $(LOGS)/flow_check_$$mode.log | grep -E '^(PASS|FAIL|FLOW CHECK|Error)'; \
+	  grep -q '^FLOW CHECK: PASS' $(LOGS)/flow_check_$$mode.log; done
+	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb --build $(BUILD) --stage gp
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_place.odb --build $(BUILD) --stage place
+
+# Early sign-off on the globally placed database
+signoff-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/varde_hlr.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early
+
+# Picture of the placed layout
+layout-png: $(RESULTS)/3_place.odb
+	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/layout_png.tcl 2>&1 | grep -E 'layout_png|ERROR|Error'
+	@test -s $(BUILD)/placed.png
+
+# Synthesized cell counts by merge queue depth, each in a build of its own
+depth-counts: $(KIT_MK)
+	@for depth in 4 8 16; do \
+	  echo "depth-counts: synthesizing at merge queue depth $$depth"; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
+	    WORK_HOME=$(CURDIR)/$(BUILD)/depth$$depth VARDE_ROOT=$(CURDIR) VARDE_SOURCES="$(abspath $(SOURCES))" \
+	    VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) NUM_CORES=$(NUM_CORES) VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$$depth \
+	    synth > $(BUILD)/depth$$depth.log 2>&1 || { tail -20 $(BUILD)/depth$$depth.log; exit 1; }; \
+	  $(PYTHON) scripts/synth_count.py $(BUILD)/depth$$depth/results/ihp-sg13g2/varde_hlr/base/1_2_yosys.v \
+	    | grep -E '^(cells|buffers|flops|cell_area)' | sed "s/^/depth $$depth: /"; \
+	done
+
+# Tests of the checks on planted faults
+tests: test-withdrawn test-flow-check test-check-floorplan
+test-withdrawn:
+	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
+	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
+	@if $(PYTHON) scripts/setup_kit.py --withdrawn $(WITHDRAWN) --out /tmp/varde_withdrawn_test tests/cases/withdrawn_ref/netlist.v; \
+	  then echo "test-withdrawn: FAIL, setup_kit took the planted reference"; exit 1; fi
+	@$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/clean.v >/dev/null
+	@echo "test-withdrawn: PASS (both checks fired on the planted case, the clean case passed)"
+
+test-flow-check: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(BUILD)/tests
+	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< VARDE_OUT=$(CURDIR)/$(BUILD)/tests/bad_gp.odb \
+	  $(OPENROAD) tests/cases/flow_check_bad/mutate.tcl
+	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$(BUILD)/tests/bad_gp.odb VARDE_SDC=tests/cases/flow_check_bad/func.sdc \
+	  $(OPENROAD) scripts/flow_check.tcl > $(BUILD)/tests/flow_check_bad.log 2>&1 || true
+	@grep -E '^(PASS|FAIL)' $(BUILD)/tests/flow_check_bad.log
+	@for item in sdc_func constrained_func macros_legal supplies_connected; do \
+	  grep -q "^FAIL $$item" $(BUILD)/tests/flow_check_bad.log || { echo "test-flow-check: FAIL, $$item did not fire"; exit 1; }; done
+	@! grep -q '^FLOW CHECK: PASS' $(BUILD)/tests/flow_check_bad.log
+	@echo "test-flow-check: PASS (unmatched name, unconstrained port, overlapping macros and open supply each failed)"
+
+test-check-floorplan: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/tests
+	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$(RESULTS)/3_place.odb VARDE_OUT=$(CURDIR)/$(BUILD)/tests/bad_place.odb \
+	  $(OPENROAD) tests/cases/floorplan_bad/mutate.tcl
+	@if $(PYTHON) scripts/check_floorplan.py --db $(BUILD)/tests/bad_place.odb --build $(BUILD) --stage place \
+	  > $(BUILD)/tests/check_floorplan_bad.log 2>&1; then \
+	  echo "test-check-floorplan: FAIL, the bad database passed"; exit 1; fi
+	@grep -E '^(FAIL|ERROR)' $(BUILD)/tests/check_floorplan_bad.log
+	@for item in macro_rows pin_sides scan_chains; do \
+	  grep -q "^FAIL $$item" $(BUILD)/tests/check_floorplan_bad.log || { echo "test-check-floorplan: FAIL, $$item did not fire"; exit 1; }; done
+	@echo "test-check-floorplan: PASS (the check failed on the mutated database)"
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/kit
+
+# Simulation

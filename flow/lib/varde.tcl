@@ -1,0 +1,232 @@
+# Varde-HLR flow library
+
+# ORFS sources hooks inside a procedure, so everything shared lives in ::varde.
+namespace eval ::varde {
+  variable sram_pattern {RM_IHPSG13_1P_*_c2_bm_bist}
+
+  # Macro rows north to south, wrappers west to east, and where their pins must face
+  variable rows {
+    north  south {u_ratio_a0 u_ratio_b0 u_ratio_a1 u_ratio_b1}
+    middle south {u_linebuf.u_bank_even u_linebuf.u_bank_odd}
+    south  north {u_st0 u_st1 u_eq0 u_eq1}
+  }
+
+  # Flops and their scan twins
+  variable scan_twin {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  }
+}
+
+proc ::varde::block {} { return [ord::get_db_block] }
+proc ::varde::dbu {} { return [[::varde::block] getDbUnitsPerMicron] }
+proc ::varde::um {v} { return [expr {double($v) / [::varde::dbu]}] }
+proc ::varde::to_dbu {v} { return [expr {round($v * [::varde::dbu])}] }
+
+proc ::varde::env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  if {$default eq ""} { error "varde: environment variable $name is not set" }
+  return $default
+}
+
+proc ::varde::rect_um {rect} {
+  return [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
+}
+proc ::varde::core_um {} { return [rect_um [[block] getCoreArea]] }
+proc ::varde::die_um {} { return [rect_um [[block] getDieArea]] }
+
+proc ::varde::is_sram {inst} {
+  variable sram_pattern
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "BLOCK" && [string match $sram_pattern [$master getName]]}]
+}
+
+proc ::varde::macros {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} { lappend found $inst }
+  }
+  return $found
+}
+
+proc ::varde::find_macro {wrapper} {
+  set hits {}
+  foreach inst [macros] {
+    if {[$inst getName] eq "$wrapper.u_macro" && [is_sram $inst]} { lappend hits $inst }
+  }
+  if {[llength $hits] != 1} {
+    error "varde: expected one $::varde::sram_pattern instance named $wrapper.u_macro, found [llength $hits]"
+  }
+  return [lindex $hits 0]
+}
+
+# Edge of the master that holds every signal pin, from its LEF
+proc ::varde::pin_edge {master} {
+  set w [$master getWidth]; set h [$master getHeight]
+  set near {bottom 0 top 0 left 0 right 0}
+  set total 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        incr total
+        set d [dict create bottom [$box yMin] top [expr {$h - [$box yMax]}] left [$box xMin] right [expr {$w - [$box xMax]}]]
+        set best [lindex [lsort -stride 2 -index 1 -integer $d] 0]
+        dict incr near $best
+      }
+    }
+  }
+  foreach edge {bottom top left right} {
+    if {[dict get $near $edge] == $total && $total > 0} { return $edge }
+  }
+  error "varde: signal pins of [$master getName] are not all on one edge ($near)"
+}
+
+proc ::varde::orient_facing {master facing} {
+  set edge [pin_edge $master]
+  set table {
+    bottom {south R0 north MX}
+    top    {south MX north R0}
+  }
+  if {![dict exists $table $edge $facing]} { error "varde: no orientation puts the $edge pins of [$master getName] $facing" }
+  return [dict get $table $edge $facing]
+}
+
+proc ::varde::pins_facing {inst} {
+  set edge [pin_edge [$inst getMaster]]
+  set orient [$inst getOrient]
+  set map {
+    R0   {bottom south top north left west right east}
+    MX   {bottom north top south left west right east}
+    MY   {bottom south top north left east right west}
+    R180 {bottom north top south left east right west}
+  }
+  if {![dict exists $map $orient]} { return "unknown($orient)" }
+  return [dict get $map $orient $edge]
+}
+
+proc ::varde::macro_rows {} {
+  variable rows
+  set out {}
+  foreach {row facing wrappers} $rows {
+    set insts {}
+    foreach w $wrappers { lappend insts [find_macro $w] }
+    lappend out [list $row $facing $insts]
+  }
+  return $out
+}
+
+proc ::varde::row_span {insts} {
+  set lx 1e12; set ly 1e12; set ux -1e12; set uy -1e12
+  foreach inst $insts {
+    lassign [rect_um [$inst getBBox]] a b c d
+    set lx [expr {min($lx, $a)}]; set ly [expr {min($ly, $b)}]
+    set ux [expr {max($ux, $c)}]; set uy [expr {max($uy, $d)}]
+  }
+  return [list $lx $ly $ux $uy]
+}
+
+# Logic bands between the placed rows, and the free spans east of them
+proc ::varde::bands {} {
+  lassign [core_um] clx cly cux cuy
+  foreach r [macro_rows] {
+    lassign $r row facing insts
+    set span($row) [row_span $insts]
+  }
+  set gap [env VARDE_MACRO_GAP 20]
+  return [dict create \
+    band_a [list [lindex $span(south) 3] [lindex $span(middle) 1]] \
+    band_b [list [lindex $span(middle) 3] [lindex $span(north) 1]] \
+    north_free [list [expr {[lindex $span(north) 2] + $gap}] $cux] \
+    south_free [list [expr {[lindex $span(south) 2] + $gap}] $cux] \
+    middle_free [list [expr {[lindex $span(middle) 2] + $gap}] $cux]]
+}
+
+proc ::varde::bterm_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "varde: no port $name" }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    if {$net eq "NULL"} { set net [[block] findNet $name] }
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc ::varde::iterm_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set base "[$inst getName]_$pin"
+    set name $base
+    set i 0
+    while {[[block] findNet $name] ne "NULL"} { set name "${base}_[incr i]" }
+    set net [odb::dbNet_create [block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc ::varde::is_scan_flop {inst} {
+  return [string match {sg13g2_sdf*} [[$inst getMaster] getName]]
+}
+
+# Clock port behind a clock pin, through gates, buffers and inverters
+proc ::varde::clock_root {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return [list "" $inversions] }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $inversions] }
+    }
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} { set driver $it; break }
+    }
+    if {$driver eq ""} { return [list "" $inversions] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match {sg13g2_*lgcp*} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match {sg13g2_inv_*} $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $inversions]
+    }
+  }
+  return [list "" $inversions]
+}
+
+# Flops that sample another domain, a port or a constant directly. These are the first
+# stages of hlr_sync and hlr_reset_sync, found by structure.
+proc ::varde::first_stages {flops domains} {
+  set first {}
+  foreach inst $flops {
+    set d [[$inst findITerm D] getNet]
+    if {$d eq "NULL"} continue
+    set name [$inst getName]
+    set mine [dict get $domains $name]
+    set why ""
+    foreach bterm [$d getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set why "port [$bterm getName]" }
+    }
+    foreach it [$d getITerms] {
+      if {![$it isOutputSignal]} continue
+      set drv [$it getInst]
+      set m [[$drv getMaster] getName]
+      if {[string match {sg13g2_tie*} $m]} { set why "constant ($m)" }
+      if {[dict exists $domains [$drv getName]] && [dict get $domains [$drv getName]] ne $mine} {
+        set why "[dict get $domains [$drv getName]] register [$drv getName]"
+      }
+    }
+    if {$why ne ""} { dict set first $name $why }
+  }
+  return $first
+}

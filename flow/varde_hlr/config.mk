@@ -1,0 +1,68 @@
+# Varde-HLR flow settings
+
+# The top-level Makefile sets VARDE_ROOT, VARDE_SOURCES, VARDE_KIT_MK and WORK_HOME.
+export DESIGN_NAME     = varde_hlr
+export DESIGN_NICKNAME = varde_hlr
+export PLATFORM        = ihp-sg13g2
+
+export VARDE_FLOW = $(VARDE_ROOT)/flow/varde_hlr
+export VARDE_LIB  = $(VARDE_ROOT)/flow/lib
+
+include $(VARDE_KIT_MK)
+
+# Design and views
+export VERILOG_FILES   = $(VARDE_SOURCES)
+export SDC_FILE        = $(VARDE_ROOT)/constraints/varde_hlr_flow.sdc
+export VARDE_SDC       = $(VARDE_ROOT)/constraints/varde_hlr_flow.sdc
+export ADDITIONAL_LEFS = $(VARDE_MACRO_LEFS)
+export ADDITIONAL_GDS  = $(VARDE_MACRO_GDS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VARDE_MACRO_SLOW_LIBS)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VARDE_MACRO_FAST_LIBS)
+
+# Synthesis maps at the slow corner, where setup is judged
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# Floorplan
+export PRE_FLOORPLAN_TCL     = $(VARDE_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL    = $(VARDE_FLOW)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL   = $(VARDE_FLOW)/floorplan.tcl
+export VARDE_UTILIZATION     = 0.52
+export VARDE_ASPECT          = 2.0
+export VARDE_PLACE_ALLOWANCE = 0.05
+export VARDE_TREE_ALLOWANCE  = 0.18
+export VARDE_DIE_MARGIN      = 25
+export VARDE_MACRO_GAP       = 20
+export VARDE_MACRO_HALO      = 10
+export MAKE_TRACKS           = $(VARDE_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL         = $(VARDE_FLOW)/fastroute.tcl
+export TAPCELL_TCL           = $(VARDE_FLOW)/tapcell.tcl
+export PDN_TCL               = $(VARDE_FLOW)/pdn.tcl
+export PLACE_SITE            = CoreSite
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+
+# Placement
+# Scan is stitched after global placement, so the placer is not timing driven there.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_IO_PLACEMENT_TCL   = $(VARDE_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL  = $(VARDE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(VARDE_FLOW)/place_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(VARDE_FLOW)/place_post.tcl
+export VARDE_SCAN_CHAINS_CLK  = 7
+export VARDE_SCAN_CHAINS_PCLK = 1
+
+# Clock tree and routing
+export HOLD_SLACK_MARGIN      = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_GLOBAL_ROUTE_TCL   = $(VARDE_FLOW)/grt_adjust.tcl
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

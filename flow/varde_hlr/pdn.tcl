@@ -1,0 +1,39 @@
+# Power grid
+
+source $::env(VARDE_LIB)/varde.tcl
+
+# Connect the cells and the SRAM supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid with pins on TopMetal2
+# TM2.bR wants 5 um between TopMetal2 lines over 5 um wide that run side by side for
+# 50 um, so the 5 um ring keeps 5 um between its lines and the straps stay under 5 um.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 5.0 -core_offsets 4.5
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+
+# Metal5 straps every 16 rows, each centred on a rail of its own net
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 60.48 -offset 2.98 -spacing 2.18 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+
+# pdngen wants the rails joined to Metal5 (else PDN-0179). Along a rail that join becomes
+# one via array the width of the core, a wall across Metal2 to Metal4: keep it to single cuts.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_rows 1 -max_columns 1
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grid: Metal5 across the Metal4 pins
+# A pair every 25 um puts two VDD straps over the 38.8 um of VDD! at the pin edge.
+set srams [lsort -unique [lmap inst [::varde::macros] {[$inst getMaster] getName}]]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 25.0 -offset 6.0 -spacing 8.5
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

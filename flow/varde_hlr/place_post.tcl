@@ -1,0 +1,3 @@
+# Supplies of new cells
+
+global_connect

@@ -1,0 +1,7 @@
+# Scan chains
+
+source $::env(VARDE_LIB)/scan.tcl
+::varde::scan_stitch
+
+# Connect the supplies of the port buffers
+global_connect

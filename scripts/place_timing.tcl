@@ -1,0 +1,79 @@
+# Placed timing
+
+# The placed database with the func SDC and placement parasitics, judged at the slow
+# corner. The Makefile renames place_timing.tmp to place_timing.txt.
+
+source [file join [file dirname [info script]] .. flow lib session.tcl]
+
+::varde::open_db [::varde::env VARDE_DB]
+estimate_parasitics -placement
+
+set out [file join [::varde::env VARDE_REPORTS] place_timing.tmp]
+set period 8.51
+set target [expr {-0.05 * $period}]
+
+proc slack_of {scene kind} {
+  set paths [find_timing_paths -path_delay $kind -scenes [get_scenes $scene] -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set wns_slow [slack_of slow max]
+set wns_fast [slack_of fast max]
+set whs_fast [slack_of fast min]
+set whs_slow [slack_of slow min]
+
+set f [open $out w]
+puts $f "== summary (placement parasitics, func SDC)"
+puts $f "database           [::varde::env VARDE_DB]"
+puts $f "instances          [llength [[ord::get_db_block] getInsts]]"
+puts $f [format "setup WNS slow     %.3f ns (target >= %.3f ns, 5%% of %.2f)" $wns_slow $target $period]
+puts $f [format "setup WNS fast     %.3f ns" $wns_fast]
+puts $f [format "hold  WNS fast     %.3f ns (before the tree: no hold repair yet)" $whs_fast]
+puts $f [format "hold  WNS slow     %.3f ns" $whs_slow]
+puts $f "verdict            [expr {$wns_slow >= $target ? "MET" : "MISSED"}] (slow-corner setup against -5% of the period)"
+puts $f "== end summary"
+close $f
+
+# The worst paths, one per endpoint, start to end.
+set f [open $out a]
+puts $f "\n== worst setup paths at the slow corner (one per endpoint)"
+puts $f [format "%9s  %-8s %-8s %s" slack from_clk to_clk "startpoint -> endpoint"]
+foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 40 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+  set sc [get_property $p startpoint_clock]; set ec [get_property $p endpoint_clock]
+  puts $f [format "%9.3f  %-8s %-8s %s -> %s" [get_property $p slack] \
+    [expr {$sc eq "" ? "-" : [get_name $sc]}] [expr {$ec eq "" ? "-" : [get_name $ec]}] \
+    [get_full_name [get_property $p startpoint]] [get_full_name [get_property $p endpoint]]]
+}
+close $f
+
+# Violations by unit of the endpoint
+set units {}
+foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 100000 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
+  set end [get_full_name [get_property $p endpoint]]
+  set unit [expr {[regexp {^(u_[A-Za-z0-9_]+)\.} $end -> u] ? $u : "top"}]
+  set slack [get_property $p slack]
+  if {![dict exists $units $unit]} { dict set units $unit [list 0 0.0 $slack] }
+  lassign [dict get $units $unit] n tns worst
+  dict set units $unit [list [incr n] [expr {$tns + $slack}] [expr {min($worst, $slack)}]]
+}
+set f [open $out a]
+puts $f "\n== setup violations by unit of the endpoint, slow corner"
+puts $f [format "%-16s %9s %12s %10s" unit endpoints "tns (ns)" "wns (ns)"]
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] n tns worst
+  puts $f [format "%-16s %9d %12.2f %10.3f" $unit $n $tns $worst]
+}
+close $f
+
+# Everything else straight from OpenSTA, appended.
+puts "writing $out"
+report_tns -digits 3 >> $out
+report_worst_slack -max -digits 3 >> $out
+report_worst_slack -min -digits 3 >> $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
+report_checks -path_delay max -scenes [get_scenes slow] -format end -group_path_count 40 >> $out
+report_checks -path_delay max -scenes [get_scenes slow] -group_path_count 10 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 3 >> $out
