@@ -1,0 +1,163 @@
+// Pass-1 line buffer
+
+module hlr_linebuf (
+  input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic        rd_valid,
+  input  logic [9:0]  rd_word,
+
+  input  logic        s1_valid,
+  input  logic        s1_marker,
+  input  logic        s1_row_first,
+  input  logic        s1_row_last,
+  input  logic        s1_row0,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]  s1_x,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [31:0] win_prev_b,
+  output logic [63:0] win_cur,
+  output logic [31:0] win_next_a,
+  output logic [1:0]  win_next_b_flags,
+
+  input  logic        wr_valid,
+  input  logic [9:0]  wr_word,
+  input  logic [63:0] wr_data,
+  output logic        busy
+);
+
+  // Two entries per bank are enough with busy raised on a full queue. The writes still in
+  // flight then alternate between the banks, and the reads leave each bank a free cycle
+  // between two of them, so a full queue never takes another write.
+  localparam int QUEUE_DEPTH = 2;
+
+  // Absent pixels read as unclipped and counted, and the absent flags of word x + 1 as 0
+  localparam logic [31:0] ABSENT_PIXEL = 32'h4000_0000;
+  localparam logic [63:0] ABSENT_WORD  = 64'h0000_0001_4000_0000;
+  localparam logic [63:0] ABSENT_NEXT  = 64'h0000_0000_4000_0000;
+
+  // Unpack a pixel from its half of a line-buffer word
+  function automatic logic [31:0] pixel_a(input logic [31:0] half);
+    return {half[31:30], half[20:0], half[29:21]};
+  endfunction
+
+  function automatic logic [31:0] pixel_b(input logic [31:0] half);
+    return {half[1:0], half[31:11], half[10:2]};
+  endfunction
+
+  // Banks with their write queues
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][8:0]  bank_addr;
+  logic [1:0][63:0] bank_wdata;
+  logic [1:0][63:0] bank_rdata;
+  logic [1:0]       queue_full_next;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_queue
+    logic read_here;
+    logic write_here;
+    logic queued;
+    logic enqueue;
+    logic dequeue;
+    logic [1:0] count;
+    logic [1:0] count_next;
+    logic [QUEUE_DEPTH-1:0][8:0]  entry_addr;
+    logic [QUEUE_DEPTH-1:0][63:0] entry_data;
+
+    assign read_here  = rd_valid && (rd_word[0] == bank[0]);
+    assign write_here = wr_valid && (wr_word[0] == bank[0]);
+    assign queued     = (count != 2'd0);
+
+    // Let the read win and park the write behind older ones
+    assign enqueue = write_here && (read_here || queued);
+    assign dequeue = !read_here && queued;
+
+    assign bank_enable[bank] = read_here || queued || write_here;
+    assign bank_write[bank]  = !read_here;
+    assign bank_addr[bank]   = read_here ? rd_word[9:1] : (queued ? entry_addr[0] : wr_word[9:1]);
+    assign bank_wdata[bank]  = queued ? entry_data[0] : wr_data;
+
+    assign count_next = count + 2'(enqueue) - 2'(dequeue);
+    assign queue_full_next[bank] = (count_next == 2'(QUEUE_DEPTH));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count_next;
+      end
+    end
+
+    // Shift the queue toward its head
+    always_ff @(posedge clk) begin
+      if (dequeue) begin
+        entry_addr[0] <= entry_addr[1];
+        entry_data[0] <= entry_data[1];
+      end
+      if (enqueue) begin
+        entry_addr[count_next - 2'd1] <= wr_word[9:1];
+        entry_data[count_next - 2'd1] <= wr_data;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> (count < 2'(QUEUE_DEPTH) || dequeue));
+  end
+
+  hlr_sram_512x64 u_bank_even (
+    .clk    (clk),
+    .enable (bank_enable[0]),
+    .write  (bank_write[0]),
+    .addr   (bank_addr[0]),
+    .wdata  (bank_wdata[0]),
+    .rdata  (bank_rdata[0])
+  );
+
+  hlr_sram_512x64 u_bank_odd (
+    .clk    (clk),
+    .enable (bank_enable[1]),
+    .write  (bank_write[1]),
+    .addr   (bank_addr[1]),
+    .wdata  (bank_wdata[1]),
+    .rdata  (bank_rdata[1])
+  );
+
+  // Stop the input while a queue is full
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= |queue_full_next;
+    end
+  end
+
+  // Window of the row above
+  logic [63:0] next_word;
+  logic        window_load;
+
+  assign window_load = s1_valid && !s1_marker;
+
+  always_ff @(posedge clk) begin
+    if (window_load) begin
+      win_prev_b <= s1_row_first ? ABSENT_PIXEL : pixel_b(win_cur[63:32]);
+      if (s1_row0) begin
+        win_cur <= ABSENT_WORD;
+      end else if (s1_row_first) begin
+        win_cur <= bank_rdata[0];
+      end else begin
+        win_cur <= next_word;
+      end
+      if (s1_row0 || s1_row_last) begin
+        next_word <= ABSENT_NEXT;
+      end else begin
+        next_word <= s1_x[0] ? bank_rdata[0] : bank_rdata[1];
+      end
+    end
+  end
+
+  assign win_next_a       = pixel_a(next_word[31:0]);
+  assign win_next_b_flags = next_word[33:32];
+
+endmodule
