@@ -464,7 +464,9 @@ module hlr_stats (
     .gated_clk   (cache_clk)
   );
 
-  always_ff @(posedge cache_clk or negedge rst_n) begin
+  // Keep the tag state on the free-running clock so that it resets without a clock edge
+  // through the gate. Only the tags and entries sit behind the gate.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_valid <= '0;
       cache_rank  <= {2'd3, 2'd2, 2'd1, 2'd0};
