@@ -13,7 +13,7 @@ SIM_MODELS  := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
                tb/cells/sg13g2_slgcp_1.v
 SIM_RTL     := $(sort $(wildcard rtl/*.sv))
-SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/varde_hlr_tb.sv
+SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/hlr_bus_if.sv tb/hlr_bench.sv tb/varde_hlr_tb.sv
 SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique -j 4
 
