@@ -557,7 +557,6 @@ module hlr_labeler (
   assign mb_alloc_label           = bundle_alloc_label;
   assign sb_alloc_label           = bundle_alloc_label;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   lb_wr_valid |-> (store_count != 3'(STORE_DEPTH)) || (out_load && store_count == 3'd0) || store_pop);
+  assert property (@(posedge clk) disable iff (!rst_n) !store_push || store_pop || (store_count != 3'(STORE_DEPTH)));
 
 endmodule

@@ -103,7 +103,7 @@ module hlr_linebuf (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> (count < 2'(QUEUE_DEPTH) || dequeue));
+    assert property (@(posedge clk) disable iff (!rst_n) !enqueue || dequeue || (count < 2'(QUEUE_DEPTH)));
   end
 
   hlr_sram_512x64 u_bank_even (

@@ -91,18 +91,15 @@ module hlr_p1_ingress #(
     end
   end
 
+  // Load the beat and the settings whenever ready, so that the late tvalid enables nothing. A
+  // ready input register is empty or passes its beat on in this cycle, and only the settings
+  // taken with a tuser beat are used.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      s0_color_a <= s_pix_tdata[29:0];
-      s0_color_b <= s_pix_tdata[61:32];
-      s0_tlast   <= s_pix_tlast;
-      s0_tuser   <= s_pix_tuser;
-    end
-  end
-
-  // Take the settings with the first beat of a frame
-  always_ff @(posedge clk) begin
-    if (accept && s_pix_tuser) begin
+    if (s_pix_tready) begin
+      s0_color_a     <= s_pix_tdata[29:0];
+      s0_color_b     <= s_pix_tdata[61:32];
+      s0_tlast       <= s_pix_tlast;
+      s0_tuser       <= s_pix_tuser;
       s0_clip_level  <= cfg_clip_level;
       s0_width       <= cfg_width;
       s0_height      <= cfg_height;
@@ -286,16 +283,23 @@ module hlr_p1_ingress #(
   assign frame_end_parity   = parity;
   assign ev_frame_done      = frame_end;
 
-  // Reservations
+  // Reservations, counted without this cycle's acceptance first
   logic [2:0] label_used;
+  logic [3:0] label_base;
   logic [3:0] label_next;
+  logic [MERGE_BITS+1:0] merge_base;
   logic [MERGE_BITS+1:0] merge_next;
+  logic [5:0] stats_base;
   logic [5:0] stats_next;
 
-  assign label_next = {1'b0, label_used} + {3'b0, accept} - {3'b0, lbl_release} - {3'b0, s0_drop};
-  assign merge_next = {2'b0, merge_used} + (MERGE_BITS+2)'(accept) + (MERGE_BITS+2)'(s0_marker)
+  assign label_base = {1'b0, label_used} - {3'b0, lbl_release} - {3'b0, s0_drop};
+  assign merge_base = {2'b0, merge_used} + (MERGE_BITS+2)'(s0_marker)
                       - (MERGE_BITS+2)'(merge_release) - (MERGE_BITS+2)'(s0_drop);
-  assign stats_next = {2'b0, stats_used} + 6'(accept) + 6'(s0_marker) - 6'(stats_release) - 6'(s0_drop);
+  assign stats_base = {2'b0, stats_used} + 6'(s0_marker) - 6'(stats_release) - 6'(s0_drop);
+
+  assign label_next = accept ? label_base + 4'd1 : label_base;
+  assign merge_next = accept ? merge_base + (MERGE_BITS+2)'(1) : merge_base;
+  assign stats_next = accept ? stats_base + 6'd1 : stats_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,29 +313,33 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Predict a frame start that will wait in the input register
-  logic s0_valid_next;
-  logic s0_tuser_next;
-  logic hold_next;
+  // Decide ready for both outcomes of this cycle's tvalid, which arrives late
+  logic start_waits;
+  logic idle_hold;
+  logic idle_room;
+  logic accept_room;
+  logic ready_idle;
+  logic ready_accept;
 
-  assign s0_valid_next = accept || (s0_valid && !s0_leave);
-  assign s0_tuser_next = accept ? s_pix_tuser : s0_tuser;
-  assign hold_next = s0_valid_next && s0_tuser_next && (frame_open_next || !bank_free[!parity_next]);
+  assign start_waits = frame_open_next || !bank_free[!parity_next];
+  assign idle_hold   = s0_valid && !s0_leave && s0_tuser && start_waits;
+  assign idle_room   = (label_base < 4'(LABEL_CAPACITY)) && (merge_base < (MERGE_BITS+2)'(MERGE_QUEUE_DEPTH))
+                       && (stats_base < 6'(STATS_CAPACITY));
+  assign accept_room = (label_base < 4'(LABEL_CAPACITY - 1)) && (merge_base < (MERGE_BITS+2)'(MERGE_QUEUE_DEPTH - 1))
+                       && (stats_base < 6'(STATS_CAPACITY - 1));
+  assign ready_idle   = cfg_ready && !lb_busy && idle_room && !idle_hold;
+  assign ready_accept = cfg_ready && !lb_busy && accept_room && !(s_pix_tuser && start_waits);
 
-  // Ready for one more beat after this cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_pix_tready <= 1'b0;
     end else begin
-      s_pix_tready <= cfg_ready && !lb_busy && !hold_next
-                      && (label_next < 4'(LABEL_CAPACITY))
-                      && (merge_next < (MERGE_BITS+2)'(MERGE_QUEUE_DEPTH))
-                      && (stats_next < 6'(STATS_CAPACITY));
+      s_pix_tready <= accept ? ready_accept : ready_idle;
     end
   end
 
   // Check the reservations
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> (!s0_valid || s0_leave));
+  assert property (@(posedge clk) disable iff (!rst_n) !s_pix_tready || !s0_valid || s0_leave);
   assert property (@(posedge clk) disable iff (!rst_n) label_next <= 4'(LABEL_CAPACITY));
   assert property (@(posedge clk) disable iff (!rst_n) merge_next <= (MERGE_BITS+2)'(MERGE_QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) stats_next <= 6'(STATS_CAPACITY));
