@@ -443,10 +443,10 @@ module hlr_p2_fill (
   logic [3:0] in_flight_next;
 
   assign pop        = m_rgb_tvalid && m_rgb_tready;
-  assign head_free  = !m_rgb_tvalid || pop;
+  assign head_free  = !m_rgb_tvalid || m_rgb_tready;
   assign spare_pop  = head_free && (spare_count != 4'd0);
   assign spare_push = s6_valid && !(head_free && (spare_count == 4'd0));
-  assign head_load  = spare_pop || (s6_valid && head_free);
+  assign head_load  = (spare_count != 4'd0) || s6_valid;
 
   function automatic logic [3:0] wrap(input logic [3:0] index);
     wrap = (index == 4'(SPARE_DEPTH - 1)) ? 4'd0 : index + 4'd1;
@@ -459,10 +459,8 @@ module hlr_p2_fill (
       spare_read   <= 4'd0;
       spare_write  <= 4'd0;
     end else begin
-      if (head_load) begin
-        m_rgb_tvalid <= 1'b1;
-      end else if (pop) begin
-        m_rgb_tvalid <= 1'b0;
+      if (head_free) begin
+        m_rgb_tvalid <= head_load;
       end
       if (spare_push) begin
         spare_write <= wrap(spare_write);
@@ -474,13 +472,20 @@ module hlr_p2_fill (
     end
   end
 
+  // The output register loads whenever it is free, and its source follows from
+  // registered state alone, so m_rgb_tready drives one gate before the load enables
   always_ff @(posedge clk) begin
-    if (spare_pop) begin
-      {m_rgb_tuser, m_rgb_tlast, m_rgb_tdata} <= spare[spare_read];
-    end else if (head_load) begin
-      {m_rgb_tuser, m_rgb_tlast, m_rgb_tdata} <= {s6_user, s6_last, s6_data};
+    if (head_free) begin
+      {m_rgb_tuser, m_rgb_tlast, m_rgb_tdata} <= (spare_count != 4'd0) ? spare[spare_read]
+                                                                      : {s6_user, s6_last, s6_data};
     end
-    if (spare_push) begin
+  end
+
+  // Write every beat of stage 6 into the free entry at the write index, and let only
+  // the index depend on m_rgb_tready. The entry is free because a beat in stage 6
+  // leaves at most eight others in the spare entries.
+  always_ff @(posedge clk) begin
+    if (s6_valid) begin
       spare[spare_write] <= {s6_user, s6_last, s6_data};
     end
   end
@@ -506,7 +511,7 @@ module hlr_p2_fill (
   // Invariants
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) spare_push |-> (spare_count < 4'(SPARE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) s6_valid |-> (spare_count < 4'(SPARE_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) accept |-> !in_valid || advance);
 
   // A frame start always follows the release of its bank by a cycle or more, so the

@@ -88,8 +88,9 @@ module hlr_resolver (
   logic [1:0]       frame_rebuild;
   logic [1:0][9:0]  frame_labels;
 
-  logic start;
-  logic finish;
+  logic        start;
+  logic        finish;
+  logic [15:0] cycle_count;
 
   assign start = !active && frame_ended[parity] && merge_done[parity] && stats_done[parity]
                  && !ratio_bank_ready[parity];
@@ -172,7 +173,6 @@ module hlr_resolver (
   state_t      state;
   logic [1:0]  wait_count;
   logic [9:0]  label;
-  logic [15:0] cycle_count;
   logic        acc_valid;
   logic [8:0]  acc_label;
   logic [63:0] acc;
@@ -547,18 +547,20 @@ module hlr_resolver (
   assign eq_wdata  = {7'd0, root_label};
 
   // Fold stage A: align the entry with the smaller exponent
-  logic [5:0]  acc_exponent;
-  logic [5:0]  child_exponent;
-  logic        acc_larger;
-  logic [5:0]  exponent_gap;
-  logic [4:0]  count_sum;
+  logic [5:0]       acc_exponent;
+  logic [5:0]       child_exponent;
+  logic [6:0]       child_gap;
+  logic [5:0]       acc_gap;
+  logic             acc_larger;
+  logic [4:0]       count_sum;
   logic [2:0][17:0] acc_mantissa;
   logic [2:0][17:0] child_mantissa;
 
   assign acc_exponent   = acc[59:54];
   assign child_exponent = child[59:54];
-  assign acc_larger     = (acc_exponent >= child_exponent);
-  assign exponent_gap   = acc_larger ? acc_exponent - child_exponent : child_exponent - acc_exponent;
+  assign child_gap      = {1'b0, acc_exponent} - {1'b0, child_exponent};
+  assign acc_gap        = child_exponent - acc_exponent;
+  assign acc_larger     = !child_gap[6];
   assign count_sum      = {1'b0, acc[63:60]} + {1'b0, child[63:60]};
   assign acc_mantissa   = acc[53:0];
   assign child_mantissa = child[53:0];
@@ -569,17 +571,18 @@ module hlr_resolver (
   logic [2:0][18:0] align_small;
   logic             align_round;
 
-  // The smaller operand keeps one fraction bit, so the rounding of align() becomes
-  // the carry-in of the addition in stage B
+  // Shift both entries by their own gap and pick after the shifters, to keep the
+  // exponent compare off the shift path. The smaller operand keeps one fraction bit,
+  // so the rounding of align() becomes the carry-in of the addition in stage B.
   always_ff @(posedge work_clk) begin
     if (fold_a_valid) begin
       align_count    <= count_sum[4] ? 4'd15 : count_sum[3:0];
       align_exponent <= acc_larger ? acc_exponent : child_exponent;
-      align_round    <= (exponent_gap != 6'd0);
+      align_round    <= (acc_exponent != child_exponent);
       for (int channel = 0; channel < 3; channel++) begin
         align_large[channel] <= acc_larger ? acc_mantissa[channel] : child_mantissa[channel];
-        align_small[channel] <= {(acc_larger ? child_mantissa[channel] : acc_mantissa[channel]), 1'b0}
-                                >> exponent_gap[3:0];
+        align_small[channel] <= acc_larger ? ({child_mantissa[channel], 1'b0} >> child_gap[3:0])
+                                           : ({acc_mantissa[channel], 1'b0} >> acc_gap[3:0]);
       end
     end
   end
@@ -629,7 +632,7 @@ module hlr_resolver (
   assert property (@(posedge clk) disable iff (!rst_n) rt_enable && rt_write |-> !ratio_bank_ready[parity]);
   assert property (@(posedge clk) disable iff (!rst_n) active |-> !bank_free[parity]);
   assert property (@(posedge clk) disable iff (!rst_n) frame_start |-> bank_free[frame_start_parity]);
-  assert property (@(posedge clk) disable iff (!rst_n) fold_a_valid |-> (exponent_gap <= 6'd14));
+  assert property (@(posedge clk) disable iff (!rst_n) fold_a_valid |-> (acc_larger ? child_gap <= 7'd14 : acc_gap <= 6'd14));
   assert property (@(posedge clk) disable iff (!rst_n) !(acc_load && fold_c_valid));
   /* verilator lint_on SYNCASYNCNET */
 
