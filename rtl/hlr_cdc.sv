@@ -37,7 +37,7 @@ module hlr_cdc (
 
   // ======================================================================== settings, APB side
 
-  logic        event_ready;
+  logic        apb_settled;
   logic        cfg_request;
   logic        cfg_acknowledge;
   logic        cfg_acknowledge_sync;
@@ -69,10 +69,10 @@ module hlr_cdc (
   // Send a snapshot for a write, once after reset, and while the core waits for one. Sending
   // waits until the APB side has settled after its reset, so that the core has taken any
   // toggle that the reset made before the snapshot changes.
-  assign cfg_idle = (cfg_request == cfg_acknowledge_sync) && event_ready;
+  assign cfg_idle = (cfg_request == cfg_acknowledge_sync) && apb_settled;
   assign cfg_send = cfg_idle && (cfg_write_pending || reg_cfg_written || !core_cfg_seen);
 
-  // The pending flag resets high to send the reset values
+  // Reset the pending flag high, so that the reset values are sent once
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       cfg_request       <= 1'b0;
@@ -92,7 +92,7 @@ module hlr_cdc (
     end
   end
 
-  // Hold the snapshot until the next send; it is never reset, to stay stable through presetn
+  // Hold the snapshot until the next send. It has no reset, so that it stays stable through presetn.
   always_ff @(posedge pclk) begin
     if (cfg_send) begin
       snapshot_clip_level  <= reg_clip_level;
@@ -165,7 +165,7 @@ module hlr_cdc (
   logic        event_request;
   logic        event_acknowledge;
   logic        event_acknowledge_sync;
-  logic        event_ready_sync;
+  logic        apb_settled_sync;
   logic [6:0]  event_collect;
   logic [6:0]  event_sent;
   logic [9:0]  event_label_count;
@@ -186,21 +186,21 @@ module hlr_cdc (
     .q     (event_acknowledge_sync)
   );
 
-  hlr_sync u_sync_event_ready (
+  hlr_sync u_sync_apb_settled (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (event_ready),
-    .q     (event_ready_sync)
+    .d     (apb_settled),
+    .q     (apb_settled_sync)
   );
 
   // Wait after a core reset until the APB side has taken any toggle that the reset made
   assign event_match = (event_acknowledge_sync == event_request);
-  assign event_send  = !event_busy && (core_settle == 4'd15) && event_ready_sync && event_match &&
+  assign event_send  = !event_busy && (core_settle == 4'd15) && apb_settled_sync && event_match &&
                        (event_wait == 3'd0) && (|event_collect);
 
-  // Confirm an acknowledge over two cycles, since the ready flag may arrive one cycle behind it
+  // Confirm an acknowledge over two cycles, since the settled flag may arrive one cycle behind it
   assign event_done  = event_busy && event_matched && event_match;
-  assign event_retry = event_doubt || !event_ready_sync;
+  assign event_retry = event_doubt || !apb_settled_sync;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -216,7 +216,7 @@ module hlr_cdc (
         event_doubt   <= 1'b0;
       end else if (event_done) begin
         event_busy <= 1'b0;
-      end else if (event_busy && !event_ready_sync) begin
+      end else if (event_busy && !apb_settled_sync) begin
         event_doubt <= 1'b1;
       end
     end
@@ -258,7 +258,7 @@ module hlr_cdc (
 
   logic       event_request_sync;
   logic       event_request_seen;
-  logic [1:0] event_settle;
+  logic [1:0] apb_settle;
   logic       event_capture;
 
   hlr_sync u_sync_event_request (
@@ -268,21 +268,21 @@ module hlr_cdc (
     .q     (event_request_sync)
   );
 
-  // Take the request state as found after reset, and report ready to the core
-  assign event_capture = event_ready && (event_request_sync != event_request_seen);
+  // Take the request state as found after reset, and report to the core once settled
+  assign event_capture = apb_settled && (event_request_sync != event_request_seen);
 
   // Acknowledge at the edge that takes the events into IRQ_STATUS, so that an APB reset
   // before that edge leaves the transfer unacknowledged and the core sends it again
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      event_settle       <= 2'd0;
-      event_ready        <= 1'b0;
+      apb_settle       <= 2'd0;
+      apb_settled        <= 1'b0;
       event_request_seen <= 1'b0;
       event_acknowledge  <= 1'b0;
       apb_events_valid   <= 1'b0;
     end else begin
-      event_settle       <= {event_settle[0], 1'b1};
-      event_ready        <= event_settle[1];
+      apb_settle       <= {apb_settle[0], 1'b1};
+      apb_settled        <= apb_settle[1];
       event_request_seen <= event_request_sync;
       event_acknowledge  <= event_request_seen;
       apb_events_valid   <= event_capture;
