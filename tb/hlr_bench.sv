@@ -884,7 +884,7 @@ package hlr_bench_pkg;
         $display("%s: %0d errors", test_name, errors);
         $display("BENCH FAIL");
       end
-      $finish;
+      $finish(0);
     endfunction
 
     // Runs
@@ -1002,6 +1002,7 @@ package hlr_bench_pkg;
 
       // Long stretches, on each output and on both
       for (int stretch = 0; stretch < 3; stretch++) begin
+        longint replay_stalls;
         label_sink.ready_script.delete();
         output_sink.ready_script.delete();
         for (int i = 0; i < 900; i++) begin
@@ -1009,13 +1010,18 @@ package hlr_bench_pkg;
           label_sink.ready_script.push_back(!(low && stretch != 1));
           output_sink.ready_script.push_back(!(low && stretch != 0));
         end
-        stalls = pixel_source.stall_cycles;
+        stalls        = pixel_source.stall_cycles;
+        replay_stalls = replay_source.stall_cycles;
         frame_and_replay(highlight_image(128, 4, 900, 10));
         frame_and_replay(highlight_image(128, 4, 900, 10));
         wait_streams();
-        note($sformatf("stretch %0d: %0d s_pix stall cycles", stretch, pixel_source.stall_cycles - stalls));
-        if (stretch != 1 && pixel_source.stall_cycles == stalls) begin
-          fail("s_pix_tready never dropped while m_lbl_tready was held low");
+        note($sformatf("stretch %0d: %0d s_pix and %0d s_rpl stall cycles", stretch, pixel_source.stall_cycles - stalls,
+                       replay_source.stall_cycles - replay_stalls));
+        if (stretch != 1 && pixel_source.stall_cycles - stalls < 100) begin
+          fail("s_pix_tready did not hold the pixel stream while m_lbl_tready was low");
+        end
+        if (stretch != 0 && replay_source.stall_cycles - replay_stalls < 100) begin
+          fail("s_rpl_tready did not hold the replay stream while m_rgb_tready was low");
         end
       end
 

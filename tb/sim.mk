@@ -17,7 +17,7 @@ SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/hlr_bus_if.sv tb/hlr_bench.sv
 SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique -j 4
 
-.PHONY: sim sim-build sim-depths reset-x $(addprefix sim-,$(SIM_TESTS))
+.PHONY: sim sim-build sim-depths reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
 
 # Build one bench per merge queue depth
 $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.mk
@@ -29,7 +29,7 @@ $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.
 
 sim-build: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
 
-# Run one test and judge it by its last line, as sign-off does
+# Run one test and judge it by its last line before the simulator's own report
 define sim_run
 	@echo "sim: $(1) at depth $(2)"
 	@start=$$(date +%s.%N); \
@@ -37,7 +37,7 @@ define sim_run
 	  > $(SIM_BUILD)/$(1)_d$(2).log 2>&1; status=$$?; \
 	end=$$(date +%s.%N); \
 	grep -E '^(FIGURE|ERROR)' $(SIM_BUILD)/$(1)_d$(2).log | head -20; \
-	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_BUILD)/$(1)_d$(2).log)" = "BENCH PASS" ] && \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_BUILD)/$(1)_d$(2).log | tail -n 1)" = "BENCH PASS" ] && \
 	   ! grep -q 'BENCH FAIL' $(SIM_BUILD)/$(1)_d$(2).log; then \
 	  echo "sim: $(1) at depth $(2) PASS in $$(echo "$$end - $$start" | bc) s"; \
 	else \
@@ -59,9 +59,10 @@ sim: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
 	[ $$failed -eq 0 ]
 
 # The full-rate test at every merge queue depth
-sim-depths: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/Vvarde_hlr_tb)
-	$(foreach depth,$(SIM_DEPTHS),$(call sim_run,backtoback,$(depth))
-	)
+$(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_BUILD)/depth%/Vvarde_hlr_tb
+	$(call sim_run,backtoback,$*)
+
+sim-depths: $(addprefix sim-depth-,$(SIM_DEPTHS))
 
 # Four-state reset check in Icarus
 reset-x:
