@@ -21,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "varde_hlr_tb",
-    "files": ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/varde_hlr_tb.sv"],
+    "files": [
+      "tb/hlr_model.sv",
+      "tb/hlr_frames.sv",
+      "tb/hlr_bus_if.sv",
+      "tb/hlr_bench.sv",
+      "tb/varde_hlr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -59,8 +81,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/varde_hlr/config.mk",
-    "sdc": ["constraints/varde_hlr_func.sdc"]
+    "sdc": [
+      "constraints/varde_hlr_func.sdc"
+    ]
   },
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
