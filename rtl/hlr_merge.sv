@@ -152,7 +152,6 @@ module hlr_merge #(
 
   // ---------------------------------------------------------------- bundle queue
   // Drop merges equal to a waiting one of the same frame
-
   always_comb begin
     merge_dup = '0;
     for (int j = 0; j < 2; j++) begin
@@ -185,7 +184,6 @@ module hlr_merge #(
   end
 
   // Head bundle, one item at a time: allocation, merge 0, merge 1, end of frame
-
   assign load_block = (n_valid && (n_type == ITEM_EOF)) || (s1_valid && (s1_type == ITEM_EOF));
   assign n_free     = !n_valid || n_go;
   assign head_items = {slot_eof[head], slot_merge[head], slot_alloc[head]} & ~head_taken;
@@ -226,13 +224,9 @@ module hlr_merge #(
     end
   end
 
-  // ---------------------------------------------------------------- stages
-  // N holds the next item and prefetches its first unknown label. S1 finds both roots,
-  // S2 links them, writes the table and updates the root cache.
-
   // ---------------------------------------------------------------- S2 link
-  // An allocation carries its label as both roots, so it writes itself as parent.
-
+  // N holds the next item and prefetches its first unknown label, S1 finds both roots and S2
+  // links them. An allocation carries its label as both roots, so it writes itself as parent.
   assign s2_eof    = s2_valid && (s2_type == ITEM_EOF);
   assign s2_link   = s2_valid && (s2_type == ITEM_MERGE) && (s2_root[0] != s2_root[1]);
   assign s2_write  = s2_link || (s2_valid && (s2_type == ITEM_ALLOC));
@@ -250,11 +244,9 @@ module hlr_merge #(
   endfunction
 
   // ---------------------------------------------------------------- read return
-
   assign rd_data = rd2_bank ? eq1_rdata[8:0] : eq0_rdata[8:0];
 
   // ---------------------------------------------------------------- S1 find
-
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       logic       arriving;
@@ -296,12 +288,10 @@ module hlr_merge #(
   assign s1_depart = s1_valid && ((s1_type != ITEM_MERGE) || (s1_resolved == 2'b11));
 
   // Read for a slot that needs one, label a first
-
   assign s1_read      = s1_valid && ((s1_state[0] == FIND_NEED) || (s1_state[1] == FIND_NEED));
   assign s1_read_slot = (s1_state[0] != FIND_NEED);
 
   // ---------------------------------------------------------------- N lookup
-
   assign n_go = n_valid && (!s1_valid || s1_depart);
 
   always_comb begin
@@ -328,6 +318,8 @@ module hlr_merge #(
   assign pf_taken   = n_go && (n_pf_hit != 2'b00);
 
   // ---------------------------------------------------------------- table port
+  // The port is arbitrated from stage registers without a register of its own, so that a
+  // find read costs two cycles. No address is taken from the capture register.
   assign eq_enable = s2_write || s1_read || pf_request;
   assign eq_write  = s2_write;
   assign eq_bank   = s2_write ? s2_parity : (s1_read ? s1_parity : n_parity);
@@ -335,7 +327,6 @@ module hlr_merge #(
   assign eq_wdata  = {7'd0, link_low};
 
   // ---------------------------------------------------------------- stage registers
-
   assign pf_arriving = rd2_valid && rd2_prefetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -387,7 +378,6 @@ module hlr_merge #(
   end
 
   // Root cache order: the labels of the committed item first, then the older entries
-
   always_comb begin
     int fill;
 

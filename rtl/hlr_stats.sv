@@ -238,8 +238,9 @@ module hlr_stats (
   assign x_update = x_valid && (x_type == ITEM_UPDATE);
   assign x_eof    = x_valid && (x_type == ITEM_EOF);
 
-  // A hit, an allocation and the flush wait while the fill stage owns the arithmetic and the
-  // order of use. A miss reads in that cycle, so back-to-back misses take two cycles each.
+  // A hit, an allocation and the flush wait for a fill in progress, which owns the arithmetic
+  // and the LRU order in that cycle. A miss can read meanwhile, so back-to-back misses take
+  // two cycles each.
   assign x_read       = x_update && !x_hit && (x_step == STEP_START);
   assign x_write_back = x_valid && (x_step == STEP_WRITE_BACK);
   assign x_hit_update = x_update && x_hit && !f_valid;
@@ -305,7 +306,6 @@ module hlr_stats (
   assign touch_way = f_valid ? f_way : (x_alloc ? victim_way : x_way);
 
   // Table port: a miss reads first and writes its victim back in the next cycle
-
   always_comb begin
     spill_label = '0;
     for (int i = 0; i < 4; i++) begin
