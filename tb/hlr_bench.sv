@@ -725,7 +725,7 @@ package hlr_bench_pkg;
         fail($sformatf("%s: the run did not cause events %b it was built for", where, required & ~expected));
       end
 
-      // Level of bus.irq once nothing is in flight
+      // Level of irq once nothing is in flight
       if (quiet) begin
         pclocks(2);
         if (bus.irq != ((status[6:0] & shadow_irq_enable) != 0)) begin
@@ -987,7 +987,28 @@ package hlr_bench_pkg;
       configure(128, 4, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Single-bus.cycle drops at every phase of a ten-bus.cycle period
+      // A stopped replay lets pass 1 finish four frames, then holds the fifth until the replay of the first
+      for (int k = 0; k < 5; k++) begin
+        queue_frame(highlight_image(128, 4, 900, 12));
+      end
+      for (int k = 0; k < 4; k++) begin
+        wait_frame(k);
+        wait_labels(model.frames[k]);
+      end
+      clocks(3000);
+      wait_frame(4);
+      if (model.frames[4].sent.size() != 0 || model.frames[4].beats_seen > 1) begin
+        fail($sformatf("pass 1 ran frame 4 (%0d beats in, %0d labels out) before the replay of frame 0",
+                       model.frames[4].beats_seen, model.frames[4].sent.size()));
+      end
+      note("pass 1 holds the fifth frame while no replay comes");
+      for (int k = 0; k < 5; k++) begin
+        queue_replay(model.frames[k], 20);
+      end
+      wait_streams();
+      check_events("after the stopped replay", 7'b0000111);
+
+      // Single-cycle drops at every phase of a ten-cycle period
       for (int phase = 0; phase < 10; phase++) begin
         label_sink.ready_script.delete();
         output_sink.ready_script.delete();
@@ -1604,7 +1625,7 @@ package hlr_bench_pkg;
       end
       check_registers("after writes to unlisted addresses");
 
-      // Events and bus.irq levels
+      // Events and irq levels
       configure(64, 1, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
       image = highlight_image(64, 1, 900, 8);
@@ -1744,7 +1765,7 @@ package hlr_bench_pkg;
       reset_pulse(1'b1, 1'b0, 6, 0);
       release_cycle = bus.cycle;
 
-      // A tuser beat and an APB read in the first bus.cycle after the reset
+      // A tuser beat and an APB read in the first cycle after the reset
       queue_frame(probe_image(64, 8, 850), 40);
       fork
         reg_expect(ADDR_CLIP_LEVEL, 32'd850, "CLIP_LEVEL kept through the core reset");
@@ -1827,11 +1848,32 @@ package hlr_bench_pkg;
       check_events("after the frames that follow the APB reset", 7'b1010111);
     endtask
 
+    // Probe the settings in force, which after an APB reset are the reset values of a 1920-pixel frame
+    task automatic probe_settings(bit apb_reset);
+      int       index;
+      hlr_image image;
+      if (!apb_reset) begin
+        frame_and_replay(probe_image(64, 2, shadow.clip_level));
+        return;
+      end
+      index = model.frames.size();
+      image = probe_image(1920, 2, 1023);
+      queue_beats(image, 0, 992, 1'b1);
+      wait_frame(index);
+      wait_pixels_sent();
+      configure(64, 2, 900, 1, 1'b1);
+      reg_write(ADDR_IRQ_ENABLE, 32'h7f);
+      queue_frame(probe_image(64, 2, 900));
+      wait_frame(index + 1);
+      queue_replay(model.frames[index]);
+      queue_replay(model.frames[index + 1]);
+    endtask
+
     task automatic run_reset_min();
       int       offsets = 8;
       int       clip_level;
       int       index;
-      hlr_image image;
+      hlr_frame traffic;
       string    kinds[3] = '{"rst_n", "presetn", "both"};
 
       note("both resets at their minimum length, alone and together, across a settings transfer");
@@ -1847,37 +1889,53 @@ package hlr_bench_pkg;
         // Traffic in flight, then a settings write and the reset some cycles into its transfer
         index = model.frames.size();
         queue_frame(probe_image(64, 2, shadow.clip_level), 30);
-        if (index > 0 && model.frames[index - 1].ended && model.frames[index - 1].replay_done < 0) begin
-          queue_replay(model.frames[index - 1], 30);
-        end
-        clocks(random.range(0, 80));
+        wait_frame(index);
+        traffic = model.frames[index];
+        clocks(random.range(0, 60));
         clip_level = (shadow.clip_level == 900) ? 820 : 900;
         reg_write(ADDR_CLIP_LEVEL, 32'(clip_level));
         pclocks(offset);
         reset_pulse(core, apb, 2, 2);
         note($sformatf("%s reset %0d cycles into a settings transfer", kinds[kind], offset));
+
+        // A frame that survives the reset is replayed
+        if (!core) begin
+          wait_pixels_sent();
+          queue_replay(traffic);
+        end
         wait_streams();
         wait_core_ready("after a short reset");
-
-        // Probe the settings in force
-        if (!apb) begin
-          frame_and_replay(probe_image(64, 2, shadow.clip_level));
-        end else begin
-          index = model.frames.size();
-          image = probe_image(1920, 2, 1023);
-          queue_beats(image, 0, 992, 1'b1);
-          wait_frame(index);
-          wait_pixels_sent();
-          configure(64, 2, 900, 1, 1'b1);
-          reg_write(ADDR_IRQ_ENABLE, 32'h7f);
-          queue_frame(probe_image(64, 2, 900));
-          wait_frame(index + 1);
-          queue_replay(model.frames[index]);
-          queue_replay(model.frames[index + 1]);
-        end
+        probe_settings(apb);
         wait_streams();
         check_events($sformatf("after the %s reset at offset %0d", kinds[kind], offset));
       end
+
+      // Both clocks stopped while both resets are low
+      queue_frame(probe_image(64, 2, shadow.clip_level), 30);
+      clocks(random.range(10, 60));
+      @(posedge bus.clk);
+      #(1.0);
+      assert_core_reset();
+      assert_apb_reset();
+      clocks(2);
+      pclocks(2);
+      bus.clk_stopped  = 1'b1;
+      bus.pclk_stopped = 1'b1;
+      #(200.0);
+      bus.clk_stopped  = 1'b0;
+      bus.pclk_stopped = 1'b0;
+      pclocks(1);
+      @(posedge bus.clk);
+      #(0.5);
+      release_core_reset();
+      @(posedge bus.pclk);
+      #(0.5);
+      release_apb_reset();
+      note("both resets released after their clocks stopped");
+      wait_core_ready("after the stopped clocks");
+      probe_settings(1'b1);
+      wait_streams();
+      check_events("after the stopped clocks");
     endtask
 
     // Main sequence

@@ -11,6 +11,8 @@ interface hlr_bus_if;
   logic   presetn = 1'b0;
   longint cycle   = 0;
   longint pcycle  = 0;
+  bit     clk_stopped  = 1'b0;
+  bit     pclk_stopped = 1'b0;
 
   // Test and scan
   logic       test_mode = 1'b0;

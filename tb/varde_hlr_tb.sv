@@ -53,18 +53,24 @@ module varde_hlr_tb;
     .irq          (bus.irq)
   );
 
-  // Core clock from the run's period, APB clock at a fixed offset
+  // Core clock from the run's period, APB clock at a fixed offset, each resting low while stopped
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
-      #(clk_period / 2.0) bus.clk = ~bus.clk;
+      #(clk_period / 2.0);
+      if (!bus.clk_stopped || bus.clk) begin
+        bus.clk = ~bus.clk;
+      end
     end
   end
 
   initial begin
     #(3.7);
     forever begin
-      #(pclk_period / 2.0) bus.pclk = ~bus.pclk;
+      #(pclk_period / 2.0);
+      if (!bus.pclk_stopped || bus.pclk) begin
+        bus.pclk = ~bus.pclk;
+      end
     end
   end
 
