@@ -120,8 +120,8 @@ Registers
 ---------
 
 Registers are 32 bits at word addresses. Transfers have no wait state. An
-access to an address that is not listed completes with ``apb_slverr`` high,
-writes nothing and reads 0. A write to a read-only register is ignored
+access to an address that is not listed, or whose two low bits are not 0,
+completes with ``apb_slverr`` high, writes nothing and reads 0. A write to a read-only register is ignored
 without an error. Byte strobes select the bytes that a write changes.
 Fields outside those listed read 0.
 
@@ -146,8 +146,9 @@ address name            access content
 A written width is made even and held to 64 to 1920, and a written height
 to 1 to 2047. The register reads the value that is used.
 
-``CONFIG_BUSY`` is high while a write to ``CTRL``, ``CLIP_LEVEL``,
-``FRAME_SIZE`` or ``MIN_SAMPLES`` has not reached the core yet. A new setting
+``CONFIG_BUSY`` is high from a write to ``CTRL``, ``CLIP_LEVEL``,
+``FRAME_SIZE`` or ``MIN_SAMPLES`` (with any byte strobes) until it has reached
+the core, and after ``presetn`` until the reset values have. A new setting
 applies from the first frame that pass 1 starts after it has reached the
 core. ``CORE_READY`` is high once the core has received the settings after
 its reset, which is when its stream inputs may become ready.
@@ -201,15 +202,17 @@ already in flight                values, and a second one follows with the
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own clock. Each must stay low for at least 2 cycles of its
+The settings and events cross between ``clk`` and ``pclk`` by toggle
+handshakes, which are correct for a ``pclk`` period from 0.5 to 5 times the
+``clk`` period. Each reset is asserted asynchronously and released through a
+two-flop synchronizer of its own clock. Each must stay low for at least 2 cycles of its
 own clock, and its clock may stop while it is low.
 
 ``rst_n`` alone clears the whole core. Every frame in flight is lost, the
 stream outputs drop ``tvalid``, and the stream inputs stay not ready. After
 the release the core asks the register file for a fresh copy of the settings.
 Both stream inputs stay not ready until it arrives (``CORE_READY``), within
-about 4 ``pclk`` and 4 ``clk`` cycles. Pass 1 then waits for a ``tuser``
+about 8 ``pclk`` cycles. Pass 1 then waits for a ``tuser``
 beat, and pass 2 passes replayed frames through until pass-1 frame 0 has
 ended. The registers keep their values, and an event raised before the reset
 may still be reported after it.
@@ -217,7 +220,9 @@ may still be reported after it.
 ``presetn`` alone returns every register to its reset value and clears
 ``IRQ_STATUS``. The reset values are then sent to the core, which uses them
 from its next frame. Streams keep running. An event in flight when the reset
-came is reported after it, so an event is never lost.
+came is reported after it, so an event is never lost, and one whose report
+was not yet acknowledged may be reported twice. A transfer whose access phase
+spans ``presetn`` completes after the reset.
 
 While a domain is in reset, its ports accept nothing. ``apb_ready`` is low
 during ``presetn``, and ``s_pix_tready`` and ``s_rpl_tready`` are low during

@@ -82,7 +82,8 @@ and ``(v + 2^(k-1)) >> k`` otherwise (round half up).
   ``normalize(m + align(u, e), e)``, channel by channel.
 * The resolver adds a child entry ``c`` into its root ``r`` by aligning both to
   ``E = max(e_r, e_c)``:
-  ``normalize(align(m_r, E - e_r) + align(m_c, E - e_c), E)``.
+  ``normalize(align(m_r, E - e_r) + align(m_c, E - e_c), E)``. The counts
+  add and saturate at 15 here too.
 
 The order of the additions is part of the function, because rounding makes
 it matter. Updates are added in stream order. Children are folded in
@@ -309,6 +310,23 @@ the bundles in order on the equivalence bank of their frame:
 The engine keeps the roots of its last four labels in registers, updated on
 every link, so a repeated or chained merge needs no find read. A find read
 costs two cycles, because the macro's word is captured before it is used.
+A merge is compared with every waiting merge of the same frame, including
+the other merge of its own bundle.
+
+The rates below were measured on the merge engine alone, and are the same at
+every queue depth. A line of 1080p60 offers 960 beats in 1,740.7 cycles, so a
+pattern sustains the line rate when it costs at most 1.8 cycles per beat.
+
+=============================================== ================ ============
+pattern                                         cycles           line rate
+=============================================== ================ ============
+one-pixel stripes, a new label linked into the  2.0 per merge,   sustained
+set every other beat                            1.0 per beat
+clipped checkerboard, both labels already in    1.5 per merge    sustained
+one set, one of them in the last request
+first row of a clipped checkerboard (a find     2.5 per merge    stalls,
+read and a link per merge)                                       exact
+=============================================== ================ ============
 
 Border accumulator
 ~~~~~~~~~~~~~~~~~~
@@ -320,7 +338,11 @@ in the cache without a read. An update that misses writes the victim back and
 reads the entry from the table. An update adds into its cache entry in one
 cycle, so updates of one label can follow each other every cycle. At the end
 of the frame every cached entry is written back. Because every update is
-applied to the full entry, the result does not depend on the cache.
+applied to the full entry, the result does not depend on the cache. A miss
+costs two cycles, the least that one port allows for a write-back and a read,
+so a line in which most beats update a label that is not cached stalls. The
+exponent never exceeds 14, so it is held in 4 bits and bits 59:58 of a
+statistics word are 0.
 
 Resolver and divider
 ~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +351,14 @@ The resolver starts on frame *n* when pass 1 has ended it, the merge engine
 and the accumulator have both reported it done, and pass 2 has released ratio
 bank ``n mod 2``. It then owns the equivalence, statistics and ratio banks of
 that parity. The divider divides the two non-reference sums by the reference
-sum together, one quotient bit of each per cycle, in 16 cycles. The budget is
+sum together, one quotient bit of each per cycle, in 16 steps, and a new
+division can start 17 cycles after the last. Flatten and fold run together
+in one ascending pass, which gives the same result as two, because a child's
+root is always a smaller label that has already been flattened. The last
+root's statistics are kept in a register, so a root or a child of that root
+costs 3 cycles. The divide pass fetches the next label while the divider runs.
+511 labels that are all roots resolve in 10,226 cycles (the ``labels511``
+run). The budget is
 20,000 cycles for 511 labels, under 12 line periods of 1080p60 (one line is
 1,740.7 cycles), against 45 lines of vertical blanking. When it is done the
 resolver stores the frame's clip level, geometry, label count and rebuild
