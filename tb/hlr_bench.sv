@@ -12,7 +12,6 @@ package hlr_bench_pkg;
   localparam real    LINE_PERIOD  = 1740.7;
   localparam real    BEAT_RATE    = 0.632;
   localparam longint EVENT_SLACK  = 48;
-  localparam longint RESOLVE_SPAN = 21000;
   localparam int     APB_WAIT_LIMIT = 8;
   localparam int     LABEL_FIFO     = 7;
   localparam int     OUTPUT_FIFO    = 10;
@@ -512,7 +511,6 @@ package hlr_bench_pkg;
     // APB master
     bit     apb_in_use     = 1'b0;
     longint apb_wait_until = 0;
-    int     apb_waits      = 0;
 
 
     task automatic apb_access(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobes,
@@ -547,7 +545,6 @@ package hlr_bench_pkg;
       if (waits > 0 && bus.pcycle > apb_wait_until) begin
         fail($sformatf("APB transfer to %h took %0d wait states", address, waits));
       end
-      apb_waits += waits;
       read_data = bus.apb_rdata;
       error     = bus.apb_slverr;
       if (verbose) begin
@@ -900,7 +897,7 @@ package hlr_bench_pkg;
       for (int k = 0; k < 3; k++) begin
         images[k] = new(1920, 6);
         fill_background(images[k], random, 1000);
-        add_highlights(images[k], random, 1000, 20);
+        add_highlights(images[k], random, 1000, 14);
       end
 
       // Pass-1 frames at line timing, replays one frame later
@@ -928,8 +925,9 @@ package hlr_bench_pkg;
       $display("FIGURE late_lines %0d", pixel_source.late_lines);
       $display("FIGURE p1_start_wait_max %0d", label_sink.start_wait_max);
       $display("FIGURE p2_start_wait_max %0d", output_sink.start_wait_max);
-      note($sformatf("%0d lines, %0d late, %0d stall cycles on s_pix", pixel_source.lines, pixel_source.late_lines,
-                     pixel_source.stall_cycles));
+      note($sformatf("%0d lines, %0d late, %0d stall cycles on s_pix, %0d and %0d frame starts waited in pass 1 and 2",
+                     pixel_source.lines, pixel_source.late_lines, pixel_source.stall_cycles, label_sink.start_waits,
+                     output_sink.start_waits));
       if (label_sink.measured == 0 || output_sink.measured == 0) begin
         fail("no beat was measured for latency");
       end
@@ -948,7 +946,7 @@ package hlr_bench_pkg;
         images[k] = new(1920, 4);
         fill_background(images[k], random, 1000);
         if (!clean[k]) begin
-          add_highlights(images[k], random, 1000, 160);
+          add_highlights(images[k], random, 1000, 14);
         end
       end
       for (int k = 0; k < 5; k++) begin
@@ -1280,6 +1278,10 @@ package hlr_bench_pkg;
       frame_and_replay(image);
       index = model.frames.size() - 1;
       show_root(model.frames[index], 2, "label without samples");
+      if (model.frames[index].entries[2].count != 0 || model.frames[index].root[2] != 1
+          || model.frames[index - 2].entries[1].count != 0 || model.frames[index - 4].entries[2].count == 0) begin
+        fail("the frames for stale entries do not have the labels without samples they were built for");
+      end
       frame_and_replay(image);
 
       // Roots below and at the minimum sample count
@@ -1323,6 +1325,8 @@ package hlr_bench_pkg;
 
     task automatic run_border();
       hlr_image image;
+      int       index;
+      int       green_roots;
       int       clip_levels[5] = '{1023, 800, 600, 1000, 950};
 
       note("border samples counted once, green rebuilt from red or blue, clip level changes");
@@ -1363,7 +1367,18 @@ package hlr_bench_pkg;
           end
         end
       end
+      index = model.frames.size();
       frame_and_replay(image);
+      green_roots = 0;
+      for (int label = 1; label <= model.frames[index].label_count; label++) begin
+        if (model.frames[index].words[label][31:30] inside {2'd1, 2'd3}) begin
+          green_roots++;
+        end
+      end
+      note($sformatf("%0d labels take red or blue as their reference", green_roots));
+      if (green_roots == 0) begin
+        fail("no highlight of the green frame has red or blue as its reference");
+      end
 
       // Clip level changes between frames, and a frame with rebuilding off
       for (int k = 0; k < 5; k++) begin

@@ -75,12 +75,6 @@ package hlr_frames_pkg;
     endfunction
   endclass
 
-  // Unclipped color below a clip level
-  function automatic int soft_color(hlr_random random, int clip_level);
-    int top = clip_level - 1;
-    return make_color(random.range(0, top), random.range(0, top), random.range(0, top));
-  endfunction
-
   // Clipped color with at least one channel at or above the clip level
   function automatic int hard_color(hlr_random random, int clip_level);
     int channel[3];

@@ -639,10 +639,6 @@ package hlr_model_pkg;
       return 1'b1;
     endfunction
 
-    function automatic bit p1_idle();
-      return open_frame == null;
-    endfunction
-
     // Pass 2: one accepted replay beat
     function automatic hlr_replay_beat p2_accept(bit [79:0] data, bit last, bit user, longint now);
       hlr_replay_beat beat = new();
