@@ -946,7 +946,7 @@ package hlr_bench_pkg;
         images[k] = new(1920, 4);
         fill_background(images[k], random, 1000);
         if (!clean[k]) begin
-          add_highlights(images[k], random, 1000, 14);
+          add_highlights(images[k], random, 1000, 160);
         end
       end
       for (int k = 0; k < 5; k++) begin
