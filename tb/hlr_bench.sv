@@ -216,6 +216,8 @@ package hlr_bench_pkg;
     string      test_name = "workload";
     bit         verbose   = 1'b0;
     int         rebuilt_beats = 0;
+    int         event_checks  = 0;
+    int         irq_checks    = 0;
     int         seed      = 1;
     int         errors    = 0;
     bit         running   = 1'b0;
@@ -696,6 +698,7 @@ package hlr_bench_pkg;
       reg_read(ADDR_IRQ_STATUS, status);
       now   = bus.cycle;
       quiet = events_quiet(now);
+      event_checks++;
       foreach (model.occurrences[i]) begin
         occurrence_t occurrence = model.occurrences[i];
         int b = occurrence.bit_index;
@@ -724,6 +727,7 @@ package hlr_bench_pkg;
 
       // Level of irq once nothing is in flight
       if (quiet) begin
+        irq_checks++;
         pclocks(2);
         if (bus.irq != ((status[6:0] & shadow_irq_enable) != 0)) begin
           fail($sformatf("%s: irq %b with IRQ_STATUS %b and IRQ_ENABLE %b", where, bus.irq, status[6:0],
@@ -875,6 +879,7 @@ package hlr_bench_pkg;
     function automatic void finish_run();
       note($sformatf("%0d label beats and %0d output beats compared, %0d of them rebuilt", label_sink.beats,
                      output_sink.beats, rebuilt_beats));
+      note($sformatf("%0d event checks, %0d of them with irq levels", event_checks, irq_checks));
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
