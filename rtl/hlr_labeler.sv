@@ -121,18 +121,24 @@ module hlr_labeler (
   logic        s2_tlast;
   logic        s2_tuser;
 
+  // Give the merge reservation back from stage 1, where the clip flags are registers already. The
+  // counter has it back at edge 2, so two clip-free beats are in flight and a queue of four still
+  // takes one beat per cycle while an end-of-frame bundle waits.
+  logic s2_merge_keep;
+
+  assign merge_return = s1_valid && !s1_marker && !s1_eof && !s1_clip_a && !s1_clip_b;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid     <= 1'b0;
-      merge_return <= 1'b0;
+      s2_valid <= 1'b0;
     end else begin
-      s2_valid     <= s1_valid;
-      merge_return <= s1_valid && !s1_marker && !s1_eof && !s1_clip_a && !s1_clip_b;
+      s2_valid <= s1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     s2_marker    <= s1_marker;
+    s2_merge_keep <= !merge_return;
     s2_sof       <= s1_sof;
     s2_eof       <= s1_eof;
     s2_row_first <= s1_row_first;
@@ -412,7 +418,7 @@ module hlr_labeler (
     lb_wr_data        <= pack_word(a_stored, b_stored);
     s3_beat           <= {s2_tuser, s2_tlast, s2_clip_b, s2_clip_b ? b_label : 9'd0,
                           s2_clip_a, s2_clip_a ? a_label : 9'd0};
-    s3_merge_keep     <= !merge_return;
+    s3_merge_keep     <= s2_merge_keep;
     s3_stats_keep     <= stats_keep;
     s3_eof            <= s2_eof;
     s3_parity         <= s2_parity;
