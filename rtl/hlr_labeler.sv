@@ -106,7 +106,7 @@ module hlr_labeler (
     return {2'b00, color[29:20], 2'b00, color[19:10], 2'b00, color[9:0]};
   endfunction
 
-  // Stage 2
+  // Register stage 2
   logic        s2_valid;
   logic        s2_marker;
   logic        s2_sof;
@@ -156,7 +156,7 @@ module hlr_labeler (
 
   assign s2_pixel = s2_valid && !s2_marker;
 
-  // Row above, columns 2x - 1 to 2x + 2
+  // Unpack the row above, columns 2x - 1 to 2x + 2
   logic [3:0][31:0] above;
   logic [3:0]       above_clip;
   logic [3:0]       above_labeled;
@@ -183,7 +183,7 @@ module hlr_labeler (
   assign above_counted[2] = above[2][30] || (above[3][31] && above[3][30]);
   assign above_counted[3] = above[3][30];
 
-  // Pixel b of the last beat and the marks it left on the row above
+  // Keep pixel b of the last beat and its marks on the row above
   logic        west_clip;
   logic        west_labeled;
   logic        west_counted;
@@ -203,14 +203,14 @@ module hlr_labeler (
   assign west_free_now    = !west_clip && !west_counted && !s2_row_first;
   assign mark_right_now   = mark_right && !s2_row_first;
 
-  // Label to allocate and whether none is left
+  // Find the label to allocate and whether none is left
   logic [8:0] fresh_label;
   logic       exhausted;
 
   assign fresh_label = s2_sof ? 9'd1 : next_label[8:0];
   assign exhausted   = !s2_sof && next_label[9];
 
-  // Pixel a: everything that does not wait for the west label
+  // Prepare pixel a without the west label
   logic       a_top;
   logic [8:0] a_top_label;
   logic [8:0] a_low_label;
@@ -221,7 +221,7 @@ module hlr_labeler (
   assign a_low_label   = above_labeled[0] ? above_label[0] : fresh_label;
   assign a_low_labeled = above_labeled[0] || !exhausted;
 
-  // Pixel b: everything that does not wait for pixel a
+  // Prepare pixel b without pixel a
   logic       b_top;
   logic [8:0] b_top_label;
   logic [8:0] b_low_label;
@@ -243,7 +243,7 @@ module hlr_labeler (
   assign b_label   = b_top ? b_top_label : (a_labeled ? a_label : b_low_label);
   assign b_labeled = s2_clip_b && (b_top || a_labeled || b_low_labeled);
 
-  // Allocate at most one label: pixel b needs one only when pixel a has none
+  // Allocate at most one label, since pixel b needs one only when pixel a has none
   logic a_new;
   logic b_new;
   logic allocate;
@@ -265,7 +265,7 @@ module hlr_labeler (
                          && (a_labeled || above_labeled[1]);
   assign b_merge_other = a_labeled ? a_label : above_label[1];
 
-  // Count border samples: pixel a first, then pixel b with the marks of pixel a
+  // Count border samples for pixel a, then for pixel b after the marks of pixel a
   logic [3:0]       a_free;
   logic             a_self;
   logic [3:0][29:0] a_around;
@@ -287,7 +287,7 @@ module hlr_labeler (
   assign b_self    = !s2_clip_b && (|above_clip[3:1] || s2_clip_a);
   assign b_around  = {s2_color_a, above_color[3], above_color[2], above_color[1]};
 
-  // Label of an unclipped pixel's update: its first clipped causal neighbor
+  // Take the update label of an unclipped pixel from its first clipped causal neighbor
   logic [8:0] a_first_label;
   logic       a_first_labeled;
   logic [8:0] b_first_label;
@@ -349,14 +349,14 @@ module hlr_labeler (
   assign a_update_count = s2_clip_a ? ones(a_mask) : 3'd1;
   assign b_update_count = s2_clip_b ? ones(b_mask) : 3'd1;
 
-  // Line-buffer word: bit 30 of a clipped pixel says that it counted its W neighbor
+  // Pack the line-buffer word, where bit 30 of a clipped pixel says that it counted its W neighbor
   logic [31:0] a_stored;
   logic [31:0] b_stored;
 
   assign a_stored = s2_clip_a ? {1'b1, west_free_now, 21'd0, a_label} : {1'b0, a_self || s2_clip_b, s2_color_a};
   assign b_stored = s2_clip_b ? {1'b1, b_free[3], 21'd0, b_label} : {1'b0, b_self, s2_color_b};
 
-  // Statistics bundle is needed when the beat or a causal neighbor is clipped
+  // Keep the statistics bundle when the beat or a causal neighbor is clipped
   logic stats_keep;
 
   assign stats_keep = s2_marker || s2_eof || s2_clip_a || s2_clip_b || west_clip_now || (|above_clip);
@@ -382,7 +382,7 @@ module hlr_labeler (
     end
   end
 
-  // Stage 3
+  // Register stage 3
   logic             s3_valid;
   logic             s3_merge_keep;
   logic             s3_stats_keep;
@@ -433,7 +433,7 @@ module hlr_labeler (
     s3_update_count   <= {b_update_count, a_update_count};
   end
 
-  // Label output FIFO: the output register and six entries behind it
+  // Queue label beats in the output register and six entries behind it
   localparam int STORE_DEPTH = 6;
 
   logic [STORE_DEPTH-1:0][21:0] store;
@@ -489,7 +489,7 @@ module hlr_labeler (
   assign m_lbl_tlast = out_beat[20];
   assign m_lbl_tuser = out_beat[21];
 
-  // Bundles, one cycle after stage 3
+  // Push the bundles one cycle after stage 3
   logic       bundle_parity;
   logic       bundle_eof;
   logic       bundle_allocate;

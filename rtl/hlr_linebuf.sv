@@ -29,9 +29,8 @@ module hlr_linebuf (
   output logic        busy
 );
 
-  // Two entries per bank are enough with busy raised on a full queue. The writes still in
-  // flight then alternate between the banks, and the reads leave each bank a free cycle
-  // between two of them, so a full queue never takes another write.
+  // Two entries per bank are enough when busy rises on a full queue. Once the input stops, each
+  // bank gets a free cycle between the writes still in flight, so no write meets a full queue.
   localparam int QUEUE_DEPTH = 2;
 
   // Absent pixels read as unclipped and counted, and the absent flags of word x + 1 as 0
@@ -48,7 +47,7 @@ module hlr_linebuf (
     return {half[1:0], half[31:11], half[10:2]};
   endfunction
 
-  // Banks with their write queues
+  // Queue the writes of each bank behind its reads
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [1:0][8:0]  bank_addr;
@@ -133,7 +132,7 @@ module hlr_linebuf (
     end
   end
 
-  // Window of the row above
+  // Load the window of the row above
   logic [63:0] next_word;
   logic        window_load;
 

@@ -67,7 +67,7 @@ module hlr_p1_ingress #(
   localparam int STATS_CAPACITY = 8;
   localparam int MERGE_BITS = $clog2(MERGE_QUEUE_DEPTH + 1);
 
-  // Input register
+  // Hold one beat in the input register
   logic        accept;
   logic        s0_valid;
   logic [29:0] s0_color_a;
@@ -108,7 +108,7 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Frame state
+  // Keep the frame state
   logic frame_open;
   logic parity;
   logic [9:0] pos_x;
@@ -236,7 +236,7 @@ module hlr_p1_ingress #(
   assign clip_b = (s0_color_b[29:20] >= clip_level) || (s0_color_b[19:10] >= clip_level)
                   || (s0_color_b[9:0] >= clip_level);
 
-  // Stage 1
+  // Register stage 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -262,7 +262,7 @@ module hlr_p1_ingress #(
     s1_tuser     <= s0_tuser;
   end
 
-  // Frame events
+  // Pulse the frame events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start    <= 1'b0;
@@ -283,7 +283,7 @@ module hlr_p1_ingress #(
   assign frame_end_parity   = parity;
   assign ev_frame_done      = frame_end;
 
-  // Reservations, counted without this cycle's acceptance first
+  // Count the reservations, first without this cycle's acceptance
   logic [2:0] label_used;
   logic [3:0] label_base;
   logic [3:0] label_next;
