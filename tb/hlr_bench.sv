@@ -275,6 +275,11 @@ package hlr_bench_pkg;
       if (running && !bus.presetn && bus.apb_ready) begin
         fail("apb_ready high during presetn");
       end
+
+      // IRQ_STATUS is clear in reset, so irq must be low
+      if (running && !bus.presetn && bus.irq) begin
+        fail("irq high during presetn");
+      end
     endfunction
 
     function automatic void check_core_reset();
