@@ -512,7 +512,7 @@ package hlr_bench_pkg;
           return;
         end
       end
-      clocks(EVENT_SLACK + 16);
+      clocks(EVENT_DELAY + EVENT_SLACK + 16);
     endtask
 
     // APB master
@@ -1930,6 +1930,11 @@ package hlr_bench_pkg;
         end
         wait_streams();
         wait_core_ready("after a short reset");
+
+        // The first event after the reset must arrive on its own
+        queue_stray(probe_image(64, 2, shadow.clip_level), 1);
+        wait_streams();
+        check_events($sformatf("first event after the %s reset at offset %0d", kinds[kind], offset), 7'b0010000);
         probe_settings(apb);
         wait_streams();
         check_events($sformatf("after the %s reset at offset %0d", kinds[kind], offset));
