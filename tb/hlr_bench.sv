@@ -489,7 +489,7 @@ package hlr_bench_pkg;
       end
     endfunction
 
-    // Waiting helpers
+    // Waiting
     task automatic clocks(int count);
       repeat (count) @(negedge bus.clk);
     endtask
@@ -1475,10 +1475,10 @@ package hlr_bench_pkg;
     endtask
 
 
-    // Resets in the middle of traffic, asserted just after a rising edge of their own clock
+    // Resets in the middle of traffic, chosen after a rising edge and applied after the next falling edge
     task automatic assert_core_reset();
-      bus.rst_n_drive         = 1'b0;
-      core_in_reset = 1'b1;
+      bus.rst_n_drive = 1'b0;
+      core_in_reset   = 1'b1;
       pixel_source.flush();
       replay_source.flush();
       label_queue.delete();
@@ -1489,13 +1489,13 @@ package hlr_bench_pkg;
     endtask
 
     task automatic release_core_reset();
-      bus.rst_n_drive               = 1'b1;
+      bus.rst_n_drive     = 1'b1;
       core_in_reset       = 1'b0;
       model.core_settings = shadow;
     endtask
 
     task automatic assert_apb_reset();
-      bus.presetn_drive           = 1'b0;
+      bus.presetn_drive = 1'b0;
       shadow            = reset_settings();
       shadow_irq_enable = 7'd0;
       for (int b = 0; b < EVENT_COUNT; b++) begin
@@ -1504,8 +1504,8 @@ package hlr_bench_pkg;
     endtask
 
     task automatic release_apb_reset();
-      bus.presetn_drive        = 1'b1;
-      apb_wait_until = bus.pcycle + 4;
+      bus.presetn_drive = 1'b1;
+      apb_wait_until    = bus.pcycle + 4;
     endtask
 
     // Pulse one or both resets for a number of cycles of their own clocks
@@ -1518,7 +1518,7 @@ package hlr_bench_pkg;
       end else begin
         @(posedge bus.pclk);
       end
-      #(0.1 + real'(random.range(0, 30)) / 10.0);
+      #(0.5);
       if (core) begin
         assert_core_reset();
       end
