@@ -474,13 +474,13 @@ module hlr_labeler (
     end
   end
 
+  // Write every new beat at the tail, so that the late tready only moves the pointers. A full
+  // store never takes a beat, because the reservation holds seven beats at most.
   always_ff @(posedge clk) begin
-    if (store_pop) begin
-      out_beat <= store[store_head];
-    end else if (out_load) begin
-      out_beat <= s3_beat;
+    if (out_load) begin
+      out_beat <= (store_count != 3'd0) ? store[store_head] : s3_beat;
     end
-    if (store_push) begin
+    if (lb_wr_valid) begin
       store[store_tail] <= s3_beat;
     end
   end

@@ -63,6 +63,8 @@ module hlr_linebuf (
     logic dequeue;
     logic [1:0] count;
     logic [1:0] count_next;
+    logic head;
+    logic tail;
     logic [QUEUE_DEPTH-1:0][8:0]  entry_addr;
     logic [QUEUE_DEPTH-1:0][63:0] entry_data;
 
@@ -76,8 +78,8 @@ module hlr_linebuf (
 
     assign bank_enable[bank] = read_here || queued || write_here;
     assign bank_write[bank]  = !read_here;
-    assign bank_addr[bank]   = read_here ? rd_word[9:1] : (queued ? entry_addr[0] : wr_word[9:1]);
-    assign bank_wdata[bank]  = queued ? entry_data[0] : wr_data;
+    assign bank_addr[bank]   = read_here ? rd_word[9:1] : (queued ? entry_addr[head] : wr_word[9:1]);
+    assign bank_wdata[bank]  = queued ? entry_data[head] : wr_data;
 
     assign count_next = count + 2'(enqueue) - 2'(dequeue);
     assign queue_full_next[bank] = (count_next == 2'(QUEUE_DEPTH));
@@ -85,20 +87,25 @@ module hlr_linebuf (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
+        head  <= 1'b0;
+        tail  <= 1'b0;
       end else begin
         count <= count_next;
+        if (dequeue) begin
+          head <= !head;
+        end
+        if (enqueue) begin
+          tail <= !tail;
+        end
       end
     end
 
-    // Shift the queue toward its head
+    // Store every write at the tail, so that the late read only moves the tail pointer. A full
+    // queue that takes a write is draining its head to the macro in the same cycle.
     always_ff @(posedge clk) begin
-      if (dequeue) begin
-        entry_addr[0] <= entry_addr[1];
-        entry_data[0] <= entry_data[1];
-      end
-      if (enqueue) begin
-        entry_addr[count_next - 2'd1] <= wr_word[9:1];
-        entry_data[count_next - 2'd1] <= wr_data;
+      if (write_here) begin
+        entry_addr[tail] <= wr_word[9:1];
+        entry_data[tail] <= wr_data;
       end
     end
 
