@@ -23,9 +23,9 @@ BUILD   := build/varde_hlr
 SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.v))
 endif
 
-RESULTS := $(BUILD)/results/ihp-sg13g2/varde_hlr/base
-REPORTS := $(BUILD)/reports/ihp-sg13g2/varde_hlr/base
-LOGS    := $(BUILD)/logs/ihp-sg13g2/varde_hlr/base
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 KIT_MK  := $(BUILD)/kit/macros.mk
 WITHDRAWN := flow/varde_hlr/withdrawn.txt
@@ -38,6 +38,8 @@ endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) \
+  RESULTS_DIR=$(CURDIR)/$(RESULTS) LOG_DIR=$(CURDIR)/$(LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
   VARDE_ROOT=$(CURDIR) \
   VARDE_SOURCES="$(abspath $(SOURCES))" \
   VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) \
@@ -56,9 +58,9 @@ FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow
                  flow/varde_hlr/floorplan.tcl flow/varde_hlr/tapcell.tcl flow/varde_hlr/pdn.tcl \
                  flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
 GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
-DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_post.tcl $(FLOW_LIB)
+DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp ci check-floorplan place-timing signoff-early tests layout-png depth-counts \
+.PHONY: all help setup synth floorplan place gp ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
         test-withdrawn test-flow-check test-check-floorplan clean-flow FORCE
 FORCE:
 
@@ -72,6 +74,7 @@ help:
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
 	@echo "make signoff-early    signoff run --early on the globally placed database"
+	@echo "make place-ir         static IR drop of the placed design at the slow corner"
 	@echo "make layout-png       picture of the placed layout"
 	@echo "make depth-counts     synthesized cell counts at merge queue depths 4, 8 and 16"
 	@echo "make tests            the checks' own tests on planted faults"
@@ -104,7 +107,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.in $(KIT_MK)
 	$(ORFS) synth
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_2_yosys.v $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
 	$(PYTHON) scripts/synth_count.py $(REPORTS)/synth_stat.txt $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_count.txt
-	cp $(RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -119,13 +122,20 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/gp.in
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/dp.in
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	cp $@ $(BUILD)/placed.odb
 
 place-timing: $(REPORTS)/place_timing.txt
 $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc
 	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
 	@mv $(REPORTS)/place_timing.tmp $@
 	@sed -n '/^== summary/,/^== end summary/p' $@
+
+# Static IR drop of the placed design, slow corner
+place-ir: $(REPORTS)/place_ir.txt
+$(REPORTS)/place_ir.txt: $(RESULTS)/3_place.odb scripts/place_ir.tcl
+	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_ir.tcl > $(LOGS)/place_ir.log 2>&1
+	@grep -E '^(Total|Net |Worstcase|Average IR)' $(LOGS)/place_ir.log | tee $@.tmp
+	@test $$(grep -c 'Worstcase IR' $@.tmp) -eq 2
+	@mv $@.tmp $@
 
 # CI flow through global placement, then the checks
 ci: $(RESULTS)/3_3_place_gp.odb
@@ -144,9 +154,9 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 
 # Picture of the placed layout
 layout-png: $(RESULTS)/3_place.odb
-	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
+	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/layout_png.tcl 2>&1 | grep -E 'layout_png|ERROR|Error'
-	@test -s $(BUILD)/placed.png
+	@test -s $(REPORTS)/3_place.png
 
 # Synthesized cell counts by merge queue depth, each in a build of its own
 depth-counts: $(KIT_MK)
@@ -195,6 +205,6 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	@echo "test-check-floorplan: PASS (the check failed on the mutated database)"
 
 clean-flow:
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/stamps $(BUILD)/kit
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(BUILD)/objects $(STAMPS) $(BUILD)/kit
 
 # Simulation

@@ -1,7 +1,7 @@
 # Varde-HLR constraints, shared by the modes
 
-# A mode file sets hlr_clk_period, hlr_pclk_period and hlr_test_value (0, 1 or free),
-# then sources this file from the project's root. Port delays count from the mean clock arrival, so source
+# A mode file sets hlr_clk_period, hlr_pclk_period, hlr_test_mode and hlr_scan_en (0, 1
+# or free), then sources this file from the project's root. Port delays count from the mean clock arrival, so source
 # the mode file again after the clock tree, with ::clock_tree_built set to 1.
 source /opt/signoff/sdc.tcl
 
@@ -36,12 +36,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold the test inputs, except in the flow's own copy
-if {$hlr_test_value ne "free"} {
-  # test_mode is static in a mode: 0 in func keeps the reset synchronizers, 1 in shift bypasses them.
-  set_case_analysis $hlr_test_value [get_ports test_mode]
+# test_mode is static in a mode: 0 in func keeps the reset synchronizers, 1 in shift bypasses them.
+set_case_analysis $hlr_test_mode [get_ports test_mode]
+
+# Hold scan_en, except in the flow's own copy
+if {$hlr_scan_en ne "free"} {
   # scan_en is static in a mode: 0 in func selects the functional inputs, 1 in shift the chains and open clock gates.
-  set_case_analysis $hlr_test_value [get_ports scan_en]
+  set_case_analysis $hlr_scan_en [get_ports scan_en]
 }
 
 # Port environment, clocks included
@@ -101,15 +102,12 @@ hlr_port_budget pclk $hlr_budget(apb) \
 # Interrupt
 hlr_port_budget pclk $hlr_budget(apb) [list] [get_ports irq]
 
-# Test and scan chain 7
+# Scan chain 7
 hlr_port_budget pclk $hlr_budget(test_pclk) [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]
-set hlr_at [at_mean_arrival pclk]
-set_input_delay {*}$hlr_at -max $hlr_budget(test_pclk) -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$hlr_at -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # APB reset
 # presetn is asynchronous: a zero delay on pclk keeps it constrained, and the bound below times it.
-set_input_delay {*}$hlr_at 0.0 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival pclk] 0.0 [get_ports presetn]
 # presetn has no clock outside: its paths into the synchronizer and, in test mode, the reset pins get one clk period.
 set_max_delay -ignore_clock_latency $hlr_cdc_bound -from [get_ports presetn]
 # presetn is asynchronous: no hold check, only the bound above.

@@ -1,8 +1,9 @@
 # Varde-HLR constraints, flow
 
-# Func timing with test_mode and scan_en left free. Under case analysis the flow would
-# neither buffer scan_en (6,400 scan enables saw a 125 ns slew) nor repair the shift paths.
+# Func timing with scan_en left free. Held at 0, its net would not be buffered (6,400
+# scan enables saw a 125 ns slew) and the shift paths would get no hold repair.
 set hlr_clk_period 8.51
 set hlr_pclk_period 20.0
-set hlr_test_value free
+set hlr_test_mode 0
+set hlr_scan_en free
 source constraints/varde_hlr_common.sdc

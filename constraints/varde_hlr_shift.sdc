@@ -2,5 +2,6 @@
 
 set hlr_clk_period 40.0
 set hlr_pclk_period 40.0
-set hlr_test_value 1
+set hlr_test_mode 1
+set hlr_scan_en 1
 source constraints/varde_hlr_common.sdc

@@ -35,16 +35,46 @@ puts $f "verdict            [expr {$wns_slow >= $target ? "MET" : "MISSED"}] (sl
 puts $f "== end summary"
 close $f
 
-# The worst paths, one per endpoint, start to end.
+# Logic levels of a path: cells other than buffers and inverters
+proc path_arrival {path} {
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+proc path_levels {path} {
+  set levels 0
+  set seen {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $cell]} continue
+    incr levels
+  }
+  return $levels
+}
+
+# Worst paths, one per endpoint
 set f [open $out a]
 puts $f "\n== worst setup paths at the slow corner (one per endpoint)"
-puts $f [format "%9s  %-8s %-8s %s" slack from_clk to_clk "startpoint -> endpoint"]
+puts $f [format "%9s %8s %6s  %s" slack arrival levels "startpoint -> endpoint"]
 foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 40 \
              -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
-  set sc [get_property $p startpoint_clock]; set ec [get_property $p endpoint_clock]
-  puts $f [format "%9.3f  %-8s %-8s %s -> %s" [get_property $p slack] \
-    [expr {$sc eq "" ? "-" : [get_name $sc]}] [expr {$ec eq "" ? "-" : [get_name $ec]}] \
+  puts $f [format "%9.3f %8.3f %6d  %s -> %s" [get_property $p slack] [path_arrival $p] [path_levels $p] \
     [get_full_name [get_property $p startpoint]] [get_full_name [get_property $p endpoint]]]
+}
+
+# Worst path of each unit, by its endpoint
+puts $f "\n== worst setup path of each unit (endpoint) within 1 ns of failing, slow corner"
+puts $f [format "%-14s %9s %8s %6s  %s" unit slack arrival levels "startpoint -> endpoint"]
+set shown {}
+foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 20000 \
+             -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max 1.0] {
+  set end [get_full_name [get_property $p endpoint]]
+  set unit [expr {[regexp {^(u_[A-Za-z0-9_]+)\.} $end -> u] ? $u : "top"}]
+  if {$unit in $shown} continue
+  lappend shown $unit
+  puts $f [format "%-14s %9.3f %8.3f %6d  %s -> %s" $unit [get_property $p slack] [path_arrival $p] \
+    [path_levels $p] [get_full_name [get_property $p startpoint]] $end]
 }
 close $f
 

@@ -54,8 +54,11 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL   = $(VARDE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(VARDE_FLOW)/scan_stitch.tcl
-export POST_RESIZE_TCL        = $(VARDE_FLOW)/place_post.tcl
+export POST_RESIZE_TCL        = $(VARDE_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(VARDE_FLOW)/place_post.tcl
+# Repair slew and load with a margin that legalization does not eat
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 export VARDE_SCAN_CHAINS_CLK  = 7
 export VARDE_SCAN_CHAINS_PCLK = 1
 

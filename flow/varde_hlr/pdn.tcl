@@ -17,18 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 5.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-
-# Metal5 straps every 16 rows, each centred on a rail of its own net
-add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 60.48 -offset 2.98 -spacing 2.18 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-
-# pdngen wants the rails joined to Metal5 (else PDN-0179). Along a rail that join becomes
-# one via array the width of the core, a wall across Metal2 to Metal4: keep it to single cuts.
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Metal5 straps across the standard cells, in a grid of their own
+# Metal5 runs parallel to the rails. In the rail grid pdngen either joins a rail and a
+# strap above it with one via array the width of the core (a wall across Metal2 to
+# Metal4) or leaves that rail without its TopMetal1 stacks (376 mV of drop). Here the
+# straps lie midway between two rails and join TopMetal1 only.
+define_pdn_grid -name cells -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid cells -layer Metal5 -width 1.6 -pitch 60.48 -offset 1.89 -spacing 2.18 -extend_to_core_ring
+add_pdn_connect -grid cells -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 across the Metal4 pins
 # A pair every 25 um puts two VDD straps over the 38.8 um of VDD! at the pin edge.

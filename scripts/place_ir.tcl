@@ -1,0 +1,18 @@
+# Static IR drop at placement
+
+# The placed database at the slow corner, with an activity of 0.2 everywhere and the
+# grid fed at its TopMetal2 pins. env: VARDE_DB, VARDE_REPORTS
+source [file join [file dirname [info script]] .. flow lib session.tcl]
+
+::varde::open_db [::varde::env VARDE_DB]
+estimate_parasitics -placement
+set_power_activity -input -activity 0.2
+set_power_activity -global -activity 0.2
+report_power -corner slow
+
+# Solve each rail
+foreach {net volts} {VDD 1.08 VSS 0.0} {
+  set_pdnsim_net_voltage -net $net -voltage $volts -corner slow
+  analyze_power_grid -net $net -corner slow -source_type STRAPS \
+    -voltage_file [file join [::varde::env VARDE_REPORTS] place_ir_$net.csv]
+}
