@@ -86,13 +86,13 @@ module hlr_labeler (
   endfunction
 
   // Add the colors selected by a mask, one 12-bit sum per channel
-  function automatic logic [35:0] masked_sum(input logic [3:0] mask, input logic [3:0][29:0] color);
+  function automatic logic [35:0] masked_sum(input logic [3:0] mask, input logic [119:0] color);
     logic [35:0] sum;
     sum = '0;
     for (int channel = 0; channel < 3; channel++) begin
       for (int pixel = 0; pixel < 4; pixel++) begin
         sum[channel*12 +: 12] = sum[channel*12 +: 12]
-                                + (mask[pixel] ? {2'b00, color[pixel][channel*10 +: 10]} : 12'd0);
+                                + (mask[pixel] ? {2'b00, color[pixel*30 + channel*10 +: 10]} : 12'd0);
       end
     end
     return sum;
@@ -440,7 +440,7 @@ module hlr_labeler (
   logic [2:0]  store_count;
   logic [2:0]  store_head;
   logic [2:0]  store_tail;
-  logic [21:0] out_beat;
+  logic [21:0] out_next;
   logic        out_load;
   logic        store_push;
   logic        store_pop;
@@ -454,15 +454,24 @@ module hlr_labeler (
     return (index == 3'(STORE_DEPTH - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
+  assign out_next = (store_count != 3'd0) ? store[store_head] : s3_beat;
+
+  // Reset the sideband and load it only with a beat, so that it is never unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_lbl_tvalid <= 1'b0;
+      m_lbl_tlast  <= 1'b0;
+      m_lbl_tuser  <= 1'b0;
       store_count  <= '0;
       store_head   <= '0;
       store_tail   <= '0;
     end else begin
       if (out_load) begin
         m_lbl_tvalid <= lb_wr_valid || (store_count != 3'd0);
+      end
+      if (out_load && (lb_wr_valid || (store_count != 3'd0))) begin
+        m_lbl_tlast <= out_next[20];
+        m_lbl_tuser <= out_next[21];
       end
       store_count <= store_count + 3'(store_push) - 3'(store_pop);
       if (store_pop) begin
@@ -478,16 +487,12 @@ module hlr_labeler (
   // store never takes a beat, because the reservation holds seven beats at most.
   always_ff @(posedge clk) begin
     if (out_load) begin
-      out_beat <= (store_count != 3'd0) ? store[store_head] : s3_beat;
+      m_lbl_tdata <= out_next[19:0];
     end
     if (lb_wr_valid) begin
       store[store_tail] <= s3_beat;
     end
   end
-
-  assign m_lbl_tdata = out_beat[19:0];
-  assign m_lbl_tlast = out_beat[20];
-  assign m_lbl_tuser = out_beat[21];
 
   // Push the bundles one cycle after stage 3
   logic       bundle_parity;
