@@ -137,19 +137,19 @@ module hlr_labeler (
   end
 
   always_ff @(posedge clk) begin
-    s2_marker    <= s1_marker;
+    s2_marker     <= s1_marker;
     s2_merge_keep <= !merge_return;
-    s2_sof       <= s1_sof;
-    s2_eof       <= s1_eof;
-    s2_row_first <= s1_row_first;
-    s2_x         <= s1_x;
-    s2_parity    <= s1_parity;
-    s2_clip_a    <= s1_clip_a;
-    s2_clip_b    <= s1_clip_b;
-    s2_color_a   <= s1_color_a;
-    s2_color_b   <= s1_color_b;
-    s2_tlast     <= s1_tlast;
-    s2_tuser     <= s1_tuser;
+    s2_sof        <= s1_sof;
+    s2_eof        <= s1_eof;
+    s2_row_first  <= s1_row_first;
+    s2_x          <= s1_x;
+    s2_parity     <= s1_parity;
+    s2_clip_a     <= s1_clip_a;
+    s2_clip_b     <= s1_clip_b;
+    s2_color_a    <= s1_color_a;
+    s2_color_b    <= s1_color_b;
+    s2_tlast      <= s1_tlast;
+    s2_tuser      <= s1_tuser;
   end
 
   logic s2_pixel;
