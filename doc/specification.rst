@@ -270,9 +270,12 @@ it at edge 1 and the word is captured at the macro pins at edge 2. Beat
 enters stage 2. With ``M`` even and one beat per cycle, reads alternate
 between the banks, and the beat's own word, written at stage 3, goes to the
 other bank. Gaps in the stream make reads and writes meet on one bank. The
-read then wins and the write waits in a queue of its bank, which drains in
-any cycle its bank is not read. Acceptance stops while a queue is nearly
-full, so no write is lost. A queued write always lands before the row below
+read then wins and the write waits in a queue of two words in its bank, which
+drains in any cycle its bank is not read. Acceptance stops while a queue is
+full, so no write is lost. With an odd number of beats per line at full rate,
+one bank needs one access more per line than there are cycles, so such a
+stream runs at about 0.97 beats per cycle (33 beats per line), while even
+counts never stall. A queued write always lands before the row below
 reads that word, because the width is at least 64 pixels.
 
 Positions outside the frame (the row above row 0, the word left of beat 0 and
@@ -283,21 +286,24 @@ Reservations
 ~~~~~~~~~~~~
 
 Every accepted beat reserves one entry in the label output FIFO, one bundle
-in the merge queue and one in the statistics queue. The reservation in a
-queue is returned at stage 3 when the beat turns out to have nothing for it
-(no clipped pixel for the merge queue, no clipped pixel in the beat or its
-causal neighbors for the statistics queue), unless the beat ends the frame.
+in the merge queue and one in the statistics queue. A reservation is returned
+when the beat turns out to have nothing for that queue, unless the beat ends
+the frame. The merge reservation is returned at stage 1, when the clip flags
+show no clipped pixel in the beat, and the statistics reservation at stage 3,
+once the window shows no clipped pixel among the causal neighbors either.
 ``s_pix_tready`` is registered and high only when every counter has room for
-one more beat after the current cycle. With the return at stage 3, three
-beats are in flight, so a merge queue of 4 takes clip-free video at one beat
-per cycle. The label FIFO holds 7 beats: the pipeline, the ready round trip
-and one.
+one more beat after the current cycle. With the merge return at stage 1, a
+merge queue of 4 takes clip-free video at one beat per cycle even while the
+previous frame's end bundle still waits in it. The label FIFO holds 7 beats:
+the pipeline, the ready round trip and one.
 
 Union-find
 ~~~~~~~~~~
 
 The merge queue holds up to ``MERGE_QUEUE_DEPTH`` bundles, one per beat:
-an allocation, up to two merges, and the end-of-frame flag. A merge that
+an allocation, a merge, and the end-of-frame flag. A beat makes at most one
+merge, because pixel a merges only when its NE is labeled, and that pixel is N
+of pixel b, which then takes rule 1. A merge that
 equals one already waiting in the queue is dropped. The engine works through
 the bundles in order on the equivalence bank of their frame:
 
