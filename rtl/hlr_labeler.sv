@@ -27,9 +27,6 @@ module hlr_labeler (
   input  logic [31:0] win_prev_b,
   input  logic [63:0] win_cur,
   input  logic [31:0] win_next_a,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]  win_next_b_flags,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        lb_wr_valid,
   output logic [9:0]  lb_wr_word,
@@ -50,9 +47,9 @@ module hlr_labeler (
   output logic        mb_eof,
   output logic        mb_alloc_valid,
   output logic [8:0]  mb_alloc_label,
-  output logic [1:0]  mb_merge_valid,
-  output logic [1:0][8:0] mb_merge_low,
-  output logic [1:0][8:0] mb_merge_high,
+  output logic        mb_merge_valid,
+  output logic [8:0]  mb_merge_low,
+  output logic [8:0]  mb_merge_high,
 
   output logic        sb_valid,
   output logic        sb_parity,
@@ -265,6 +262,16 @@ module hlr_labeler (
                          && (a_labeled || above_labeled[1]);
   assign b_merge_other = a_labeled ? a_label : above_label[1];
 
+  // Pass on the one merge of the beat. Pixel a merges only when its NE is labeled, and that pixel
+  // is N of pixel b, which then takes rule 1, so a labeled NE of pixel a picks the merge of pixel a.
+  logic       merge;
+  logic [8:0] merge_first;
+  logic [8:0] merge_other;
+
+  assign merge       = a_merge || b_merge;
+  assign merge_first = above_labeled[2] ? above_label[2] : above_label[3];
+  assign merge_other = above_labeled[2] ? a_merge_other : b_merge_other;
+
   // Count border samples for pixel a, then for pixel b after the marks of pixel a
   logic [3:0]       a_free;
   logic             a_self;
@@ -390,9 +397,9 @@ module hlr_labeler (
   logic             s3_parity;
   logic             s3_allocate;
   logic [8:0]       s3_alloc_label;
-  logic [1:0]       s3_merge;
-  logic [1:0][8:0]  s3_merge_first;
-  logic [1:0][8:0]  s3_merge_other;
+  logic             s3_merge;
+  logic [8:0]       s3_merge_first;
+  logic [8:0]       s3_merge_other;
   logic [1:0]       s3_update;
   logic [1:0][8:0]  s3_update_label;
   logic [1:0][35:0] s3_update_sum;
@@ -424,9 +431,9 @@ module hlr_labeler (
     s3_parity         <= s2_parity;
     s3_allocate       <= s2_pixel && allocate;
     s3_alloc_label    <= fresh_label;
-    s3_merge          <= {b_merge, a_merge} & {2{s2_pixel}};
-    s3_merge_first    <= {above_label[3], above_label[2]};
-    s3_merge_other    <= {b_merge_other, a_merge_other};
+    s3_merge          <= s2_pixel && merge;
+    s3_merge_first    <= merge_first;
+    s3_merge_other    <= merge_other;
     s3_update         <= {b_update, a_update} & {2{s2_pixel}};
     s3_update_label   <= {b_update_label, a_update_label};
     s3_update_sum     <= {b_update_sum, a_update_sum};
@@ -523,17 +530,15 @@ module hlr_labeler (
     frame_label_count  <= next_label - 10'd1;
   end
 
-  // Order each merge pair and drop merges of equal labels
-  for (genvar pixel = 0; pixel < 2; pixel++) begin : g_merge
-    always_ff @(posedge clk) begin
-      mb_merge_valid[pixel] <= s3_merge[pixel] && (s3_merge_first[pixel] != s3_merge_other[pixel]);
-      if (s3_merge_first[pixel] < s3_merge_other[pixel]) begin
-        mb_merge_low[pixel]  <= s3_merge_first[pixel];
-        mb_merge_high[pixel] <= s3_merge_other[pixel];
-      end else begin
-        mb_merge_low[pixel]  <= s3_merge_other[pixel];
-        mb_merge_high[pixel] <= s3_merge_first[pixel];
-      end
+  // Order the merge pair and drop a merge of equal labels
+  always_ff @(posedge clk) begin
+    mb_merge_valid <= s3_merge && (s3_merge_first != s3_merge_other);
+    if (s3_merge_first < s3_merge_other) begin
+      mb_merge_low  <= s3_merge_first;
+      mb_merge_high <= s3_merge_other;
+    end else begin
+      mb_merge_low  <= s3_merge_other;
+      mb_merge_high <= s3_merge_first;
     end
   end
 

@@ -21,7 +21,6 @@ module hlr_linebuf (
   output logic [31:0] win_prev_b,
   output logic [63:0] win_cur,
   output logic [31:0] win_next_a,
-  output logic [1:0]  win_next_b_flags,
 
   input  logic        wr_valid,
   input  logic [9:0]  wr_word,
@@ -33,10 +32,9 @@ module hlr_linebuf (
   // bank gets a free cycle between the writes still in flight, so no write meets a full queue.
   localparam int QUEUE_DEPTH = 2;
 
-  // Absent pixels read as unclipped and counted, and the absent flags of word x + 1 as 0
+  // Absent pixels read as unclipped and counted
   localparam logic [31:0] ABSENT_PIXEL = 32'h4000_0000;
   localparam logic [63:0] ABSENT_WORD  = 64'h0000_0001_4000_0000;
-  localparam logic [63:0] ABSENT_NEXT  = 64'h0000_0000_4000_0000;
 
   // Unpack a pixel from its half of a line-buffer word
   function automatic logic [31:0] pixel_a(input logic [31:0] half);
@@ -156,14 +154,13 @@ module hlr_linebuf (
         win_cur <= next_word;
       end
       if (s1_row0 || s1_row_last) begin
-        next_word <= ABSENT_NEXT;
+        next_word <= ABSENT_WORD;
       end else begin
         next_word <= s1_x[0] ? bank_rdata[0] : bank_rdata[1];
       end
     end
   end
 
-  assign win_next_a       = pixel_a(next_word[31:0]);
-  assign win_next_b_flags = next_word[33:32];
+  assign win_next_a = pixel_a(next_word[31:0]);
 
 endmodule

@@ -13,9 +13,9 @@ module hlr_merge #(
   input  logic            mb_eof,
   input  logic            mb_alloc_valid,
   input  logic [8:0]      mb_alloc_label,
-  input  logic [1:0]      mb_merge_valid,
-  input  logic [1:0][8:0] mb_merge_low,
-  input  logic [1:0][8:0] mb_merge_high,
+  input  logic            mb_merge_valid,
+  input  logic [8:0]      mb_merge_low,
+  input  logic [8:0]      mb_merge_high,
   output logic            pop,
 
   output logic            eq_enable,
@@ -61,19 +61,18 @@ module hlr_merge #(
   logic [DEPTH-1:0]      slot_eof;
   logic [DEPTH-1:0]      slot_alloc;
   logic [8:0]            slot_alloc_label [DEPTH];
-  logic [1:0]            slot_merge [DEPTH];
-  logic [1:0][8:0]       slot_low [DEPTH];
-  logic [1:0][8:0]       slot_high [DEPTH];
+  logic [DEPTH-1:0]      slot_merge;
+  logic [8:0]            slot_low [DEPTH];
+  logic [8:0]            slot_high [DEPTH];
   logic [PTR_W-1:0]      head;
   logic [PTR_W-1:0]      tail;
-  logic [3:0]            head_taken;
-  logic [3:0]            head_items;
-  logic [3:0]            head_pick;
+  logic [2:0]            head_taken;
+  logic [2:0]            head_items;
+  logic [2:0]            head_pick;
   logic                  head_take;
   logic                  head_free;
-  logic                  head_pick_merge1;
-  logic [1:0]            merge_dup;
-  logic [1:0]            merge_keep;
+  logic                  merge_dup;
+  logic                  merge_keep;
   logic                  load_block;
   logic                  n_free;
 
@@ -151,25 +150,18 @@ module hlr_merge #(
   logic [8:0]            rd_data;
 
   // ---------------------------------------------------------------- bundle queue
-  // Drop merges equal to a waiting one of the same frame
+  // Drop a merge equal to a waiting one of the same frame
   always_comb begin
-    merge_dup = '0;
-    for (int j = 0; j < 2; j++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        for (int k = 0; k < 2; k++) begin
-          if (slot_busy[i] && slot_merge[i][k] && (slot_parity[i] == mb_parity) &&
-              (slot_low[i][k] == mb_merge_low[j]) && (slot_high[i][k] == mb_merge_high[j])) begin
-            merge_dup[j] = 1'b1;
-          end
-        end
+    merge_dup = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (slot_busy[i] && slot_merge[i] && (slot_parity[i] == mb_parity) &&
+          (slot_low[i] == mb_merge_low) && (slot_high[i] == mb_merge_high)) begin
+        merge_dup = 1'b1;
       end
-    end
-    if (mb_merge_valid[0] && (mb_merge_low[0] == mb_merge_low[1]) && (mb_merge_high[0] == mb_merge_high[1])) begin
-      merge_dup[1] = 1'b1;
     end
   end
 
-  assign merge_keep = mb_merge_valid & ~merge_dup;
+  assign merge_keep = mb_merge_valid && !merge_dup;
 
   always_ff @(posedge clk) begin
     if (mb_valid) begin
@@ -183,14 +175,13 @@ module hlr_merge #(
     end
   end
 
-  // Head bundle, one item at a time: allocation, merge 0, merge 1, end of frame
+  // Head bundle, one item at a time: allocation, merge, end of frame
   assign load_block = (n_valid && (n_type == ITEM_EOF)) || (s1_valid && (s1_type == ITEM_EOF));
   assign n_free     = !n_valid || n_go;
   assign head_items = {slot_eof[head], slot_merge[head], slot_alloc[head]} & ~head_taken;
-  assign head_pick  = head_items & (~head_items + 4'd1);
-  assign head_take  = slot_busy[head] && (head_items != 4'd0) && n_free && !load_block;
-  assign head_free  = slot_busy[head] && ((head_items == 4'd0) || (head_take && (head_items == head_pick)));
-  assign head_pick_merge1 = head_pick[2];
+  assign head_pick  = head_items & (~head_items + 3'd1);
+  assign head_take  = slot_busy[head] && (head_items != 3'd0) && n_free && !load_block;
+  assign head_free  = slot_busy[head] && ((head_items == 3'd0) || (head_take && (head_items == head_pick)));
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
@@ -418,12 +409,12 @@ module hlr_merge #(
       if (head_pick[0]) begin
         n_type  <= ITEM_ALLOC;
         n_label <= {slot_alloc_label[head], slot_alloc_label[head]};
-      end else if (head_pick[3]) begin
+      end else if (head_pick[2]) begin
         n_type  <= ITEM_EOF;
         n_label <= {slot_alloc_label[head], slot_alloc_label[head]};
       end else begin
         n_type  <= ITEM_MERGE;
-        n_label <= {slot_high[head][head_pick_merge1], slot_low[head][head_pick_merge1]};
+        n_label <= {slot_high[head], slot_low[head]};
       end
     end
   end

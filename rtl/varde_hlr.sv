@@ -261,7 +261,6 @@ module varde_hlr #(
   logic [31:0] win_prev_b;
   logic [63:0] win_cur;
   logic [31:0] win_next_a;
-  logic [1:0]  win_next_b_flags;
   logic        lb_wr_valid;
   logic [9:0]  lb_wr_word;
   logic [63:0] lb_wr_data;
@@ -280,7 +279,6 @@ module varde_hlr #(
     .win_prev_b       (win_prev_b),
     .win_cur          (win_cur),
     .win_next_a       (win_next_a),
-    .win_next_b_flags (win_next_b_flags),
     .wr_valid         (lb_wr_valid),
     .wr_word          (lb_wr_word),
     .wr_data          (lb_wr_data),
@@ -293,9 +291,9 @@ module varde_hlr #(
   logic        mb_eof;
   logic        mb_alloc_valid;
   logic [8:0]  mb_alloc_label;
-  logic [1:0]  mb_merge_valid;
-  logic [1:0][8:0] mb_merge_low;
-  logic [1:0][8:0] mb_merge_high;
+  logic        mb_merge_valid;
+  logic [8:0]  mb_merge_low;
+  logic [8:0]  mb_merge_high;
 
   logic        sb_valid;
   logic        sb_parity;
@@ -335,7 +333,6 @@ module varde_hlr #(
     .win_prev_b           (win_prev_b),
     .win_cur              (win_cur),
     .win_next_a           (win_next_a),
-    .win_next_b_flags     (win_next_b_flags),
     .lb_wr_valid          (lb_wr_valid),
     .lb_wr_word           (lb_wr_word),
     .lb_wr_data           (lb_wr_data),
