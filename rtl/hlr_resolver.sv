@@ -363,7 +363,11 @@ module hlr_resolver (
           if (acc_hit) begin
             fold_go    = 1'b1;
             label_next = label + 10'd1;
-            state_next = last_label ? FLAT_FLUSH : FLAT_START;
+            if (last_label) begin
+              state_next = FLAT_FLUSH;
+            end else begin
+              state_next = FLAT_START;
+            end
           end else begin
             st_write_next = acc_valid;
             st_addr_next  = acc_label;
@@ -609,11 +613,9 @@ module hlr_resolver (
 
   assign sum_overflow = sum_mantissa[0][18] || sum_mantissa[1][18] || sum_mantissa[2][18];
 
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      normal_mantissa[channel] = sum_overflow ? 18'((sum_mantissa[channel] + 19'd1) >> 1)
-                                              : sum_mantissa[channel][17:0];
-    end
+  for (genvar channel = 0; channel < 3; channel++) begin : g_normal
+    assign normal_mantissa[channel] = sum_overflow ? 18'((sum_mantissa[channel] + 19'd1) >> 1)
+                                                   : sum_mantissa[channel][17:0];
   end
 
   always_ff @(posedge work_clk) begin
