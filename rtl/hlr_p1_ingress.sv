@@ -91,20 +91,26 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Load the beat and the settings whenever ready, so that the late tvalid enables nothing. A
-  // ready input register is empty or passes its beat on in this cycle, and only the settings
-  // taken with a tuser beat are used.
+  // Load the colors and the settings whenever ready, so that the late tvalid enables only the
+  // sideband. A ready input register is empty or passes its beat on in this cycle, and only the
+  // settings taken with a tuser beat are used.
   always_ff @(posedge clk) begin
     if (s_pix_tready) begin
       s0_color_a     <= s_pix_tdata[29:0];
       s0_color_b     <= s_pix_tdata[61:32];
-      s0_tlast       <= s_pix_tlast;
-      s0_tuser       <= s_pix_tuser;
       s0_clip_level  <= cfg_clip_level;
       s0_width       <= cfg_width;
       s0_height      <= cfg_height;
       s0_min_samples <= cfg_min_samples;
       s0_rebuild_en  <= cfg_rebuild_en;
+    end
+  end
+
+  // Load the sideband only with a beat, since it may be unknown while tvalid is low
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s0_tlast <= s_pix_tlast;
+      s0_tuser <= s_pix_tuser;
     end
   end
 

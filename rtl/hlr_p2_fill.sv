@@ -433,36 +433,45 @@ module hlr_p2_fill (
   localparam int SPARE_DEPTH = FIFO_DEPTH - 1;
 
   logic [SPARE_DEPTH-1:0][73:0] spare;
-  logic [3:0] spare_count;
-  logic [3:0] spare_read;
-  logic [3:0] spare_write;
-  logic       pop;
-  logic       head_free;
-  logic       head_load;
-  logic       spare_push;
-  logic       spare_pop;
-  logic [3:0] in_flight;
-  logic [3:0] in_flight_next;
+  logic [3:0]  spare_count;
+  logic [3:0]  spare_read;
+  logic [3:0]  spare_write;
+  logic        pop;
+  logic        head_free;
+  logic        head_load;
+  logic [73:0] head_next;
+  logic        spare_push;
+  logic        spare_pop;
+  logic [3:0]  in_flight;
+  logic [3:0]  in_flight_next;
 
   assign pop        = m_rgb_tvalid && m_rgb_tready;
   assign head_free  = !m_rgb_tvalid || m_rgb_tready;
   assign spare_pop  = head_free && (spare_count != 4'd0);
   assign spare_push = s6_valid && !(head_free && (spare_count == 4'd0));
   assign head_load  = (spare_count != 4'd0) || s6_valid;
+  assign head_next  = (spare_count != 4'd0) ? spare[spare_read] : {s6_user, s6_last, s6_data};
 
   function automatic logic [3:0] wrap(input logic [3:0] index);
     wrap = (index == 4'(SPARE_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
+  // Reset the sideband and load it only with a beat, so that it is never unknown
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_rgb_tvalid <= 1'b0;
+      m_rgb_tlast  <= 1'b0;
+      m_rgb_tuser  <= 1'b0;
       spare_count  <= 4'd0;
       spare_read   <= 4'd0;
       spare_write  <= 4'd0;
     end else begin
       if (head_free) begin
         m_rgb_tvalid <= head_load;
+      end
+      if (head_free && head_load) begin
+        m_rgb_tlast <= head_next[72];
+        m_rgb_tuser <= head_next[73];
       end
       if (spare_push) begin
         spare_write <= wrap(spare_write);
@@ -474,12 +483,11 @@ module hlr_p2_fill (
     end
   end
 
-  // The output register loads whenever it is free, and its source follows from
+  // The output data loads whenever the register is free, and its source follows from
   // registered state alone, so m_rgb_tready drives one gate before the load enables
   always_ff @(posedge clk) begin
     if (head_free) begin
-      {m_rgb_tuser, m_rgb_tlast, m_rgb_tdata} <= (spare_count != 4'd0) ? spare[spare_read]
-                                                                      : {s6_user, s6_last, s6_data};
+      m_rgb_tdata <= head_next[71:0];
     end
   end
 
