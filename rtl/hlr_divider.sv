@@ -78,7 +78,7 @@ module hlr_divider (
   assign quotient_second = shift_second[15] ? 15'h7fff : shift_second[14:0];
 
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !running);
+  assert property (@(posedge clk) disable iff (!rst_n) !start || !running);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

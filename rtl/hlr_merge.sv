@@ -526,14 +526,15 @@ module hlr_merge #(
 
   // ---------------------------------------------------------------- checks
   // The ingress reservation keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) mb_valid |-> !slot_busy[tail] || (head_free && (head == tail)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !mb_valid || !slot_busy[tail] || (head_free && (head == tail)));
 
   // A read always returns to a slot that waits for it
   assert property (@(posedge clk) disable iff (!rst_n)
-    rd2_valid && !rd2_prefetch |-> s1_valid && (s1_state[rd2_slot] == FIND_PEND));
+    !rd2_valid || rd2_prefetch || (s1_valid && (s1_state[rd2_slot] == FIND_PEND)));
 
   // Items of one frame never meet items of the next in the engine
   assert property (@(posedge clk) disable iff (!rst_n)
-    n_valid && s1_valid |-> n_parity == s1_parity);
+    !n_valid || !s1_valid || (n_parity == s1_parity));
 
 endmodule

@@ -521,13 +521,13 @@ module hlr_p2_fill (
   // Invariants
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) s6_valid |-> (spare_count < 4'(SPARE_DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> !in_valid || advance);
+  assert property (@(posedge clk) disable iff (!rst_n) !s6_valid || (spare_count < 4'(SPARE_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !accept || !in_valid || advance);
 
   // A frame start always follows the release of its bank by a cycle or more, so the
   // ready flag it waits for is never the stale one of a bank just released
   assert property (@(posedge clk) disable iff (!rst_n)
-                   in_valid && in_user && frame_done |-> (frame_done_parity != next_parity));
+                   !(in_valid && in_user && frame_done) || (frame_done_parity != next_parity));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

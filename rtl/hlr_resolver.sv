@@ -631,10 +631,11 @@ module hlr_resolver (
 
   // Invariants
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) rt_enable && rt_write |-> !ratio_bank_ready[parity]);
-  assert property (@(posedge clk) disable iff (!rst_n) active |-> !bank_free[parity]);
-  assert property (@(posedge clk) disable iff (!rst_n) frame_start |-> bank_free[frame_start_parity]);
-  assert property (@(posedge clk) disable iff (!rst_n) fold_a_valid |-> (acc_larger ? child_gap <= 7'd14 : acc_gap <= 6'd14));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rt_enable && rt_write) || !ratio_bank_ready[parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) !active || !bank_free[parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) !frame_start || bank_free[frame_start_parity]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !fold_a_valid || (acc_larger ? (child_gap <= 7'd14) : (acc_gap <= 6'd14)));
   assert property (@(posedge clk) disable iff (!rst_n) !(acc_load && fold_c_valid));
   /* verilator lint_on SYNCASYNCNET */
 

@@ -505,13 +505,14 @@ module hlr_stats (
 
   // ---------------------------------------------------------------- checks
   // The ingress reservation keeps the queue from overflowing
-  assert property (@(posedge clk) disable iff (!rst_n) sb_valid |-> !slot_busy[tail] || (head_free && (head == tail)));
+  assert property (@(posedge clk) disable iff (!rst_n) !sb_valid || !slot_busy[tail] || (head_free && (head == tail)));
 
   // The exponent stays within four bits, and table words carry no higher exponent bits
-  assert property (@(posedge clk) disable iff (!rst_n) x_hit_update || f_valid |-> !(carry_out && (operand.exponent == 4'd15)));
-  assert property (@(posedge clk) disable iff (!rst_n) f_valid |-> read_word[59:58] == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(x_hit_update || f_valid) || !(carry_out && (operand.exponent == 4'd15)));
+  assert property (@(posedge clk) disable iff (!rst_n) !f_valid || (read_word[59:58] == 2'b00));
 
   // A miss never meets the fill of the one before it in the write-back step
-  assert property (@(posedge clk) disable iff (!rst_n) x_write_back |-> !f_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !x_write_back || !f_valid);
 
 endmodule
