@@ -159,12 +159,13 @@ module hlr_resolver (
     end
   end
 
-  // Gate the working registers and the divider
+  // Gate the working registers and the divider. The gate is open in reset too, so that a
+  // simulation whose reset starts low, with no falling edge, still clocks in the reset values.
   logic work_clk;
 
   hlr_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start || active),
+    .enable      (start || active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
