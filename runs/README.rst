@@ -1,0 +1,48 @@
+Flow runs
+=========
+
+Each run of the block flow that decided something has a record here. The databases and
+reports stay in ``build/varde_hlr`` (``build/flow_scratch`` for the scratch top) and are
+rebuilt by the make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 40 20
+
+   * - Run
+     - Design
+     - Stage
+     - Result
+     - Record
+   * - scratch 1
+     - scratch top
+     - placement
+     - The flow runs end to end on a small top with the real ports and macros.
+       The first CI run found 676 open supply pins on port buffers.
+     - `flow_check_supplies.rst <flow_check_supplies.rst>`_
+   * - synthesis 1
+     - RTL, depth 8
+     - synthesis
+     - 48,960 cells, 37,653 without buffers, 6,426 flops; 36,189 at depth 4
+       and 40,360 at depth 16.
+     - `synth_first.rst <synth_first.rst>`_
+   * - placement 1, 2
+     - RTL, depth 8
+     - placement
+     - -8.22 and -9.23 ns at the slow corner without timing repair; scan
+       enables unbuffered under case analysis.
+     - `place_timing.rst <place_timing.rst>`_
+   * - grid 1
+     - RTL, depth 8
+     - placement
+     - Metal5 straps in the rail grid stranded the rails below them, 376 mV
+       of drop; in a grid of their own, 5.7 mV.
+     - `pdn_metal5.rst <pdn_metal5.rst>`_
+   * - placement 3 to 6
+     - RTL, depth 8
+     - placement
+     - Setup repair at placement: +0.008 ns at the slow corner, TNS 0, 54.0%
+       utilization, 8 scan chains, 4.5 mV of static drop.
+     - `place_timing.rst <place_timing.rst>`_,
+       `floorplan.rst <floorplan.rst>`_,
+       `varde_hlr_placed.png <varde_hlr_placed.png>`_
