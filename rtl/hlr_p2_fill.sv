@@ -87,7 +87,7 @@ module hlr_p2_fill (
 
   logic        beat_paired;
   logic        beat_parity;
-  logic [10:0] frame_width;
+  logic [9:0]  frame_beats;
   logic [9:0]  beat_x_next;
   logic [10:0] beat_y_next;
   logic        line_end;
@@ -101,8 +101,8 @@ module hlr_p2_fill (
 
   assign beat_x_next = beat_x + 10'd1;
   assign beat_y_next = beat_y + 11'd1;
-  assign frame_width = bank_width[frame_parity];
-  assign line_end    = (beat_x_next == frame_width[10:1]);
+  assign frame_beats = 10'(bank_width[frame_parity] >> 1);
+  assign line_end    = (beat_x_next == frame_beats);
   assign frame_last  = line_end && (beat_y_next == bank_height[frame_parity]);
 
   always_ff @(posedge clk or negedge rst_n) begin
