@@ -118,7 +118,8 @@ module hlr_stats (
   logic [3:0][8:0]   cache_label;
   entry_t [3:0]      cache_entry;
   logic [3:0][1:0]   cache_rank;
-  logic [3:0][1:0]   rank_after_fill;
+  logic [3:0]        oldest_way;
+  logic [3:0]        second_way;
   logic [3:0]        victim_way;
   logic [3:0]        flush_way;
   logic [3:0]        spill_way;
@@ -129,8 +130,12 @@ module hlr_stats (
   logic [3:0][8:0]   effective_label;
 
   // Update arithmetic
-  logic [5:0]        arith_select;
-  logic [5:0]        arith_select_next;
+  logic [1:0]        read_select;
+  logic [3:0]        held_way;
+  logic [3:0]        write_way;
+  logic [3:0]        clear_way;
+  entry_t            held;
+  entry_t            held_cached;
   logic [12:0]       arith_red;
   logic [12:0]       arith_green;
   logic [12:0]       arith_blue;
@@ -247,26 +252,19 @@ module hlr_stats (
   assign x_done       = x_hit_update || x_write_back || (x_alloc && !f_valid) ||
                         (x_eof && !f_valid && (cache_valid == 4'd0));
 
-  // Pick the victim from the order after this cycle's fill
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      rank_after_fill[i] = cache_rank[i];
-      for (int j = 0; j < 4; j++) begin
-        if (f_valid && f_way[j] && (i != j) && (cache_rank[i] < cache_rank[j])) begin
-          rank_after_fill[i] = cache_rank[i] + 2'd1;
-        end
-      end
-      if (f_valid && f_way[i]) begin
-        rank_after_fill[i] = 2'd0;
-      end
-    end
+  // Pick the victim from the order after this cycle's fill. The fill makes its way the most
+  // recent, so when it fills the oldest way the second oldest becomes the victim.
+  for (genvar i = 0; i < 4; i++) begin : g_age
+    assign oldest_way[i] = (cache_rank[i] == 2'd3);
+    assign second_way[i] = (cache_rank[i] == 2'd2);
   end
 
-  // Least recently used way, and the first valid way for the flush
+  assign victim_way = (f_valid && ((f_way & oldest_way) != 4'd0)) ? second_way : oldest_way;
+
+  // Find the first valid way for the flush
   always_comb begin
     flush_way = '0;
     for (int i = 3; i >= 0; i--) begin
-      victim_way[i] = (rank_after_fill[i] == 2'd3);
       if (cache_valid[i]) begin
         flush_way = 4'(1 << i);
       end
@@ -325,20 +323,21 @@ module hlr_stats (
   assign st_wdata  = {spill.count, 2'b00, spill.exponent, spill.red, spill.green, spill.blue};
 
   // ---------------------------------------------------------------- update arithmetic
-  // Select the operand and the update one cycle ahead: the fill stage takes the captured word
-  // of its bank, a hit its way.
+  // Select the operand and the update one cycle ahead, so that the update loop starts from
+  // registers: the fill stage takes the captured word of its bank, a hit the held entry.
+  assign held_way  = l_go ? l_hit_way : x_way;
+  assign write_way = (x_hit_update ? x_way : 4'd0) | (f_valid ? f_way : 4'd0);
+  assign clear_way = (x_alloc && !f_valid) ? victim_way : 4'd0;
+
   always_comb begin
-    if (x_write_back) begin
-      arith_select_next = {x_parity, !x_parity, 4'd0};
-    end else if (l_go) begin
-      arith_select_next = {2'b00, l_hit_way};
-    end else begin
-      arith_select_next = {2'b00, x_way};
+    held_cached = '0;
+    for (int i = 0; i < 4; i++) begin
+      held_cached = held_cached | (cache_entry[i] & {$bits(entry_t){held_way[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    arith_select <= arith_select_next;
+    read_select <= x_write_back ? {x_parity, !x_parity} : 2'b00;
     if (l_go && !x_write_back) begin
       arith_red   <= l_red;
       arith_green <= l_green;
@@ -353,11 +352,8 @@ module hlr_stats (
   end
 
   always_comb begin
-    read_word = (st0_rdata & {64{arith_select[4]}}) | (st1_rdata & {64{arith_select[5]}});
-    operand   = {read_word[63:60], read_word[57:54], read_word[53:0]};
-    for (int i = 0; i < 4; i++) begin
-      operand = operand | (cache_entry[i] & {$bits(entry_t){arith_select[i]}});
-    end
+    read_word = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
+    operand   = {read_word[63:60], read_word[57:54], read_word[53:0]} | held;
   end
 
   // Align the update to the entry exponent, rounding half up through the carry in
@@ -368,14 +364,15 @@ module hlr_stats (
     return {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
   endfunction
 
-  // Same sum plus one, halved: the normalized channel when any channel carries out
+  // Same sum plus one, halved: the normalized channel when any channel carries out. The rounding
+  // bit and the one come in as a two-bit addend, so that no increment follows the sum.
   function automatic logic [17:0] channel_half(input logic [17:0] mantissa, input logic [12:0] value,
                                                input logic [3:0] exponent);
     logic [13:0] shifted;
     logic [18:0] total;
     shifted = {value, 1'b0} >> exponent;
-    total   = {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
-    return 18'((20'(total) + 20'd1) >> 1);
+    total   = {1'b0, mantissa} + {6'd0, shifted[13:1]} + {17'd0, shifted[0], !shifted[0]};
+    return 18'(total >> 1);
   endfunction
 
   assign sum_red    = channel_sum(operand.red, arith_red, operand.exponent);
@@ -495,11 +492,25 @@ module hlr_stats (
       if (new_way[i]) begin
         cache_label[i] <= x_label;
       end
-      if (x_alloc && !f_valid && victim_way[i]) begin
+      if (clear_way[i]) begin
         cache_entry[i] <= '0;
-      end else if ((x_hit_update && x_way[i]) || (f_valid && f_way[i])) begin
+      end else if (write_way[i]) begin
         cache_entry[i] <= updated;
       end
+    end
+  end
+
+  // Hold the entry of the next hit as it will be after this cycle's write. A fill takes the
+  // captured word instead, so the held entry is zero for it and the operand needs no select.
+  always_ff @(posedge cache_clk) begin
+    if (x_write_back) begin
+      held <= '0;
+    end else if ((held_way & write_way) != 4'd0) begin
+      held <= updated;
+    end else if ((held_way & clear_way) != 4'd0) begin
+      held <= '0;
+    end else begin
+      held <= held_cached;
     end
   end
 
@@ -514,5 +525,10 @@ module hlr_stats (
 
   // A miss never meets the fill of the one before it in the write-back step
   assert property (@(posedge clk) disable iff (!rst_n) !x_write_back || !f_valid);
+
+  // A hit adds into the held copy of its entry
+  for (genvar i = 0; i < 4; i++) begin : g_held_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(x_hit_update && x_way[i]) || (held == cache_entry[i]));
+  end
 
 endmodule
