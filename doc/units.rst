@@ -69,22 +69,24 @@ The two banks are ``u_bank_even`` and ``u_bank_odd`` (``hlr_sram_512x64``).
 A read request (``rd_valid``, ``rd_word``) is sent to the macro in the same
 cycle and always wins its bank. Writes (``wr_valid``, ``wr_word``,
 ``wr_data``, from stage 3) go to the bank's queue, or straight to the macro
-when the queue is empty and the bank is not read in that cycle. ``busy`` is a
-register that is high while either queue is too full to take the writes of
-every beat that may still be accepted (four), so no write is lost.
+when the queue is empty and the bank is not read in that cycle. Each queue
+holds two words. ``busy`` is a register that is high while either queue is
+full. An exhaustive search over acceptance patterns, held frame starts
+included, showed that this is enough for the writes of every beat that may
+still be accepted, so no write is lost.
 
 The window is loaded when a pixel beat enters stage 2 (``s1_valid`` high,
 ``s1_marker`` low), from stage-1 information:
 
-* ``win_cur`` is word ``x``, ``win_prev_b`` is pixel b of word ``x - 1``,
-  ``win_next_a`` is pixel a of word ``x + 1`` and ``win_next_b_flags`` is bits
-  31:30 of pixel b of word ``x + 1``.
+* ``win_cur`` is word ``x``, ``win_prev_b`` is pixel b of word ``x - 1`` and
+  ``win_next_a`` is pixel a of word ``x + 1``. Pixel b of word ``x + 1`` is not
+  needed, because bit 30 of a pixel a already includes its pixel b's count.
 * For ``s1_row_first`` the window is the two capture registers (word 0 from
   the even bank, word 1 from the odd one), with the left pixel absent.
   Otherwise it shifts by one word, and word ``x + 1`` comes from the capture
   register of bank ``(x + 1) mod 2``.
 * An absent pixel (row above row 0, left of beat 0, right of beat ``M - 1``)
-  reads as ``32'h4000_0000`` (unclipped and counted), and absent flags as 0.
+  reads as ``32'h4000_0000`` (unclipped and counted).
 
 The capture register of a bank loads in the cycle after a read was issued
 and holds its word until the next read of that bank.
@@ -104,9 +106,11 @@ At stage 3 (registered outputs):
 
 * ``lb_wr_valid``, ``lb_wr_word`` (= ``x``) and ``lb_wr_data``: the word of
   the beat in the line-buffer format, for pixel beats.
-* ``merge_return`` and ``stats_return``: pulses that give back the beat's
+* ``stats_return``: a pulse that gives back the beat's statistics
   reservation when the bundle would be empty and the beat does not end the
-  frame. Markers keep theirs.
+  frame. ``merge_return`` does the same for the merge reservation, but comes
+  from the stage-1 registers (edge 2), when neither pixel of the beat is
+  clipped. Markers keep both.
 * The label beat enters the output FIFO (``m_lbl_*``). The FIFO's output
   register drives the ports, so the beat is visible at edge 4.
   ``lbl_release`` pulses when a label beat leaves (``tvalid && tready``).
@@ -115,13 +119,13 @@ One cycle later (edge 4) the bundles are pushed, each exactly when its
 reservation was kept:
 
 * Merge bundle (``mb_*``): ``mb_valid``, ``mb_parity``, ``mb_eof``, an
-  allocation (``mb_alloc_valid``, ``mb_alloc_label``), and two merges
-  (``mb_merge_valid[i]``, ``mb_merge_low[i] < mb_merge_high[i]``), merge 0
-  from pixel a.
+  allocation (``mb_alloc_valid``, ``mb_alloc_label``), and one merge
+  (``mb_merge_valid``, ``mb_merge_low < mb_merge_high``).
 * Statistics bundle (``sb_*``): ``sb_valid``, ``sb_parity``, ``sb_eof``, an
   allocation, and two updates (``sb_update_valid[i]``, label, 13-bit red,
-  green and blue sums, 4-bit pixel count). Update 0 comes first. When both
-  pixels update one label, update 0 holds their sum and update 1 is empty.
+  green and blue sums, 4-bit pixel count). Update 0 is pixel a's and comes
+  first, update 1 is pixel b's. When both pixels update one label, update 0
+  holds their sum and update 1 is empty.
 * With ``eof``, ``frame_label_count`` (labels allocated, 0 to 511) is valid
   with ``frame_label_count_valid`` and ``frame_label_count_parity``.
 
@@ -131,8 +135,10 @@ Union-find (``hlr_merge``)
 --------------------------
 
 The queue takes a bundle whenever ``mb_valid`` is high. The reservation
-guarantees room, and an overflow is an assertion failure. ``pop`` pulses when
-a bundle's last item is done and its slot is free. The engine drives
+guarantees room, and an overflow is an assertion failure. ``pop`` pulses one
+cycle after a bundle's last item has entered the engine and its slot is free.
+A merge is compared for the dedup with every occupied slot of the same parity,
+the bundle being worked on included. The engine drives
 ``eq_enable``, ``eq_write``, ``eq_bank``, ``eq_addr`` and ``eq_wdata``
 (parent in 8:0), and reads ``eq0_rdata``/``eq1_rdata`` two cycles after it
 issues a read. ``frame_done`` (with ``frame_done_parity``) pulses when an
