@@ -6,6 +6,7 @@ SIM_PERIOD  ?= 8.51
 SIM_TESTS   := workload backtoback backpressure labels511 merges statistics border framing apb \
                reset_core reset_apb reset_min
 SIM_DEPTHS  := 4 8 16
+SIM_SEEDS   := 1 2 3
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS  := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -17,7 +18,7 @@ SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/hlr_bus_if.sv tb/hlr_bench.sv
 SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique -j 4
 
-.PHONY: sim sim-build sim-depths reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
+.PHONY: sim sim-build sim-depths sim-matrix reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
 
 # Build one bench per merge queue depth
 $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.mk
@@ -29,19 +30,20 @@ $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.
 
 sim-build: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
 
-# Run one test and judge it by its last line before the simulator's own report
+# Run one test and judge it: a zero exit, no failure or simulator error anywhere, and BENCH PASS as the last
+# line before the simulator's closing report, whose lines begin with a dash
 define sim_run
-	@echo "sim: $(1) at depth $(2)"
-	@start=$$(date +%s.%N); \
+	@echo "sim: $(1) at depth $(2), seed $(SIM_SEED)"
+	@log=$(SIM_BUILD)/$(1)_d$(2)_s$(SIM_SEED).log; start=$$(date +%s.%N); \
 	$(SIM_BUILD)/depth$(2)/Vvarde_hlr_tb +test=$(1) +seed=$(SIM_SEED) +period_ns=$(SIM_PERIOD) \
-	  > $(SIM_BUILD)/$(1)_d$(2).log 2>&1; status=$$?; \
+	  > $$log 2>&1; status=$$?; \
 	end=$$(date +%s.%N); \
-	grep -E '^(FIGURE|ERROR)' $(SIM_BUILD)/$(1)_d$(2).log | head -20; \
-	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_BUILD)/$(1)_d$(2).log | tail -n 1)" = "BENCH PASS" ] && \
-	   ! grep -q 'BENCH FAIL' $(SIM_BUILD)/$(1)_d$(2).log; then \
-	  echo "sim: $(1) at depth $(2) PASS in $$(echo "$$end - $$start" | bc) s"; \
+	grep -E '^(FIGURE|ERROR)' $$log | head -20; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+	   ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log; then \
+	  echo "sim: $(1) at depth $(2), seed $(SIM_SEED) PASS in $$(echo "$$end - $$start" | bc -l | sed 's/^\./0./') s"; \
 	else \
-	  echo "sim: $(1) at depth $(2) FAIL (exit $$status), see $(SIM_BUILD)/$(1)_d$(2).log"; exit 1; \
+	  echo "sim: $(1) at depth $(2), seed $(SIM_SEED) FAIL (exit $$status), see $$log"; exit 1; \
 	fi
 endef
 
@@ -63,6 +65,20 @@ $(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_BUILD)/depth%/Vvarde_h
 	$(call sim_run,backtoback,$*)
 
 sim-depths: $(addprefix sim-depth-,$(SIM_DEPTHS))
+
+# Every test at every depth and seed, then a summary
+sim-matrix: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/Vvarde_hlr_tb)
+	@passed=0; failed=0; \
+	for depth in $(SIM_DEPTHS); do for seed in $(SIM_SEEDS); do for test in $(SIM_TESTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIM_SEED=$$seed sim-run-$$test-$$depth; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; done; done; \
+	echo "sim: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# One test at one depth, as sim-run-TEST-DEPTH, on a bench built before
+sim-run-%:
+	$(call sim_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
 
 # Four-state reset check in Icarus
 reset-x:
