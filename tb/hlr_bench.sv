@@ -1846,7 +1846,21 @@ package hlr_bench_pkg;
       while (frame.beats_seen < 110) begin
         @(negedge bus.clk);
       end
-      reset_pulse(1'b0, 1'b1, 0, 10);
+
+      // Hold presetn for ten cycles and on until the frame has ended, since merge stalls of a short
+      // queue may delay its end
+      while (apb_in_use) begin
+        @(negedge bus.pclk);
+      end
+      @(posedge bus.pclk);
+      #(0.5);
+      assert_apb_reset();
+      repeat (10) @(posedge bus.pclk);
+      for (int wait_cycles = 0; wait_cycles < 400 && !frame.ended; wait_cycles++) begin
+        @(posedge bus.pclk);
+      end
+      #(0.5);
+      release_apb_reset();
       if (!frame.ended || replay_source.idle()) begin
         fail("the APB reset did not overlap the frame end and the replay");
       end
