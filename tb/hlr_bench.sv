@@ -280,6 +280,21 @@ package hlr_bench_pkg;
       if (running && !bus.presetn && bus.irq) begin
         fail("irq high during presetn");
       end
+
+      // Drive any address, data, write and strobes between transfers, as APB allows
+      if (running && !apb_in_use) begin
+        drive_apb_idle();
+      end
+    endfunction
+
+    function automatic void drive_apb_idle();
+      bus.apb_sel_drive    = 1'b0;
+      bus.apb_enable_drive = 1'b0;
+      bus.apb_write_drive  = random.chance(50);
+      bus.apb_addr_drive   = random.chance(75) ? 12'(4 * random.range(0, 9)) : 12'(random.next());
+      bus.apb_wdata_drive  = random.next();
+      bus.apb_strb_drive   = 4'(random.next());
+      bus.apb_prot_drive   = 3'(random.next());
     endfunction
 
     function automatic void check_core_reset();
@@ -561,11 +576,7 @@ package hlr_bench_pkg;
 
       // Back to idle after the completing edge
       @(negedge bus.pclk);
-      bus.apb_sel_drive    = 1'b0;
-      bus.apb_enable_drive = 1'b0;
-      bus.apb_write_drive  = 1'b0;
-      bus.apb_addr_drive   = 12'(random.next());
-      bus.apb_wdata_drive  = random.next();
+      drive_apb_idle();
       apb_in_use = 1'b0;
     endtask
 
