@@ -316,8 +316,8 @@ the bundles in order on the equivalence bank of their frame:
 The engine keeps the roots of its last four labels in registers, updated on
 every link, so a repeated or chained merge needs no find read. A find read
 costs two cycles, because the macro's word is captured before it is used.
-A merge is compared with every waiting merge of the same frame, including
-the other merge of its own bundle.
+A merge is compared with every waiting merge of the same frame, the bundle
+that the engine is working on included.
 
 The rates below were measured on the merge engine alone, and are the same at
 every queue depth. A line of 1080p60 offers 960 beats in 1,740.7 cycles, so a
