@@ -456,6 +456,7 @@ package hlr_bench_pkg;
           entry.frame      = model.open_frame != null ? model.open_frame : model.frames[model.frames.size() - 1];
           entry.beat_index = entry.frame.beats_seen - 1;
           entry.frame.pixel_beats.push_back(pixel_source.current.data[63:0]);
+          entry.frame.accept_cycles.push_back(bus.cycle + 1);
           label_queue.push_back(entry);
           if (label_queue.size() > LABEL_FIFO) begin
             fail($sformatf("%0d pixel beats accepted without their label beats, above the label FIFO of %0d",
@@ -1119,8 +1120,9 @@ package hlr_bench_pkg;
       reg_read(ADDR_RESOLVE_CYCLES, value);
       resolve_cycles = int'(value);
       $display("FIGURE resolve_cycles %0d", resolve_cycles);
-      if (value[31:16] != 0 || resolve_cycles < 511 || resolve_cycles > 20000) begin
-        fail($sformatf("RESOLVE_CYCLES %0d for 511 labels, outside 511 to 20000", resolve_cycles));
+      if (value != 32'd10226) begin
+        fail($sformatf("RESOLVE_CYCLES %0d for 511 labels that are all roots, not the specified 10226",
+                       resolve_cycles));
       end
 
       // Run out of labels, then let labeled and unlabeled pixels touch
@@ -1185,9 +1187,9 @@ package hlr_bench_pkg;
       longint busy;
       longint total_stalls = 0;
       longint total_busy = 0;
-      string  names[4] = '{"stripes", "lattice", "checkerboard", "speckle"};
+      string  names[7] = '{"stripes", "lattice", "checkerboard", "speckle", "teeth", "ladder", "comb"};
 
-      note("full merge queue: stripes every 4 columns, a diagonal lattice and a clipped checkerboard");
+      note("full merge queue: stripes, a diagonal lattice and a clipped checkerboard, then timed merge lines");
       configure(256, 16, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
       for (int k = 0; k < 4; k++) begin
@@ -1218,7 +1220,145 @@ package hlr_bench_pkg;
       wait_streams();
       check_events("after the merge frames", 7'b0000111);
       $display("FIGURE merge_stall_pct %0.2f", 100.0 * real'(total_stalls) / real'(total_busy));
+
+      // Time lines that only merge against the merge engine's rates
+      for (int k = 0; k < 3; k++) begin
+        hlr_image image;
+        int       index = model.frames.size();
+        case (k)
+          0:       image = teeth_image(256, 4, 900);
+          1:       image = ladder_image(256, 6, 900);
+          default: image = comb_image(256, 900);
+        endcase
+        configure(256, image.height, 900, 1, 1'b1);
+        queue_frame(image);
+        wait_frame(index);
+        wait_pixels_sent();
+        check_merge_rates(model.frames[index], names[4 + k]);
+        queue_replay(model.frames[index]);
+        wait_streams();
+
+        // Bound the resolve of the ladder's single root
+        if (k == 1) begin
+          check_star_resolve(model.frames[index]);
+        end
+      end
+      if (merge_lines_timed < 5) begin
+        fail($sformatf("only %0d lines were timed against the merge rates", merge_lines_timed));
+      end
+      check_events("after the merge rate frames", 7'b0000111);
     endtask
+
+    // The resolver costs 3 cycles a label to flatten and fold a root or a child of the last root, and
+    // 511 roots resolve in 10,226 cycles, so the divide pass costs at most 17 cycles a label. A child
+    // needs no division of its own, so a frame of one root and its children resolves in at most 20
+    // cycles a label and the 6 cycles of the 511-root figure that no label accounts for.
+    task automatic check_star_resolve(hlr_frame frame);
+      bit [31:0] value;
+      int        labels = frame.label_count;
+      if (frame.root_count() != 1) begin
+        fail($sformatf("the star frame has %0d roots in the model, not one", frame.root_count()));
+      end
+      reg_read(ADDR_RESOLVE_CYCLES, value);
+      note($sformatf("%0d labels of one root resolved in %0d cycles", labels, value));
+      if (value < 3 * labels || value > 20 * labels + 6) begin
+        fail($sformatf("RESOLVE_CYCLES %0d for %0d labels of one root, outside %0d to %0d", value, labels, 3 * labels,
+                       20 * labels + 6));
+      end
+    endtask
+
+    // Merge lines timed against the specification's engine rates, in cycles per merge: a find read and
+    // a link 2.5, both labels already in one set with one of them in the last request 1.5. A line
+    // qualifies when its merges are all of these kinds and it allocates and updates nothing, so that
+    // neither allocations nor the statistics queue hold it. When its first beat is accepted, earlier
+    // bundles may still wait: the deepest merge queue and the four pipeline stages at 2.5 cycles
+    // (50 cycles), or eight statistics bundles of an allocation and two missing updates at two cycles
+    // each (40 cycles). The two drain together, so 64 cycles cover them and the registered ready.
+    localparam real LINK_MERGE_CYCLES = 2.5;
+    localparam real NEAR_MERGE_CYCLES = 1.5;
+    localparam real OTHER_MERGE_CYCLES = 4.5;
+    localparam int  MERGE_LINE_SLACK  = 64;
+
+    int merge_lines_timed = 0;
+
+    function automatic void check_merge_rates(hlr_frame frame, string name);
+      int     merges;
+      int     other;
+      real    work;
+      longint bound;
+      longint cycles;
+      for (int line = 1; line < frame.settings.height; line++) begin
+        merges = frame.line_merges[line];
+        other  = merges - frame.line_links[line] - frame.line_near[line];
+        if (merges > 0 && other <= 1 && frame.line_updates[line] == 0 && frame.line_allocations[line] == 0) begin
+          work   = LINK_MERGE_CYCLES * frame.line_links[line] + NEAR_MERGE_CYCLES * frame.line_near[line]
+                   + OTHER_MERGE_CYCLES * other;
+          bound  = longint'($ceil(work > real'(frame.beats_per_line) ? work : real'(frame.beats_per_line)))
+                   + MERGE_LINE_SLACK;
+          cycles = line_cycles(frame, line);
+          merge_lines_timed++;
+          note($sformatf("%s line %0d: %0d merges (%0d linking), %0d beats in %0d cycles, bound %0d", name, line,
+                         merges, frame.line_links[line], frame.beats_per_line, cycles, bound));
+          if (cycles > bound) begin
+            fail($sformatf("%s line %0d took %0d cycles for %0d merges, above the %0d that the merge rates allow",
+                           name, line, cycles, merges, bound));
+          end
+        end
+      end
+    endfunction
+
+    // Vertical stripes every four columns closed by a full bottom line, with a dot between the stripes
+    // two lines up that counts the pixels the bottom line would otherwise count
+    function automatic hlr_image teeth_image(int width, int height, int clip_level);
+      hlr_image image = new(width, height);
+      fill_background(image, random, clip_level);
+      for (int x = 0; x < width; x += 4) begin
+        add_line(image, random, clip_level, x, 0, 0, 1, height - 1);
+        image.set(x + 2, height - 3, hard_color(random, clip_level));
+      end
+      add_line(image, random, clip_level, 0, height - 1, 1, 0, width);
+      return image;
+    endfunction
+
+    // A bar with teeth every eight columns and three dots between each pair of teeth, closed by a
+    // full line and repeated once, so that each full line merges a tooth and the dots in turn and then
+    // the next tooth, the second time with every label already in one set
+    function automatic hlr_image comb_image(int width, int clip_level);
+      hlr_image image = new(width, 6);
+      fill_background(image, random, clip_level);
+      add_line(image, random, clip_level, 0, 0, 1, 0, width);
+      for (int x = 0; x < width; x += 8) begin
+        image.set(x, 1, hard_color(random, clip_level));
+        for (int y = 2; y < 6; y += 2) begin
+          for (int dx = 0; dx < 8; dx += 2) begin
+            image.set(x + dx, y, hard_color(random, clip_level));
+          end
+        end
+      end
+      add_line(image, random, clip_level, 0, 3, 1, 0, width);
+      add_line(image, random, clip_level, 0, 5, 1, 0, width);
+      return image;
+    endfunction
+
+    // Dots on even columns, with every odd line clipped through, so that the odd lines merge and update nothing
+    function automatic hlr_image ladder_image(int width, int height, int clip_level);
+      hlr_image image = new(width, height);
+      fill_background(image, random, clip_level);
+      for (int y = 0; y < height; y++) begin
+        for (int x = 0; x < width; x++) begin
+          if (y % 2 == 1 || x % 2 == 0) begin
+            image.set(x, y, hard_color(random, clip_level));
+          end
+        end
+      end
+      return image;
+    endfunction
+
+    // Cycles from the first to the last accepted beat of a line
+    function automatic longint line_cycles(hlr_frame frame, int line);
+      int first = line * frame.beats_per_line;
+      return frame.accept_cycles[first + frame.beats_per_line - 1] - frame.accept_cycles[first] + 1;
+    endfunction
 
 
     // Report the entry and word of the root of a labeled pixel

@@ -232,10 +232,17 @@ package hlr_model_pkg;
     int        root[512];
     bit [31:0] words[512];
     int        merges;
+    int        line_merges[];
+    int        line_links[];
+    int        line_near[];
+    int        line_updates[];
+    int        line_allocations[];
+    int        last_merge[2];
     int        updates;
     longint    replay_done;
     bit [63:0] pixel_beats[$];
     bit [19:0] sent[$];
+    longint    accept_cycles[$];
 
     // Row above and current row
     bit above_clip[];
@@ -274,6 +281,12 @@ package hlr_model_pkg;
       row_label     = new[settings.width];
       row_color     = new[settings.width];
       row_counted   = new[settings.width];
+      line_merges      = new[settings.height];
+      line_links       = new[settings.height];
+      line_near        = new[settings.height];
+      line_updates     = new[settings.height];
+      line_allocations = new[settings.height];
+      last_merge       = '{0, 0};
       for (int i = 0; i < 512; i++) begin
         parent[i]  = i;
         entries[i] = zero_entry();
@@ -303,8 +316,18 @@ package hlr_model_pkg;
         return;
       end
       merges++;
+      line_merges[row]++;
       first_root  = find(first);
       second_root = find(second);
+
+      // Count the kinds of merge whose rates the specification states
+      if (first_root != second_root) begin
+        line_links[row]++;
+      end else if (first == last_merge[0] || first == last_merge[1] || second == last_merge[0]
+                   || second == last_merge[1]) begin
+        line_near[row]++;
+      end
+      last_merge = '{first, second};
       if (first_root < second_root) begin
         parent[second_root] = first_root;
       end else if (second_root < first_root) begin
@@ -367,6 +390,7 @@ package hlr_model_pkg;
           parent[label]      = label;
           entries[label]     = zero_entry();
           next_label         = next_label + 1;
+          line_allocations[row]++;
         end else begin
           overflow      = 1'b1;
           beat_overflow = 1'b1;
@@ -426,6 +450,7 @@ package hlr_model_pkg;
         return;
       end
       updates++;
+      line_updates[row]++;
       entries[update.label] = add_update(entries[update.label], update);
     endfunction
 
