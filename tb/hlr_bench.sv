@@ -958,6 +958,7 @@ package hlr_bench_pkg;
     task automatic run_backtoback();
       hlr_image images[5];
       bit       clean[5] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+      int       odd_widths[2] = '{130, 66};
       longint   stalls_before;
       longint   busy_before;
 
@@ -988,6 +989,35 @@ package hlr_bench_pkg;
                100.0 * real'(pixel_source.stall_cycles - stalls_before) / real'(pixel_source.busy_cycles - busy_before));
       note($sformatf("%0d s_pix stall cycles, %0d s_rpl stall cycles", pixel_source.stall_cycles,
                      replay_source.stall_cycles));
+
+      // Stream frames with an odd beat count a line, whose line-buffer writes must queue. A clip-free
+      // frame may lose one cycle a line, as one bank then needs one access more a line than there are cycles.
+      foreach (odd_widths[w]) begin
+        int width = odd_widths[w];
+        configure(width, 8, 1000, 1, 1'b1);
+        for (int k = 0; k < 4; k++) begin
+          hlr_image image = new(width, 8);
+          int       index = model.frames.size();
+          longint   cycles;
+          fill_background(image, random, 1000);
+          if (k % 2 == 1) begin
+            add_highlights(image, random, 1000, 12);
+          end
+          queue_frame(image);
+          wait_frame(index);
+          wait_pixels_sent();
+          cycles = model.frames[index].accept_cycles[image.beats() - 1] - model.frames[index].accept_cycles[0] + 1;
+          note($sformatf("%0d x 8 frame%s: %0d beats in %0d cycles", width, (k % 2 == 1) ? " with highlights" : "",
+                         image.beats(), cycles));
+          if (k % 2 == 0 && cycles > image.beats() + image.height + 1) begin
+            fail($sformatf("clip-free %0d x 8 frame took %0d cycles for %0d beats, more than one stall a line",
+                           width, cycles, image.beats()));
+          end
+          queue_replay(model.frames[index]);
+        end
+      end
+      wait_streams();
+      check_events("after frames with an odd number of beats a line", 7'b0000111);
     endtask
 
 
