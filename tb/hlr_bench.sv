@@ -1449,6 +1449,25 @@ package hlr_bench_pkg;
         fail("the two bars did not fold with an overflow in the model");
       end
 
+      // A long bar whose label merges under a small earlier one, so the child has the larger exponent
+      configure(1920, 3, 1010, 1, 1'b1);
+      image = new(1920, 3);
+      fill_color(image, make_color(300, 320, 340));
+      image.set(0, 0, make_color(1023, 800, 700));
+      for (int x = 0; x < 4; x++) begin
+        image.set(x, 1, make_color(1023, 800, 700));
+      end
+      for (int x = 4; x <= 1900; x++) begin
+        image.set(x, 0, make_color(1023, 800, 700));
+      end
+      index = model.frames.size();
+      frame_and_replay(image);
+      frame = model.frames[index];
+      show_root(frame, 2, "bar under a small root");
+      if (frame.root[2] != 1 || frame.entries[2].exponent <= frame.entries[1].exponent) begin
+        fail("the bar did not fold into a small root with a larger exponent in the model");
+      end
+
       // Labels with samples, then the same labels with none in the same bank
       configure(64, 2, 1010, 1, 1'b1);
       image = new(64, 2);
