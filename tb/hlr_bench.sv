@@ -913,7 +913,7 @@ package hlr_bench_pkg;
       real      start;
       bit [31:0] value;
 
-      note("1080p60 line timing, three 1920x6 frames with their replays one frame later");
+      note("1080p60 line timing, three 1920x6 frames, the last with a clipped band, replayed one frame later");
       configure(1920, 6, 1000, 2, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
       for (int k = 0; k < 3; k++) begin
@@ -921,6 +921,9 @@ package hlr_bench_pkg;
         fill_background(images[k], random, 1000);
         add_highlights(images[k], random, 1000, 14);
       end
+
+      // Clip two full lines, which have nothing to merge and must keep the line rate
+      add_speckle(images[2], random, 1000, 0, 2, 1920, 2, 100);
 
       // Pass-1 frames at line timing, replays one frame later
       start = real'(bus.cycle + 20);
@@ -952,6 +955,10 @@ package hlr_bench_pkg;
                      output_sink.start_waits));
       if (label_sink.measured == 0 || output_sink.measured == 0) begin
         fail("no beat was measured for latency");
+      end
+      if (pixel_source.late_lines != 0) begin
+        fail($sformatf("%0d of %0d lines ended later than one 1080p60 line period after their start",
+                       pixel_source.late_lines, pixel_source.lines));
       end
     endtask
 
