@@ -1949,6 +1949,139 @@ package hlr_bench_pkg;
       if (value == 0 || value[31:16] != 0) begin
         fail($sformatf("RESOLVE_CYCLES reads %h after a resolve", value));
       end
+
+      check_label_count_updates();
+      check_settings_at_frame_start();
+    endtask
+
+    // Read LABEL_COUNT back to back until irq rises, failing on a new value read while irq is low
+    task automatic poll_label_count(bit [31:0] reference, output bit [31:0] value);
+      int polls = 0;
+      while (apb_in_use) begin
+        @(negedge bus.pclk);
+      end
+      apb_in_use = 1'b1;
+      @(negedge bus.pclk);
+      do begin
+        bus.apb_sel_drive    = 1'b1;
+        bus.apb_enable_drive = 1'b0;
+        bus.apb_write_drive  = 1'b0;
+        bus.apb_addr_drive   = ADDR_LABEL_COUNT;
+        bus.apb_wdata_drive  = random.next();
+        bus.apb_strb_drive   = 4'(random.next());
+        @(negedge bus.pclk);
+        bus.apb_enable_drive = 1'b1;
+        @(negedge bus.pclk);
+        polls++;
+        if (!bus.apb_ready) begin
+          fail("LABEL_COUNT read not ready in its access phase");
+        end
+        value = bus.apb_rdata;
+
+        // Fail on a new count while irq, which rises with P1_FRAME_DONE, is still low after the completing edge
+        if (value != reference && !bus.irq) begin
+          fail($sformatf("LABEL_COUNT reads %0d, changed from %0d before P1_FRAME_DONE was raised", value, reference));
+        end
+      end while (!bus.irq && polls < 400);
+      drive_apb_idle();
+      apb_in_use = 1'b0;
+      if (!bus.irq) begin
+        fail($sformatf("no P1_FRAME_DONE within %0d LABEL_COUNT reads", polls));
+      end
+    endtask
+
+    task automatic check_label_count_updates();
+      bit [31:0] reference;
+      bit [31:0] value;
+      int        index;
+
+      note("LABEL_COUNT changes only together with P1_FRAME_DONE");
+      configure(64, 2, 900, 1, 1'b1);
+      reg_write(ADDR_IRQ_ENABLE, 32'h1);
+      reg_write(ADDR_IRQ_STATUS, 32'h1);
+      clear_time[EV_P1_FRAME_DONE] = bus.cycle;
+      reg_read(ADDR_LABEL_COUNT, reference);
+
+      // Poll frames of different label counts from their first beat to their event
+      for (int k = 0; k < 12; k++) begin
+        index = model.frames.size();
+        queue_frame(dotted_image(64, 2, k + 2, 900));
+        poll_label_count(reference, value);
+        wait_frame(index);
+        wait_labels(model.frames[index]);
+        reg_expect(ADDR_LABEL_COUNT, 32'(model.frames[index].label_count), "LABEL_COUNT once P1_FRAME_DONE is raised");
+
+        // Clear the event and take the new count as the reference
+        reg_write(ADDR_IRQ_STATUS, 32'h1);
+        clear_time[EV_P1_FRAME_DONE] = bus.cycle;
+        pclocks(2);
+        if (bus.irq) begin
+          fail("irq still high after P1_FRAME_DONE was cleared");
+        end
+        reference = 32'(model.frames[index].label_count);
+        queue_replay(model.frames[index]);
+      end
+      wait_streams();
+      reg_write(ADDR_IRQ_ENABLE, 32'h7f);
+      check_events("after the LABEL_COUNT polls", 7'b0000110);
+    endtask
+
+    // Write a setting over a frame start with pclk at about half the clk period. The setting crosses
+    // by a toggle through a two-flop synchronizer, so a first beat accepted at the first or second clk
+    // edge after the write completes is still processed with the old settings.
+    task automatic check_settings_at_frame_start();
+      bit [11:0] addresses[4] = '{ADDR_FRAME_SIZE, ADDR_CLIP_LEVEL, ADDR_CTRL, ADDR_MIN_SAMPLES};
+      int        timely = 0;
+      int        index;
+      longint    write_edge;
+      bit [31:0] data;
+
+      note("a setting written as a frame starts applies from the next frame");
+      configure(64, 2, 900, 1, 1'b1);
+      bus.pclk_period = 0.52 * clk_period;
+      pclocks(8);
+      for (int k = 0; k < 24; k++) begin
+        bit [11:0] address = addresses[k % 4];
+        case (address)
+          ADDR_FRAME_SIZE:  data = (32'd2 << 16) | ((shadow.width == 64) ? 32'd128 : 32'd64);
+          ADDR_CLIP_LEVEL:  data = (shadow.clip_level == 900) ? 32'd820 : 32'd900;
+          ADDR_CTRL:        data = {31'd0, !shadow.rebuild_en};
+          default:          data = (shadow.min_samples == 1) ? 32'd9 : 32'd1;
+        endcase
+
+        // Hold the first beat until the completing edge of the write releases it for the second clk edge
+        index = model.frames.size();
+        queue_frame(probe_image(shadow.width, 2, shadow.clip_level));
+        pixel_source.queue[0].paced   = 1'b1;
+        pixel_source.queue[0].nominal = 1.0e18;
+        write_edge = -1;
+        fork
+          reg_write(address, data);
+          begin
+            do begin
+              @(posedge bus.pclk);
+            end while (!(bus.apb_sel && bus.apb_enable && bus.apb_write && bus.apb_ready));
+            write_edge = bus.cycle;
+            pixel_source.queue[0].nominal = real'(bus.cycle + 2);
+          end
+        join
+        wait_frame(index);
+        if (model.frames[index].accept_cycles.size() > 0
+            && model.frames[index].accept_cycles[0] <= write_edge + 2) begin
+          timely++;
+        end
+        wait_pixels_sent();
+        wait_config("after a setting written as a frame starts");
+        queue_replay(model.frames[index]);
+      end
+      wait_streams();
+      bus.pclk_period = 20.0;
+      pclocks(4);
+      note($sformatf("%0d of 24 frames started within two clk edges of their write", timely));
+      if (timely < 20) begin
+        fail("the frame starts did not follow their writes closely enough to test the settings crossing");
+      end
+      check_events("after the settings written at frame starts", 7'b0000111);
     endtask
 
     // Pixels between two clip levels tell which one the core uses

@@ -13,6 +13,7 @@ interface hlr_bus_if;
   longint pcycle  = 0;
   bit     clk_stopped  = 1'b0;
   bit     pclk_stopped = 1'b0;
+  real    pclk_period  = 20.0;
 
   // Test and scan
   logic       test_mode = 1'b0;

@@ -9,7 +9,6 @@ module varde_hlr_tb;
   hlr_bus_if bus ();
   hlr_bench  bench;
   real       clk_period  = 8.51;
-  real       pclk_period = 20.0;
 
   varde_hlr dut (
     .clk          (bus.clk),
@@ -53,7 +52,8 @@ module varde_hlr_tb;
     .irq          (bus.irq)
   );
 
-  // Core clock from the run's period, APB clock at a fixed offset, each resting low while stopped
+  // Core clock from the run's period, APB clock at a fixed offset and the bench's period, each resting low
+  // while stopped
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
@@ -67,7 +67,7 @@ module varde_hlr_tb;
   initial begin
     #(3.7);
     forever begin
-      #(pclk_period / 2.0);
+      #(bus.pclk_period / 2.0);
       if (!bus.pclk_stopped || bus.pclk) begin
         bus.pclk = ~bus.pclk;
       end
