@@ -40,6 +40,7 @@ module hlr_labeler (
   output logic        lbl_release,
 
   output logic        merge_return,
+  output logic        merge_empty_return,
   output logic        stats_return,
 
   output logic        mb_valid,
@@ -501,6 +502,14 @@ module hlr_labeler (
     end
   end
 
+  // Give the merge reservation of a beat with a clipped pixel back at stage 3 when its bundle
+  // holds no allocation, no merge and no end of frame. Holding it until the engine pops the
+  // bundle limits a queue of four to about half a beat per cycle.
+  logic s3_merge_distinct;
+
+  assign s3_merge_distinct  = s3_merge && (s3_merge_first != s3_merge_other);
+  assign merge_empty_return = s3_valid && s3_merge_keep && !s3_eof && !s3_allocate && !s3_merge_distinct;
+
   // Push the bundles one cycle after stage 3
   logic       bundle_parity;
   logic       bundle_eof;
@@ -516,7 +525,7 @@ module hlr_labeler (
       sb_valid                <= 1'b0;
       frame_label_count_valid <= 1'b0;
     end else begin
-      mb_valid                <= s3_valid && s3_merge_keep;
+      mb_valid                <= s3_valid && s3_merge_keep && !merge_empty_return;
       sb_valid                <= s3_valid && s3_stats_keep;
       frame_label_count_valid <= s3_valid && s3_eof;
     end
@@ -532,7 +541,7 @@ module hlr_labeler (
 
   // Order the merge pair and drop a merge of equal labels
   always_ff @(posedge clk) begin
-    mb_merge_valid <= s3_merge && (s3_merge_first != s3_merge_other);
+    mb_merge_valid <= s3_merge_distinct;
     if (s3_merge_first < s3_merge_other) begin
       mb_merge_low  <= s3_merge_first;
       mb_merge_high <= s3_merge_other;

@@ -199,9 +199,10 @@ module varde_hlr #(
   logic        merge_pop;
   logic        stats_pop;
   logic        merge_return;
+  logic        merge_empty_return;
   logic        stats_return;
 
-  assign merge_release = {1'b0, merge_pop} + {1'b0, merge_return};
+  assign merge_release = {1'b0, merge_pop} + {1'b0, merge_return} + {1'b0, merge_empty_return};
   assign stats_release = {1'b0, stats_pop} + {1'b0, stats_return};
 
   hlr_p1_ingress #(
@@ -343,6 +344,7 @@ module varde_hlr #(
     .m_lbl_tuser          (m_lbl_tuser),
     .lbl_release          (lbl_release),
     .merge_return         (merge_return),
+    .merge_empty_return   (merge_empty_return),
     .stats_return         (stats_return),
     .mb_valid             (mb_valid),
     .mb_parity            (mb_parity),
