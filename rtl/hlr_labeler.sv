@@ -11,10 +11,6 @@ module hlr_labeler (
   input  logic        s1_sof,
   input  logic        s1_eof,
   input  logic        s1_row_first,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        s1_row_last,
-  input  logic        s1_row0,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]  s1_x,
   input  logic        s1_parity,
   input  logic        s1_clip_a,

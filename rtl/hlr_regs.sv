@@ -9,9 +9,10 @@ module hlr_regs (
   input  logic        apb_sel,
   input  logic        apb_enable,
   input  logic        apb_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] apb_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]  apb_strb,
-  input  logic [2:0]  apb_prot,
   output logic        apb_ready,
   output logic [31:0] apb_rdata,
   output logic        apb_slverr,
@@ -45,10 +46,6 @@ module hlr_regs (
   localparam int IRQ_ENABLE     = 7;
   localparam int LABEL_COUNT    = 8;
   localparam int RESOLVE_CYCLES = 9;
-
-  // Protection type and bits outside the fields select nothing
-  logic unused_inputs;
-  assign unused_inputs = ^{apb_prot, apb_wdata[31:27], apb_wdata[15:11]};
 
   // Decode the word address
   logic [9:0] select;
