@@ -41,8 +41,18 @@ rebuilt by the make targets.
    * - placement 3 to 6
      - RTL, depth 8
      - placement
-     - Setup repair at placement: +0.008 ns at the slow corner, TNS 0, 54.0%
-       utilization, 8 scan chains, 4.5 mV of static drop.
+     - Setup repair at placement and after legalization: +0.003 to +0.008 ns.
+     - `place_timing.rst <place_timing.rst>`_
+   * - placement 7
+     - RTL, depth 8
+     - placement
+     - Shared tie cells: 5,754 fewer cells, timing unchanged within the spread.
+     - `ties.rst <ties.rst>`_
+   * - placement 8, 9
+     - RTL, depth 8
+     - placement
+     - Timing-driven global placement: +0.021 ns at the slow corner, TNS 0,
+       43,305 cells, 52.7% utilization, 8 scan chains, 7.9 mV of static drop.
      - `place_timing.rst <place_timing.rst>`_,
        `floorplan.rst <floorplan.rst>`_,
        `varde_hlr_placed.png <varde_hlr_placed.png>`_

@@ -36,7 +36,7 @@ strap's centre line, not to its edge), and join TopMetal1 only. The rails keep t
 stacks to every TopMetal1 strap. No VDD and VSS Metal5 shapes overlap or stand closer
 than the 0.24 um that the technology asks for, and ``check_power_grid`` finds every
 shape connected. The worst drop, 5.7 mV on VSS, is far inside the 27 mV budget. On the
-database of placement run 6 it was 4.5 mV on VDD and 2.1 mV on VSS, at 72.4 mW.
+database of placement run 9 it was 7.9 mV on VDD and 5.2 mV on VSS, at 70.8 mW.
 
 Still open: the activity of 0.2 is a stand-in for the workload that sign-off runs, and
 the drop after the clock tree and with the pads or bumps of the chip is not known yet.

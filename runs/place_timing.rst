@@ -17,20 +17,24 @@ run          flow                                        WNS (ns)    TNS (ns)
 2, by hand   ``repair_timing -setup`` on run 2 (240 s),  -0.39,      -218
              then legalization                           then -0.99
 3            setup repair after repair_design and again  +0.005      0
-             after legalization (``place_repair.tcl``,
-             ``place_post.tcl``)
+             after legalization
 4            as 3, with the new power grid               -0.008      -0.03
 5            as 4, slew and load repaired with 10%       +0.003      0
              margin
-6            as 5, on the RTL with one merge per beat    +0.008      0
-             (47,159 cells, 6,292 flops)
+6            as 5, newer RTL (one merge per beat)        +0.008      0
+7            as 6, shared tie cells, newer RTL           -0.674      -47.8
+7, by hand   as 7, one tie a pin                         -0.755      -41.1
+8            as 7, timing-driven global placement        +0.137      0
+9            as 8, newer RTL (47,089 cells, 6,353        +0.021      0
+             flops), the committed flow
 ============ =========================================== =========== ============
 
-The RTL changed between the runs, so the small differences from run 3 on are the RTL's
-as much as the flow's.
+The RTL changed between most runs, so small differences are the RTL's as much as the
+flow's. Run 9 has 43,305 placed cells, 52.7% utilization, eight scan chains and no
+failing setup endpoint; hold (-0.15 ns at the fast corner) waits for the clock tree.
 
-Cause
------
+Causes and fixes
+----------------
 
 In run 1 the 6,400 scan enables had a slew of 125 ns. ``scan_en`` is held at 0 by case
 analysis in the func constraints, and neither port buffering nor repair_design touches
@@ -40,44 +44,49 @@ clock tree. ``test_mode`` stays at 0 there: left free, it made 324 reset pins fa
 recovery through the synchronizer bypass, which is static in every mode.
 
 The -8 to -9 ns of runs 1 and 2 were mostly the flow. Their worst path in the
-statistics unit had 23 logic levels and 17 ns of arrival, of which most was high-fanout
+statistics unit had 23 logic levels and 17 ns of arrival, most of it in high-fanout
 selects on chains of ``sg13g2_buf_1`` that repair_design had built. A setup repair at
 placement resized 719 cells and added 344 buffers (+0.4% area), and the path went from
--9.2 to -0.4 ns. Legalizing cost another 0.6 ns, which the second repair after detailed
-placement takes back.
+-9.2 to -0.4 ns. Legalizing cost another 0.6 ns, which a second repair after detailed
+placement takes back (``place_repair.tcl``, ``place_post.tcl``).
 
-Worst paths after run 6
+Run 7 failed on one kind of path, from the resolver's ``parity`` to the ratio write
+data ``rt_wdata``: 135 endpoints of 10 logic levels, with single-size cells
+(``sg13g2_nand4_1``, ``nand3_1``) driving 60 to 95 fF of wire each. The resolver sits
+east of the middle row and ``rt_wdata`` is pulled towards the ratio banks in the north
+row. Timing-driven global placement keeps such cones together, and the same RTL placed
+at +0.137 ns, for 50 s more of global placement.
+
+Worst paths after run 9
 -----------------------
 
-All slacks are positive, but thin. The worst path of each unit within 1 ns of failing:
+The worst path of each unit within 1 ns of failing:
 
 ============ ======== ======== ====== ===================================================
 unit         slack    arrival  levels path
 ============ ======== ======== ====== ===================================================
-u_resolver   0.008    7.807    9      ``parity`` to ``rt_wdata[11]``
-u_stats      0.021    7.865    32     ``arith_select[0]`` to ``cache_entry[56]``
-u_p2_fill    0.045    7.848    5      input ``m_rgb_tready`` to ``m_rgb_tdata[1]``
-u_merge      0.130    7.749    16     ``s2_label[17]`` to ``cache_label[31]``
-u_st0        0.140    7.740    3      ``A_DOUT[60]`` to ``rdata[60]``
-u_linebuf    0.145    7.777    2      even bank ``A_DOUT[0]`` to ``rdata[0]``
-u_labeler    0.173    7.698    19     ``s2_clip_b`` to ``s3_update_sum[57]``
-u_ratio_a0   0.180    7.723    3      ``A_DOUT[0]`` to ``rdata[0]``
-u_eq0        0.195    7.655    17     ``u_merge.n_label[2]`` to ``read_pending``
-top          0.241    7.637    18     ``u_merge.s2_label[17]`` to a top-level flop
+u_stats      0.021    7.884    35     ``u_st0.rdata[54]`` to ``held[18]``
+u_resolver   0.316    7.583    10     ``read_parity`` to ``u_divider.shift_second[1]``
+u_merge      0.333    7.568    19     ``rd2_bank`` to ``s1_value[2]``
+u_ratio_a0   0.383    7.514    3      ``A_DOUT[29]`` to ``rdata[29]``
+u_linebuf    0.422    7.498    2      even bank ``A_DOUT[0]`` to ``rdata[0]``
+u_ratio_b0   0.477    7.417    3      ``A_DOUT[5]`` to ``rdata[5]``
+u_st0        0.523    7.364    3      ``A_DOUT[61]`` to ``rdata[61]``
+u_p2_fill    0.643    7.192    9      input ``s_rpl_tvalid`` to ``s_rpl_tready``
+u_eq0        0.686    6.892    16     ``u_merge.n_label[2]`` to the macro's ``A_WEN``
+u_labeler    0.913    6.985    19     ``s2_clip_b`` to ``s3_update_sum[59]``
 ============ ======== ======== ====== ===================================================
 
-The statistics cache update (``arith_select`` through the aligned, rounded add into
-``cache_entry``) has 32 logic levels, the only path well over the 25 that the RTL aims
-for, and run 5 had it at 3 ps. ``parity`` of the resolver fans out to the divider, the
-ratio write data and the enables of all four ratio macros, and only sizing keeps it at
-8 ps. The SRAM read paths leave 0.14 to 0.9 ns with ideal clocks, before the 0.6 to
-0.8 ns lead that the clock tree is to give the macro clocks. ``m_rgb_tready`` reaches
-the 72 output data registers within its 3.8 ns input budget with 45 ps to spare.
+The statistics path from the captured bank word to ``held`` has 35 logic levels, the
+only one well over the 25 that the RTL aims for, and it is the only path within 0.3 ns
+of failing. In the runs before, the statistics cache update (``arith_select`` through
+the aligned, rounded add into ``cache_entry``, 27 to 32 levels) held that place. The
+SRAM read paths leave 0.38 to 0.9 ns with ideal clocks, before the 0.6 to 0.8 ns lead
+that the clock tree is to give the macro clocks.
 
 Still open
 ----------
 
-Hold is not repaired before the clock tree (-0.16 ns at the fast corner). A few macro
-input pins still exceed their slew limit (0.60 ns) by up to 0.12 ns, and a few SRAM
-outputs their 0.064 pF load by less than 1 fF. Both are electrical items for the repair
-after the clock tree.
+Hold is not repaired before the clock tree. One macro address pin
+(``u_eq1.u_macro/A_ADDR[6]``) exceeds its 0.60 ns slew limit by 20 ps, for the repair
+after the tree.

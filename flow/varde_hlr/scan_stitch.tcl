@@ -1,7 +1,13 @@
-# Scan chains
+# Scan chains and tie cells
 
 source $::env(VARDE_LIB)/scan.tcl
 ::varde::scan_stitch
+
+# Share tie cells between nearby pins
+# Every flop without a reset has its reset pin tied high, and the flow's tie repair gives
+# each pin its own tie: 6,400 of them, 7% of the cell area.
+source $::env(VARDE_LIB)/ties.tcl
+::varde::share_ties 8 40.0
 
 # Connect the supplies of the port buffers
 global_connect
