@@ -61,7 +61,7 @@ GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/pins.tcl flow/varde_hlr
 DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan clean-flow FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 signoff-function check clean-flow FORCE
 FORCE:
 
 all: place
@@ -78,6 +78,7 @@ help:
 	@echo "make layout-png       picture of the placed layout"
 	@echo "make depth-counts     synthesized cell counts at merge queue depths 4, 8 and 16"
 	@echo "make tests            the checks' own tests on planted faults"
+	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: SCRATCH=1 (scratch top), MERGE_QUEUE_DEPTH=4..16"
 
 # Stamps
@@ -204,7 +205,34 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	  grep -q "^FAIL $$item" $(BUILD)/tests/check_floorplan_bad.log || { echo "test-check-floorplan: FAIL, $$item did not fire"; exit 1; }; done
 	@echo "test-check-floorplan: PASS (the check failed on the mutated database)"
 
+# TopMetal2 wide-line spacing of the grid, and its test on a planted pair
+check-tm2: $(RESULTS)/3_3_place_gp.odb
+	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
+
+test-tm2: $(RESULTS)/3_3_place_gp.odb
+	@if VARDE_CHECK_DB=$(CURDIR)/$< VARDE_CHECK_PLANT=1 openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl \
+	  > $(LOGS)/check_tm2_planted.log 2>&1; then echo "test-tm2: FAIL, the planted pair passed"; exit 1; fi
+	@grep -q 'planted_a' $(LOGS)/check_tm2_planted.log
+	@echo "test-tm2: PASS (the planted pair failed the check)"
+
+# Sign-off function checks on the sources
+signoff-function:
+	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Run every CI step, then count them; any failure fails the target
+CHECK_STEPS := signoff-function reset-x ci test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
+check:
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  echo "check: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "check: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(BUILD)/objects $(STAMPS) $(BUILD)/kit
 
 # Simulation
+include tb/sim.mk

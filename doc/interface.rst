@@ -11,7 +11,10 @@ Every stream port is in the ``clk`` domain, and the APB port and ``irq`` are
 in the ``pclk`` domain. Every output is driven from a register. The timing
 budgets hold for every port of an interface in both directions, counted from
 the mean clock arrival at the block's registers, with a ``sg13g2_buf_4``
-driving each input and 10 fF on each output.
+driving each input and 10 fF on each output. The test ports (``scan_*``,
+``scan_en`` and ``test_mode``) have a quarter of their clock's period in
+either mode: 2.13 ns on ``clk`` and 5 ns on ``pclk`` in ``func``, and 10 ns in
+``shift``, where the other ports keep their ``func`` budgets.
 
 ================== ===== ===== ========================================= ======
 port               dir   bits  function                                  budget

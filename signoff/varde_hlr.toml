@@ -41,3 +41,23 @@ top = "varde_hlr_tb"
 files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_bench.sv", "tb/varde_hlr_tb.sv"]
 plusargs = ["+test=backtoback"]
 defines = ["HLR_MERGE_QUEUE_DEPTH=16"]
+
+# test ports in func: a quarter of the clk period, from the interface description
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# every port in shift: no looser than the tightest stream budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
