@@ -128,23 +128,20 @@ completes with ``apb_slverr`` high, writes nothing and reads 0. A write to a rea
 without an error. Byte strobes select the bytes that a write changes.
 Fields outside those listed read 0.
 
-======= =============== ===== =============================================
-address name            access content
-======= =============== ===== =============================================
-0x000   ``ID``          RO    0x484C_0100
-0x004   ``CTRL``        RW    0: ``REBUILD_EN``, reset 1
-0x008   ``CLIP_LEVEL``  RW    9:0: clip level, reset 1023
-0x00C   ``FRAME_SIZE``  RW    10:0: width, reset 1920;
-                              26:16: height, reset 1080
-0x010   ``MIN_SAMPLES`` RW    3:0: minimum border samples of a rebuilt
-                              region, reset 1
-0x014   ``STATUS``      RO    0: ``CONFIG_BUSY``, 1: ``CORE_READY``
-0x018   ``IRQ_STATUS``  W1C   event bits, below, reset 0
-0x01C   ``IRQ_ENABLE``  RW    one enable per event bit, reset 0
-0x020   ``LABEL_COUNT`` RO    9:0: labels used by the last finished pass-1
-                              frame
-0x024   ``RESOLVE_CYCLES`` RO 15:0: cycles of the last resolve, saturated
-======= =============== ===== =============================================
+======= ==================== ====== ========================================================
+address name                 access content
+======= ==================== ====== ========================================================
+0x000   ``ID``               RO     0x484C_0100
+0x004   ``CTRL``             RW     0: ``REBUILD_EN``, reset 1
+0x008   ``CLIP_LEVEL``       RW     9:0: clip level, reset 1023
+0x00C   ``FRAME_SIZE``       RW     10:0: width, reset 1920; 26:16: height, reset 1080
+0x010   ``MIN_SAMPLES``      RW     3:0: minimum border samples of a rebuilt region, reset 1
+0x014   ``STATUS``           RO     0: ``CONFIG_BUSY``, 1: ``CORE_READY``
+0x018   ``IRQ_STATUS``       W1C    event bits, below, reset 0
+0x01C   ``IRQ_ENABLE``       RW     one enable per event bit, reset 0
+0x020   ``LABEL_COUNT``      RO     9:0: labels used by the last finished pass-1 frame
+0x024   ``RESOLVE_CYCLES``   RO     15:0: cycles of the last resolve, saturated
+======= ==================== ====== ========================================================
 
 A written width is made even and held to 64 to 1920, and a written height
 to 1 to 2047. The register reads the value that is used.

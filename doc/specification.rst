@@ -460,6 +460,71 @@ delay cells on macro inputs are in the cell budget.
 The block is one flat level, so its flat timing is its own timing and no
 separate flat analysis across levels is needed.
 
+Floorplan
+~~~~~~~~~
+
+The core is sized from the synthesized netlist, so it follows the RTL. The
+synthesized cell area without the buffers that ABC inserts, plus the growth of
+every flop into its scan twin, plus 5% for port, tie and repair buffers, is
+the cell area at placement. With the 1.01 mm2 of the ten macros, the core is
+the 2:1 rectangle at which that area fills 52%. The RTL of placement run 6
+(``runs/floorplan.rst``) gives 0.70 mm2 of cells and a core of 2,563 by
+1,285 um. The plan's 2,480 by 1,240 um held the cells before scan, which adds
+0.09 mm2. The die adds 25 um on each side for the supply ring. The clock
+tree and timing repair are expected to add about 18% of cell area, which
+brings the core to about 56%.
+
+The macros stand in three rows, with every pin facing the logic that uses it::
+
+    north edge: APB pins
+    +---------------------------------------------------------------------+
+    | [ratio A0][ratio B0][ratio A1][ratio B1]          APB registers     |  pins face south
+    | s_rpl >  band B: pass 2, lookup, multipliers ....................> m_rgb
+    | [ line buffer even ][ line buffer odd ]    resolver, merge engine   |  pins face south
+    | s_pix >  band A: ingress, labeler under the line buffer .........> m_lbl
+    | [ statistics 0 ][ statistics 1 ] [equiv 0][equiv 1]   test pins     |  pins face north
+    +---------------------------------------------------------------------+
+    south edge: clk, rst_n, pclk, presetn, test and scan pins
+
+The north and south rows lie on the core edges, and the middle row splits the
+height that is left, so the two logic bands are about 355 um high. Band A
+holds the three read-modify-write loops of pass 1 between the line buffer,
+whose pins face down into it, and the statistics and equivalence macros,
+whose pins face up into it. Band B holds pass 2 under the ratio banks. The
+middle row starts at the west edge and leaves about 975 um at the east for the
+resolver and the merge engine, which also carries the connections between the
+bands. Macros in a row stand 20 um apart, and no cell is placed within 10 um
+of a macro. The stream pins sit at the height of their band, inputs on the
+west edge and outputs on the east edge. The APB pins are on the north edge east
+of the north row, and the clock, reset and test pins on the south edge east of
+the south row.
+
+The power grid has Metal1 rails, Metal5 straps across the standard-cell area,
+a Metal5 grid across each macro that lands on its Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``), TopMetal1 straps north to south and
+TopMetal2 straps east to west, which are the block's supply pins. The ring is
+5 um wide with 5 um between its lines, and no two TopMetal2 lines of which one
+is wider than 5 um run closer than 5 um over more than 50 um (the kit's TM2.bR,
+checked by ``scripts/check_tm2_spacing.tcl``). Signals use Metal1 to Metal5.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+A macro read is launched at one clock edge and captured at the next, in the
+register of its wrapper. At the slow corner the macro's clock to output is
+6.45 to 6.48 ns, and 5% of late derate makes it about 6.8 ns. The 8.51 ns
+period less 0.25 ns of uncertainty and about 0.3 ns of capture setup leaves
+about 1.1 ns for the wire to the register, before the SRAM clock lead is added.
+The lead of 0.6 to 0.8 ns moves the launch earlier, so the read path gains it,
+while every path into the macro loses it. The address and data pins had 5 ns
+or more to spare at placement, so they can give it.
+
+A stream port's budget counts from the mean clock arrival at the registers. A
+3.8 ns input budget leaves about 4.2 ns inside the block for the input
+buffer, the wire from the west edge and the register's setup, and the 3.4 ns
+label output leaves about 4.8 ns for the output register's clock to output
+and the wire to the east edge.
+
 Budgets
 -------
 
