@@ -25,6 +25,7 @@ module hlr_resolver (
 
   output logic              active,
   output logic              parity,
+  output logic              rt_parity,
   output logic              eq_enable,
   output logic              eq_write,
   output logic [8:0]        eq_addr,
@@ -92,8 +93,15 @@ module hlr_resolver (
   logic        finish;
   logic [15:0] cycle_count;
 
-  assign start = !active && frame_ended[parity] && merge_done[parity] && stats_done[parity]
-                 && !ratio_bank_ready[parity];
+  // Keep a copy of the resolved parity for each group of selects, so that none drives a deep
+  // buffer tree: the bookkeeping, the parent read, the entry read, the top's bank selects and the
+  // ratio side. Each copy toggles from itself, so that synthesis does not merge them.
+  logic resolve_parity;
+  logic parent_parity;
+  logic entry_parity;
+
+  assign start = !active && frame_ended[resolve_parity] && merge_done[resolve_parity]
+                 && stats_done[resolve_parity] && !ratio_bank_ready[resolve_parity];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,7 +110,11 @@ module hlr_resolver (
       merge_done       <= 2'b00;
       stats_done       <= 2'b00;
       ratio_bank_ready <= 2'b00;
+      resolve_parity   <= 1'b0;
+      parent_parity    <= 1'b0;
+      entry_parity     <= 1'b0;
       parity           <= 1'b0;
+      rt_parity        <= 1'b0;
       ev_resolve_done  <= 1'b0;
       resolve_cycles   <= 16'd0;
     end else begin
@@ -123,13 +135,17 @@ module hlr_resolver (
         ratio_bank_ready[p2_frame_done_parity] <= 1'b0;
       end
       if (finish) begin
-        bank_free[parity]        <= 1'b1;
-        frame_ended[parity]      <= 1'b0;
-        merge_done[parity]       <= 1'b0;
-        stats_done[parity]       <= 1'b0;
-        ratio_bank_ready[parity] <= 1'b1;
-        parity                   <= !parity;
-        resolve_cycles           <= cycle_count;
+        bank_free[resolve_parity]        <= 1'b1;
+        frame_ended[resolve_parity]      <= 1'b0;
+        merge_done[resolve_parity]       <= 1'b0;
+        stats_done[resolve_parity]       <= 1'b0;
+        ratio_bank_ready[resolve_parity] <= 1'b1;
+        resolve_parity                   <= !resolve_parity;
+        parent_parity                    <= !parent_parity;
+        entry_parity                     <= !entry_parity;
+        parity                           <= !parity;
+        rt_parity                        <= !rt_parity;
+        resolve_cycles                   <= cycle_count;
       end
     end
   end
@@ -150,12 +166,14 @@ module hlr_resolver (
 
   // Hand the settings to pass 2 with the ratio bank
   always_ff @(posedge clk) begin
-    if (finish) begin
-      bank_clip_level[parity]  <= frame_clip[parity];
-      bank_width[parity]       <= frame_columns[parity];
-      bank_height[parity]      <= frame_lines[parity];
-      bank_label_count[parity] <= frame_labels[parity];
-      bank_rebuild_en[parity]  <= frame_rebuild[parity];
+    for (int bank = 0; bank < 2; bank++) begin
+      if (finish && (resolve_parity == 1'(bank))) begin
+        bank_clip_level[bank]  <= frame_clip[bank];
+        bank_width[bank]       <= frame_columns[bank];
+        bank_height[bank]      <= frame_lines[bank];
+        bank_label_count[bank] <= frame_labels[bank];
+        bank_rebuild_en[bank]  <= frame_rebuild[bank];
+      end
     end
   end
 
@@ -192,8 +210,8 @@ module hlr_resolver (
   logic [8:0]  next_label;
   logic        last_label;
 
-  assign label_count = frame_labels[parity];
-  assign min_samples = frame_samples[parity];
+  assign label_count = frame_labels[resolve_parity];
+  assign min_samples = frame_samples[resolve_parity];
   assign label_low   = label[8:0];
   assign next_label  = label_low + 9'd1;
   assign last_label  = (label == label_count);
@@ -203,9 +221,9 @@ module hlr_resolver (
   logic [63:0] st_entry;
   logic [31:0] rt_word;
 
-  assign eq_parent = parity ? eq1_rdata[8:0] : eq0_rdata[8:0];
-  assign st_entry  = parity ? st1_rdata : st0_rdata;
-  assign rt_word   = parity ? ratio_a1_rdata : ratio_a0_rdata;
+  assign eq_parent = parent_parity ? eq1_rdata[8:0] : eq0_rdata[8:0];
+  assign st_entry  = entry_parity ? st1_rdata : st0_rdata;
+  assign rt_word   = rt_parity ? ratio_a1_rdata : ratio_a0_rdata;
 
   // Reference channel and numerators of a root entry
   logic [3:0]  entry_count;
@@ -632,8 +650,11 @@ module hlr_resolver (
 
   // Invariants
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(rt_enable && rt_write) || !ratio_bank_ready[parity]);
-  assert property (@(posedge clk) disable iff (!rst_n) !active || !bank_free[parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(rt_enable && rt_write) || !ratio_bank_ready[resolve_parity]);
+  assert property (@(posedge clk) disable iff (!rst_n) !active || !bank_free[resolve_parity]);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !active || ((parent_parity == resolve_parity) && (entry_parity == resolve_parity)
+                               && (parity == resolve_parity) && (rt_parity == resolve_parity)));
   assert property (@(posedge clk) disable iff (!rst_n) !frame_start || bank_free[frame_start_parity]);
   assert property (@(posedge clk) disable iff (!rst_n)
                    !fold_a_valid || (acc_larger ? (child_gap <= 7'd14) : (acc_gap <= 6'd14)));

@@ -445,6 +445,7 @@ module varde_hlr #(
   // Resolver
   logic        rs_active;
   logic        rs_parity;
+  logic        rs_rt_parity;
   logic        rs_eq_enable;
   logic        rs_eq_write;
   logic [8:0]  rs_eq_addr;
@@ -495,6 +496,7 @@ module varde_hlr #(
     .bank_free                (bank_free),
     .active                   (rs_active),
     .parity                   (rs_parity),
+    .rt_parity                (rs_rt_parity),
     .eq_enable                (rs_eq_enable),
     .eq_write                 (rs_eq_write),
     .eq_addr                  (rs_eq_addr),
@@ -657,7 +659,7 @@ module varde_hlr #(
   logic [1:0][8:0] rt_b_addr;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_rt_select
-    assign rt_by_resolver[bank] = rs_rt_active && (rs_parity == bank[0]);
+    assign rt_by_resolver[bank] = rs_rt_active && (rs_rt_parity == bank[0]);
     assign rt_a_enable[bank] = rt_by_resolver[bank] ? rs_rt_enable : (p2_rt_a_enable && (p2_rt_bank == bank[0]));
     assign rt_b_enable[bank] = rt_by_resolver[bank] ? (rs_rt_enable && rs_rt_write) : (p2_rt_b_enable && (p2_rt_bank == bank[0]));
     assign rt_write[bank]    = rt_by_resolver[bank] && rs_rt_write;
