@@ -483,12 +483,19 @@ module hlr_p2_fill (
     end
   end
 
-  // The output data loads whenever the register is free, and its source follows from
-  // registered state alone, so m_rgb_tready drives one gate before the load enables
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      m_rgb_tdata <= head_next[71:0];
-    end
+  // Clock the output data only while the register is free. The late m_rgb_tready then reaches
+  // one gate enable instead of the load enables of all 72 data registers.
+  logic head_clk;
+
+  hlr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    m_rgb_tdata <= head_next[71:0];
   end
 
   // Write every beat of stage 6 into the free entry at the write index, and let only
