@@ -198,8 +198,14 @@ module               function
 ``hlr_reset_sync``   reset synchronizer, bypassed by ``test_mode``
 ==================== ========================================================
 
-``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter, set from the first
-synthesis to come nearest 31,000 placed cells.
+``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter. It is 4, the depth that
+comes nearest 31,000 placed cells: synthesis gives 36,189 cells without ABC
+buffers at depth 4, 37,746 at 8 and 40,360 at 16, about 650 cells for every
+four entries (``runs/synth_first.rst``). No depth reaches 31,000, because the
+flops of the design, each with a reset pin, come to over 6,000. Every run of
+the testbench passes at depths 4, 8 and 16, and at depth 4 the lines that only
+merge come within 2% of the rate bound that the testbench derives from the
+merge engine's rates.
 
 Pass-1 pipeline
 ~~~~~~~~~~~~~~~
@@ -291,8 +297,10 @@ when the beat turns out to have nothing for that queue, unless the beat ends
 the frame. The merge reservation is returned at stage 1, when the clip flags
 show no clipped pixel in the beat, and the statistics reservation at stage 3,
 once the window shows no clipped pixel among the causal neighbors either.
-``s_pix_tready`` is registered and high only when every counter has room for
-one more beat after the current cycle. With the merge return at stage 1, a
+A beat with a clipped pixel whose bundle turns out empty (no allocation, no
+merge and no end of frame) gives its merge reservation back at stage 3, and
+the empty bundle is not pushed. ``s_pix_tready`` is registered and high only
+when every counter has room for one more beat after the current cycle. With the merge return at stage 1, a
 merge queue of 4 takes clip-free video at one beat per cycle even while the
 previous frame's end bundle still waits in it. The label FIFO holds 7 beats:
 the pipeline, the ready round trip and one.
@@ -446,8 +454,10 @@ The two clocks are asynchronous. In mode ``shift`` both run at 40 ns,
 APB domain, each through its own synchronizer, which ``test_mode`` bypasses.
 
 Clock gates on their own activity enables sit in front of the pass-2
-datapath, the resolver and divider, the accumulator's cache and the register
-file. ``scan_en`` forces every gate open. There are eight scan chains:
+datapath, the pass-2 output data register, the resolver and divider, the
+accumulator's cache and the register file. The output data gate opens whenever
+the output register can take a beat, so ``m_rgb_tready`` reaches one gate
+enable instead of the load enables of 72 registers. ``scan_en`` forces every gate open. There are eight scan chains:
 ``scan_in[6:0]`` and ``scan_out[6:0]`` on ``clk``, ``scan_in[7]`` and
 ``scan_out[7]`` on ``pclk``. No chain ends on a synchronizer's first stage.
 

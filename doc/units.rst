@@ -21,7 +21,8 @@ beat: the label counter (capacity 7, released by ``lbl_release``), the merge
 counter (capacity ``MERGE_QUEUE_DEPTH``, released by ``merge_release``, 0 to
 2 a cycle), the statistics counter (capacity 8, ``stats_release``); and
 ``lb_busy`` is low, ``cfg_ready`` is high, and no beat is held in the input
-register. Each accepted beat takes one unit from all three counters.
+register. ``merge_release`` is the sum of the merge engine's ``pop`` and the
+labeler's two returns, 0 to 3 in a cycle. Each accepted beat takes one unit from all three counters.
 
 A beat leaves stage 0 (``s0 advance``) in the cycle after acceptance, unless
 it starts a frame whose banks are not free (``bank_free[parity]`` low) or an
@@ -110,7 +111,9 @@ At stage 3 (registered outputs):
   reservation when the bundle would be empty and the beat does not end the
   frame. ``merge_return`` does the same for the merge reservation, but comes
   from the stage-1 registers (edge 2), when neither pixel of the beat is
-  clipped. Markers keep both.
+  clipped. ``merge_empty_return`` comes from the stage-3 registers, when a
+  beat with a clipped pixel has no allocation, no merge and no end of frame,
+  and that bundle is not pushed. Markers keep both reservations.
 * The label beat enters the output FIFO (``m_lbl_*``). The FIFO's output
   register drives the ports, so the beat is visible at edge 4.
   ``lbl_release`` pulses when a label beat leaves (``tvalid && tready``).
@@ -168,8 +171,9 @@ It resolves frames in order of parity, starting at 0 after reset, and starts
 on parity ``p`` when the frame has ended, both units are done, and
 ``ratio_bank_ready[p]`` is low. While it works, ``active`` is high and
 ``parity`` is ``p``, and the top gives it the equivalence and statistics
-banks of that parity. ``rt_active`` gives it both ratio copies of that parity
-as well: ``rt_write`` writes one word into both copies, and a read returns
+banks of that parity. ``rt_active`` and ``rt_parity`` (the parity register is
+held in five copies to keep its fanout low) give it both ratio copies of that
+parity as well: ``rt_write`` writes one word into both copies, and a read returns
 copy a on ``ratio_a0_rdata`` or ``ratio_a1_rdata``.
 
 When it is done it stores the settings in ``bank_*[p]``, sets
@@ -190,7 +194,9 @@ ratio words are on ``ratio_a0_rdata`` to ``ratio_b1_rdata`` two cycles later.
 A read is made only for a paired frame, and only for a pixel with the clipped
 flag and a label. ``frame_done`` with ``frame_done_parity`` pulses when a
 paired frame is finished. The datapath registers of stages 3 to 6 sit behind
-a clock gate that is open while any of those stages holds a beat.
+a clock gate that is open while stage 2 or any of stages 3 to 5 holds a
+beat, and the output data register behind a second gate that is open
+whenever the output register can take a beat.
 
 Register file (``hlr_regs``) and crossings (``hlr_cdc``)
 --------------------------------------------------------

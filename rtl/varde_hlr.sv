@@ -2,7 +2,7 @@
 
 // Set the merge queue depth from the build, so that benches can run every accepted depth
 `ifndef HLR_MERGE_QUEUE_DEPTH
-`define HLR_MERGE_QUEUE_DEPTH 8
+`define HLR_MERGE_QUEUE_DEPTH 4
 `endif
 
 module varde_hlr #(

@@ -29,12 +29,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# full-rate streaming at the smallest and largest accepted merge queue
+# full-rate streaming at the planned and the largest accepted merge queue
 [[extra_bench]]
 top = "varde_hlr_tb"
 files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_bench.sv", "tb/varde_hlr_tb.sv"]
 plusargs = ["+test=backtoback"]
-defines = ["HLR_MERGE_QUEUE_DEPTH=4"]
+defines = ["HLR_MERGE_QUEUE_DEPTH=8"]
 
 [[extra_bench]]
 top = "varde_hlr_tb"
