@@ -59,8 +59,13 @@ FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow
                  flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
 GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
 DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
+CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
+                 constraints/varde_hlr_flow.sdc constraints/varde_hlr_common.sdc $(FLOW_LIB)
+GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
+DRT_INPUTS    := flow/varde_hlr/route.mk
+FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
+.PHONY: all help setup synth floorplan place gp cts grt route final gds ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
         test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 signoff-function check clean-flow FORCE
 FORCE:
 
@@ -71,6 +76,11 @@ help:
 	@echo "make synth            synthesis, netlist checked for withdrawn macros, cells counted"
 	@echo "make floorplan        core from the synthesized area, macros, scan flops, keep-outs, grid"
 	@echo "make place            pins, global placement, scan chains, repair, detailed placement, placed timing"
+	@echo "make cts              clock trees, SRAM clocks ahead of the registers, setup and hold repair"
+	@echo "make grt              global routing, repair and antenna diodes"
+	@echo "make route            detailed routing and fill cells"
+	@echo "make final            extraction and final timing, then the GDS with the macros merged"
+	@echo "make gds              the same as make final"
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
 	@echo "make signoff-early    signoff run --early on the globally placed database"
@@ -94,6 +104,14 @@ $(STAMPS)/gp.in: FORCE
 	@scripts/stamp.sh $@ $(GP_INPUTS)
 $(STAMPS)/dp.in: FORCE
 	@scripts/stamp.sh $@ $(DP_INPUTS)
+$(STAMPS)/cts.in: FORCE
+	@scripts/stamp.sh $@ $(CTS_INPUTS)
+$(STAMPS)/grt.in: FORCE
+	@scripts/stamp.sh $@ $(GRT_INPUTS)
+$(STAMPS)/drt.in: FORCE
+	@scripts/stamp.sh $@ $(DRT_INPUTS)
+$(STAMPS)/final.in: FORCE
+	@scripts/stamp.sh $@ $(FINAL_INPUTS)
 
 # Macro list
 setup: $(KIT_MK)
@@ -123,6 +141,29 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/gp.in
 place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/dp.in
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.in
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.in
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and fill cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.in
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final timing and GDS
+final gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.in
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+	@test -s $@
 
 place-timing: $(REPORTS)/place_timing.txt
 $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc

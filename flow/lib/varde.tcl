@@ -230,3 +230,37 @@ proc ::varde::first_stages {flops domains} {
   }
   return $first
 }
+
+# Setup and hold slack at both corners, as the flow reads them
+proc ::varde::report_slack {stage} {
+  foreach corner {slow fast} {
+    utl::info FLW 9120 [format "varde timing: %s, %s corner, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+      $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+# Mean late (max) or early (min) arrival at the clk register leaves; macros left out
+proc ::varde::leaf_mean {side} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Lead of each SRAM clock pin over the mean register leaf, late at the slow corner and
+# early at the fast one
+proc ::varde::report_sram_lead {} {
+  set slow [leaf_mean max]
+  set fast [leaf_mean min]
+  foreach inst [macros] {
+    set pin [get_pins [$inst getName]/A_CLK]
+    utl::info FLW 9121 [format "varde clock: %-30s lead %.3f ns slow, %.3f ns fast" [$inst getName] \
+      [expr {$slow - [get_property $pin arrival_max_rise]}] [expr {$fast - [get_property $pin arrival_min_rise]}]]
+  }
+}

@@ -62,10 +62,7 @@ export CAP_MARGIN             = 10
 export VARDE_SCAN_CHAINS_CLK  = 7
 export VARDE_SCAN_CHAINS_PCLK = 1
 
-# Clock tree and routing
-export HOLD_SLACK_MARGIN      = 0.05
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export PRE_GLOBAL_ROUTE_TCL   = $(VARDE_FLOW)/grt_adjust.tcl
-export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+# Clock tree, routing and GDS
+# Kept in a file of their own, which only those stages' stamps read, so that a change
+# there restarts the flow at the clock tree and not at synthesis.
+include $(VARDE_FLOW)/route.mk

@@ -1,0 +1,189 @@
+# SRAM clocks and timing after the tree
+
+source $::env(VARDE_LIB)/varde.tcl
+
+set block [ord::get_db_block]
+
+# Time the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Collect the ungated clk tree: every net that buffers alone lead to from the port
+set tree {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL"} continue
+    lappend queue $out
+    lappend tree $inst
+  }
+}
+utl::info FLW 9111 "varde clock: [llength $tree] buffers in the ungated clk tree"
+
+# Read the late arrival at the output of each tree buffer, slow corner
+proc ::varde::tree_arrivals {tree} {
+  set arrivals {}
+  foreach inst $tree {
+    dict set arrivals $inst [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Pick a tree buffer in the macro's band and the length of the buffer chain from it
+# The early nets of the tree run through the middle of the die, far from most macros,
+# and an unbuffered clock wire of 1 mm costs about 0.5 ns: so each SRAM clock comes over
+# a chain of buffers up to 300 um apart, and the source is chosen for the chain's delay.
+proc ::varde::pick_source {arrivals used spot band target stage} {
+  lassign $spot px py
+  lassign $band low high
+  set best ""
+  set best_cost 1e9
+  dict for {inst arrival} $arrivals {
+    set loads [expr {[llength [[[$inst findITerm X] getNet] getITerms]] - 1}]
+    if {$loads > 7} continue
+    lassign [$inst getLocation] ix iy
+    set ix [um $ix]
+    set iy [um $iy]
+    if {$iy < $low || $iy > $high} continue
+    set shortest [expr {max(1, int(ceil((abs($ix - $px) + abs($iy - $py)) / 300.0)))}]
+    for {set stages $shortest} {$stages <= $shortest + 6} {incr stages} {
+      set cost [expr {abs($arrival + $stages * $stage - $target) + 0.01 * $stages + ($inst in $used ? 0.02 : 0)}]
+      if {$cost < $best_cost} {
+        set best [list $inst $stages]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} { error "varde clock: no tree buffer in the band $band" }
+  return $best
+}
+
+# Chain STAGES buffers from the source's net to the pin, along x, then y, ending at SPOT
+proc ::varde::build_chain {name source pin spot stages} {
+  set block [block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  lassign [$source getLocation] sx sy
+  set sx [um $sx]
+  set sy [um $sy]
+  lassign $spot tx ty
+  set run_x [expr {abs($tx - $sx)}]
+  set total [expr {$run_x + abs($ty - $sy)}]
+  set net [[$source findITerm X] getNet]
+  set buffers {}
+  for {set k 1} {$k <= $stages} {incr k} {
+    set along [expr {$total * $k / $stages}]
+    if {$along <= $run_x} {
+      set x [expr {$sx + ($tx > $sx ? $along : -$along)}]
+      set y $sy
+    } else {
+      set x $tx
+      set y [expr {$sy + ($ty > $sy ? 1 : -1) * ($along - $run_x)}]
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_$k"]
+    $buffer setLocation [to_dbu $x] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_$k"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  $pin connect $net
+  return $buffers
+}
+
+# Take a chain off its pin and delete it
+proc ::varde::remove_chain {buffers pin} {
+  $pin disconnect
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Find each SRAM's spot in front of its pins, past the halo, and its logic band
+set bands [::varde::bands]
+set macro_clocks {}
+foreach inst [::varde::macros] {
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] ne "NULL"} continue
+  lassign [::varde::rect_um [$inst getBBox]] mx0 my0 mx1 my1
+  lassign [::varde::rect_um [$pin getBBox]] x0 y0 x1 y1
+  set faces_south [expr {abs($y0 - $my0) < abs($y1 - $my1)}]
+  set spot [list [expr {($x0 + $x1) / 2}] [expr {$faces_south ? $my0 - 14.0 : $my1 + 14.0}]]
+  set edge [expr {$faces_south ? $my0 : $my1}]
+  set band ""
+  foreach key {band_a band_b} {
+    lassign [dict get $bands $key] low high
+    if {abs($edge - $low) < 1.0 || abs($edge - $high) < 1.0} { set band [list $low $high] }
+  }
+  if {$band eq ""} { error "varde clock: [$inst getName] faces no logic band" }
+  dict set macro_clocks [$inst getName] [dict create inst $inst pin $pin spot $spot band $band stage 0.12 buffers {}]
+}
+
+# Hang each SRAM on a chain from the tree, then rebuild the chains that miss the window
+# Chains share a source only where that fits the target better by 20 ps, since each
+# shared net loses a little of its own timing, and the band of the ratio macros has few early nets.
+set lead_target 0.70
+set lead_window {0.62 0.78}
+for {set round 0} {$round < 10} {incr round} {
+  set mean [::varde::leaf_mean max]
+  set arrivals [::varde::tree_arrivals $tree]
+  set rebuilt 0
+  dict for {name clock} $macro_clocks {
+    set pin [dict get $clock pin]
+    if {[llength [dict get $clock buffers]]} {
+      set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      set lead [expr {$mean - $arrival}]
+      if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
+      set start [get_property [get_pins [[dict get $clock source] getName]/X] arrival_max_rise]
+      dict set clock stage [expr {($arrival - $start) / [llength [dict get $clock buffers]]}]
+      ::varde::remove_chain [dict get $clock buffers] $pin
+      dict set clock buffers {}
+    }
+    set used [lmap other [dict values $macro_clocks] {expr {[dict exists $other source] ? [dict get $other source] : [continue]}}]
+    lassign [::varde::pick_source $arrivals $used [dict get $clock spot] [dict get $clock band] \
+      [expr {$mean - $lead_target}] [dict get $clock stage]] source stages
+    set index [lsearch [dict keys $macro_clocks] $name]
+    dict set clock source $source
+    dict set clock buffers [::varde::build_chain "varde_sram_clock_$index" $source $pin [dict get $clock spot] $stages]
+    dict set macro_clocks $name $clock
+    incr rebuilt
+  }
+  if {$rebuilt == 0} break
+  utl::info FLW 9112 "varde clock: round $round built $rebuilt SRAM clock chains"
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Report the SRAM lead at both corners
+::varde::report_sram_lead
+
+# Read the constraints against the built tree
+# Port delays now count from the register nearest the mean arrival (-reference_pin).
+set ::clock_tree_built 1
+cd $::env(VARDE_ROOT)
+read_sdc $::env(VARDE_SDC)
+estimate_parasitics -placement
+
+# Repair setup, then hold, at both corners
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report slack and skew
+::varde::report_slack "clock tree"
+report_clock_skew
