@@ -54,7 +54,7 @@ proc ::varde::pick_source {arrivals used spot band target stage} {
     for {set stages $shortest} {$stages <= $shortest + 6} {incr stages} {
       set cost [expr {abs($arrival + $stages * $stage - $target) + 0.01 * $stages + ($inst in $used ? 0.02 : 0)}]
       if {$cost < $best_cost} {
-        set best [list $inst $stages]
+        set best [list $inst $stages $shortest]
         set best_cost $cost
       }
     }
@@ -127,8 +127,9 @@ foreach inst [::varde::macros] {
   dict set macro_clocks [$inst getName] [dict create inst $inst pin $pin spot $spot band $band stage 0.12 buffers {}]
 }
 
-# Hang each SRAM on a chain from the tree, then rebuild the chains that miss the window
-# Chains share a source only where that fits the target better by 20 ps, since each
+# Hang each SRAM on a chain from the tree, then resize the chains that miss the window
+# A chain keeps its source while its length can be set to hit the window, so that the
+# rounds converge. Chains share a source only where that fits the target better by 20 ps, since each
 # shared net loses a little of its own timing, and the band of the ratio macros has few early nets.
 set lead_target 0.70
 set lead_window {0.62 0.78}
@@ -138,20 +139,36 @@ for {set round 0} {$round < 10} {incr round} {
   set rebuilt 0
   dict for {name clock} $macro_clocks {
     set pin [dict get $clock pin]
+    set index [lsearch [dict keys $macro_clocks] $name]
+
+    # Lengthen or shorten a chain that misses the window, from the same source
     if {[llength [dict get $clock buffers]]} {
       set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
       set lead [expr {$mean - $arrival}]
       if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
-      set start [get_property [get_pins [[dict get $clock source] getName]/X] arrival_max_rise]
-      dict set clock stage [expr {($arrival - $start) / [llength [dict get $clock buffers]]}]
+      set source [dict get $clock source]
+      set start [get_property [get_pins [$source getName]/X] arrival_max_rise]
+      set count [llength [dict get $clock buffers]]
+      set stage [expr {($arrival - $start) / $count}]
+      dict set clock stage $stage
       ::varde::remove_chain [dict get $clock buffers] $pin
       dict set clock buffers {}
+      set stages [expr {$count + round(($lead - $lead_target) / $stage)}]
+      if {$stages == $count} { set stages [expr {$count + ($lead > $lead_target ? 1 : -1)}] }
+      if {$stages >= [dict get $clock shortest]} {
+        dict set clock buffers [::varde::build_chain "varde_sram_clock_$index" $source $pin [dict get $clock spot] $stages]
+        dict set macro_clocks $name $clock
+        incr rebuilt
+        continue
+      }
     }
+
+    # Pick a source for a new chain
     set used [lmap other [dict values $macro_clocks] {expr {[dict exists $other source] ? [dict get $other source] : [continue]}}]
     lassign [::varde::pick_source $arrivals $used [dict get $clock spot] [dict get $clock band] \
-      [expr {$mean - $lead_target}] [dict get $clock stage]] source stages
-    set index [lsearch [dict keys $macro_clocks] $name]
+      [expr {$mean - $lead_target}] [dict get $clock stage]] source stages shortest
     dict set clock source $source
+    dict set clock shortest $shortest
     dict set clock buffers [::varde::build_chain "varde_sram_clock_$index" $source $pin [dict get $clock spot] $stages]
     dict set macro_clocks $name $clock
     incr rebuilt
