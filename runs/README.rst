@@ -56,3 +56,9 @@ rebuilt by the make targets.
      - `place_timing.rst <place_timing.rst>`_,
        `floorplan.rst <floorplan.rst>`_,
        `varde_hlr_placed.png <varde_hlr_placed.png>`_
+   * - scan and clocks 1
+     - RTL, first flow tree
+     - clock tree
+     - Every chain flushed in simulation; SRAM leads 0.635 to 1.018 ns at the
+       slow corner, ``u_eq0`` over the window; clock slew within Liberty's limits.
+     - `scan_clock_checks.rst <scan_clock_checks.rst>`_
