@@ -65,7 +65,7 @@ GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/grt_adjust.tcl flow/vard
 DRT_INPUTS    := flow/varde_hlr/route.mk
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp cts grt route final gds ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
+.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
         test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 signoff-function check clean-flow FORCE
 FORCE:
 
@@ -81,6 +81,7 @@ help:
 	@echo "make route            detailed routing and fill cells"
 	@echo "make final            extraction and final timing, then the GDS with the macros merged"
 	@echo "make gds              the same as make final"
+	@echo "make routed-png       picture of the routed layout"
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
 	@echo "make signoff-early    signoff run --early on the globally placed database"
@@ -88,6 +89,8 @@ help:
 	@echo "make layout-png       picture of the placed layout"
 	@echo "make depth-counts     synthesized cell counts at merge queue depths 4, 8 and 16"
 	@echo "make tests            the checks' own tests on planted faults"
+	@echo "make check-scan       scan shift simulation of the latest database through every chain"
+	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: SCRATCH=1 (scratch top), MERGE_QUEUE_DEPTH=4..16"
 
@@ -200,6 +203,12 @@ layout-png: $(RESULTS)/3_place.odb
 	  openroad -no_init -gui -exit scripts/layout_png.tcl 2>&1 | grep -E 'layout_png|ERROR|Error'
 	@test -s $(REPORTS)/3_place.png
 
+# Picture of the routed layout
+routed-png: $(RESULTS)/6_final.odb
+	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -exit scripts/routed_png.tcl 2>&1 | grep -E 'routed_png|ERROR|Error'
+	@test -s $(REPORTS)/6_final.png
+
 # Synthesized cell counts by merge queue depth, each in a build of its own
 depth-counts: $(KIT_MK)
 	@for depth in 4 8 16; do \
@@ -213,7 +222,7 @@ depth-counts: $(KIT_MK)
 	done
 
 # Tests of the checks on planted faults
-tests: test-withdrawn test-flow-check test-check-floorplan
+tests: test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks
 test-withdrawn:
 	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
 	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
@@ -277,3 +286,4 @@ clean-flow:
 
 # Simulation
 include tb/sim.mk
+include flow/checks.mk
