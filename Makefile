@@ -66,7 +66,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 signoff-function check clean-flow FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check clean-flow FORCE
 FORCE:
 
 all: place
@@ -265,12 +265,16 @@ test-tm2: $(RESULTS)/3_3_place_gp.odb
 	@grep -q 'planted_a' $(LOGS)/check_tm2_planted.log
 	@echo "test-tm2: PASS (the planted pair failed the check)"
 
+# Scan shift through every chain of the globally placed design
+ci-scan: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RESULTS)/3_3_place_gp.odb
+
 # Sign-off function checks on the sources
 signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Run every CI step, then count them; any failure fails the target
-CHECK_STEPS := signoff-function reset-x ci test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
+CHECK_STEPS := signoff-function reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
