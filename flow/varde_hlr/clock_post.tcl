@@ -64,6 +64,7 @@ proc ::varde::pick_source {arrivals used spot band target stage} {
 }
 
 # Chain STAGES buffers from the source's net to the pin, along x, then y, ending at SPOT
+# Buffers and nets take different names: Verilog refuses a cell named like a wire.
 proc ::varde::build_chain {name source pin spot stages} {
   set block [block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -84,11 +85,11 @@ proc ::varde::build_chain {name source pin spot stages} {
       set x $tx
       set y [expr {$sy + ($ty > $sy ? 1 : -1) * ($along - $run_x)}]
     }
-    set buffer [odb::dbInst_create $block $master "${name}_$k"]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer_$k"]
     $buffer setLocation [to_dbu $x] [to_dbu $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_$k"]
+    set net [odb::dbNet_create $block "${name}_net_$k"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend buffers $buffer
