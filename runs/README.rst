@@ -62,3 +62,69 @@ rebuilt by the make targets.
      - Every chain flushed in simulation; SRAM leads 0.635 to 1.018 ns at the
        slow corner, ``u_eq0`` over the window; clock slew within Liberty's limits.
      - `scan_clock_checks.rst <scan_clock_checks.rst>`_
+   * - tree trials 1 to 6
+     - RTL, depth 8
+     - clock tree
+     - SRAM clocks on buffer chains from earlier tree nets: all ten leads in
+       0.63 to 0.77 ns at the slow corner once a missed chain is resized.
+     - `clock_route.rst <clock_route.rst>`_
+   * - route 1 to 4
+     - RTL, depth 4
+     - GDS
+     - Routed with no violation; +0.171 ns setup, hold met at both corners,
+       641 hold buffers; three SRAM leads under 0.6 ns after extraction.
+     - `clock_route.rst <clock_route.rst>`_,
+       `varde_hlr_routed.png <varde_hlr_routed.png>`_
+
+Clock tree to GDS
+-----------------
+
+Setup is the slow corner's, hold the slow and fast corners'; each stage's figures come
+from the flow's own report (placement parasitics after the tree, global-route ones at
+global route, extracted at the end). DRC is the router's count at the end of detailed
+routing; area is the final cell area without fill, utilization over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 10 16 10 8 20
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - route 1
+     - global route (stopped)
+     - +0.048 at the tree
+     - 0
+     - +0.164, +0.051
+     - n/a
+     - n/a
+     - n/a
+   * - route 2
+     - detailed route (stopped)
+     - -0.008 at global route
+     - -0.008
+     - +0.194, +0.050
+     - 0
+     - n/a
+     - n/a
+   * - route 3
+     - GDS
+     - +0.171
+     - 0
+     - +0.178, +0.039
+     - 0
+     - 0
+     - 1.80 mm2 with macros, 55%
+   * - route 4
+     - GDS, sign-off
+     - +0.171
+     - 0
+     - +0.114, +0.039
+     - 0
+     - 0
+     - 1.80 mm2 with macros, 55%
