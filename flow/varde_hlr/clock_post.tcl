@@ -132,8 +132,10 @@ foreach inst [::varde::macros] {
 # A chain keeps its source while its length can be set to hit the window, so that the
 # rounds converge. Chains share a source only where that fits the target better by 20 ps, since each
 # shared net loses a little of its own timing, and the band of the ratio macros has few early nets.
-set lead_target 0.70
-set lead_window {0.62 0.78}
+# Placement estimates read the tree about 15% slower than the extracted layout, and the
+# lead shrinks with it: aim 15% above the specification's 0.6 to 0.8 ns.
+set lead_target 0.82
+set lead_window {0.74 0.90}
 for {set round 0} {$round < 10} {incr round} {
   set mean [::varde::leaf_mean max]
   set arrivals [::varde::tree_arrivals $tree]
@@ -183,6 +185,45 @@ for {set round 0} {$round < 10} {incr round} {
 
 # Report the SRAM lead at both corners
 ::varde::report_sram_lead
+
+# Split clock nets over the kit's fanout limit of 8
+# The tree builder can leave a root with more branches than that, as under a clock gate
+# with few sinks; each group of up to 8 loads, taken west to east, gets a buffer of its own.
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lrange $loads [expr {$g * [llength $loads] / $groups}] [expr {($g + 1) * [llength $loads] / $groups - 1}]]
+    set name "varde_clock_split_[$net getId]_$g"
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    foreach load $group {
+      set pin [lindex $load 0]
+      $pin disconnect
+      $pin connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+  }
+  utl::info FLW 9115 "varde clock: [$net getName] split into $groups groups of its [llength $loads] loads"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # Read the constraints against the built tree
 # Port delays now count from the register nearest the mean arrival (-reference_pin).
