@@ -75,6 +75,13 @@ rebuilt by the make targets.
        641 hold buffers; three SRAM leads under 0.6 ns after extraction.
      - `clock_route.rst <clock_route.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
+   * - sign-off 1
+     - RTL, depth 4
+     - GDS
+     - Full sign-off of route 4: setup -0.192 ns at the slow corner, slew,
+       load, fanout and clock slew, structure and crossings fail; LVS, routing,
+       antenna, IR and equivalence pass; DRC was still running.
+     - `signoff_full.rst <signoff_full.rst>`_
 
 Clock tree to GDS
 -----------------
