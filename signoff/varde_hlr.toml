@@ -61,3 +61,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# APB bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[28]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "no register has a field in bits 28, 29 and 31, and the ID value has 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_prot", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the interface description ignores apb_prot, and no writable field lies in bits 15:11 or 31:27"
+
+[[allow]]
+what = "unread_input"
+names = ["s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[62]", "s_pix_tdata[63]"]
+reason = "the pixel stream format leaves bits 31:30 and 63:62 of a beat unused"
+
+# settings and events between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.cfg_request", "u_cdc.cfg_acknowledge", "u_cdc.core_cfg_ready", "u_cdc.event_request", "u_cdc.event_acknowledge", "u_cdc.apb_settled"]
+reason = "request and acknowledge toggles and two status levels, each into a two-flop hlr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.snapshot_clip_level", "u_cdc.snapshot_width", "u_cdc.snapshot_height", "u_cdc.snapshot_min_samples", "u_cdc.snapshot_rebuild_en"]
+reason = "the settings snapshot is held while its request toggle is in flight, and the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.event_sent", "u_cdc.event_label_count", "u_cdc.event_resolve_cycles"]
+reason = "the events and values are held while their request toggle is in flight, and the APB side loads them on the synchronized toggle"
+
+# asynchronous resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop hlr_reset_sync of its own clock"
