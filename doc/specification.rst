@@ -462,7 +462,11 @@ enable instead of the load enables of 72 registers. ``scan_en`` forces every gat
 ``scan_out[7]`` on ``pclk``. No chain ends on a synchronizer's first stage.
 
 The SRAM clock pins lead the register clock by 0.6 to 0.8 ns at the slow
-corner, which gives the read path its margin. The macros' input hold (about
+corner, which gives the read path its margin. The register trees are
+H-trees with leaf clusters of 8, the kit's fanout limit. The ten SRAM clock
+pins are kept off the tree while it is built, and each then hangs on a short
+chain of buffers from an earlier net of the tree in its own logic band, whose
+length is set for the lead (``runs/clock_route.rst``). The macros' input hold (about
 1.0 ns at the slow corner and 0.4 ns at the fast one) is not fully covered by
 the lead, which shrinks by about half at the fast corner, so about 550 hold
 delay cells on macro inputs are in the cell budget.
