@@ -48,7 +48,8 @@ ir          PASS   1.7 mV worst static drop on VDD
 routing     PASS   no router marker, open or short; no signal above Metal5
 rtl         PASS   with ``scan_en`` at 0
 lvs         PASS   12 of 12, the SRAMs as the kit's black boxes
-drc         open   the main and extra rules of the kit's deck, still running
+drc         open   the main and extra rules of the kit's deck; the run stopped before they
+                   finished
 =========== ====== ============================================================================
 
 Slack as sign-off reads it, worst of each corner:
@@ -75,9 +76,12 @@ driver lies in band B, just north of the odd line buffer, and whose loads lie in
 the wire goes round the macro row, and the H-tree also tied one register straight to
 that net.
 
-Structure and crossings are the lead's entries: the unused APB bits and the
-synchronizers need ``[[allow]]`` and ``[[crossing]]`` entries, which the run drafted in
-``build/signoff/full/crossings/unlisted.toml``.
+Structure and crossings failed for want of entries in the sign-off configuration: the
+unused APB and pixel bits need ``[[allow]]`` entries and the synchronizers and held
+data ``[[crossing]]`` entries. With them added, ``signoff run --only
+structure,crossings`` on the same layout passes both (7 of 7 and 6 of 6 items).
+
+The run stopped before its DRC finished, so DRC has no result from it.
 
 Fixes for the next run
 ----------------------
