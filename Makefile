@@ -66,7 +66,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check clean-flow FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final clean-flow FORCE
 FORCE:
 
 all: place
@@ -91,6 +91,7 @@ help:
 	@echo "make tests            the checks' own tests on planted faults"
 	@echo "make check-scan       scan shift simulation of the latest database through every chain"
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
+	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: SCRATCH=1 (scratch top), MERGE_QUEUE_DEPTH=4..16"
 
@@ -272,6 +273,24 @@ ci-scan: $(RESULTS)/3_3_place_gp.odb
 # Sign-off function checks on the sources
 signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Full sign-off of the routed block and the project's own checks beside it
+SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final
+signoff-full: $(RESULTS)/6_final.gds
+	signoff run signoff/varde_hlr.toml --out build/signoff/full
+
+check-tm2-final: $(RESULTS)/6_final.odb
+	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
+
+signoff: $(RESULTS)/6_final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Run every CI step, then count them; any failure fails the target
 CHECK_STEPS := signoff-function reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
