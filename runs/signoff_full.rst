@@ -48,8 +48,10 @@ ir          PASS   1.7 mV worst static drop on VDD
 routing     PASS   no router marker, open or short; no signal above Metal5
 rtl         PASS   with ``scan_en`` at 0
 lvs         PASS   12 of 12, the SRAMs as the kit's black boxes
-drc         open   the main and extra rules of the kit's deck; the run stopped before they
-                   finished
+drc         open   the run stopped before the deck finished; a DRC-only run on the same GDS
+                   found no marker in the main rules (front end, back end, wells) and
+                   in three of the six parts of the extra rules, and the other three
+                   had not finished when this was recorded
 =========== ====== ============================================================================
 
 Slack as sign-off reads it, worst of each corner:
@@ -81,7 +83,10 @@ unused APB and pixel bits need ``[[allow]]`` entries and the synchronizers and h
 data ``[[crossing]]`` entries. With them added, ``signoff run --only
 structure,crossings`` on the same layout passes both (7 of 7 and 6 of 6 items).
 
-The run stopped before its DRC finished, so DRC has no result from it.
+The run stopped before its DRC finished, so DRC has no result from it. A second run of
+``signoff run --only drc`` on the same GDS wrote empty marker databases for the main
+deck (``front``, ``back``, ``wells``) and for extra-rule parts 1, 2 and 5 within 25
+minutes; parts 0, 3 and 4 were still running.
 
 Fixes for the next run
 ----------------------

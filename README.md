@@ -21,7 +21,9 @@ The block is **not signed off**. It has been taken to a routed GDS once (route
 run 4, flow at commit 5581896, RTL at commit 7522941) and the full sign-off
 run has been made on it. Every check that finished passes except setup at the
 slow corner, electrical limits and clock-pin slew, which stand in
-`signoff/pending` with their figures, and DRC did not finish in that run. The
+`signoff/pending` with their figures. DRC did not finish: a DRC-only run found
+no marker in the main rules and in half of the extra rules before it was
+stopped. The
 RTL is not frozen yet, and the outline is not yet among the locked limits.
 
 | target | limit | measured | source |
@@ -45,7 +47,7 @@ RTL is not frozen yet, and the outline is not yet among the locked limits.
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | not finished | sign-off `drc` |
+| DRC | no marker | none in the main rules and in 3 of 6 extra-rule parts, the rest not finished | sign-off `drc`, pending |
 | sign-off | SIGNOFF PASS | FAIL | `runs/signoff_full.rst` |
 
 ## Use
