@@ -19,6 +19,7 @@ export ADDITIONAL_GDS  = $(VARDE_MACRO_GDS)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VARDE_MACRO_SLOW_LIBS)
 export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VARDE_MACRO_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(VARDE_FLOW)/layer_rc.tcl
 
 # Synthesis maps at the slow corner, where setup is judged
 export LIB_FILES              = $(SLOW_LIB_FILES)
@@ -56,9 +57,12 @@ export PRE_IO_PLACEMENT_TCL   = $(VARDE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL  = $(VARDE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(VARDE_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(VARDE_FLOW)/place_post.tcl
-# Repair slew and load with a margin that legalization does not eat
-export SLEW_MARGIN            = 10
-export CAP_MARGIN             = 10
+# Repair slew and load with a margin that legalization and routing detours do not eat
+# At 10% on nominal wires, 15 SRAM inputs and 24 loads failed at sign-off's slow corner.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+# Leave 0.1 ns of setup for the gap between estimated and extracted wires
+export SETUP_SLACK_MARGIN     = 0.1
 export VARDE_SCAN_CHAINS_CLK  = 7
 export VARDE_SCAN_CHAINS_PCLK = 1
 

@@ -1,5 +1,9 @@
 # Timing after legalization
 
+# Estimate by corner again
+# The stock detailed placement step reloads the platform's nominal layer values.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Legalizing the repaired placement cost up to 0.6 ns, and the resized cells reopened a
 # few slew limits on macro pins: repair both again, then legalize the new and resized cells.
 estimate_parasitics -placement

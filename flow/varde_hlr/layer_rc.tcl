@@ -1,0 +1,30 @@
+# Wire parasitics by corner
+
+# Start from the platform's layer values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Scale them to the extraction corners of sign-off
+# Sign-off extracts the slow corner with 12% more capacitance than the kit's nominal rules
+# and the fast corner with 12% less. Estimates at the nominal values let route 4 close
+# at +0.171 ns and miss by 0.192 ns once extracted, so every stage estimates per corner.
+set corner_scale {slow 1.12 fast 0.88}
+set source [open $::env(PLATFORM_DIR)/setRC.tcl]
+set lines [split [read $source] "\n"]
+close $source
+foreach {corner scale} $corner_scale {
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+      set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+      set_wire_rc -corner $corner -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+  }
+
+  # Take via resistance from the technology, as extraction does
+  # The platform file gives 2 ohms a cut, the technology 20 on Via1 to Via4.
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
+    if {[$layer getName] in {Cont}} continue
+    set_layer_rc -corner $corner -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+  }
+}
