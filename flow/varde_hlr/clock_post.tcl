@@ -108,6 +108,113 @@ proc ::varde::remove_chain {buffers pin} {
   }
 }
 
+# Net of the tree that a clock net hangs from, through buffers only
+proc ::varde::buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Side of the middle macro row that a point lies on
+proc ::varde::row_side {x y span gap} {
+  lassign $span lx ly ux uy
+  if {$x > $ux + $gap} { return east }
+  if {$y > ($ly + $uy) / 2} { return north }
+  return south
+}
+
+# Keep each tree net on one side of the middle macro row
+# The tree builder clusters sinks by distance and does not see the macros, so a net can
+# drive loads on the far side of the middle row. No vertical signal layer crosses a macro,
+# so that wire runs through a gap between the macros or round the row's east end: on route 4
+# one went 0.65 mm out of its way and gave 236 ps of clock-pin slew. Each such load moves to a
+# buffer of the same tree on its own side, with an arrival within 60 ps and a free output,
+# where the way round is over 200 um longer.
+set middle [::varde::row_span [lindex [lsearch -inline -index 0 [::varde::macro_rows] middle] 2]]
+set gap [::varde::env VARDE_MACRO_GAP 20]
+
+# Find where wires cross the middle row: the gaps between its macros and its east end
+set edges {}
+foreach inst [lindex [lsearch -inline -index 0 [::varde::macro_rows] middle] 2] {
+  lappend edges [::varde::rect_um [$inst getBBox]]
+}
+set edges [lsort -real -index 0 $edges]
+set crossings [list [expr {[lindex $middle 2] + $gap}]]
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+  if {[lindex $right 0] - [lindex $left 2] >= $gap} {
+    lappend crossings [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+  }
+}
+
+set drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    dict set drivers [$inst getName] [dict create inst $inst net $net root [::varde::buffer_root $net] \
+      x [::varde::um $x] y [::varde::um $y] side [::varde::row_side [::varde::um $x] [::varde::um $y] $middle $gap] loads $loads \
+      arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
+  }
+}
+set moved 0
+set stranded 0
+dict for {name driver} $drivers {
+  set net [dict get $driver net]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    set x [::varde::um $x]
+    set y [::varde::um $y]
+    set side [::varde::row_side $x $y $middle $gap]
+    if {$side eq "east" || [dict get $driver side] eq "east" || $side eq [dict get $driver side]} continue
+
+    # Leave loads whose way through a gap or round the row's end is short
+    set dx [dict get $driver x]
+    set detour 1e9
+    foreach crossing $crossings {
+      set detour [expr {min($detour, abs($dx - $crossing) + abs($x - $crossing) - abs($dx - $x))}]
+    }
+    if {$detour < 200} continue
+    set best ""
+    set best_distance 1e9
+    dict for {other candidate} $drivers {
+      if {$other eq $name || $other eq [$inst getName]} continue
+      if {[dict get $candidate side] ne $side || [dict get $candidate loads] >= 8} continue
+      if {[dict get $candidate root] ne [dict get $driver root]} continue
+      if {abs([dict get $candidate arrival] - [dict get $driver arrival]) > 0.06} continue
+      set distance [expr {abs([dict get $candidate x] - $x) + abs([dict get $candidate y] - $y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 9116 [format "varde clock: no buffer on the %s side for %s on %s, %.0f um out of the way" \
+        $side [$inst getName] [$net getName] $detour]
+      incr stranded
+      continue
+    }
+    $pin disconnect
+    $pin connect [dict get $drivers $best net]
+    dict set drivers $best loads [expr {[dict get $drivers $best loads] + 1}]
+    dict set drivers $name loads [expr {[dict get $drivers $name loads] - 1}]
+    incr moved
+  }
+}
+utl::info FLW 9117 "varde clock: $moved tree loads moved to a buffer on their side of the middle row, $stranded left"
+estimate_parasitics -placement
+
 # Find each SRAM's spot in front of its pins, past the halo, and its logic band
 set bands [::varde::bands]
 set macro_clocks {}
