@@ -12,16 +12,8 @@ NUM_CORES := 4
 PYTHON    ?= python3
 export TMPDIR := /tmp
 
-# SCRATCH=1 runs the flow on the scratch top in build/flow_scratch/rtl
-ifeq ($(SCRATCH),1)
-BUILD   := build/flow_scratch
-SOURCES := $(sort $(wildcard build/flow_scratch/rtl/*.sv build/flow_scratch/rtl/*.v))
-# the scratch top is far smaller than the real design: give it the planned core
-SCRATCH_ARGS := VARDE_CORE_WIDTH=2480
-else
 BUILD   := build/varde_hlr
 SOURCES := $(sort $(wildcard rtl/*.sv rtl/*.v))
-endif
 
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
@@ -43,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VARDE_ROOT=$(CURDIR) \
   VARDE_SOURCES="$(abspath $(SOURCES))" \
   VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) \
-  NUM_CORES=$(NUM_CORES) $(SCRATCH_ARGS) $(DEPTH_ARGS)
+  NUM_CORES=$(NUM_CORES) $(DEPTH_ARGS)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 # Environment of the flow's own OpenROAD scripts
@@ -57,16 +49,16 @@ SYNTH_INPUTS  := $(SOURCES) flow/varde_hlr/config.mk constraints/varde_hlr_flow.
 FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow/varde_hlr/floorplan_post.tcl \
                  flow/varde_hlr/floorplan.tcl flow/varde_hlr/tapcell.tcl flow/varde_hlr/pdn.tcl \
                  flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
-GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
-DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
-CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
+GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
+DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
+CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
                  constraints/varde_hlr_flow.sdc constraints/varde_hlr_common.sdc $(FLOW_LIB)
-GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
+GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
 DRT_INPUTS    := flow/varde_hlr/route.mk
-FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/final_post.tcl $(FLOW_LIB)
+FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final clean-flow FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-withdrawn-final clean-flow FORCE
 FORCE:
 
 all: place
@@ -93,14 +85,14 @@ help:
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
 	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
-	@echo "Variables: SCRATCH=1 (scratch top), MERGE_QUEUE_DEPTH=4..16"
+	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the frozen outline fits depth 4)"
 
 # Stamps
 $(STAMPS)/params.txt: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" | cmp -s - $@ || echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" > $@
 $(STAMPS)/synth.in: $(STAMPS)/params.txt FORCE
-	@test -n "$(SOURCES)" || { echo "no RTL: $(if $(filter 1,$(SCRATCH)),build/flow_scratch/rtl,rtl)/*.sv is empty"; exit 1; }
+	@test -n "$(SOURCES)" || { echo "no RTL: rtl/*.sv is empty"; exit 1; }
 	@scripts/stamp.sh $@ $(SYNTH_INPUTS) $(STAMPS)/params.txt
 $(STAMPS)/fp.in: FORCE
 	@scripts/stamp.sh $@ $(FP_INPUTS)
@@ -275,9 +267,15 @@ signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Full sign-off of the routed block and the project's own checks beside it
-SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final
+SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final
 signoff-full: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --out build/signoff/full
+
+# Withdrawn shapes in the synthesized netlist, the final DEF and the macro views
+check-withdrawn-final: $(RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_synth.v $(RESULTS)/6_final.def \
+	  $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
+	@echo "check-withdrawn-final: PASS"
 
 check-tm2-final: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
