@@ -477,16 +477,30 @@ separate flat analysis across levels is needed.
 Floorplan
 ~~~~~~~~~
 
-The core is sized from the synthesized netlist, so it follows the RTL. The
-synthesized cell area without the buffers that ABC inserts, plus the growth of
-every flop into its scan twin, plus 5% for port, tie and repair buffers, is
-the cell area at placement. With the 1.01 mm2 of the ten macros, the core is
-the 2:1 rectangle at which that area fills 52%. The RTL of placement run 6
-(``runs/floorplan.rst``) gives 0.70 mm2 of cells and a core of 2,563 by
-1,285 um. The plan's 2,480 by 1,240 um held the cells before scan, which adds
-0.09 mm2. The die adds 25 um on each side for the supply ring. The clock
-tree and timing repair are expected to add about 18% of cell area, which
-brings the core to about 56%.
+The outline was fixed at RTL freeze from the frozen netlist at merge queue depth 4,
+and the floorplan stage no longer derives it. The cell area at placement is the
+synthesized cell area without the buffers that ABC inserts, plus the growth of every
+flop into its scan twin, plus 5% for port, tie and repair buffers. With the ten macros,
+the core is the 2:1 rectangle that this area fills to 52%, rounded up to the site and
+row grid.
+
+=========================================== ==========================
+synthesized cells                           46,021, 653,106 um2
+ABC buffers, removed                        10,782, 88,102 um2
+scan twins of 6,223 flops                   +90,328 um2
+placement allowance                         5%
+cells at placement                          688,099 um2
+macros                                      1,009,908 um2
+core at 52% and 2:1                         3.266 mm2
+core on the grid (5,325 sites, 339 rows)    2,556.00 x 1,281.42 um
+die                                         2,668.32 x 1,334.34 um, 3.560 mm2
+=========================================== ==========================
+
+The die adds 26.46 um (seven rows) north and south for the supply ring and 56.16 um
+east and west, so that the die is 2:1 as well (1.9997). The floorplan stage checks that
+each netlist's estimate stays within two points of 52% and stops otherwise. The clock
+tree and timing repair are expected to add about 18% of cell area, which brings the
+core to about 56%.
 
 The macros stand in three rows, with every pin facing the logic that uses it::
 

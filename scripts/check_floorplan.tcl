@@ -58,7 +58,11 @@ set aspect [expr {($cux - $clx) / ($cuy - $cly)}]
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f x %.0f um); band %.0f%% to %.0f%%" \
      [expr {100 * $util}] $cells $macro_area [expr {$cux - $clx}] [expr {$cuy - $cly}] \
      [expr {100 * ($target - 0.08)}] [expr {100 * ($target + 0.03)}]]
-::varde::result outline [expr {abs($aspect - 2.0) < 0.02}] [format "core aspect %.3f (2:1, long side east-west)" $aspect]
+lassign [::varde::die_um] dlx dly dux duy
+set die_aspect [expr {($dux - $dlx) / ($duy - $dly)}]
+::varde::result outline [expr {abs($aspect - 2.0) < 0.02 && abs($die_aspect - 2.0) < 0.02}] \
+  [format "core aspect %.3f, die %.2f x %.2f um aspect %.3f (2:1, long side east-west)" \
+     $aspect [expr {$dux - $dlx}] [expr {$duy - $dly}] $die_aspect]
 
 # Macro rows: orientation, order, west start, gaps and pin channels
 set rows [::varde::macro_rows]

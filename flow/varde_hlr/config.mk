@@ -33,11 +33,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export PRE_FLOORPLAN_TCL     = $(VARDE_FLOW)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(VARDE_FLOW)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL   = $(VARDE_FLOW)/floorplan.tcl
+# The outline was fixed at RTL freeze: a 2:1 core at 52% after placement and a 2:1 die
+# around it, derived in the specification. The floorplan stops if the netlist's estimate
+# moves more than 2 points from 52%.
+export VARDE_CORE_WIDTH      = 2556.00
+export VARDE_CORE_HEIGHT     = 1281.42
+export VARDE_DIE_WIDTH       = 2668.32
+export VARDE_DIE_HEIGHT      = 1334.34
 export VARDE_UTILIZATION     = 0.52
-export VARDE_ASPECT          = 2.0
 export VARDE_PLACE_ALLOWANCE = 0.05
 export VARDE_TREE_ALLOWANCE  = 0.18
-export VARDE_DIE_MARGIN      = 25
 export VARDE_MACRO_GAP       = 20
 export VARDE_MACRO_HALO      = 10
 export MAKE_TRACKS           = $(VARDE_FLOW)/make_tracks.tcl

@@ -36,25 +36,27 @@ proc ::varde::size_core {} {
   set place [env VARDE_PLACE_ALLOWANCE 0.05]
   set tree [env VARDE_TREE_ALLOWANCE 0.18]
   set util [env VARDE_UTILIZATION 0.52]
-  set aspect [env VARDE_ASPECT 2.0]
   set cells [expr {($std - $buffers + $scan) * (1.0 + $place)}]
-  set core [expr {($cells + $macros) / $util}]
 
-  # Snap to the site and row grid, 2:1
+  # Place the frozen outline
+  # The core and die were fixed at RTL freeze from this same derivation; the estimate
+  # below must still land near the utilization they were sized for.
   set site_w 0.48
   set row_h 3.78
-  set width [expr {sqrt($core * $aspect)}]
-  set override [env VARDE_CORE_WIDTH 0]
-  if {$override > 0} {
-    set width $override
+  set width [env VARDE_CORE_WIDTH]
+  set height [env VARDE_CORE_HEIGHT]
+  set die_w [env VARDE_DIE_WIDTH]
+  set die_h [env VARDE_DIE_HEIGHT]
+  set mx [expr {($die_w - $width) / 2}]
+  set my [expr {($die_h - $height) / 2}]
+  foreach {value grid what} [list $width $site_w "core width" $height $row_h "core height" \
+      $mx $site_w "west margin" $my $row_h "south margin"] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+      error "floorplan: $what $value um is off the $grid um grid"
+    }
   }
-  set width [expr {ceil($width / $site_w) * $site_w}]
-  set height [expr {ceil($width / $aspect / $row_h) * $row_h}]
-  set margin [env VARDE_DIE_MARGIN 25]
-  set mx [expr {ceil($margin / $site_w) * $site_w}]
-  set my [expr {ceil($margin / $row_h) * $row_h}]
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
-  set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $mx + $width}] [expr {2 * $my + $height}]]
+  set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_w $die_h]
   if {[info exists ::env(CORE_UTILIZATION)]} {
     unset ::env(CORE_UTILIZATION)
   }
@@ -71,6 +73,7 @@ proc ::varde::size_core {} {
       [format "cells at placement         %.0f um2" $cells] \
       [format "macros                     %.0f um2" $macros] \
       [format "core                       %.2f x %.2f um, %.3f mm2" $width $height [expr {$width * $height / 1e6}]] \
+      [format "die                        %.2f x %.2f um, %.3f mm2, %.4f:1" $die_w $die_h [expr {$die_w * $die_h / 1e6}] [expr {$die_w / $die_h}]] \
       [format "utilization at placement   %.1f%%" $start] \
       [format "after tree and repair      %.1f%% (cells +%.0f%%)" $later [expr {100 * $tree}]] \
       "CORE_AREA                  $::env(CORE_AREA)" \
@@ -79,6 +82,11 @@ proc ::varde::size_core {} {
     puts "floorplan: $line"
   }
   close $report
+
+  # Stop where the netlist has outgrown or shrunk from the outline
+  if {abs($start / 100.0 - $util) > 0.02} {
+    error [format "floorplan: the cells fill %.1f%% of the frozen core, against %.0f%% +- 2" $start [expr {100 * $util}]]
+  }
 }
 
 ::varde::size_core
