@@ -150,3 +150,61 @@ proc ::varde::stitch_chain {k order} {
   }
   $so connect $prev
 }
+
+# Put a buffer between each signal port and its logic
+# The stock port buffering runs before the chains are stitched, and skips test_mode,
+# which the flow holds by case analysis; sign-off wants a buffer at every switching port.
+proc ::varde::buffer_ports_left {master_name clocks} {
+  set block [block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {$name in $clocks} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+
+    # Skip a constant output and a port whose only neighbour is already a buffer
+    set tied 0
+    foreach pin $pins {
+      if {[$pin isOutputSignal] && [string match {sg13g2_tie*} [[[$pin getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {$tied} continue
+    if {[llength $pins] == 1 && [llength [$net getBTerms]] == 1} {
+      set only [lindex $pins 0]
+      set only_master [[$only getInst] getMaster]
+      if {[string match {sg13g2_buf_*} [$only_master getName]] && [$only isOutputSignal] != $input} continue
+    }
+
+    # Insert the buffer at the pin
+    set stem [string map {[ _ ] ""} $name]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$stem"]
+    set inner [odb::dbNet_create $block "port_net_$stem"]
+    set box [$bterm getBBox]
+    lassign [core_um] clx cly cux cuy
+    set x [expr {min(max([um [expr {([$box xMin] + [$box xMax]) / 2}]], $clx + 1.0), $cux - 10.0)}]
+    set y [expr {min(max([um [expr {([$box yMin] + [$box yMax]) / 2}]], $cly + 1.0), $cuy - 10.0)}]
+    $buffer setLocation [to_dbu $x] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    if {$input} {
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    lappend added $name
+  }
+  utl::info FLW 9106 "varde ports: [llength $added] ports buffered after stitching: [lrange $added 0 19]"
+  return $added
+}

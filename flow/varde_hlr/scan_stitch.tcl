@@ -3,6 +3,9 @@
 source $::env(VARDE_LIB)/scan.tcl
 ::varde::scan_stitch
 
+# Buffer the ports that the chains took or that case analysis hid
+::varde::buffer_ports_left sg13g2_buf_2 {clk pclk}
+
 # Share tie cells between nearby pins
 # Every flop without a reset has its reset pin tied high, and the flow's tie repair gives
 # each pin its own tie: 6,400 of them, 7% of the cell area.
