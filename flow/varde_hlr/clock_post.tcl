@@ -215,6 +215,62 @@ dict for {name driver} $drivers {
 utl::info FLW 9117 "varde clock: $moved tree loads moved to a buffer on their side of the middle row, $stranded left"
 estimate_parasitics -placement
 
+# Give each register far from its tree buffer a buffer of its own
+# The tree builder can hang a single register on an upper-level net whose other loads
+# lie far away. On the first run with the moves above, one sat 730 um down such a wire
+# and saw 152 ps of clock-pin slew at the typical corner. Each sink over 200 um from its
+# driver, counted through the middle row's crossings, gets a buffer beside it.
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  set dx [::varde::um $dx]
+  set dy [::varde::um $dy]
+  set driver_side [::varde::row_side $dx $dy $middle $gap]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]] || [::varde::is_sram $inst]} continue
+    set box [$pin getBBox]
+    set x [::varde::um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [::varde::um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set side [::varde::row_side $x $y $middle $gap]
+    set length [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$side ne $driver_side && "east" ni [list $side $driver_side]} {
+      set length 1e9
+      foreach crossing $crossings {
+        set length [expr {min($length, abs($dx - $crossing) + abs($x - $crossing) + abs($dy - $y))}]
+      }
+    }
+    if {$length > 200} { lappend far_sinks [list $pin $x $y] }
+  }
+}
+set index 0
+foreach sink $far_sinks {
+  lassign $sink pin x y
+  set net [$pin getNet]
+  set buffer [odb::dbInst_create $block $master "varde_clock_sink_buffer_$index"]
+  $buffer setLocation [::varde::to_dbu $x] [::varde::to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "varde_clock_sink_net_$index"]
+  $out setSigType CLOCK
+  $pin disconnect
+  $pin connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  incr index
+}
+utl::info FLW 9118 "varde clock: $index sinks over 200 um from their tree buffer got a buffer beside them"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Find each SRAM's spot in front of its pins, past the halo, and its logic band
 set bands [::varde::bands]
 set macro_clocks {}
