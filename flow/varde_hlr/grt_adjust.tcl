@@ -6,3 +6,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Repair setup at global route without a margin
+# Route 5 read 0.13 ns better once extracted than at the end of global route, and the
+# repair after detailed routing works on the extracted wires.
+set ::env(SETUP_SLACK_MARGIN) 0.0

@@ -13,6 +13,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 export PRE_GLOBAL_ROUTE_TCL   = $(VARDE_FLOW)/grt_adjust.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(VARDE_FLOW)/grt_post.tcl
 
+# Detailed routing, then repair on the extracted wires and route the changes
+export POST_DETAIL_ROUTE_TCL  = $(VARDE_FLOW)/route_eco.tcl
+
 # Fill cells, without decap cells, which break M1.b
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 
