@@ -82,6 +82,25 @@ rebuilt by the make targets.
        load, fanout and clock slew, structure and crossings fail; LVS, routing,
        antenna, IR and equivalence pass; DRC was still running.
      - `signoff_full.rst <signoff_full.rst>`_
+   * - route 5
+     - RTL, depth 4
+     - GDS, sign-off in part
+     - Wires estimated at sign-off's corners: setup +0.182 ns and hold +0.002 ns
+       at sign-off; four SRAM input slews, 12 unbuffered test ports and one
+       clock pin at 152 ps remain.
+     - `route5.rst <route5.rst>`_
+   * - route 6
+     - RTL, depth 4, frozen outline
+     - global route (failed)
+     - Repair at global route ended at -0.241 ns and the incremental routing
+       stopped with congestion (GRT-0116).
+     - `route5.rst <route5.rst>`_
+   * - repair trial 1
+     - route 5, routed
+     - detailed route
+     - Repair on extracted wires: the four slews gone, hold +0.014 to +0.04 ns,
+       no router violation.
+     - `route5.rst <route5.rst>`_
 
 Clock tree to GDS
 -----------------
@@ -135,3 +154,19 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 0
      - 1.80 mm2 with macros, 55%
+   * - route 5
+     - GDS, sign-off in part
+     - +0.182 (sign-off)
+     - 0
+     - +0.150, +0.002 (sign-off)
+     - 0
+     - 0
+     - 1.80 mm2 with macros, 55.1%
+   * - route 6
+     - global route (failed)
+     - -0.241 at global route
+     - -25.7
+     - n/a
+     - congestion after repair
+     - n/a
+     - n/a
