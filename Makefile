@@ -58,7 +58,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-withdrawn-final clean-flow FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-withdrawn-final clean-flow views FORCE
 FORCE:
 
 all: place
@@ -74,6 +74,7 @@ help:
 	@echo "make final            extraction and final timing, then the GDS with the macros merged"
 	@echo "make gds              the same as make final"
 	@echo "make routed-png       picture of the routed layout"
+	@echo "make views            hand-off views of the routed block: GDS, LEF, netlist, SPEF, timing models, SDC"
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
 	@echo "make signoff-early    signoff run --early on the globally placed database"
@@ -201,6 +202,38 @@ routed-png: $(RESULTS)/6_final.odb
 	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/routed_png.tcl 2>&1 | grep -E 'routed_png|ERROR|Error'
 	@test -s $(REPORTS)/6_final.png
+
+# Hand-off views of the routed block
+VARDE_VIEWS_OUT ?= $(BUILD)/views
+VIEW_FILES := varde_hlr.gds varde_hlr.lef varde_hlr.v varde_hlr_slow.spef varde_hlr_fast.spef varde_hlr_typ.spef \
+  varde_hlr_func_slow.lib varde_hlr_func_fast.lib varde_hlr_func_typ.lib varde_hlr_func.sdc varde_hlr_shift.sdc
+# Extraction first, then the SDC that the timing models read
+VIEW_SESSIONS := extract:slow extract:fast extract:typ sdc:func sdc:shift model:slow model:fast model:typ layout:all
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VARDE_VIEWS_OUT)/logs
+	@cd $(VARDE_VIEWS_OUT) && rm -f $(VIEW_FILES)
+	@failed=0; \
+	for session in $(VIEW_SESSIONS); do \
+	  view=$${session%%:*}; which=$${session#*:}; log=$(VARDE_VIEWS_OUT)/logs/$${view}_$$which.log; \
+	  echo "views: $$view $$which"; \
+	  VARDE_VIEW=$$view VARDE_CORNER=$$which VARDE_MODE=$$which VARDE_DB=$(CURDIR)/$(RESULTS)/6_final.odb \
+	    VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) $(FLOW_ENV) $(OPENROAD) scripts/write_views.tcl > $$log 2>&1 \
+	    || { failed=1; echo "views: $$view $$which stopped, see $$log"; }; \
+	  grep -E '^(views|FAIL|Error|\[ERROR)' $$log || true; \
+	done; \
+	echo "views: copying $(RESULTS)/6_final.gds"; \
+	cp $(RESULTS)/6_final.gds $(VARDE_VIEWS_OUT)/varde_hlr.gds || failed=1; \
+	for view in gds compare; do \
+	  VARDE_VIEW=$$view VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) $(FLOW_ENV) $(OPENROAD) scripts/write_views.tcl \
+	    > $(VARDE_VIEWS_OUT)/logs/$$view.log 2>&1 || failed=1; \
+	  grep -E '^(views|FAIL|Error|\[ERROR)' $(VARDE_VIEWS_OUT)/logs/$$view.log || true; \
+	done; \
+	missing=""; \
+	for file in $(VIEW_FILES); do test -s $(VARDE_VIEWS_OUT)/$$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL views: missing or empty in $(VARDE_VIEWS_OUT):$$missing"; exit 1; fi; \
+	if [ $$failed -ne 0 ]; then echo "FAIL views: a session or check failed, see $(VARDE_VIEWS_OUT)/logs"; exit 1; fi; \
+	echo "views: $(VARDE_VIEWS_OUT): $(VIEW_FILES)"; \
+	echo "views: PASS"
 
 # Synthesized cell counts by merge queue depth, each in a build of its own
 depth-counts: $(KIT_MK)
