@@ -36,10 +36,14 @@ if {[$clock_net getWire] ne "NULL"} {
   cd [file dirname $out]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
+
+  # Scale to the corner as sign-off does: capacitance times 1.12 slow, 0.88 fast
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   set spef [file rootname $out].spef
   write_spef $spef
   read_spef $spef
-  set parasitics "extracted from the routing ($rules)"
+  set parasitics "extracted from the routing ($rules), capacitance times $scale"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"

@@ -204,6 +204,19 @@ proc ::varde::clock_root {iterm} {
   return [list "" $inversions]
 }
 
+# Net of the tree that a clock net hangs from, through buffers only
+proc ::varde::buffer_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 # Flops that sample another domain, a port or a constant directly. These are the first
 # stages of hlr_sync and hlr_reset_sync, found by structure.
 proc ::varde::first_stages {flops domains} {

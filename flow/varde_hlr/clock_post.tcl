@@ -108,19 +108,6 @@ proc ::varde::remove_chain {buffers pin} {
   }
 }
 
-# Net of the tree that a clock net hangs from, through buffers only
-proc ::varde::buffer_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
 # Side of the middle macro row that a point lies on
 proc ::varde::row_side {x y span gap} {
   lassign $span lx ly ux uy

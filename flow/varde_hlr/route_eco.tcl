@@ -44,8 +44,145 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Repair setup and hold on the extracted wires
+# Let the global router follow the edits below
 global_route -start_incremental
+
+# Bring each SRAM clock lead into its window
+# The tree's leaves extract about 0.45 ns earlier than global routing estimates them,
+# and the SRAM chains about 25% slower, so route 5's leads went from 0.77 to 0.91 ns at
+# global route to 0.54 to 0.89 ns extracted. A lead over 0.8 ns gets a delay cell in
+# front of the clock pin, whose slew there stays under 0.12 ns. A lead under 0.6 ns gets
+# stronger chain buffers, and if that is not enough, takes its chain from an earlier
+# buffer of the same tree, no more than 300 um from the chain's first buffer.
+set lead_low 0.6
+set lead_high 0.8
+set lead_aim 0.7
+set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set lead_nets {}
+set mean [::varde::leaf_mean max]
+set tree {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match varde_sram_* [$inst getName]]} {
+      lappend tree $inst
+    }
+  }
+}
+foreach macro [::varde::macros] {
+  set name [$macro getName]
+  set pin [$macro findITerm A_CLK]
+  set lead [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  if {$lead >= $lead_low && $lead <= $lead_high} continue
+
+  # Walk the chain back to its first buffer and its source
+  set first ""
+  set net [$pin getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match varde_sram_clock_* [$driver getName]]} break
+    set first $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$first eq ""} { error "varde eco: $name/A_CLK is not on an SRAM clock chain" }
+  set source $driver
+
+  if {$lead > $lead_high} {
+    # Delay the pin by the cell that brings the lead nearest the aim
+    set end [[$pin getNet] getName]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] "varde_sram_delay_[llength $lead_nets]"]
+    set driver_inst [lindex [lmap other [[$pin getNet] getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
+    $cell setLocation {*}[$driver_inst getLocation]
+    $cell setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "varde_sram_delay_net_[llength $lead_nets]"]
+    $delayed setSigType CLOCK
+    [$cell findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $delayed
+    [$cell findITerm X] connect $delayed
+    set best ""
+    set best_error 1e9
+    foreach master $delay_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      set trial [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+      if {[get_property [get_pins $name/A_CLK] slew_max] > 0.12} continue
+      if {abs($trial - $lead_aim) < $best_error} {
+        set best $master
+        set best_error [expr {abs($trial - $lead_aim)}]
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    set after [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    lappend lead_nets $end [$delayed getName]
+    utl::info FLW 9133 [format "varde eco: %s lead %.3f ns, %s in front of the clock pin, %.3f ns" $name $lead $best $after]
+    continue
+  }
+
+  # Speed the chain up with stronger buffers
+  set net [$pin getNet]
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match varde_sram_clock_* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach buffer $chain {
+    $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach other [$buffer getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} { lappend lead_nets [[$other getNet] getName] }
+    }
+  }
+  set lead_fast [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  utl::info FLW 9133 [format "varde eco: %s lead %.3f ns, %d chain buffers made sg13g2_buf_16, %.3f ns" \
+    $name $lead [llength $chain] $lead_fast]
+  if {$lead_fast >= $lead_low} continue
+  set lead $lead_fast
+
+  # Take the chain from an earlier buffer of the same tree
+  set old [[$first findITerm A] getNet]
+  set root [::varde::buffer_root $old]
+  set start [get_property [get_pins [$source getName]/X] arrival_max_rise]
+  lassign [$first getLocation] fx fy
+  set best ""
+  set best_cost 1e9
+  foreach inst $tree {
+    set out [[$inst findITerm X] getNet]
+    if {$out eq "NULL" || $out eq $old || [llength [$out getITerms]] > 8} continue
+    lassign [$inst getLocation] x y
+    set distance [::varde::um [expr {abs($x - $fx) + abs($y - $fy)}]]
+    if {$distance > 300} continue
+    if {[::varde::buffer_root $out] ne $root} continue
+    set gain [expr {$start - [get_property [get_pins [$inst getName]/X] arrival_max_rise]}]
+    if {$gain < 0.02} continue
+    set cost [expr {abs($gain - ($lead_aim - $lead)) + 0.0005 * $distance}]
+    if {$cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 9134 [format "varde eco: %s lead %.3f ns, and no earlier tree buffer within 300 um" $name $lead]
+    continue
+  }
+  set new [[$best findITerm X] getNet]
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $new
+  set after [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  lappend lead_nets [$old getName] [$new getName]
+  utl::info FLW 9133 [format "varde eco: %s lead %.3f ns, chain taken from %s, %.3f ns before its new wire" \
+    $name $lead [$best getName] $after]
+}
+
+# Repair setup and hold on the extracted wires
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
@@ -114,6 +251,7 @@ foreach inst [$block getInsts] {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} { dict set touched [[$pin getNet] getName] 1 }
   }
 }
+foreach net $lead_nets { dict set touched $net 1 }
 set removed 0
 dict for {name record} $before {
   if {[$block findInst $name] ne "NULL"} continue
