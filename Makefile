@@ -300,7 +300,7 @@ signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Full sign-off of the routed block and the project's own checks beside it
-SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final
+SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final views
 signoff-full: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --out build/signoff/full
 
