@@ -301,8 +301,9 @@ signoff-function:
 
 # Full sign-off of the routed block and the project's own checks beside it
 SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final views
+# The run renews runs/signoff.csv, which the record check of later runs compares against
 signoff-full: $(RESULTS)/6_final.gds
-	signoff run signoff/varde_hlr.toml --out build/signoff/full
+	signoff run signoff/varde_hlr.toml --record --out build/signoff/full
 
 # Withdrawn shapes in the synthesized netlist, the final DEF and the macro views
 check-withdrawn-final: $(RESULTS)/6_final.gds

@@ -466,13 +466,24 @@ corner, which gives the read path its margin. The register trees are
 H-trees with leaf clusters of 8, the kit's fanout limit. The ten SRAM clock
 pins are kept off the tree while it is built, and each then hangs on a short
 chain of buffers from an earlier net of the tree in its own logic band, whose
-length is set for the lead (``runs/clock_route.rst``). The macros' input hold (about
+length is set for the lead (``runs/clock_route.rst``). Global routing estimates the
+tree's leaves about 0.45 ns later and the chains about 25% faster than extraction finds
+them, so the lead is set again on the extracted wires after detailed routing. A lead
+over 0.8 ns gets a delay cell in front of the clock pin, and a lead under 0.6 ns gets
+stronger chain buffers or an earlier source (``runs/route5.rst``). The macros' input hold (about
 1.0 ns at the slow corner and 0.4 ns at the fast one) is not fully covered by
 the lead, which shrinks by about half at the fast corner, so about 550 hold
 delay cells on macro inputs are in the cell budget.
 
 The block is one flat level, so its flat timing is its own timing and no
 separate flat analysis across levels is needed.
+
+Timing is repaired at every stage against the corners that sign-off extracts: the
+kit's nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one. The
+last repair works on the extracted layout after detailed routing, since global-route
+estimates of setup were 0.13 ns pessimistic and of the SRAM input slews up to 37%
+optimistic on route 5. It leaves 0.05 ns of setup and 0.04 ns of hold at the flow's own
+extraction, which read hold 12 ps higher than sign-off did.
 
 Floorplan
 ~~~~~~~~~
