@@ -278,10 +278,8 @@ foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
 }
 utl::info FLW 9131 "varde eco: [llength $changed] cells new or changed, $removed removed, $rerouted nets routed again"
 global_route -end_incremental
