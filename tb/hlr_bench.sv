@@ -1284,6 +1284,42 @@ package hlr_bench_pkg;
         fail($sformatf("only %0d lines were timed against the merge rates", merge_lines_timed));
       end
       check_events("after the merge rate frames", 7'b0000111);
+      run_scattered_clusters();
+    endtask
+
+    // Speckle below the percolation density leaves many separate clusters that each merge inside
+    // themselves and have their own border colors, so a root found in the wrong cluster changes the
+    // rebuilt pixels. Its bursts of merges keep the engine busy, so that prefetches wait in N.
+    task automatic run_scattered_clusters();
+      int links = 0;
+      int roots = 0;
+
+      note("scattered clusters that merge inside themselves");
+      configure(256, 16, 900, 1, 1'b1);
+      for (int k = 0; k < 8; k++) begin
+        hlr_image image = new(256, 16);
+        hlr_frame frame;
+        int       index = model.frames.size();
+        fill_background(image, random, 900);
+        add_speckle(image, random, 900, 0, 0, 256, 16, 35);
+        queue_frame(image);
+        wait_frame(index);
+        wait_pixels_sent();
+        frame = model.frames[index];
+        note($sformatf("clusters %0d: %0d labels, %0d roots, %0d merges", k, frame.label_count, frame.root_count(),
+                       frame.merges));
+        links += frame.label_count - frame.root_count();
+        roots += frame.root_count();
+        queue_replay(frame);
+      end
+      wait_streams();
+
+      // Guard the kind of frame, many roots that each gathered labels
+      if (roots < 8 * 40 || links < 8 * 40) begin
+        fail($sformatf("the speckle frames made %0d roots and %0d links, too few separate merging clusters",
+                       roots, links));
+      end
+      check_events("after the scattered clusters", 7'b0000111);
     endtask
 
     // The resolver costs 3 cycles a label to flatten and fold a root or a child of the last root, and
