@@ -97,13 +97,13 @@ Minor
        corner.
      - A lead of 0.6 to 0.8 ns at the slow corner and about 550 hold cells
        budgeted.
-     - Hold at both corners after the clock tree: sign-off ``slack`` on the
-       routed block, +0.135 ns slow and +0.046 ns fast with 641 hold cells
-       (``runs/signoff_full.rst``)
+     - Hold at both corners after the clock tree: sign-off ``slack`` on
+       route 7, +0.162 ns slow and +0.025 ns fast with 441 hold cells, and the
+       leads measured at 0.608 to 0.751 ns (``runs/route7.rst``)
    * - 511 roots need 16,352 cycles of division alone, over a budget of
        10,000.
      - A budget of 20,000 cycles, with both ratios of a root divided together.
      - ``labels511`` (``resolve_cycles``)
    * - The IR budget used 1.2 V at the typical corner.
      - 27 mV at the slow corner.
-     - Sign-off ``ir`` on the routed block: 1.7 mV on VDD
+     - Sign-off ``ir`` on route 7: 1.4 mV on VDD, 1.3 mV on VSS

@@ -42,28 +42,27 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from ``build/varde_hlr/results/6_final.odb``. This
-database has the outline of routes 4 and 5, not the frozen one of
-*Varde-HLR specification*, section Floorplan, which is 61.44 um wider. The
-abstract always carries the outline of the database it was written from.
+The figures below were read from the final database of route 7, built with the
+frozen outline of *Varde-HLR specification*, section Floorplan. The abstract always
+carries the outline of the database it was written from.
 
-The die is 2,606.88 x 1,334.34 um with its origin at the lower left. The
+The die is 2,668.32 x 1,334.34 um with its origin at the lower left. The
 abstract blocks Metal1 to TopMetal2 over the whole die, so you must not route
 over the block. Every signal pin is a 0.20 x 0.72 um rectangle on the die
-edge.
+edge. The spans give the pin centres.
 
 ====== ========== ===== =============================== ===============================
 edge   layer      pins  span (um)                       ports
 ====== ========== ===== =============================== ===============================
-west   Metal3     152   y 509.36 to 1,043.60            ``s_pix_*``, ``s_rpl_*``
-east   Metal3     100   y 542.12 to 1,055.36            ``m_lbl_*``, ``m_rgb_*``
-north  Metal2     89    x 1,778.30 to 2,576.06          APB ports, ``irq``
-south  Metal2     22    x 2,153.66 to 2,173.82          clocks, resets, test and scan
+west   Metal3     152   y 509.46 to 1,043.70            ``s_pix_*``, ``s_rpl_*``
+east   Metal3     100   y 542.22 to 1,055.46            ``m_lbl_*``, ``m_rgb_*``
+north  Metal2     89    x 1,809.12 to 2,606.88          APB ports, ``irq``
+south  Metal2     22    x 2,184.48 to 2,204.64          clocks, resets, test and scan
 ====== ========== ===== =============================== ===============================
 
 No signal pin is on Metal4 or Metal5. ``VDD`` and ``VSS`` are 19 TopMetal2
 shapes each, all running east to west. The 17 inner stripes of each net are
-3 um wide and run from x = 5.94 um to x = 2,600.94 um. They alternate between
+3 um wide and run from x = 36.66 um to x = 2,631.66 um. They alternate between
 ``VDD`` and ``VSS`` every 37.8 um, starting with ``VDD`` at y = 38.56 um. The
 two other shapes of each net are the 5 um lines of the supply ring along the
 north and south edges.
@@ -115,28 +114,27 @@ of its own, with that corner's Liberty and SPEF and the resolved ``func``
 constraints without their port driving cells. The drivers and loads at the
 ports are therefore left to your own analysis. The clock pins carry the clock tree
 insertion as clock tree paths, and the outputs carry clock to output tables
-over the load. The figures below come from the ``make views`` run on the
-database named above, with clock to output at a 10 fF load.
+over the load.
 
-===== ====================== ============== ============== ===============
-view  Liberty                ``clk`` tree   ``clk`` to     ``pclk`` to
-                                            output         output
-===== ====================== ============== ============== ===============
-slow  1.08 V, 125 C          1.34 to 2.38   3.785 ns       1.695 ns
-typ   1.20 V, 25 C           0.88 to 1.60   2.390 ns       1.091 ns
-fast  1.32 V, -40 C          0.63 to 1.16   1.611 ns       0.754 ns
-===== ====================== ============== ============== ===============
+===== ====================== ============== ===============
+view  Liberty                ``clk`` to     ``pclk`` to
+                             output         output
+===== ====================== ============== ===============
+slow  1.08 V, 125 C          4.187 ns       1.873 ns
+typ   1.20 V, 25 C           2.634 ns       1.217 ns
+fast  1.32 V, -40 C          1.765 ns       0.849 ns
+===== ====================== ============== ===============
 
-The ``clk`` tree column is the model's insertion delay in ns, from the
-earliest register to the latest. The worst clock to output is
-``s_pix_tready`` on ``clk`` and ``apb_ready`` on ``pclk`` at every corner.
+The clock to output figures are from the ``make views`` run on route 7's database at
+a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
+``scan_out[7]`` on ``pclk`` at every corner. The register clock arrives 2.25 to
+2.85 ns after the ``clk`` pin at the slow corner and 1.03 to 1.34 ns at the fast one,
+as the project's clock measurement read it on the same database.
 
-Each session also reports the block's worst slack with the ports undriven.
-The fast session reads +2.615 ns of setup and +0.002 ns of hold, and the slow
-one +0.181 ns of setup and -0.012 ns of hold. That hold miss is ``scan_in[2]``
-into the first flop of chain 2 with an ideal driver, and the model carries it
-as the hold requirement of that pin. With the SDC's ``sg13g2_buf_4`` drivers
-a separate slow-corner session read +0.15 ns of hold on the same database.
+Each session also reports the block's worst slack with the ports undriven. On route
+7 the slow session read +0.118 ns of setup and +0.162 ns of hold, the typical one
++1.870 ns and +0.074 ns, and the fast one +2.640 ns and +0.025 ns, within 0.03 ns of
+what sign-off read.
 
 There is no timing model of mode ``shift``. For scan timing, you use the
 netlist, the SPEF and ``varde_hlr_shift.sdc``. The views were not run through

@@ -101,6 +101,14 @@ rebuilt by the make targets.
      - Repair on extracted wires: the four slews gone, hold +0.014 to +0.04 ns,
        no router violation.
      - `route5.rst <route5.rst>`_
+   * - route 7
+     - RTL at 7522941, frozen outline
+     - GDS, full sign-off, own checks
+     - ``make signoff`` from a clean checkout of 9b105bf: setup +0.118 ns and hold
+       +0.025 ns at sign-off, no electrical or clock miss, SRAM leads 0.608 to
+       0.751 ns; stale pending rows failed three checks.
+     - `route7.rst <route7.rst>`_,
+       `varde_hlr_routed.png <varde_hlr_routed.png>`_
 
 Clock tree to GDS
 -----------------
@@ -170,3 +178,11 @@ routing; area is the final cell area without fill, utilization over the core.
      - congestion after repair
      - n/a
      - n/a
+   * - route 7
+     - GDS, full sign-off
+     - +0.118 (sign-off)
+     - 0
+     - +0.162, +0.025 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.1%
