@@ -104,9 +104,9 @@ rebuilt by the make targets.
    * - route 7
      - RTL at 7522941, frozen outline
      - GDS, full sign-off, own checks
-     - ``make signoff`` from a clean checkout of 9b105bf: setup +0.118 ns and hold
-       +0.025 ns at sign-off, no electrical or clock miss, SRAM leads 0.608 to
-       0.751 ns; stale pending rows failed three checks.
+     - ``make signoff`` from a clean checkout of 9b105bf: every sign-off item
+       passed, DRC and LVS included, setup +0.118 ns and hold +0.025 ns, SRAM
+       leads 0.608 to 0.751 ns; four stale pending rows failed the verdict.
      - `route7.rst <route7.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
 

@@ -12,19 +12,28 @@ register file.
 
 The documents are in `doc/`: the specification (*Varde-HLR specification*), the
 ports and registers (*Varde-HLR interface*), the unit connections (*Varde-HLR
-units*) and the design review table (*Varde-HLR design review*). Flow runs are
+units*), the integration guide (*Varde-HLR integration*) and the design review
+table (*Varde-HLR design review*). Flow runs are
 recorded in `runs/`, with their table in `runs/README.rst`.
 
 ## Status
 
-The block is **not signed off**. It has been taken to a routed GDS once (route
-run 4, flow at commit 5581896, RTL at commit 7522941) and the full sign-off
-run has been made on it. Every check that finished passes except setup at the
-slow corner, electrical limits and clock-pin slew, which stand in
-`signoff/pending` with their figures. DRC did not finish: a DRC-only run found
-no marker in the main rules and in half of the extra rules before it was
-stopped. The
-RTL is not frozen yet, and the outline is not yet among the locked limits.
+The block is **not signed off**. Route 7, `make signoff NUM_CORES=8` from a clean
+checkout of commit 9b105bf, built the GDS with the frozen outline and ran the full
+sign-off on it (`runs/route7.rst`). Every design item of every check passed, DRC and LVS
+included, and so did the project's own checks. The verdict was still SIGNOFF FAIL,
+because the pending list held four rows for misses of route 4 that no longer occur,
+and a row with nothing under it fails its check. The list is empty now. Every check
+but DRC passed again with the empty list (`--only`, on the same database), but a
+whole run with it has not been made.
+
+The RTL is frozen at commit 7522941; any later change to `rtl/` is listed in
+`runs/rtl_changes.rst` with the report or test that asked for it. The outline was
+fixed from that netlist (*Varde-HLR specification*, section Floorplan). The limits
+file of the specification has no die-area goal yet, so the sign-off configuration
+bounds `die_area_um2` itself.
+
+Figures are from route 7 unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -33,22 +42,27 @@ RTL is not frozen yet, and the outline is not yet among the locked limits.
 | lines late at 1080p60 | 0 | 0 | bench `workload`, `late_lines` |
 | resolver, 511 labels | 20,000 cycles | 10,226 | bench `labels511` |
 | RTL line and branch coverage | 90% | 99.7%, 99.1% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 93%, 80% | sign-off `mutants` |
-| setup at placement, slow corner | at least -0.43 ns | +0.021 ns | `runs/place_timing.rst` |
-| setup, func, slow corner, routed | 0 | -0.192 ns (39 endpoints) | sign-off `slack`, pending |
-| hold, both corners, routed | 0 | +0.135 ns slow, +0.046 ns fast | sign-off `slack` |
-| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.48 to 0.71 ns | `runs/clock_route.rst`, pending |
-| utilization at placement | 52% | 52.6% | `make check-floorplan` |
-| placed cells | about 31,000 | 43,300 at depth 4 | `runs/synth_first.rst` |
-| hold cells | about 550 | 641 | `runs/clock_route.rst` |
-| static IR drop | 27 mV per rail | 1.7 mV (VDD) | sign-off `ir` |
-| power, slow corner | about 70 mW | 49.5 mW | sign-off `power` |
+| mutants caught, all and control | 85%, 70% | 93.3%, 80% (96.7%, 80% at commit 8749228) | sign-off `mutants`, `tb/mutants.rst` |
+| setup, slow corner, func and shift | 0 | +0.118 ns, +2.273 ns | sign-off `slack` |
+| hold, fast corner, func and shift | 0 | +0.025 ns, +0.025 ns | sign-off `slack` |
+| slew, load, fanout | Liberty's | no miss | sign-off `electrical` |
+| clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
+| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.608 to 0.751 ns | `make check-clocks` |
+| clk skew and insertion, slow | no target | 0.606 ns, 2.25 to 2.85 ns | `make check-clocks` |
+| outline | 2:1 | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | `make check-floorplan` |
+| utilization at placement | 52% | 52.8% | `make check-floorplan` |
+| placed cells | about 31,000 | 45,235 without fill | route 7, `runs/synth_first.rst` |
+| hold cells | about 550 | 441 | route 7 |
+| static IR drop | 27 mV per rail | 1.4 mV (VDD), 1.3 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 50 mW | sign-off `power` |
 | scan chains flushed | 8 | 8 | `make check-scan` |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2` |
+| four-state reset, no unknown control output | pass | pass | `make -f tb/sim.mk reset-x` |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2-final` |
+| withdrawn macro shape | none | none | `make check-withdrawn-final` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | none in the main rules and in 3 of 6 extra-rule parts, the rest not finished | sign-off `drc`, pending |
-| sign-off | SIGNOFF PASS | FAIL | `runs/signoff_full.rst` |
+| DRC | no marker | no marker (main deck and all six extra-rule parts; density not checked) | sign-off `drc` |
+| sign-off | SIGNOFF PASS | FAIL on four stale pending rows alone (since removed) | `runs/route7.rst` |
 
 ## Use
 
@@ -64,7 +78,9 @@ SIGNOFF PASS counts as signed off.
 | `make -f tb/sim.mk sim-matrix` | every run at merge-queue depths 4, 8 and 16 and three seeds |
 | `make -f tb/sim.mk reset-x` | the four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/varde_hlr` |
-| `make gds` | clock trees, routing, fill and the GDS |
+| `make gds` | clock trees, routing, the repair on extracted wires, fill and the GDS |
+| `make views` | the hand-off views: GDS, LEF, netlist, SPEF, timing models and resolved SDC (*Varde-HLR integration*) |
+| `make signoff` | from the RTL to the GDS, then the full sign-off run with `--record` and the own checks beside it; route 7 ran it with `NUM_CORES=8` |
 | `make check-scan`, `make check-clocks` | the scan shift simulation and the clock-tree measurement of the latest database |
 | `signoff run signoff/varde_hlr.toml` | the full sign-off of the routed block |
 
