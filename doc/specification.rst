@@ -488,8 +488,8 @@ extraction, which read hold 12 ps higher than sign-off did.
 Floorplan
 ~~~~~~~~~
 
-The outline was fixed at RTL freeze from the frozen netlist at merge queue depth 4,
-and the floorplan stage no longer derives it. The cell area at placement is the
+The RTL was frozen at commit 7522941, with the merge queue 4 entries deep. The outline
+was fixed from that netlist, and the floorplan stage no longer derives it. The cell area at placement is the
 synthesized cell area without the buffers that ABC inserts, plus the growth of every
 flop into its scan twin, plus 5% for port, tie and repair buffers. With the ten macros,
 the core is the 2:1 rectangle that this area fills to 52%, rounded up to the site and
