@@ -53,7 +53,7 @@ GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde
 DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
 CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
                  constraints/varde_hlr_flow.sdc constraints/varde_hlr_common.sdc $(FLOW_LIB)
-GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
+GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/input_diodes.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
 DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde_hlr/layer_rc.tcl $(FLOW_LIB)
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 

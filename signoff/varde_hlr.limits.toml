@@ -95,3 +95,9 @@ max = 8
 [[goal]]
 figure = "bench_late_lines"
 max = 0
+
+# outline fixed at RTL freeze: the 2:1 die that the frozen netlist fills to 52%
+[[goal]]
+figure = "die_area_um2"
+min = 3560000
+max = 3561000

@@ -23,11 +23,6 @@ sdc = ["constraints/varde_hlr_func.sdc"]
 name = "shift"
 sdc = ["constraints/varde_hlr_shift.sdc"]
 
-# outline fixed at RTL freeze: a 2:1 die of 2,668.32 x 1,334.34 um
-[[goal]]
-figure = "die_area_um2"
-max = 3560447
-
 # driver and load of every port, from the interface description
 [[timing.port]]
 name = "*"

@@ -11,3 +11,6 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Route 5 read 0.13 ns better once extracted than at the end of global route, and the
 # repair after detailed routing works on the extracted wires.
 set ::env(SETUP_SLACK_MARGIN) 0.0
+
+# Antenna diodes beside the gates that the input pins drive, before the router runs
+source $::env(VARDE_FLOW)/input_diodes.tcl
