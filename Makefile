@@ -58,7 +58,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-withdrawn-final clean-flow views FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models check-withdrawn-final clean-flow views FORCE
 FORCE:
 
 all: place
@@ -69,7 +69,7 @@ help:
 	@echo "make floorplan        core from the synthesized area, macros, scan flops, keep-outs, grid"
 	@echo "make place            pins, global placement, scan chains, repair, detailed placement, placed timing"
 	@echo "make cts              clock trees, SRAM clocks ahead of the registers, setup and hold repair"
-	@echo "make grt              global routing, repair and antenna diodes"
+	@echo "make grt              antenna diodes at the input pins, global routing, repair and antenna diodes"
 	@echo "make route            detailed routing and fill cells"
 	@echo "make final            extraction and final timing, then the GDS with the macros merged"
 	@echo "make gds              the same as make final"
@@ -84,6 +84,9 @@ help:
 	@echo "make tests            the checks' own tests on planted faults"
 	@echo "make check-scan       scan shift simulation of the latest database through every chain"
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
+	@echo "make check-input-diodes  antenna diode beside every gate that an input pin drives, routed block"
+	@echo "make signoff-record   sign-off run that renews runs/signoff.csv (SIGNOFF_ONLY=checks narrows it)"
+	@echo "make signoff-release  sign-off run under the release bars, on the same build"
 	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the frozen outline fits depth 4)"
@@ -206,7 +209,11 @@ routed-png: $(RESULTS)/6_final.odb
 # Hand-off views of the routed block
 VARDE_VIEWS_OUT ?= $(BUILD)/views
 VIEW_FILES := varde_hlr.gds varde_hlr.lef varde_hlr.v varde_hlr_slow.spef varde_hlr_fast.spef varde_hlr_typ.spef \
-  varde_hlr_func_slow.lib varde_hlr_func_fast.lib varde_hlr_func_typ.lib varde_hlr_func.sdc varde_hlr_shift.sdc
+  varde_hlr_func_slow.lib varde_hlr_func_fast.lib varde_hlr_func_typ.lib varde_hlr_func.sdc varde_hlr_shift.sdc \
+  varde_hlr_macros.txt
+# Output loads and the bound of the models' comparison with flat timing (integration notes, timing models)
+MODEL_LOADS    := 0.005 0.05
+MODEL_BOUND_PS := 20
 # Extraction first, then the SDC that the timing models read
 VIEW_SESSIONS := extract:slow extract:fast extract:typ sdc:func sdc:shift model:slow model:fast model:typ layout:all
 views: $(RESULTS)/6_final.gds
@@ -228,12 +235,49 @@ views: $(RESULTS)/6_final.gds
 	    > $(VARDE_VIEWS_OUT)/logs/$$view.log 2>&1 || failed=1; \
 	  grep -E '^(views|FAIL|Error|\[ERROR)' $(VARDE_VIEWS_OUT)/logs/$$view.log || true; \
 	done; \
+	echo "views: macro list"; \
+	{ echo "# Macro list of varde_hlr, written by make views from the setup script's reading of the installed kit"; \
+	  grep -v '^#' $(WITHDRAWN) | awk 'NF { print "refused", $$1 }'; \
+	  for macro in $$(sed -n 's/^VARDE_MACROS = //p' $(KIT_MK)); do echo "used $$macro"; done; \
+	  grep -v '^#' $(BUILD)/kit/available.txt | awk 'NF { print "available", $$1 }'; \
+	} > $(VARDE_VIEWS_OUT)/varde_hlr_macros.txt || failed=1; \
+	grep -c '^used' $(VARDE_VIEWS_OUT)/varde_hlr_macros.txt | sed 's/^/views: shapes used /'; \
+	echo "views: models against flat timing, $(MODEL_LOADS) pF"; \
+	mkdir -p $(VARDE_VIEWS_OUT)/compare; \
+	for corner in slow fast typ; do for load in $(MODEL_LOADS); do for side in flat model; do \
+	  while [ $$(jobs -rp | wc -l) -ge $(NUM_CORES) ]; do wait -n || true; done; \
+	  VARDE_SIDE=$$side VARDE_CORNER=$$corner VARDE_LOAD=$$load VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) \
+	    VARDE_TABLE=$(abspath $(VARDE_VIEWS_OUT))/compare/$${side}_$${corner}_$$load.txt $(FLOW_ENV) \
+	    sta -no_init -no_splash -exit scripts/compare_models.tcl > $(VARDE_VIEWS_OUT)/logs/compare_$${side}_$${corner}_$$load.log 2>&1 & \
+	done; done; done; \
+	wait; \
+	for corner in slow fast typ; do for side in flat model; do \
+	  cat $(foreach load,$(MODEL_LOADS),$(VARDE_VIEWS_OUT)/compare/$${side}_$${corner}_$(load).txt) \
+	    > $(VARDE_VIEWS_OUT)/compare/$${side}_$$corner.txt || failed=1; \
+	done; done; \
+	$(PYTHON) scripts/compare_models.py --bound-ps $(MODEL_BOUND_PS) \
+	  $(foreach corner,slow fast typ,$(corner):$(VARDE_VIEWS_OUT)/compare/flat_$(corner).txt:$(VARDE_VIEWS_OUT)/compare/model_$(corner).txt) \
+	  | tee $(VARDE_VIEWS_OUT)/logs/compare_models.log | sed 's/^/views: /' || failed=1; \
 	missing=""; \
 	for file in $(VIEW_FILES); do test -s $(VARDE_VIEWS_OUT)/$$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "FAIL views: missing or empty in $(VARDE_VIEWS_OUT):$$missing"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "FAIL views: a session or check failed, see $(VARDE_VIEWS_OUT)/logs"; exit 1; fi; \
 	echo "views: $(VARDE_VIEWS_OUT): $(VIEW_FILES)"; \
 	echo "views: PASS"
+
+# The comparison's test: the typical model read as the slow one must fail
+test-models:
+	@test -s $(VARDE_VIEWS_OUT)/compare/flat_slow_0.005.txt || { echo "test-models: run make views first"; exit 1; }
+	VARDE_SIDE=model VARDE_CORNER=slow VARDE_LOAD=0.005 VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) \
+	  VARDE_MODEL_LIB=$(abspath $(VARDE_VIEWS_OUT))/varde_hlr_func_typ.lib \
+	  VARDE_TABLE=$(abspath $(VARDE_VIEWS_OUT))/compare/bad_model_slow.txt $(FLOW_ENV) \
+	  sta -no_init -no_splash -exit scripts/compare_models.tcl > $(VARDE_VIEWS_OUT)/logs/compare_bad_model.log 2>&1
+	@if $(PYTHON) scripts/compare_models.py --bound-ps $(MODEL_BOUND_PS) \
+	  slow:$(VARDE_VIEWS_OUT)/compare/flat_slow_0.005.txt:$(VARDE_VIEWS_OUT)/compare/bad_model_slow.txt \
+	  > $(VARDE_VIEWS_OUT)/logs/compare_bad_model_result.log; then \
+	  echo "test-models: FAIL, the typical model passed as the slow one"; exit 1; fi
+	@grep -c '^FAIL' $(VARDE_VIEWS_OUT)/logs/compare_bad_model_result.log | sed 's/^/test-models: /; s/$$/ slacks beyond the bound/'
+	@echo "test-models: PASS (the typical model read as the slow one failed the comparison)"
 
 # Synthesized cell counts by merge queue depth, each in a build of its own
 depth-counts: $(KIT_MK)
@@ -248,7 +292,7 @@ depth-counts: $(KIT_MK)
 	done
 
 # Tests of the checks on planted faults
-tests: test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks
+tests: test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models
 test-withdrawn:
 	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
 	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
@@ -300,16 +344,41 @@ signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Full sign-off of the routed block and the project's own checks beside it
-SIGNOFF_STEPS := signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final views
-# The run renews runs/signoff.csv, which the record check of later runs compares against
+# The views come first, since the run holds the committed LEF and Liberty to them
+SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
+  check-input-diodes
+# The record check compares the run's figures with runs/signoff.csv
 signoff-full: $(RESULTS)/6_final.gds
-	signoff run signoff/varde_hlr.toml --record --out build/signoff/full
+	signoff run signoff/varde_hlr.toml --out build/signoff/full
+
+# Renew runs/signoff.csv after a change that moves the figures (SIGNOFF_ONLY narrows the run)
+signoff-record: $(RESULTS)/6_final.gds
+	signoff run signoff/varde_hlr.toml --record $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/record
+
+# The release bars on the same build: nothing may stand open
+signoff-release: $(RESULTS)/6_final.gds
+	signoff run signoff/varde_hlr.toml --release --out build/signoff/release
 
 # Withdrawn shapes in the synthesized netlist, the final DEF and the macro views
 check-withdrawn-final: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_synth.v $(RESULTS)/6_final.def \
 	  $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
 	@echo "check-withdrawn-final: PASS"
+
+# Antenna diodes beside every gate that an input pin drives, on the routed block
+check-input-diodes: $(RESULTS)/6_final.odb
+	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_input_diodes.tcl
+
+test-input-diodes: $(RESULTS)/6_final.odb
+	@mkdir -p $(BUILD)/tests
+	VARDE_DB=$(CURDIR)/$< VARDE_OUT=$(CURDIR)/$(BUILD)/tests/bad_diodes.odb openroad -no_init -no_splash -exit \
+	  tests/cases/diodes_bad/mutate.tcl | grep '^mutate'
+	@if VARDE_CHECK_DB=$(CURDIR)/$(BUILD)/tests/bad_diodes.odb openroad -no_init -no_splash -exit scripts/check_input_diodes.tcl \
+	  > $(BUILD)/tests/check_input_diodes_bad.log 2>&1; then echo "test-input-diodes: FAIL, the bad database passed"; exit 1; fi
+	@grep -E '^FAIL' $(BUILD)/tests/check_input_diodes_bad.log
+	@test $$(grep -c '^FAIL diode_beside' $(BUILD)/tests/check_input_diodes_bad.log) -eq 2 \
+	  || { echo "test-input-diodes: FAIL, the removed and the moved diode were not both found"; exit 1; }
+	@echo "test-input-diodes: PASS (a removed and a moved diode each failed the check)"
 
 check-tm2-final: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl

@@ -1,9 +1,6 @@
-# Antenna diodes at the input pins of the routed block
-#
-# Every gate that an input port's net reaches must have an sg13g2_antennanp on the same
-# net within the bound below, and every such diode must be placed. Unread inputs, which
-# reach no gate, are listed. The database is named by VARDE_CHECK_DB.
+# Antenna diodes at the input pins
 
+# Fail a gate on an input port's net without an sg13g2_antennanp within the bound
 set bound_um 50.0
 
 read_db $::env(VARDE_CHECK_DB)

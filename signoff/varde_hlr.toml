@@ -100,3 +100,12 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop hlr_reset_sync of its own clock"
+
+# hand-off views, committed and held to the ones that make views builds from the routed block
+[[rebuilt]]
+committed = "views/varde_hlr.lef"
+built = "build/varde_hlr/views/varde_hlr.lef"
+
+[[rebuilt]]
+committed = "views/varde_hlr_func_*.lib"
+built = "build/varde_hlr/views/varde_hlr_func_*.lib"

@@ -1,17 +1,11 @@
 # Antenna diodes at the input pins
-#
-# The block goes to the chip as a hard macro, and its abstract view carries no antenna
-# area. A long chip-level net into an input pin would reach the block's first gate with
-# nothing to tell the chip's router, so each gate that an input port drives gets an
-# sg13g2_antennanp of its own, placed beside it and joined to the port's net, before
-# global routing. Ports and gates are found by query, so streams, APB, clocks, resets,
-# test and scan ports are all covered. Output ports are driven by the block's own
-# buffers, whose drain diffusion already protects the chip's net.
-#
-# Sourced by the global routing stage before the router runs (PRE_GLOBAL_ROUTE_TCL).
 
 source $::env(VARDE_LIB)/varde.tcl
 
+# Give each gate on an input port's net a diode of its own
+# The abstract tells the chip's router nothing of the gates behind the pins, so a long
+# chip-level net could break the antenna rule at the first gate. Outputs need none, since
+# the block's own output buffers drive them.
 proc ::varde::input_diodes {} {
   set block [block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
