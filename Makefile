@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Pin the thread count so that runs repeat, and two flows fit side by side
 NUM_CORES := 4
 PYTHON    ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python
 export TMPDIR := /tmp
 
 BUILD   := build/varde_hlr
@@ -58,7 +59,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models check-withdrawn-final clean-flow views FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final clean-flow views FORCE
 FORCE:
 
 all: place
@@ -84,6 +85,7 @@ help:
 	@echo "make tests            the checks' own tests on planted faults"
 	@echo "make check-scan       scan shift simulation of the latest database through every chain"
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
+	@echo "make density          layer densities of the GDS over the outline (no fill in the block)"
 	@echo "make check-input-diodes  antenna diode beside every gate that an input pin drives, routed block"
 	@echo "make signoff-record   sign-off run that renews runs/signoff.csv (SIGNOFF_ONLY=checks narrows it)"
 	@echo "make signoff-release  sign-off run under the release bars, on the same build"
@@ -264,6 +266,10 @@ views: $(RESULTS)/6_final.gds
 	if [ $$failed -ne 0 ]; then echo "FAIL views: a session or check failed, see $(VARDE_VIEWS_OUT)/logs"; exit 1; fi; \
 	echo "views: $(VARDE_VIEWS_OUT): $(VIEW_FILES)"; \
 	echo "views: PASS"
+
+# Layer densities of the block's GDS, which carries no fill
+density: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layer_density.py $(RESULTS)/6_final.gds varde_hlr | tee $(REPORTS)/layer_density.txt
 
 # The comparison's test: the typical model read as the slow one must fail
 test-models:
