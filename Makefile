@@ -298,7 +298,7 @@ depth-counts: $(KIT_MK)
 	done
 
 # Tests of the checks on planted faults
-tests: test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models
+tests: test-reset-x test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models
 test-withdrawn:
 	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
 	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
@@ -400,7 +400,7 @@ signoff: $(RESULTS)/6_final.gds
 	[ $$failed -eq 0 ]
 
 # Run every CI step, then count them; any failure fails the target
-CHECK_STEPS := signoff-function reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
+CHECK_STEPS := signoff-function reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \

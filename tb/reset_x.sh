@@ -13,6 +13,13 @@ for file in rtl/*.sv; do
 done
 echo "reset-x: removed $(grep -c 'assert property' rtl/*.sv | awk -F: '{n += $2} END {print n}') concurrent assertions from the copy"
 
+# Plant an unknown reset value of irq, for the check's own test
+if [ "${RESET_X_PLANT:-0}" = 1 ]; then
+  perl -pi -e "s/^(\s*irq\s*<= )1'b0;/\${1}1'bx;/" "$out/rtl/hlr_regs.sv"
+  grep -q "irq *<= 1'bx;" "$out/rtl/hlr_regs.sv" || { echo "reset-x: FAIL, the planted fault did not apply"; exit 1; }
+  echo "reset-x: planted irq <= 1'bx in the reset branch of the copy"
+fi
+
 # Compile the design with the kit's macro models and the clock-gate model
 echo "reset-x: compiling with $(iverilog -V 2>&1 | head -n 1)"
 iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o "$out/reset_x.vvp" \

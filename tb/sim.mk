@@ -18,7 +18,7 @@ SIM_BENCH   := tb/hlr_model.sv tb/hlr_frames.sv tb/hlr_bus_if.sv tb/hlr_bench.sv
 SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fatal -Wno-lint -Wno-style \
                --x-assign unique --x-initial unique -j 4
 
-.PHONY: sim sim-build sim-depths sim-matrix reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
+.PHONY: sim sim-build sim-depths sim-matrix reset-x test-reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
 
 # Build one bench per merge queue depth
 $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.mk
@@ -83,3 +83,10 @@ sim-run-%:
 # Four-state reset check in Icarus
 reset-x:
 	tb/reset_x.sh $(SIM_BUILD)/reset_x
+
+# The check's test: an unknown reset value of irq must fail it
+test-reset-x:
+	@if RESET_X_PLANT=1 tb/reset_x.sh $(SIM_BUILD)/reset_x_planted; then \
+	  echo "test-reset-x: FAIL, the planted unknown passed"; exit 1; fi
+	@grep -q 'irq' $(SIM_BUILD)/reset_x_planted/run.log || { echo "test-reset-x: FAIL, irq was not reported"; exit 1; }
+	@echo "test-reset-x: PASS (the planted unknown irq failed the check)"
