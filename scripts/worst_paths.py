@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Worst path of sign-off's timing reports, with its clock terms.
 
-usage: worst_paths.py REPORT [REPORT ...]
+usage: worst_paths.py [--from TEXT] REPORT [REPORT ...]
 
 Reads the setup.rpt or hold.rpt that a sign-off run writes (full clock paths) and prints,
 for the path of least slack in each, the startpoint, endpoint, units, logic levels, data
 arrival, the launch and capture clock latencies and the skew term (capture minus launch,
-with reconvergence pessimism removed).
+with reconvergence pessimism removed). With --from, only paths whose startpoint contains
+TEXT are considered.
 """
 import re
 import sys
@@ -65,13 +66,18 @@ def parse(block):
 
 
 def main():
-    if len(sys.argv) < 2:
+    args = sys.argv[1:]
+    match = ""
+    if args[:1] == ["--from"]:
+        match, args = args[1], args[2:]
+    if not args:
         print(__doc__)
         return 2
     status = 0
-    for path in sys.argv[1:]:
+    for path in args:
         with open(path) as f:
             found = [parse(block) for block in paths(f.read())]
+        found = [p for p in found if match in p["start"]]
         if not found:
             print(f"worst_paths: no path in {path}")
             status = 1
