@@ -378,12 +378,15 @@ check-input-diodes: $(RESULTS)/6_final.odb
 test-input-diodes: $(RESULTS)/6_final.odb
 	@mkdir -p $(BUILD)/tests
 	VARDE_DB=$(CURDIR)/$< VARDE_OUT=$(CURDIR)/$(BUILD)/tests/bad_diodes.odb openroad -no_init -no_splash -exit \
-	  tests/cases/diodes_bad/mutate.tcl | grep '^mutate'
+	  tests/cases/diodes_bad/mutate.tcl | grep '^mutate' | tee $(BUILD)/tests/mutate_diodes.log
 	@if VARDE_CHECK_DB=$(CURDIR)/$(BUILD)/tests/bad_diodes.odb openroad -no_init -no_splash -exit scripts/check_input_diodes.tcl \
 	  > $(BUILD)/tests/check_input_diodes_bad.log 2>&1; then echo "test-input-diodes: FAIL, the bad database passed"; exit 1; fi
 	@grep -E '^FAIL' $(BUILD)/tests/check_input_diodes_bad.log
-	@test $$(grep -c '^FAIL diode_beside' $(BUILD)/tests/check_input_diodes_bad.log) -eq 2 \
-	  || { echo "test-input-diodes: FAIL, the removed and the moved diode were not both found"; exit 1; }
+	@for port in $$(sed -n 's/^mutate: removed the diode of \(.*\), moved the diode of \(.*\) to .*/\1 \2/p' \
+	  $(BUILD)/tests/mutate_diodes.log); do \
+	  grep -qF "FAIL diode_beside $$port:" $(BUILD)/tests/check_input_diodes_bad.log \
+	    || { echo "test-input-diodes: FAIL, the planted fault at $$port was not found"; exit 1; }; done
+	@test $$(sed -n 's/^mutate: removed the diode of \(.*\), moved .*/\1/p' $(BUILD)/tests/mutate_diodes.log | wc -l) -eq 1
 	@echo "test-input-diodes: PASS (a removed and a moved diode each failed the check)"
 
 check-tm2-final: $(RESULTS)/6_final.odb

@@ -237,6 +237,65 @@ foreach net $wide {
 }
 utl::info FLW 9132 "varde eco: [llength $nets] nets over a slew or load limit buffered at their driver, [llength $wide] over the fanout limit split"
 
+# Keep a diode beside every gate on an input port's net
+# Hold repair after global routing can put a buffer between a port and its first gate, and
+# the diode placed before routing then sits at the old gate. Move a diode that no gate is
+# near to the new gate, or add one, within the 50 um that the input diode check allows.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set reach [::varde::to_dbu 50]
+set moved 0
+set added 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set gates {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getMaster] eq $diode_master} {
+      lappend diodes $inst
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend gates $inst
+    }
+  }
+  set near {}
+  set lonely {}
+  foreach gate $gates {
+    set box [$gate getBBox]
+    set found 0
+    foreach diode $diodes {
+      set other [$diode getBBox]
+      set distance [expr {(abs([$box xMin] + [$box xMax] - [$other xMin] - [$other xMax])
+                           + abs([$box yMin] + [$box yMax] - [$other yMin] - [$other yMax])) / 2}]
+      if {$distance <= $reach} {
+        dict set near $diode 1
+        set found 1
+      }
+    }
+    if {!$found} { lappend lonely $gate }
+  }
+  foreach gate $lonely {
+    set box [$gate getBBox]
+    set spare ""
+    foreach diode $diodes {
+      if {![dict exists $near $diode]} { set spare $diode; break }
+    }
+    if {$spare eq ""} {
+      set spare [odb::dbInst_create $block $diode_master "varde_eco_diode_$added"]
+      [$spare findITerm A] connect $net
+      incr added
+    } else {
+      incr moved
+    }
+    dict set near $spare 1
+    $spare setOrient [$gate getOrient]
+    $spare setLocation [$box xMax] [$box yMin]
+    $spare setPlacementStatus PLACED
+  }
+}
+utl::info FLW 9135 "varde eco: $moved input diodes moved beside a new first gate, $added added"
+
 # Find the new, resized and removed cells and the nets they touch
 set touched {}
 set changed {}
