@@ -14,24 +14,32 @@ Views
 ``build/varde_hlr/views`` (``VARDE_VIEWS_OUT`` names another folder). It reads
 the routed database and GDS in ``build/varde_hlr/results`` and changes
 neither. Because the target depends on the routed GDS, make first runs the
-flow when that GDS is out of date. It ends with ``views: PASS`` only when every file below exists and
-is not empty, the GDS holds the block and every SRAM master it places, and the
-fast model's clock to output is below three quarters of the slow one's.
+flow when that GDS is out of date. It ends with ``views: PASS`` only when every
+file below exists and is not empty, the GDS holds the block and every SRAM
+master it places, the fast model's clock to output is below three quarters of
+the slow one's, and the models agree with flat timing within the bound given
+under Timing views.
 
 ========================== ======================================================
 file                       content
 ========================== ======================================================
-``varde_hlr.gds``          layout, with the SRAM macros merged
-``varde_hlr.lef``          abstract: outline, pins on their layers, obstructions
-``varde_hlr.v``            gate netlist, without fill and antenna cells and
-                           without supply pins
+``varde_hlr.gds``          layout, with the SRAM macros merged, no metal fill
+``varde_hlr.lef``          abstract: outline, pins on their layers with their
+                           gate and diffusion areas, obstructions
+``varde_hlr.v``            gate netlist with the antenna diodes, without fill
+                           and tap cells and without supply pins
 ``varde_hlr_slow.spef``    parasitics, extracted capacitance x 1.12
 ``varde_hlr_typ.spef``     parasitics, extracted capacitance x 1.0
 ``varde_hlr_fast.spef``    parasitics, extracted capacitance x 0.88
 ``varde_hlr_func_*.lib``   timing model of mode ``func``, one per corner
 ``varde_hlr_func.sdc``     constraints of mode ``func``, as the timer resolved them
 ``varde_hlr_shift.sdc``    constraints of mode ``shift``, as the timer resolved them
+``varde_hlr_macros.txt``   the macro list: shapes used, refused and available
 ========================== ======================================================
+
+The abstract and the three models are also committed in ``views/``. Sign-off
+holds them to the ones that each new build writes (Liberty figures within 1% or
+0.5 ps), so the committed files always belong to a build of the same commit.
 
 The two SDC files are complete in themselves. The port delays count from the
 mean clock arrival at the block's registers, and each names the register
@@ -42,7 +50,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 7, built with the
+The figures below were read from the final database of route 10, built with the
 frozen outline of *Varde-HLR specification*, section Floorplan. The abstract always
 carries the outline of the database it was written from.
 
@@ -67,13 +75,102 @@ shapes each, all running east to west. The 17 inner stripes of each net are
 two other shapes of each net are the 5 um lines of the supply ring along the
 north and south edges.
 
-Supplies
---------
+Antenna protection
+------------------
+
+Every signal pin carries, in the abstract, the gate and diffusion area that it
+reaches inside the block, so that your router's antenna check counts the
+block's side of each net. Each gate that an input pin drives has an
+``sg13g2_antennanp`` of its own beside it, placed before global routing and
+joined to the pin's net, so a long net of yours into an input meets a diode
+(2.0154 um\ :sup:`2` of diffusion) as well as the gate.
+
+========================== ===== ========================== ==========================
+pins                       count gate area (um\ :sup:`2`) diffusion area (um\ :sup:`2`)
+========================== ===== ========================== ==========================
+inputs with a first gate   203   0.1092 to 1.4508           2.0154, the diode
+inputs that reach no gate  17    none                       none
+outputs                    143   none                       0.2992 to 0.7086, the
+                                                            output buffer's drain
+========================== ===== ========================== ==========================
+
+The 17 unread inputs are ``apb_prot[2:0]``, ``apb_wdata[15:11]``,
+``apb_wdata[31:27]``, ``s_pix_tdata[31:30]`` and ``s_pix_tdata[63:62]``. Each
+output is driven by one of the block's own buffers, whose drain diffusion
+protects your net as a diode would.
+
+Timing repair after global routing can put a hold buffer between a pin and its
+first gate. The repair after detailed routing therefore moves a diode beside any
+gate on an input's net that has none within 50 um. On route 10 it moved one, to
+the hold buffer in front of ``s_rpl_tdata[44]``, and every diode stands within
+43.2 um of its gate. ``make check-input-diodes`` fails the routed block when a
+gate on an input's net has no diode within 50 um.
+
+Supplies and power
+------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
 array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The slow
 corner is 1.08 V at 125 C and the fast corner is 1.32 V at -40 C (-55 C in the
 SRAM macros' Liberty).
+
+At the slow corner the block draws 49.96 mW on the testbench's sustained
+1080p60 workload, which is 46.3 mA into ``VDD`` and out of ``VSS``. Fed at its
+19 TopMetal2 shapes of each net, its own grid drops 1.39 mV on ``VDD`` and
+1.27 mV on ``VSS``. The drop budget is 2.5% of 1.08 V (27 mV) per rail from the
+chip's supply to any cell, so your grid may drop at most 25.6 mV on ``VDD`` and
+25.7 mV on ``VSS`` up to the block's pins at this current. The figures are
+sign-off's ``power`` and ``ir`` checks on route 10. The power rests on activity
+from a simulation without cell delays, so glitch power is left out.
+
+Keep-out and supply connection
+------------------------------
+
+The abstract blocks Metal1 to TopMetal2 over the whole outline, except the pins,
+so nothing of yours may be placed or routed over the block. Apart from its
+signal pins, which touch the outline, no shape of the block lies within 6.96 um
+of it: the TopMetal1 and TopMetal2 supply ring is 6.96 um inside, the Metal1 and
+Metal5 grid 26 um inside, and the cells start 26.46 um inside. The kit's
+spacing rules therefore need no keep-out of you. Leave routing room in front of
+each pin edge, since the west edge has 152 pins on Metal3 within 534 um.
+
+Join ``VDD`` and ``VSS`` on TopMetal2 only. The block's 17 inner stripes of each
+net are pins that run east to west from x = 36.66 um to x = 2,631.66 um, 3 um
+wide and 37.8 um apart from y = 38.56 um, ``VDD`` first. Because the rest of
+TopMetal2 inside the outline is obstructed, your TopMetal2 straps must lie on
+those stripes where they cross the block, at the same pitch and offset, and
+your grid then feeds the block through them. The block's own drop of 1.39 mV
+given above holds when each of its 19 shapes of a net is at your grid's
+voltage along its length.
+
+Fill and density
+----------------
+
+The block's GDS carries no metal or active fill, and the kit's density rules
+were not run on it. Over its outline, ``make density`` read these densities
+from the GDS of route 10, against the kit's global limits:
+
+=========== ======= ===============
+layer       block   kit, global
+=========== ======= ===============
+Activ       27.9%   35 to 55%
+GatPoly     18.2%   at least 15%
+Metal1      24.8%   35 to 60%
+Metal2      14.6%   35 to 60%
+Metal3      18.7%   35 to 60%
+Metal4      15.0%   35 to 60%
+Metal5      12.7%   35 to 60%
+TopMetal1    8.2%   25 to 70%
+TopMetal2    8.9%   25 to 70%
+=========== ======= ===============
+
+Your fill must therefore fill inside the outline too, on every metal and on
+Activ, and meet the kit's window rules as well (25 to 65% Activ and 25 to 75%
+metal in any 800 x 800 um window). Fill adds capacitance to the block's nets,
+which were timed without it. Keep fill at the kit's default spacing from the
+block's wires, and extract the chip with the fill in place for its sign-off.
+The density and DRC checks of the whole chip then apply to the block's area as
+to any other.
 
 Clocks and modes
 ----------------
@@ -82,6 +179,22 @@ Clocks and modes
 (50 MHz, 20 ns) clocks the APB register file. The two clocks are asynchronous,
 and every crossing goes through the block's own synchronizers. In scan shift
 both clocks run at 25 MHz (40 ns).
+
+The insertion delays below are the clock tree paths of the timing models
+(rising edge, no derate), which is what your clock tree balancing sees. The
+minimum on ``clk`` is an SRAM clock pin, which the block clocks 0.6 to 0.8 ns
+ahead of the mean register arrival at the slow corner (0.607 to 0.757 ns on
+route 10, ``make check-clocks``). The registers alone arrive 2.23 to 2.84 ns
+after the ``clk`` pin at the slow corner and 1.02 to 1.34 ns at the fast one,
+derates included.
+
+====== ================= ================= =================
+corner ``clk`` min, max  ``pclk`` min, max
+====== ================= ================= =================
+slow   1.486, 2.565 ns   0.989, 1.358 ns
+typ    0.973, 1.721 ns   0.663, 0.901 ns
+fast   0.687, 1.236 ns   0.469, 0.645 ns
+====== ================= ================= =================
 
 ====== ============= =========== ===========================================
 mode   ``test_mode`` ``scan_en`` use
@@ -94,8 +207,9 @@ Both pins are static in a mode and are held by case analysis in its SDC.
 There are eight scan chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
 ``scan_out[6:0]`` on ``clk``. Chains 0 to 5 have 865 flops and chain 6 has
 866. Chain 7 runs from ``scan_in[7]`` to ``scan_out[7]`` on ``pclk`` and has
-167 flops.
-The lengths are from the flow's scan chain report of the same build.
+167 flops. The lengths are from the flow's scan chain report of the same build,
+and ``make check-scan`` shifts a pattern through every chain of the routed
+netlist.
 
 Resets
 ------
@@ -111,32 +225,54 @@ Timing views
 
 Each timing model was written by ``write_timing_model`` in an OpenROAD session
 of its own, with that corner's Liberty and SPEF and the resolved ``func``
-constraints without their port driving cells. The drivers and loads at the
-ports are therefore left to your own analysis. The clock pins carry the clock tree
-insertion as clock tree paths, and the outputs carry clock to output tables
-over the load.
+constraints without their port driving cells and output loads. Drivers and
+loads at the ports are therefore left to your own analysis. The clock pins carry
+the clock tree insertion as clock tree paths, and the outputs carry clock to
+output tables over the load. The models carry no on-chip variation derate, so
+apply your own to the block's arcs as to any cell.
 
 ===== ====================== ============== ===============
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          4.187 ns       1.873 ns
-typ   1.20 V, 25 C           2.634 ns       1.217 ns
-fast  1.32 V, -40 C          1.765 ns       0.849 ns
+slow  1.08 V, 125 C          4.186 ns       1.870 ns
+typ   1.20 V, 25 C           2.627 ns       1.217 ns
+fast  1.32 V, -40 C          1.757 ns       0.851 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 7's database at
+The clock to output figures are from the ``make views`` run on route 10's database at
 a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
-``scan_out[7]`` on ``pclk`` at every corner. The register clock arrives 2.25 to
-2.85 ns after the ``clk`` pin at the slow corner and 1.03 to 1.34 ns at the fast one,
-as the project's clock measurement read it on the same database.
+``scan_out[7]`` on ``pclk`` at every corner.
 
-Each session also reports the block's worst slack with the ports undriven. On route
-7 the slow session read +0.118 ns of setup and +0.162 ns of hold, the typical one
-+1.870 ns and +0.074 ns, and the fast one +2.640 ns and +0.025 ns, within 0.03 ns of
-what sign-off read.
+``make views`` compares each model with a flat analysis of the netlist, its SPEF
+and the resolved constraints. At each corner both sides time every port against
+its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
+fails when the setup or hold slack of a port differs by more than 20 ps. On
+route 10 the largest differences, model less flat, were:
 
-There is no timing model of mode ``shift``. For scan timing, you use the
-netlist, the SPEF and ``varde_hlr_shift.sdc``. The views were not run through
-DRC, LVS or a top-level router, and the models were not compared against a
-flat analysis of the netlist.
+====== ========== ============== ============== =================
+corner inputs     outputs, 5 fF  outputs, 50 fF worst output
+====== ========== ============== ============== =================
+slow   0.1 ps     0.9 ps         5.8 ps         ``m_lbl_tuser``
+typ    0.1 ps     0.8 ps         6.0 ps         ``m_lbl_tuser``
+fast   0.1 ps     0.8 ps         5.5 ps         ``m_lbl_tuser``
+====== ========== ============== ============== =================
+
+At 50 fF the model's clock to output is up to 6 ps early, so at the outputs it is
+optimistic for setup and pessimistic for hold by that much. The comparison does not
+cover the port driving cells or the reference pins of the SDC, and there is no
+timing model of mode ``shift``. For scan timing, you use the netlist, the SPEF
+and ``varde_hlr_shift.sdc``. The views were not run through a top-level router.
+
+Macro list
+----------
+
+The block uses three SRAM shapes of the installed kit, ten instances in all:
+``RM_IHPSG13_1P_512x16_c2_bm_bist``, ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist``. The setup script (``make setup``) reads the
+kit's shapes from its folder, leaves out the withdrawn
+``RM_IHPSG13_2P_1024x32_c2_bm_bist``, and stops with an error when the RTL names
+a withdrawn or missing shape. ``varde_hlr_macros.txt`` lists the shapes used, the
+refused one and the 27 that remain available. Your chip's GDS merge needs the
+three masters' GDS from the same kit, since the block's GDS holds them as they
+are there.
