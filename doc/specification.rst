@@ -546,6 +546,11 @@ TopMetal2 straps east to west, which are the block's supply pins. The ring is
 is wider than 5 um run closer than 5 um over more than 50 um (the kit's TM2.bR,
 checked by ``scripts/check_tm2_spacing.tcl``). Signals use Metal1 to Metal5.
 
+The block is delivered as a hard macro, so a long net of the chip can end at any
+input pin. Every gate that an input pin drives has an ``sg13g2_antennanp`` beside
+it, placed before global routing and moved to a new first gate when a later repair
+puts one ahead of it, and the abstract gives each pin's gate and diffusion area.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

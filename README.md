@@ -12,28 +12,39 @@ register file.
 
 The documents are in `doc/`: the specification (*Varde-HLR specification*), the
 ports and registers (*Varde-HLR interface*), the unit connections (*Varde-HLR
-units*), the integration guide (*Varde-HLR integration*) and the design review
-table (*Varde-HLR design review*). Flow runs are
-recorded in `runs/`, with their table in `runs/README.rst`.
+units*), the integration guide for the chip team (*Varde-HLR integration*) and the
+design review table (*Varde-HLR design review*). Flow runs are recorded in `runs/`,
+with their table in `runs/README.rst`.
 
 ## Status
 
-The block is **not signed off**. Route 7, `make signoff NUM_CORES=8` from a clean
-checkout of commit 9b105bf, built the GDS with the frozen outline and ran the full
-sign-off on it (`runs/route7.rst`). Every design item of every check passed, DRC and LVS
-included, and so did the project's own checks. The verdict was still SIGNOFF FAIL,
-because the pending list held four rows for misses of route 4 that no longer occur,
-and a row with nothing under it fails its check. The list is empty now. Every check
-but DRC passed again with the empty list (`--only`, on the same database), but a
-whole run with it has not been made.
+The block is **not signed off** yet. Route 9, `make signoff NUM_CORES=8` from a clean
+checkout of commit 3259c79 beside the locked limits, ended in ROUTE9_VERDICT, and
+`make signoff-release` on the same build ROUTE9_RELEASE. One of the project's own
+checks failed in that run: the first gate of `s_rpl_tdata[44]`, a hold buffer that
+repair after global routing had put ahead of it, stood 52.2 um from its antenna diode
+against the 50 um of `make check-input-diodes`. The repair after detailed routing now
+moves the diode (commit db0c734). Route 10 rebuilt the block from global routing with
+that fix: the check passed, the views were renewed, and ROUTE10_RESULT. A whole run of
+the current commit has not been made, so the miss stands in `signoff/pending` with its
+figure (`runs/route9.rst`).
 
 The RTL is frozen at commit 7522941; any later change to `rtl/` is listed in
-`runs/rtl_changes.rst` with the report or test that asked for it. The outline was
-fixed from that netlist (*Varde-HLR specification*, section Floorplan). The limits
-file of the specification has no die-area goal yet, so the sign-off configuration
-bounds `die_area_um2` itself.
+`runs/rtl_changes.rst` with the report or test that asked for it (none so far). The
+outline was fixed from that netlist (*Varde-HLR specification*, section Floorplan),
+and the specification's limits file holds it as a die-area goal.
 
-Figures are from route 7 unless the source says otherwise.
+Other open items, none of which fails a sign-off check:
+
+- The block has 45,423 placed cells without fill, against the plan's estimate of
+  about 31,000 (`runs/synth_first.rst`); the size check (1.5 times the planned
+  cells) passes on the synthesized netlist.
+- Five mutants survive the bench (`tb/mutants.rst`).
+- The block's GDS carries no fill, and the kit's density rules were not run on it
+  (*Varde-HLR integration*, section Fill and density).
+
+Figures are from route 10, the current design (`runs/route9.rst`), and the verdict rows
+from route 9 and route 10 as named.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,47 +53,85 @@ Figures are from route 7 unless the source says otherwise.
 | lines late at 1080p60 | 0 | 0 | bench `workload`, `late_lines` |
 | resolver, 511 labels | 20,000 cycles | 10,226 | bench `labels511` |
 | RTL line and branch coverage | 90% | 99.7%, 99.1% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 93.3%, 80% (96.7%, 80% at commit 8749228) | sign-off `mutants`, `tb/mutants.rst` |
-| setup, slow corner, func and shift | 0 | +0.118 ns, +2.273 ns | sign-off `slack` |
-| hold, fast corner, func and shift | 0 | +0.025 ns, +0.025 ns | sign-off `slack` |
+| mutants caught, all and control | 85%, 70% | 96.7%, 80% | sign-off `mutants`, `tb/mutants.rst` |
+| setup, slow corner, func and shift | 0 | +0.075 ns, +2.272 ns | sign-off `slack` |
+| hold, fast corner, func and shift | 0 | +0.026 ns, +0.026 ns | sign-off `slack` |
 | slew, load, fanout | Liberty's | no miss | sign-off `electrical` |
-| clock-pin slew, typical corner | 150 ps | met | sign-off `clocks` |
-| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.608 to 0.751 ns | `make check-clocks` |
-| clk skew and insertion, slow | no target | 0.606 ns, 2.25 to 2.85 ns | `make check-clocks` |
-| outline | 2:1 | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | `make check-floorplan` |
+| clock-pin slew, typical corner | 150 ps | 84 ps | sign-off `clocks` |
+| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.607 to 0.757 ns | `make check-clocks` |
+| clk skew and insertion, slow | no target | 0.608 ns, 2.234 to 2.842 ns | `make check-clocks`, `runs/route9.rst` |
+| outline | 2:1, die area in the limits | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | sign-off `goals`, `make check-floorplan` |
 | utilization at placement | 52% | 52.8% | `make check-floorplan` |
-| placed cells | about 31,000 | 45,235 without fill | route 7, `runs/synth_first.rst` |
-| hold cells | about 550 | 441 | route 7 |
-| static IR drop | 27 mV per rail | 1.4 mV (VDD), 1.3 mV (VSS) | sign-off `ir` |
-| power, slow corner | about 70 mW | 50 mW | sign-off `power` |
+| placed cells | about 31,000 | 45,423 without fill | sign-off `placement`, `runs/synth_first.rst` |
+| static IR drop | 27 mV per rail | 1.39 mV (VDD), 1.27 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 49.96 mW | sign-off `power` |
 | scan chains flushed | 8 | 8 | `make check-scan` |
-| four-state reset, no unknown control output | pass | pass | `make -f tb/sim.mk reset-x` |
+| four-state reset, no unknown control output | pass | pass | `make reset-x` |
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2-final` |
 | withdrawn macro shape | none | none | `make check-withdrawn-final` |
+| antenna diode at every input gate | within 50 um | 203 gates, at most 43.2 um (route 9: one at 52.2 um) | `make check-input-diodes` |
+| timing models against flat timing | 20 ps | 0.1 ps at inputs, 6.0 ps at outputs | `make views` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | no marker (main deck and all six extra-rule parts; density not checked) | sign-off `drc` |
-| sign-off | SIGNOFF PASS | FAIL on four stale pending rows alone (since removed) | `runs/route7.rst` |
+| DRC | no marker | DRC_FIGURE | sign-off `drc` |
+| committed views | equal to the build | RELEASE_REBUILT | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | VERDICT_FIGURE | `runs/route9.rst` |
+
+## Release
+
+Release 1.0 is not made. Its candidate is the current commit, whose committed views
+are route 10's. It needs one whole `make signoff NUM_CORES=8` from a clean checkout
+that ends in SIGNOFF PASS with every own check passing, then `make signoff-release`
+on the same build with nothing open in `signoff/pending`. Route 9 showed both
+sign-off runs on the commit before the fix: ROUTE9_BOTH.
+
+## Tools
+
+The project needs the installed tools of its machine: Verilator, Icarus Verilog,
+Yosys with `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout with its
+Python module in `$PYTHON_EXE`, the IHP SG13G2 kit in `$PDK_ROOT`, and `signoff`,
+the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 
 ## Use
 
-The project needs the installed tools of its machine: Verilator, Icarus Verilog,
-Yosys with `read_slang`, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, the IHP
-SG13G2 kit in `$PDK_ROOT`, and `signoff`, the sign-off command. Only its verdict
-SIGNOFF PASS counts as signed off.
-
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests and `signoff run --early` |
+| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests and `signoff run --early` |
 | `make -f tb/sim.mk sim` | all twelve testbench runs in Verilator |
 | `make -f tb/sim.mk sim-matrix` | every run at merge-queue depths 4, 8 and 16 and three seeds |
-| `make -f tb/sim.mk reset-x` | the four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/varde_hlr` |
-| `make gds` | clock trees, routing, the repair on extracted wires, fill and the GDS |
-| `make views` | the hand-off views: GDS, LEF, netlist, SPEF, timing models and resolved SDC (*Varde-HLR integration*) |
-| `make signoff` | from the RTL to the GDS, then the full sign-off run with `--record` and the own checks beside it; route 7 ran it with `NUM_CORES=8` |
-| `make check-scan`, `make check-clocks` | the scan shift simulation and the clock-tree measurement of the latest database |
+| `make gds` | clock trees, input diodes, routing, the repair on extracted wires, fill and the GDS |
+| `make views` | the hand-off views and their comparison with flat timing (*Varde-HLR integration*) |
+| `make signoff NUM_CORES=8` | from the RTL to the GDS, the views, the full sign-off run and the own checks below; about 3.5 hours, most of it DRC |
+| `make signoff-release` | the sign-off run under the release bars, on the same build |
+| `make signoff-record` | a sign-off run that renews `runs/signoff.csv` after a change that moves the figures |
+| `make tests` | the own checks' tests on planted faults (needs a routed build) |
 | `signoff run signoff/varde_hlr.toml` | the full sign-off of the routed block |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files. The flow repeats exactly at a fixed thread count; the committed
+views and figures come from `NUM_CORES=8`.
+
+To build the views from a clean checkout, run `make views NUM_CORES=8`. It runs the
+flow first (about 35 minutes on 8 cores) and writes the files into
+`build/varde_hlr/views`.
+
+## Own checks
+
+`signoff` judges what it covers. The project's own scripts measure the rest, and
+each one has been seen to fail on a planted fault (`make tests`, `make check`).
+
+| check | command | what it measures |
+|---|---|---|
+| four-state reset | `make reset-x` | Icarus simulation in which no control output is unknown after reset |
+| scan shift | `make check-scan` | a pattern shifted through each of the eight chains of the routed netlist |
+| clocks | `make check-clocks` | skew and insertion delay, the SRAM clock lead of 0.6 to 0.8 ns, and clock slew, at the slow and fast corners |
+| TopMetal2 spacing | `make check-tm2-final` | 5 um between TopMetal2 lines over 5 um wide that run side by side for over 50 um |
+| floorplan | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows and orientation, scan chains and routing layers |
+| withdrawn shape | `make check-withdrawn-final` | no withdrawn SRAM shape in the netlist, the DEF or the macro views |
+| input diodes | `make check-input-diodes` | an antenna diode within 50 um of every gate that an input pin drives |
+| views | `make views` | every view written, the GDS complete, and the models within 20 ps of flat timing at every port |
+| flow check | `make ci` | the flow through global placement: unconstrained endpoints, constraints that match nothing, illegal macros and open supplies |
+
+Flat timing across a hierarchy does not apply: the block is one level, so its
+sign-off timing is already flat.
