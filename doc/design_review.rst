@@ -98,12 +98,12 @@ Minor
      - A lead of 0.6 to 0.8 ns at the slow corner and about 550 hold cells
        budgeted.
      - Hold at both corners after the clock tree: sign-off ``slack`` on
-       route 7, +0.162 ns slow and +0.025 ns fast with 441 hold cells, and the
-       leads measured at 0.608 to 0.751 ns (``runs/route7.rst``)
+       route 9, +0.163 ns slow and +0.026 ns fast with 411 hold cells, and the
+       leads measured at 0.607 to 0.757 ns (``runs/route9.rst``)
    * - 511 roots need 16,352 cycles of division alone, over a budget of
        10,000.
      - A budget of 20,000 cycles, with both ratios of a root divided together.
      - ``labels511`` (``resolve_cycles``)
    * - The IR budget used 1.2 V at the typical corner.
      - 27 mV at the slow corner.
-     - Sign-off ``ir`` on route 7: 1.4 mV on VDD, 1.3 mV on VSS
+     - Sign-off ``ir`` on route 9: 1.39 mV on VDD, 1.27 mV on VSS

@@ -107,7 +107,26 @@ rebuilt by the make targets.
      - ``make signoff`` from a clean checkout of 9b105bf: every sign-off item
        passed, DRC and LVS included, setup +0.118 ns and hold +0.025 ns, SRAM
        leads 0.608 to 0.751 ns; four stale pending rows failed the verdict.
-     - `route7.rst <route7.rst>`_,
+     - `route7.rst <route7.rst>`_
+   * - route 8
+     - RTL at 7522941, input diodes
+     - GDS, views, sign-off but DRC
+     - Clean build of 411f089: 203 input diodes; the views and figures that
+       route 9 is held to; 27 checks passed, setup +0.075 ns, hold +0.026 ns.
+     - `route9.rst <route9.rst>`_
+   * - route 9
+     - RTL at 7522941, input diodes
+     - GDS, full sign-off, release bars, own checks
+     - ``make signoff`` of 3259c79 beside the locked limits: SIGNOFF PASS with
+       lock, rebuilt and record passing, and the release bars passed on the same
+       build; ``check-input-diodes`` failed at one gate, 52.2 um from its diode.
+     - `route9.rst <route9.rst>`_
+   * - route 10
+     - RTL at 7522941, diode follows repair
+     - GDS, views, sign-off with ``--only``
+     - Route 8's build rebuilt from global routing with the diode moved:
+       ``check-input-diodes`` passed, models renewed; every sign-off check passed with ``--only``, DRC with the extra rules included.
+     - `route9.rst <route9.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
 
 Clock tree to GDS
@@ -186,3 +205,27 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 0
      - 1.81 mm2 with macros, 55.1%
+   * - route 8
+     - GDS, sign-off but DRC
+     - +0.075 (sign-off)
+     - 0
+     - +0.163, +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 9
+     - GDS, full sign-off
+     - +0.075 (sign-off)
+     - 0
+     - +0.163, +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 10
+     - GDS, sign-off with --only
+     - +0.075 (sign-off)
+     - 0
+     - +0.163, +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%

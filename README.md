@@ -19,13 +19,13 @@ with their table in `runs/README.rst`.
 ## Status
 
 The block is **not signed off** yet. Route 9, `make signoff NUM_CORES=8` from a clean
-checkout of commit 3259c79 beside the locked limits, ended in ROUTE9_VERDICT, and
-`make signoff-release` on the same build ROUTE9_RELEASE. One of the project's own
+checkout of commit 3259c79 beside the locked limits, ended in SIGNOFF PASS with every check passing, the lock, rebuilt and record checks compared, and
+`make signoff-release` on the same build passed under the release bars. One of the project's own
 checks failed in that run: the first gate of `s_rpl_tdata[44]`, a hold buffer that
 repair after global routing had put ahead of it, stood 52.2 um from its antenna diode
 against the 50 um of `make check-input-diodes`. The repair after detailed routing now
 moves the diode (commit db0c734). Route 10 rebuilt the block from global routing with
-that fix: the check passed, the views were renewed, and ROUTE10_RESULT. A whole run of
+that fix: the check passed, the views were renewed, and `signoff run --only` passed every check on it, DRC with the kit's extra rules included (rebuilt passed in a run of its own). A whole run of
 the current commit has not been made, so the miss stands in `signoff/pending` with its
 figure (`runs/route9.rst`).
 
@@ -73,9 +73,9 @@ from route 9 and route 10 as named.
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 6.0 ps at outputs | `make views` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | DRC_FIGURE | sign-off `drc` |
-| committed views | equal to the build | RELEASE_REBUILT | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | VERDICT_FIGURE | `runs/route9.rst` |
+| DRC | no marker | no marker, 862 rules with the extra rules (routes 9 and 10); density not checked | sign-off `drc` |
+| committed views | equal to the build | equal (route 9 against route 8's views; route 10's committed since) | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | route 9: SIGNOFF PASS, release bars passed, one own check failed | `runs/route9.rst` |
 
 ## Release
 
@@ -83,7 +83,7 @@ Release 1.0 is not made. Its candidate is the current commit, whose committed vi
 are route 10's. It needs one whole `make signoff NUM_CORES=8` from a clean checkout
 that ends in SIGNOFF PASS with every own check passing, then `make signoff-release`
 on the same build with nothing open in `signoff/pending`. Route 9 showed both
-sign-off runs on the commit before the fix: ROUTE9_BOTH.
+sign-off runs on the commit before the fix: SIGNOFF PASS from `make signoff` and from `make signoff-release`.
 
 ## Tools
 
