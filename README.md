@@ -81,8 +81,9 @@ from route 9 and route 10 as named.
 
 Release 1.0 is not made. Its candidate is the current commit, whose committed views
 are route 10's. It needs one whole `make signoff NUM_CORES=8` from a clean checkout
-that ends in SIGNOFF PASS with every own check passing, then `make signoff-release`
-on the same build with nothing open in `signoff/pending`. Route 9 showed both
+that ends in SIGNOFF PASS with every own check passing. The input diode row then
+comes out of `signoff/pending`, and `make signoff-release` must pass on the same build
+with nothing open. Route 9 showed both
 sign-off runs on the commit before the fix: SIGNOFF PASS from `make signoff` and from `make signoff-release`.
 
 ## Tools
