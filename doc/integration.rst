@@ -83,10 +83,10 @@ reaches inside the block, so that your router's antenna check counts the
 block's side of each net. Each gate that an input pin drives has an
 ``sg13g2_antennanp`` of its own beside it, placed before global routing and
 joined to the pin's net, so a long net of yours into an input meets a diode
-(2.0154 um\ :sup:`2` of diffusion) as well as the gate.
+(2.0154 um2 of diffusion) as well as the gate.
 
 ========================== ===== ========================== ==========================
-pins                       count gate area (um\ :sup:`2`) diffusion area (um\ :sup:`2`)
+pins                       count gate area (um2)            diffusion area (um2)
 ========================== ===== ========================== ==========================
 inputs with a first gate   203   0.1092 to 1.4508           2.0154, the diode
 inputs that reach no gate  17    none                       none
