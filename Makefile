@@ -59,7 +59,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final clean-flow views FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict clean-flow views FORCE
 FORCE:
 
 all: place
@@ -87,6 +87,7 @@ help:
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
 	@echo "make density          layer densities of the GDS over the outline (no fill in the block)"
 	@echo "make check-input-diodes  antenna diode beside every gate that an input pin drives, routed block"
+	@echo "make check-antenna-strict  antenna ratios of the GDS, counting diffusion only where lower metals join it"
 	@echo "make signoff-record   sign-off run that renews runs/signoff.csv (SIGNOFF_ONLY=checks narrows it)"
 	@echo "make signoff-release  sign-off run under the release bars, on the same build"
 	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it"
@@ -352,7 +353,7 @@ signoff-function:
 # Full sign-off of the routed block and the project's own checks beside it
 # The views come first, since the run holds the committed LEF and Liberty to them
 SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
-  check-input-diodes
+  check-input-diodes check-antenna-strict
 # The record check compares the run's figures with runs/signoff.csv
 signoff-full: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --out build/signoff/full
@@ -388,6 +389,24 @@ test-input-diodes: $(RESULTS)/6_final.odb
 	    || { echo "test-input-diodes: FAIL, the planted fault at $$port was not found"; exit 1; }; done
 	@test $$(sed -n 's/^mutate: removed the diode of \(.*\), moved .*/\1/p' $(BUILD)/tests/mutate_diodes.log | wc -l) -eq 1
 	@echo "test-input-diodes: PASS (a removed and a moved diode each failed the check)"
+
+# Antennas under a strict reading of the kit's deck, on the block's GDS
+# The kit's deck exempts a net from every ratio once any diffusion joins it, even through a
+# higher metal than the one being etched. The copy made here counts diffusion only where the
+# metals up to each layer join it, so a macro pin that meets its driver only on Metal5 is judged.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT := $(BUILD)/antenna_strict
+check-antenna-strict: $(RESULTS)/6_final.gds
+	@mkdir -p $(ANTENNA_STRICT)
+	@rm -f $(ANTENNA_STRICT)/antenna.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_STRICT)/strict.drc
+	@test $$(diff $(ANTENNA_DECK) $(ANTENNA_STRICT)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "FAIL antenna_strict: the kit's deck no longer takes the four edits"; exit 1; }
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$< -rd topcell=varde_hlr \
+	  -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb > $(ANTENNA_STRICT)/klayout.log 2>&1 \
+	  || { tail -5 $(ANTENNA_STRICT)/klayout.log; echo "FAIL antenna_strict: klayout stopped"; exit 1; }
+	$(PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT)/antenna.lyrdb
 
 check-tm2-final: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl

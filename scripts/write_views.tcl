@@ -52,6 +52,11 @@ proc pin_antenna_areas {lefs} {
   return $areas
 }
 
+proc lef_number {value} {
+  set text [string trimright [string trimright [format %.3f [::varde::um $value]] 0] .]
+  return [expr {$text eq "" ? 0 : $text}]
+}
+
 proc corner_of {} {
   set corner [::varde::env VARDE_CORNER]
   if {$corner ni {slow fast typ}} { error "views: corner $corner is not slow, fast or typ" }
@@ -208,7 +213,7 @@ switch $view {
     set block [ord::get_db_block]
 
     # Write the abstract
-    # Every layer that the block uses is a full obstruction, with the pins cut out by their own shapes.
+    # Every layer that the block uses is a full obstruction, which overlaps the pins.
     set lef $out/varde_hlr.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
@@ -245,10 +250,48 @@ switch $view {
       set text [string map [list $header "$header$lines"] $text]
       dict incr counted $direction
     }
+    puts "views: antenna areas on [dict get $counted INPUT] input and [dict get $counted OUTPUT] output pins of the abstract"
+
+    # Open a TopMetal2 lane along each supply stripe, out to the outline
+    # The supply pins end inside the outline, so a chip strap must cross the obstruction to
+    # reach them. Each lane is the pin widened by the layer's spacing, so the strap can sit on it.
+    set layer [[ord::get_db_tech] findLayer TopMetal2]
+    set spacing [$layer getSpacing]
+    set lanes {}
+    foreach bterm [$block getBTerms] {
+      if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          lappend lanes [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        }
+      }
+    }
+    set die [$block getDieArea]
+    set rects {}
+    set bottom [$die yMin]
+    foreach lane [lsort -integer -index 0 $lanes] {
+      lassign $lane low high
+      if {$low > $bottom} { lappend rects [list [$die xMin] $bottom [$die xMax] $low] }
+      set bottom [expr {max($bottom, $high)}]
+    }
+    if {$bottom < [$die yMax]} { lappend rects [list [$die xMin] $bottom [$die xMax] [$die yMax]] }
+    set whole [format "    LAYER TopMetal2 ;\n     RECT  %s %s %s %s ;\n" \
+      {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { lef_number $value }]]
+    if {[llength $lanes] == 0 || [string first $whole $text] < 0} {
+      puts "FAIL abstract: no supply stripe on TopMetal2, or no whole-die TopMetal2 obstruction in $lef"
+      exit 1
+    }
+    set lines "    LAYER TopMetal2 ;\n"
+    foreach rect $rects {
+      append lines [format "     RECT  %s %s %s %s ;\n" {*}[lmap value $rect { lef_number $value }]]
+    }
+    set text [string map [list $whole $lines] $text]
+    puts "views: [llength $lanes] TopMetal2 lanes open along the supply stripes, [llength $rects] obstructions between them"
+
     set f [open $lef w]
     puts -nonewline $f $text
     close $f
-    puts "views: antenna areas on [dict get $counted INPUT] input and [dict get $counted OUTPUT] output pins of the abstract"
     stamp $lef "#" ""
     puts "views: wrote $lef"
 

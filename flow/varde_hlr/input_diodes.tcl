@@ -80,4 +80,75 @@ proc ::varde::input_diodes {} {
     [llength $added] [expr {[llength $ports] - [llength $unread]}] $worst [llength $unread] [join $unread " "]]
 }
 
+# Give each SRAM input that logic drives a diode in front of its pin
+# The macro's own wire from the pin to its gate is already at a quarter of the cumulative
+# ratio, and the router's check counts the driver's diffusion even where only a higher metal
+# joins it. A net that climbs to Metal5 on its way to the driver then broke the ratio at the
+# macro's gate (246 against 200). A diode at the pin protects the pin's side of every net.
+# Tie cells sit beside the pins, and the clock pins are left alone to keep the SRAM lead.
+proc ::varde::sram_diodes {} {
+  set block [block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set halo [to_dbu $::env(VARDE_MACRO_HALO)]
+
+  set added {}
+  set index 0
+  foreach inst [macros] {
+    set facing [pins_facing $inst]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied} continue
+
+      # Place the diode past the halo, in line with the pin
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set diode [odb::dbInst_create $block $master "varde_sram_diode_$index"]
+      incr index
+      set height [[$diode getMaster] getHeight]
+      switch $facing {
+        south { set y [expr {[$box yMin] - $halo - $height}] }
+        north { set y [expr {[$box yMax] + $halo}] }
+        default { error "varde: [$inst getName] faces $facing, not south or north" }
+      }
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      lappend added [list $diode $iterm]
+    }
+  }
+
+  # Legalize the diodes alone
+  set diodes [lmap pair $added { lindex $pair 0 }]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+
+  # How far each diode landed from its pin
+  set worst 0
+  foreach pair $added {
+    lassign $pair diode iterm
+    set d [$diode getBBox]
+    set p [$iterm getBBox]
+    set distance [expr {(abs([$d xMin] + [$d xMax] - [$p xMin] - [$p xMax]) + abs([$d yMin] + [$d yMax] - [$p yMin] - [$p yMax])) / 2}]
+    set worst [expr {max($worst, $distance)}]
+  }
+  utl::info FLW 9141 [format "varde diodes: %d sg13g2_antennanp in front of the SRAM inputs that logic drives, farthest %.1f um from its pin" \
+    [llength $added] [um $worst]]
+}
+
 ::varde::input_diodes
+::varde::sram_diodes
