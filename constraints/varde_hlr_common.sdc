@@ -5,7 +5,7 @@
 # the mode file again after the clock tree, with ::clock_tree_built set to 1.
 source /opt/signoff/sdc.tcl
 
-# Specification numbers
+# Crossing bound, port drivers, loads and budgets
 set hlr_cdc_bound   8.51
 set hlr_port_driver sg13g2_buf_4
 set hlr_port_load   0.010
@@ -15,7 +15,7 @@ set hlr_budget(lbl) 3.4
 set hlr_budget(rgb) 3.8
 set hlr_budget(apb) 8.0
 
-# The specification gives the test ports no budget: a quarter of their clock's period.
+# Give the test ports a quarter of their clock's period, since no budget is stated for them
 set hlr_budget(test_clk)  [expr {0.25 * $hlr_clk_period}]
 set hlr_budget(test_pclk) [expr {0.25 * $hlr_pclk_period}]
 

@@ -99,7 +99,7 @@ Minor
        budgeted.
      - Hold at both corners after the clock tree: sign-off ``slack`` on
        route 9, +0.163 ns slow and +0.026 ns fast with 411 hold cells, and the
-       leads measured at 0.607 to 0.757 ns (``runs/route9.rst``)
+       leads measured at 0.607 to 0.757 ns (run record *Routes 9 and 10*)
    * - 511 roots need 16,352 cycles of division alone, over a budget of
        10,000.
      - A budget of 20,000 cycles, with both ratios of a root divided together.

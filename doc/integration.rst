@@ -38,8 +38,8 @@ file                       content
 ========================== ======================================================
 
 The abstract and the three models are also committed in ``views/``. Sign-off
-holds them to the ones that each new build writes (Liberty figures within 1% or
-0.5 ps), so the committed files always belong to a build of the same commit.
+compares them with the ones that each new build writes (Liberty figures within 1%
+or 0.5 ps) and fails when they differ.
 
 The two SDC files are complete in themselves. The port delays count from the
 mean clock arrival at the block's registers, and each names the register
@@ -54,10 +54,9 @@ The figures below were read from the final database of route 10, built with the
 frozen outline of *Varde-HLR specification*, section Floorplan. The abstract always
 carries the outline of the database it was written from.
 
-The die is 2,668.32 x 1,334.34 um with its origin at the lower left. The
-abstract blocks Metal1 to TopMetal2 over the whole die, so you must not route
-over the block. Every signal pin is a 0.20 x 0.72 um rectangle on the die
-edge. The spans give the pin centres.
+The die is 2,668.32 x 1,334.34 um with its origin at the lower left. Every
+signal pin is a 0.20 x 0.72 um rectangle on the die edge. The spans give the
+pin centres.
 
 ====== ========== ===== =============================== ===============================
 edge   layer      pins  span (um)                       ports
@@ -69,11 +68,21 @@ south  Metal2     22    x 2,184.48 to 2,204.64          clocks, resets, test and
 ====== ========== ===== =============================== ===============================
 
 No signal pin is on Metal4 or Metal5. ``VDD`` and ``VSS`` are 19 TopMetal2
-shapes each, all running east to west. The 17 inner stripes of each net are
-3 um wide and run from x = 36.66 um to x = 2,631.66 um. They alternate between
-``VDD`` and ``VSS`` every 37.8 um, starting with ``VDD`` at y = 38.56 um. The
-two other shapes of each net are the 5 um lines of the supply ring along the
-north and south edges.
+shapes each, all running east to west:
+
+=============== ===== ========= ======================== ==============================
+shape           count width     x (um)                   y of the lower edge (um)
+=============== ===== ========= ======================== ==============================
+inner stripes   17    3 um      36.66 to 2,631.66        ``VDD`` from 38.56 every 75.6,
+                                                         ``VSS`` from 76.36 every 75.6
+ring, south     1     5 um      46.66 to 2,621.66 (VDD)  16.96 (``VDD``), 6.96 (``VSS``)
+                                36.66 to 2,631.66 (VSS)
+ring, north     1     5 um      as on the south side     1,312.38 (``VDD``), 1,322.38
+                                                         (``VSS``)
+=============== ===== ========= ======================== ==============================
+
+These are the only supply pins. The supply ring's other sides and the grid below it
+are on TopMetal1 and lower, inside the obstruction.
 
 Antenna protection
 ------------------
@@ -98,6 +107,15 @@ The 17 unread inputs are ``apb_prot[2:0]``, ``apb_wdata[15:11]``,
 ``apb_wdata[31:27]``, ``s_pix_tdata[31:30]`` and ``s_pix_tdata[63:62]``. Each
 output is driven by one of the block's own buffers, whose drain diffusion
 protects your net as a diode would.
+
+Inside the block, each SRAM input that logic drives has an ``sg13g2_antennanp`` in
+front of its pin as well. The SRAM's abstract gives the router a quarter of the
+cumulative ratio already on its own wire, and the router counts a driver's
+diffusion even where only a higher metal joins it. The kit's antenna deck passes
+such nets for the same reason. ``make check-antenna-strict`` runs the kit's deck
+with each ratio counted only over the metals that are joined to a diffusion by
+then, and fails the GDS at any marker. You can run the same reading on your
+chip's GDS too.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
@@ -126,22 +144,25 @@ from a simulation without cell delays, so glitch power is left out.
 Keep-out and supply connection
 ------------------------------
 
-The abstract blocks Metal1 to TopMetal2 over the whole outline, except the pins,
-so nothing of yours may be placed or routed over the block. Apart from its
-signal pins, which touch the outline, no shape of the block lies within 6.96 um
-of it: the TopMetal1 and TopMetal2 supply ring is 6.96 um inside, the Metal1 and
-Metal5 grid 26 um inside, and the cells start 26.46 um inside. The kit's
-spacing rules therefore need no keep-out of you. Leave routing room in front of
-each pin edge, since the west edge has 152 pins on Metal3 within 534 um.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so nothing of
+yours may be placed or routed over the block on those layers. On TopMetal2 it
+leaves open one lane along each supply pin, from the west edge to the east edge,
+as wide as the pin plus the layer's 2 um spacing on either side. The rest of
+TopMetal2 is obstructed as well. Apart from its signal pins, which touch the
+outline, no shape of the block lies within 6.96 um of it: the TopMetal1 and
+TopMetal2 supply ring is 6.96 um inside, the Metal1 and Metal5 grid 26 um
+inside, and the cells start 26.46 um inside. The kit's spacing rules therefore
+need no keep-out of you. Leave routing room in front of each pin edge, since the
+west edge has 152 pins on Metal3 within 534 um.
 
-Join ``VDD`` and ``VSS`` on TopMetal2 only. The block's 17 inner stripes of each
-net are pins that run east to west from x = 36.66 um to x = 2,631.66 um, 3 um
-wide and 37.8 um apart from y = 38.56 um, ``VDD`` first. Because the rest of
-TopMetal2 inside the outline is obstructed, your TopMetal2 straps must lie on
-those stripes where they cross the block, at the same pitch and offset, and
-your grid then feeds the block through them. The block's own drop of 1.39 mV
-given above holds when each of its 19 shapes of a net is at your grid's
-voltage along its length.
+Join ``VDD`` and ``VSS`` on TopMetal2 only. Run your TopMetal2 straps east to
+west through the lanes, on top of the block's supply pins (section Outline and
+pins), so that they overlap each pin along its length. The pins stop 36.66 um
+(the ring 46.66 um) inside the east and west edges, so a strap that ends at the
+outline does not reach them. Straps of the pins' own width at the pins' pitch
+and offset meet every pin, and your grid then feeds the block through them. The
+block's own drop given under Supplies and power holds when each of its 19
+shapes of a net is at your grid's voltage along its length.
 
 Fill and density
 ----------------
@@ -184,9 +205,12 @@ The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin, which the block clocks 0.6 to 0.8 ns
 ahead of the mean register arrival at the slow corner (0.607 to 0.757 ns on
-route 10, ``make check-clocks``). The registers alone arrive 2.23 to 2.84 ns
-after the ``clk`` pin at the slow corner and 1.02 to 1.34 ns at the fast one,
-derates included.
+route 10, ``make check-clocks``). The registers' arrivals that ``make
+check-clocks`` reports (2.23 to 2.84 ns after the ``clk`` pin at the slow corner,
+1.02 to 1.34 ns at the fast one) include sign-off's 5% derate and are not the
+models' figures. The models' arcs count the block's own clock tree, so balance
+your tree to the models' insertion delays below. The remaining gap between the
+two maxima was not traced.
 
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
@@ -273,6 +297,6 @@ The block uses three SRAM shapes of the installed kit, ten instances in all:
 kit's shapes from its folder, leaves out the withdrawn
 ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, and stops with an error when the RTL names
 a withdrawn or missing shape. ``varde_hlr_macros.txt`` lists the shapes used, the
-refused one and the 27 that remain available. Your chip's GDS merge needs the
-three masters' GDS from the same kit, since the block's GDS holds them as they
-are there.
+refused one and the 27 shapes that the kit offers, the three in use included. The
+block's GDS contains the three masters as the kit ships them, so your chip must be
+built with the same kit release.

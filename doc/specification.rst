@@ -201,7 +201,7 @@ module               function
 ``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter. It is 4, the depth that
 comes nearest 31,000 placed cells: synthesis gives 36,189 cells without ABC
 buffers at depth 4, 37,746 at 8 and 40,360 at 16, about 650 cells for every
-four entries (``runs/synth_first.rst``). No depth reaches 31,000, because the
+four entries (run record *First synthesis of the RTL*). No depth reaches 31,000, because the
 flops of the design, each with a reset pin, come to over 6,000. Every run of
 the testbench passes at depths 4, 8 and 16, and at depth 4 the lines that only
 merge come within 2% of the rate bound that the testbench derives from the
@@ -466,11 +466,12 @@ corner, which gives the read path its margin. The register trees are
 H-trees with leaf clusters of 8, the kit's fanout limit. The ten SRAM clock
 pins are kept off the tree while it is built, and each then hangs on a short
 chain of buffers from an earlier net of the tree in its own logic band, whose
-length is set for the lead (``runs/clock_route.rst``). Global routing estimates the
+length is set for the lead (run record *Clock trees, routing and GDS*). Global routing estimates the
 tree's leaves about 0.45 ns later and the chains about 25% faster than extraction finds
 them, so the lead is set again on the extracted wires after detailed routing. A lead
 over 0.8 ns gets a delay cell in front of the clock pin, and a lead under 0.6 ns gets
-stronger chain buffers or an earlier source (``runs/route5.rst``). The macros' input hold (about
+stronger chain buffers or an earlier source (run record *Routes 5 and 6 and the
+repair on extracted wires*). The macros' input hold (about
 1.0 ns at the slow corner and 0.4 ns at the fast one) is not fully covered by
 the lead, which shrinks by about half at the fast corner, so about 550 hold
 delay cells on macro inputs are in the cell budget.

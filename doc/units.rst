@@ -19,10 +19,10 @@ the frame and line counters, and the reservation counters.
 current cycle's acceptance and releases, each of these has room for one more
 beat: the label counter (capacity 7, released by ``lbl_release``), the merge
 counter (capacity ``MERGE_QUEUE_DEPTH``, released by ``merge_release``, 0 to
-2 a cycle), the statistics counter (capacity 8, ``stats_release``); and
+3 a cycle), the statistics counter (capacity 8, ``stats_release``); and
 ``lb_busy`` is low, ``cfg_ready`` is high, and no beat is held in the input
 register. ``merge_release`` is the sum of the merge engine's ``pop`` and the
-labeler's two returns, 0 to 3 in a cycle. Each accepted beat takes one unit from all three counters.
+labeler's two returns. Each accepted beat takes one unit from all three counters.
 
 A beat leaves stage 0 (``s0 advance``) in the cycle after acceptance, unless
 it starts a frame whose banks are not free (``bank_free[parity]`` low) or an

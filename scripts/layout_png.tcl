@@ -1,6 +1,5 @@
 # Placed layout picture
 
-# env: VARDE_DB, VARDE_PNG
 read_db $::env(VARDE_DB)
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -1,10 +1,9 @@
 # Static IR drop at placement
 
-# The placed database at the slow corner, with an activity of 0.2 everywhere and the
-# grid fed at its TopMetal2 pins. env: VARDE_DB, VARDE_REPORTS
 source [file join [file dirname [info script]] .. flow lib session.tcl]
 
 ::varde::open_db [::varde::env VARDE_DB]
+# Estimate power at an activity of 0.2 everywhere
 estimate_parasitics -placement
 set_power_activity -input -activity 0.2
 set_power_activity -global -activity 0.2

@@ -1,6 +1,5 @@
 # Routed layout picture
 
-# env: VARDE_DB, VARDE_PNG
 read_db $::env(VARDE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

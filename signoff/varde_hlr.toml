@@ -42,7 +42,7 @@ files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_benc
 plusargs = ["+test=backtoback"]
 defines = ["HLR_MERGE_QUEUE_DEPTH=16"]
 
-# test ports in func: a quarter of the clk period, from the interface description
+# test ports in func: at least 2.0 ns, under the SDC's quarter of the clk period (2.13 ns)
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

@@ -1340,13 +1340,12 @@ package hlr_bench_pkg;
       end
     endtask
 
-    // Merge lines timed against the specification's engine rates, in cycles per merge: a find read and
-    // a link 2.5, both labels already in one set with one of them in the last request 1.5. A line
-    // qualifies when its merges are all of these kinds and it allocates and updates nothing, so that
-    // neither allocations nor the statistics queue hold it. When its first beat is accepted, earlier
-    // bundles may still wait: the deepest merge queue and the four pipeline stages at 2.5 cycles
-    // (50 cycles), or eight statistics bundles of an allocation and two missing updates at two cycles
-    // each (40 cycles). The two drain together, so 64 cycles cover them and the registered ready.
+    // Merge line timing
+    // A find read and a link take 2.5 cycles per merge, a merge of two labels already in one set
+    // with one in the last request 1.5. Only lines whose merges are all of these kinds and that
+    // allocate and update nothing are timed. Allow 64 cycles for what earlier lines left queued:
+    // the deepest merge queue and four stages at 2.5 cycles (50), or eight statistics bundles at
+    // two cycles (40), which drain together, plus the registered ready.
     localparam real LINK_MERGE_CYCLES = 2.5;
     localparam real NEAR_MERGE_CYCLES = 1.5;
     localparam real OTHER_MERGE_CYCLES = 4.5;

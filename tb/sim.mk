@@ -5,6 +5,7 @@ SIM_SEED    ?= 1
 SIM_PERIOD  ?= 8.51
 SIM_TESTS   := workload backtoback backpressure labels511 merges statistics border framing apb \
                reset_core reset_apb reset_min
+SIM_DEPTH   ?= 4
 SIM_DEPTHS  := 4 8 16
 SIM_SEEDS   := 1 2 3
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -28,7 +29,7 @@ $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/depth$*/build.log 2>&1 || \
 	  { tail -40 $(SIM_BUILD)/depth$*/build.log; exit 1; }
 
-sim-build: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
+sim-build: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 
 # Run one test and judge it: a zero exit, no failure or simulator error anywhere, and BENCH PASS as the last
 # line before the simulator's closing report, whose lines begin with a dash
@@ -47,11 +48,11 @@ define sim_run
 	fi
 endef
 
-$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
-	$(call sim_run,$*,8)
+$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
+	$(call sim_run,$*,$(SIM_DEPTH))
 
-# Every test at the configured depth, then a summary
-sim: $(SIM_BUILD)/depth8/Vvarde_hlr_tb
+# Every test at the block's depth, then a summary
+sim: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-$$test; then \

@@ -117,12 +117,10 @@ proc ::varde::row_side {x y span gap} {
 }
 
 # Keep each tree net on one side of the middle macro row
-# The tree builder clusters sinks by distance and does not see the macros, so a net can
-# drive loads on the far side of the middle row. No vertical signal layer crosses a macro,
-# so that wire runs through a gap between the macros or round the row's east end: on route 4
-# one went 0.65 mm out of its way and gave 236 ps of clock-pin slew. Each such load moves to a
-# buffer of the same tree on its own side, with an arrival within 60 ps and a free output,
-# where the way round is over 200 um longer.
+# Move a load across the row to a buffer of the same tree on its own side (arrival within
+# 60 ps, a free output) where the way round is over 200 um longer. The tree builder does
+# not see the macros, and no vertical signal layer crosses one, so such a wire detours
+# through a gap or round the row's end and breaks the clock-pin slew limit.
 set middle [::varde::row_span [lindex [lsearch -inline -index 0 [::varde::macro_rows] middle] 2]]
 set gap [::varde::env VARDE_MACRO_GAP 20]
 

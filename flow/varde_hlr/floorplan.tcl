@@ -1,10 +1,10 @@
 # Macro placement
 
-# Three rows, west-aligned, each macro turned so that its pins face the logic that uses
-# it (::varde::rows). The north and south rows lie on the core edges, and the middle row
-# splits the height left between the two logic bands.
 source $::env(VARDE_LIB)/varde.tcl
 
+# Place three west-aligned rows with the pins facing their logic
+# The north and south rows lie on the core edges, and the middle row splits the height
+# left between the two logic bands.
 proc ::varde::place_macros {} {
   lassign [core_um] clx cly cux cuy
   set gap [env VARDE_MACRO_GAP 20]

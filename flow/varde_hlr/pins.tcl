@@ -1,9 +1,5 @@
 # Pin placement
 
-# Each interface lies on its die edge at the height of the band whose logic uses it:
-# pixels in and labels out at band A, replay in and rebuilt pixels out at band B, APB
-# north and clock, reset and test south, both east of their macro row. Buses keep their
-# bits together and in order; place_pins chooses the place within the span.
 source $::env(VARDE_LIB)/varde.tcl
 
 proc ::varde::ports_of {patterns} {
@@ -16,6 +12,10 @@ proc ::varde::ports_of {patterns} {
   return [lsort -dictionary $names]
 }
 
+# Put each interface on its edge at the height of the band that uses it
+# Pixels in and labels out sit at band A, replay in and rebuilt pixels out at band B, APB
+# on the north edge and clock, reset and test on the south edge. Buses keep their bits
+# together and in order, and place_pins chooses the place within the span.
 proc ::varde::pin_plan {} {
   set b [bands]
   set inset 5.0

@@ -48,12 +48,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Bring each SRAM clock lead into its window
-# The tree's leaves extract about 0.45 ns earlier than global routing estimates them,
-# and the SRAM chains about 25% slower, so route 5's leads went from 0.77 to 0.91 ns at
-# global route to 0.54 to 0.89 ns extracted. A lead over 0.8 ns gets a delay cell in
-# front of the clock pin, whose slew there stays under 0.12 ns. A lead under 0.6 ns gets
-# stronger chain buffers, and if that is not enough, takes its chain from an earlier
-# buffer of the same tree, no more than 300 um from the chain's first buffer.
+# Set the leads again on the extracted wires, because global routing estimates the
+# leaves about 0.45 ns late and the SRAM chains about 25% fast. A lead over 0.8 ns gets
+# a delay cell in front of the clock pin. One under 0.6 ns gets stronger chain buffers,
+# or else its chain from an earlier buffer of the tree within 300 um.
 set lead_low 0.6
 set lead_high 0.8
 set lead_aim 0.7
