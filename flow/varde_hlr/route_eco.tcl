@@ -187,7 +187,8 @@ repair_timing -hold -hold_margin 0.04 -repair_tns 100
 # Buffer the drivers of pins over their slew or load limit
 # The resizer judges its own moves on estimated wires even with extracted ones read, and
 # repair_design left route 5's four misses as they were: weak gates (a22oi_1, nor2_1)
-# driving SRAM inputs at up to 0.68 ns. Each such net gets a strong buffer at its driver,
+# driving SRAM inputs at up to 0.68 ns. Each such net gets a strong buffer at its driver's
+# pin, not at the driver's origin, which for an SRAM output is a far corner of the macro,
 # and a net over the fanout limit hands its farthest loads to a buffer among them. The
 # timer counts antenna diodes as fanout and sign-off does not, so they are left out.
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -204,9 +205,12 @@ foreach line [split $text "\n"] {
 }
 set index 0
 foreach net $nets {
-  set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter direction==output]] 0]
-  set inst [$block findInst [get_full_name $driver]]
-  lassign [$inst getLocation] x y
+  set pin [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [::varde::um $x] [::varde::um $y]] \
     -buffer_name varde_eco_drive_$index -net_name varde_eco_drive_net_$index
   incr index
