@@ -199,8 +199,8 @@ module               function
 ==================== ========================================================
 
 ``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter. It is 4, the depth that
-comes nearest 31,000 placed cells: synthesis gives 36,189 cells without ABC
-buffers at depth 4, 37,746 at 8 and 40,360 at 16, about 650 cells for every
+comes nearest 31,000 placed cells: the first synthesis of the RTL gave 36,189
+cells without ABC buffers at depth 4, 37,746 at 8 and 40,360 at 16, about 650 cells for every
 four entries (run record *First synthesis of the RTL*). No depth reaches 31,000, because the
 flops of the design, each with a reset pin, come to over 6,000. Every run of
 the testbench passes at depths 4, 8 and 16, and at depth 4 the lines that only
@@ -495,6 +495,9 @@ synthesized cell area without the buffers that ABC inserts, plus the growth of e
 flop into its scan twin, plus 5% for port, tie and repair buffers. With the ten macros,
 the core is the 2:1 rectangle that this area fills to 52%, rounded up to the site and
 row grid.
+
+The table counts the frozen netlist (35,239 cells without ABC buffers, against the
+36,189 of the first synthesis at the same depth).
 
 =========================================== ==========================
 synthesized cells                           46,021, 653,106 um2
