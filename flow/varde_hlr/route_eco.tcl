@@ -14,23 +14,27 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 # Sign-off scales the kit's nominal capacitance by 1.12 at the slow corner and 0.88 at
 # the fast one. Repair against these, not the estimates, leaves nothing for extraction
 # to take back.
-set script [open $work/extract.tcl w]
-puts $script [join [list \
-  "read_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb" \
-  "cd $work" \
-  "define_process_corner -ext_model_index 0 X" \
-  "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
-  "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" \
-  "write_spef $work/slow.spef" \
-  "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]" \
-  "write_spef $work/fast.spef"] "\n"]
-close $script
-utl::info FLW 9130 "varde eco: extracting the routed wires"
-exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $work/extract.tcl >& $work/extract.log
-foreach corner {slow fast} {
-  if {![file exists $work/$corner.spef]} { error "varde eco: no $corner.spef, see $work/extract.log" }
-  read_spef -corner $corner $work/$corner.spef
+proc ::varde::eco_extract {db work} {
+  set script [open $work/extract.tcl w]
+  puts $script [join [list \
+    "read_db $db" \
+    "cd $work" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
+    "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" \
+    "write_spef $work/slow.spef" \
+    "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]" \
+    "write_spef $work/fast.spef"] "\n"]
+  close $script
+  file delete $work/slow.spef $work/fast.spef
+  utl::info FLW 9130 "varde eco: extracting the routed wires of [file tail $db]"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $work/extract.tcl >& $work/extract.log
+  foreach corner {slow fast} {
+    if {![file exists $work/$corner.spef]} { error "varde eco: no $corner.spef, see $work/extract.log" }
+    read_spef -corner $corner $work/$corner.spef
+  }
 }
+::varde::eco_extract $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $work
 set_propagated_clock [all_clocks]
 ::varde::report_slack "routed, extracted"
 
@@ -191,30 +195,40 @@ repair_timing -hold -hold_margin 0.04 -repair_tns 100
 # pin, not at the driver's origin, which for an SRAM output is a far corner of the macro,
 # and a net over the fanout limit hands its farthest loads to a buffer among them. The
 # timer counts antenna diodes as fanout and sign-off does not, so they are left out.
-with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set nets {}
-set wide {}
-set section ""
-foreach line [split $text "\n"] {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-  if {![string match {*(VIOLATED)} $line] || ![regexp {^(\S+)} $line -> name]} continue
-  if {[llength [get_pins -quiet $name]] == 0} continue
-  set net [get_full_name [get_nets -of_objects [get_pins $name]]]
-  set list [expr {$section eq "fanout" ? "wide" : "nets"}]
-  if {$net ni [set $list]} { lappend $list $net }
+proc ::varde::eco_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set found {nets {} wide {}}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {![string match {*(VIOLATED)} $line] || ![regexp {^(\S+)} $line -> name]} continue
+    if {[llength [get_pins -quiet $name]] == 0} continue
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set list [expr {$section eq "fanout" ? "wide" : "nets"}]
+    if {$net ni [dict get $found $list]} { dict lappend found $list $net }
+  }
+  return $found
 }
-set index 0
-foreach net $nets {
-  set pin [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [::varde::um $x] [::varde::um $y]] \
-    -buffer_name varde_eco_drive_$index -net_name varde_eco_drive_net_$index
-  incr index
+set found [::varde::eco_violators]
+set nets [dict get $found nets]
+set wide [dict get $found wide]
+proc ::varde::eco_buffer_drivers {nets prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach net $nets {
+    set pin [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [::varde::um $x] [::varde::um $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr index
+  }
+  return $index
 }
+set index [::varde::eco_buffer_drivers $nets varde_eco_drive]
 foreach net $wide {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]
   set origin [$block findInst [get_full_name [get_cells -of_objects $driver]]]
@@ -350,4 +364,50 @@ detailed_route {*}$::all_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$::all_args
+}
+
+# Buffer what the new wires pushed over a slew or load limit
+# Routing the touched nets moves their neighbours too, and on route 13 that put an SRAM
+# output at 64.16 fF against 64. Extract again and buffer each new violator at its
+# driver's pin, in at most two more rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  orfs_write_db $work/eco_round_$round.odb
+  ::varde::eco_extract $work/eco_round_$round.odb $work
+  set nets [dict get [::varde::eco_violators] nets]
+  utl::info FLW 9136 "varde eco: round $round, [llength $nets] nets over a slew or load limit after routing"
+  if {[llength $nets] == 0} break
+  global_route -start_incremental
+  set count [::varde::eco_buffer_drivers $nets varde_eco_round${round}_drive]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[string match varde_eco_round${round}_drive_* [$inst getName]]} { lappend added $inst }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+  set rerouted 0
+  foreach inst $added {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr rerouted
+    }
+  }
+  utl::info FLW 9137 "varde eco: round $round, $count drivers buffered, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$::all_args
+  }
 }
