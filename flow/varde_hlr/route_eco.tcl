@@ -13,20 +13,41 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 # Extract the routed wires at the sign-off corners
 # Sign-off scales the kit's nominal capacitance by 1.12 at the slow corner and 0.88 at
 # the fast one. Repair against these, not the estimates, leaves nothing for extraction
-# to take back.
-proc ::varde::eco_extract {db work} {
-  set script [open $work/extract.tcl w]
-  puts $script [join [list \
+# to take back. Each adjust_rc factor applies to the extracted values, not to the last
+# adjustment.
+proc ::varde::eco_extract {db work {check 0}} {
+  set lines [list \
     "read_db $db" \
     "cd $work" \
     "define_process_corner -ext_model_index 0 X" \
     "extract_parasitics -ext_model_file $::env(RCX_RULES)" \
     "adjust_rc -cc_factor 1.12 -gndc_factor 1.12" \
     "write_spef $work/slow.spef" \
-    "adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]" \
-    "write_spef $work/fast.spef"] "\n"]
+    "adjust_rc -cc_factor 0.88 -gndc_factor 0.88" \
+    "write_spef $work/fast.spef"]
+
+  # Judge the limits at the slow corner with 2% more capacitance
+  # The timer's violator list leaves out a pin just over its limit (64.16 fF against 64),
+  # which sign-off fails, so the check runs on wires 2% heavier than sign-off's.
+  if {$check} {
+    lappend lines \
+      "adjust_rc -cc_factor [expr {1.12 * 1.02}] -gndc_factor [expr {1.12 * 1.02}]" \
+      "write_spef $work/check.spef" \
+      "cd $::env(VARDE_ROOT)" \
+      "set ::clock_tree_built 1" \
+      "foreach lib {$::env(SLOW_LIB_FILES)} { read_liberty \$lib }" \
+      "read_sdc $::env(VARDE_SDC)" \
+      "read_spef $work/check.spef" \
+      "set_propagated_clock \[all_clocks\]" \
+      "with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }" \
+      "set out \[open $work/violators.txt w\]" \
+      "puts \$out \$text" \
+      "close \$out"
+  }
+  set script [open $work/extract.tcl w]
+  puts $script [join $lines "\n"]
   close $script
-  file delete $work/slow.spef $work/fast.spef
+  file delete $work/slow.spef $work/fast.spef $work/check.spef $work/violators.txt
   utl::info FLW 9130 "varde eco: extracting the routed wires of [file tail $db]"
   exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $work/extract.tcl >& $work/extract.log
   foreach corner {slow fast} {
@@ -195,8 +216,10 @@ repair_timing -hold -hold_margin 0.04 -repair_tns 100
 # pin, not at the driver's origin, which for an SRAM output is a far corner of the macro,
 # and a net over the fanout limit hands its farthest loads to a buffer among them. The
 # timer counts antenna diodes as fanout and sign-off does not, so they are left out.
-proc ::varde::eco_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+proc ::varde::eco_violators {{text ""}} {
+  if {$text eq ""} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  }
   set found {nets {} wide {}}
   set section ""
   foreach line [split $text "\n"] {
@@ -372,8 +395,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # driver's pin, in at most two more rounds.
 for {set round 1} {$round <= 2} {incr round} {
   orfs_write_db $work/eco_round_$round.odb
-  ::varde::eco_extract $work/eco_round_$round.odb $work
-  set nets [dict get [::varde::eco_violators] nets]
+  ::varde::eco_extract $work/eco_round_$round.odb $work 1
+  if {![file exists $work/violators.txt]} { error "varde eco: no violators.txt, see $work/extract.log" }
+  set report [open $work/violators.txt]
+  set nets [dict get [::varde::eco_violators "[read $report]\n"] nets]
+  close $report
   utl::info FLW 9136 "varde eco: round $round, [llength $nets] nets over a slew or load limit after routing"
   if {[llength $nets] == 0} break
   global_route -start_incremental
