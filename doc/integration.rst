@@ -50,7 +50,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 10, built with the
+The figures below were read from the final database of route 14, built with the
 frozen outline of *Varde-HLR specification*, section Floorplan. The abstract always
 carries the outline of the database it was written from.
 
@@ -108,21 +108,21 @@ The 17 unread inputs are ``apb_prot[2:0]``, ``apb_wdata[15:11]``,
 output is driven by one of the block's own buffers, whose drain diffusion
 protects your net as a diode would.
 
-Inside the block, each SRAM input that logic drives has an ``sg13g2_antennanp`` in
-front of its pin as well. The SRAM's abstract gives the router a quarter of the
-cumulative ratio already on its own wire, and the router counts a driver's
-diffusion even where only a higher metal joins it. The kit's antenna deck passes
-such nets for the same reason. ``make check-antenna-strict`` runs the kit's deck
-with each ratio counted only over the metals that are joined to a diffusion by
-then, and fails the GDS at any marker. You can run the same reading on your
-chip's GDS too.
-
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 10 it moved one, to
-the hold buffer in front of ``s_rpl_tdata[44]``, and every diode stands within
-43.2 um of its gate. ``make check-input-diodes`` fails the routed block when a
-gate on an input's net has no diode within 50 um.
+gate on an input's net that has none within 50 um. On route 14 it moved one, and
+every diode stands within 43.2 um of its gate. ``make check-input-diodes`` fails
+the routed block when a gate on an input's net has no diode within 50 um.
+
+Inside the block, each of the 522 SRAM inputs that logic drives has an
+``sg13g2_antennanp`` in front of its pin. The macro's own wire behind an input
+already reaches about a quarter of the cumulative ratio (55 of 200), and a net
+that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 are
+etched. Neither the router's check nor the kit's deck counts this, because both
+take the driver's diffusion as present once any metal joins it. ``make
+check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
+only where the metals up to that layer join it, and found no marker on route 14.
+The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
 ------------------
@@ -132,13 +132,13 @@ array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The slow
 corner is 1.08 V at 125 C and the fast corner is 1.32 V at -40 C (-55 C in the
 SRAM macros' Liberty).
 
-At the slow corner the block draws 49.96 mW on the testbench's sustained
+At the slow corner the block draws 50.01 mW on the testbench's sustained
 1080p60 workload, which is 46.3 mA into ``VDD`` and out of ``VSS``. Fed at its
-19 TopMetal2 shapes of each net, its own grid drops 1.39 mV on ``VDD`` and
+19 TopMetal2 shapes of each net, its own grid drops 1.44 mV on ``VDD`` and
 1.27 mV on ``VSS``. The drop budget is 2.5% of 1.08 V (27 mV) per rail from the
-chip's supply to any cell, so your grid may drop at most 25.6 mV on ``VDD`` and
+chip's supply to any cell, so your grid may drop at most 25.5 mV on ``VDD`` and
 25.7 mV on ``VSS`` up to the block's pins at this current. The figures are
-sign-off's ``power`` and ``ir`` checks on route 10. The power rests on activity
+sign-off's ``power`` and ``ir`` checks on route 14. The power rests on activity
 from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
@@ -169,13 +169,13 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 10, against the kit's global limits:
+from the GDS of route 14, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
 =========== ======= ===============
 Activ       27.9%   35 to 55%
-GatPoly     18.2%   at least 15%
+GatPoly     18.1%   at least 15%
 Metal1      24.8%   35 to 60%
 Metal2      14.6%   35 to 60%
 Metal3      18.7%   35 to 60%
@@ -204,10 +204,10 @@ both clocks run at 25 MHz (40 ns).
 The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin, which the block clocks 0.6 to 0.8 ns
-ahead of the mean register arrival at the slow corner (0.607 to 0.757 ns on
-route 10, ``make check-clocks``). The registers' arrivals that ``make
-check-clocks`` reports (2.23 to 2.84 ns after the ``clk`` pin at the slow corner,
-1.02 to 1.34 ns at the fast one) include sign-off's 5% derate and are not the
+ahead of the mean register arrival at the slow corner (0.625 to 0.754 ns on
+route 14, ``make check-clocks``). The registers' arrivals that ``make
+check-clocks`` reports (2.23 to 2.86 ns after the ``clk`` pin at the slow corner,
+1.02 to 1.35 ns at the fast one) include sign-off's 5% derate and are not the
 models' figures. The models' arcs count the block's own clock tree, so balance
 your tree to the models' insertion delays below. The remaining gap between the
 two maxima was not traced.
@@ -215,9 +215,9 @@ two maxima was not traced.
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
 ====== ================= ================= =================
-slow   1.486, 2.565 ns   0.989, 1.358 ns
-typ    0.973, 1.721 ns   0.663, 0.901 ns
-fast   0.687, 1.236 ns   0.469, 0.645 ns
+slow   1.498, 2.575 ns   1.013, 1.367 ns
+typ    0.971, 1.728 ns   0.685, 0.912 ns
+fast   0.684, 1.240 ns   0.487, 0.655 ns
 ====== ================= ================= =================
 
 ====== ============= =========== ===========================================
@@ -259,12 +259,12 @@ apply your own to the block's arcs as to any cell.
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          4.186 ns       1.870 ns
-typ   1.20 V, 25 C           2.627 ns       1.217 ns
-fast  1.32 V, -40 C          1.757 ns       0.851 ns
+slow  1.08 V, 125 C          4.295 ns       1.878 ns
+typ   1.20 V, 25 C           2.691 ns       1.226 ns
+fast  1.32 V, -40 C          1.793 ns       0.860 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 10's database at
+The clock to output figures are from the ``make views`` run on route 14's database at
 a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
 ``scan_out[7]`` on ``pclk`` at every corner.
 
@@ -272,14 +272,14 @@ a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 10 the largest differences, model less flat, were:
+route 14 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output
 ====== ========== ============== ============== =================
-slow   0.1 ps     0.9 ps         5.8 ps         ``m_lbl_tuser``
+slow   0.1 ps     0.8 ps         5.7 ps         ``m_lbl_tuser``
 typ    0.1 ps     0.8 ps         6.0 ps         ``m_lbl_tuser``
-fast   0.1 ps     0.8 ps         5.5 ps         ``m_lbl_tuser``
+fast   0.1 ps     0.8 ps         5.6 ps         ``m_lbl_tuser``
 ====== ========== ============== ============== =================
 
 At 50 fF the model's clock to output is up to 6 ps early, so at the outputs it is

@@ -126,7 +126,33 @@ rebuilt by the make targets.
      - GDS, views, sign-off with ``--only``
      - Route 8's build rebuilt from global routing with the diode moved:
        ``check-input-diodes`` passed, models renewed; every sign-off check passed with ``--only``, DRC with the extra rules included.
-     - `route9.rst <route9.rst>`_,
+     - `route9.rst <route9.rst>`_
+   * - route 11
+     - RTL at 7522941, input diodes
+     - GDS, full sign-off, release bars, own checks
+     - ``make signoff`` of ab41d7f beside the locked limits: SIGNOFF PASS, 31
+       checks, all 9 own steps passed; the release bars passed on the same build.
+       A strict antenna reading of route 10's GDS then marked two SRAM inputs.
+     - `route11.rst <route11.rst>`_
+   * - route 12
+     - RTL at 7522941, SRAM pin diodes, TopMetal2 lanes
+     - GDS, views, sign-off but DRC, own checks
+     - Clean build of fb7e7fa: 522 SRAM pin diodes, no strict antenna marker, own
+       checks passed; one SRAM output at 133.7 fF from a buffer placed at the
+       macro's origin.
+     - `route11.rst <route11.rst>`_
+   * - route 13
+     - RTL at 7522941, buffer at the driver's pin
+     - GDS, views, sign-off but DRC, own checks
+     - Clean build of 7439ef2: the same but one SRAM output at 64.16 fF against 64
+       after the repair's rerouting.
+     - `route11.rst <route11.rst>`_
+   * - route 14
+     - RTL at 7522941, repair rounds after routing
+     - GDS, views, sign-off but DRC, own checks
+     - Route 13's build from detailed routing with 9363b43: 28 checks passed, no
+       strict antenna marker, own checks passed; setup +0.185 ns, hold +0.041 ns.
+     - `route11.rst <route11.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
 
 Clock tree to GDS
@@ -226,6 +252,38 @@ routing; area is the final cell area without fill, utilization over the core.
      - +0.075 (sign-off)
      - 0
      - +0.163, +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 11
+     - GDS, full sign-off
+     - +0.075 (sign-off)
+     - 0
+     - +0.163, +0.026 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 12
+     - GDS, sign-off but DRC
+     - +0.185 (sign-off)
+     - 0
+     - +0.162, +0.038 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 13
+     - GDS, sign-off but DRC
+     - +0.185 (sign-off)
+     - 0
+     - not kept, +0.037 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 14
+     - GDS, sign-off but DRC
+     - +0.185 (sign-off)
+     - 0
+     - +0.162, +0.041 (sign-off)
      - 0
      - 0
      - 1.81 mm2 with macros, 55.2%

@@ -8,16 +8,16 @@ varde_hlr,bench_p1_start_wait_max,0
 varde_hlr,bench_p2_latency_max,7
 varde_hlr,bench_p2_start_wait_max,0
 varde_hlr,bench_resolve_cycles,10226
-varde_hlr,cell_area_um2,796576
+varde_hlr,cell_area_um2,798497
 varde_hlr,core_area_um2,3.27531e+06
 varde_hlr,die_area_um2,3.56045e+06
 varde_hlr,excepted_endpoints,1340
 varde_hlr,exceptions,10
-varde_hlr,hold_slack_ns,0.026329
+varde_hlr,hold_slack_ns,0.041076
 varde_hlr,max_delays_ns,8.51
 varde_hlr,period_ns,8.51
-varde_hlr,power_mw,49.9605
-varde_hlr,setup_slack_ns,0.0754
+varde_hlr,power_mw,50.0071
+varde_hlr,setup_slack_ns,0.185337
 varde_hlr,synth_cells,46021
 varde_hlr,timed_endpoints,27242
-varde_hlr,wire_length_um,2.92752e+06
+varde_hlr,wire_length_um,2.92993e+06

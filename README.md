@@ -18,33 +18,47 @@ with their table in `runs/README.rst`.
 
 ## Status
 
-The block is **not signed off** yet. Route 9, `make signoff NUM_CORES=8` from a clean
-checkout of commit 3259c79 beside the locked limits, ended in SIGNOFF PASS with every check passing, the lock, rebuilt and record checks compared, and
-`make signoff-release` on the same build passed under the release bars. One of the project's own
-checks failed in that run: the first gate of `s_rpl_tdata[44]`, a hold buffer that
-repair after global routing had put ahead of it, stood 52.2 um from its antenna diode
-against the 50 um of `make check-input-diodes`. The repair after detailed routing now
-moves the diode (commit db0c734). Route 10 rebuilt the block from global routing with
-that fix: the check passed, the views were renewed, and `signoff run --only` passed every check on it, DRC with the kit's extra rules included (rebuilt passed in a run of its own). A whole run of
-the current commit has not been made, so the miss stands in `signoff/pending` with its
-figure (`runs/route9.rst`).
+The block is **not signed off** at the current commit, and release 1.0 is not made.
 
-The RTL is frozen at commit 7522941; any later change to `rtl/` is listed in
-`runs/rtl_changes.rst` with the report or test that asked for it (none so far). The
-outline was fixed from that netlist (*Varde-HLR specification*, section Floorplan),
-and the specification's limits file holds it as a die-area goal.
+Route 11 was a whole `make signoff NUM_CORES=8` from a clean checkout of commit
+ab41d7f, with the specification's locked limits in place. It ended in SIGNOFF PASS
+(31 checks, DRC with the kit's extra rules included), every own check passed, and
+`make signoff-release` on the same build passed as well. That closes the design of
+ab41d7f under every check that `make signoff` then ran.
+
+Two faults of that design were found afterwards, outside sign-off:
+
+- A strict reading of the kit's antenna deck, which counts a driver's diffusion only
+  where the metals up to each layer join it, marked two SRAM inputs at cumulative
+  ratios of 246.1 and 200.4 against 200. Each SRAM input that logic drives now has
+  an antenna diode in front of its pin, and `make check-antenna-strict` is part of
+  `make signoff`.
+- The abstract obstructed TopMetal2 over the whole die, so a chip strap could not
+  reach the supply pins. It now leaves a lane along each supply pin out to the
+  outline.
+
+Route 14, a build of the current design, passed every sign-off check but DRC (which
+it did not run), the strict antenna reading and every own check. The repair after
+detailed routing was corrected on the way (two load misses, in routes 12 and 13). Its
+abstract, models and figures are committed. A whole run of the current commit has not
+been made, so DRC and the verdict on the current design are open.
+
+The RTL is frozen at commit 7522941. Any later change to `rtl/` is listed in the run
+record *RTL changes after the freeze* (none so far). The outline was fixed from that
+netlist (*Varde-HLR specification*, section Floorplan), and the limits file holds it
+as a die-area goal.
 
 Other open items, none of which fails a sign-off check:
 
-- The block has 45,423 placed cells without fill, against the plan's estimate of
-  about 31,000 (`runs/synth_first.rst`); the size check (1.5 times the planned
-  cells) passes on the synthesized netlist.
-- Five mutants survive the bench (`tb/mutants.rst`).
+- The block has 45,877 placed cells without fill, against the plan's estimate of
+  about 31,000 (run record *First synthesis of the RTL*). The size check passes,
+  since the limits plan 62,000 cells and allow 1.5 times that.
+- Five mutants survive the bench (*Surviving mutants*, in `tb/`).
 - The block's GDS carries no fill, and the kit's density rules were not run on it
   (*Varde-HLR integration*, section Fill and density).
 
-Figures are from route 10, the current design (`runs/route9.rst`), and the verdict rows
-from route 9 and route 10 as named.
+The figures below are from route 14 and the verdict rows from the run named. All
+runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -53,38 +67,39 @@ from route 9 and route 10 as named.
 | lines late at 1080p60 | 0 | 0 | bench `workload`, `late_lines` |
 | resolver, 511 labels | 20,000 cycles | 10,226 | bench `labels511` |
 | RTL line and branch coverage | 90% | 99.7%, 99.1% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 96.7%, 80% | sign-off `mutants`, `tb/mutants.rst` |
-| setup, slow corner, func and shift | 0 | +0.075 ns, +2.272 ns | sign-off `slack` |
-| hold, fast corner, func and shift | 0 | +0.026 ns, +0.026 ns | sign-off `slack` |
+| mutants caught, all and control | 85%, 70% | 96.7%, 80% | sign-off `mutants` |
+| setup, slow corner, func and shift | 0 | +0.185 ns, +2.300 ns | sign-off `slack` |
+| hold, fast corner, func and shift | 0 | +0.041 ns, +0.041 ns | sign-off `slack` |
 | slew, load, fanout | Liberty's | no miss | sign-off `electrical` |
-| clock-pin slew, typical corner | 150 ps | 84 ps | sign-off `clocks` |
-| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.607 to 0.757 ns | `make check-clocks` |
-| clk skew and insertion, slow | no target | 0.608 ns, 2.234 to 2.842 ns | `make check-clocks`, `runs/route9.rst` |
+| clock-pin slew, typical corner | 150 ps | 83 ps | sign-off `clocks` |
+| SRAM clock lead, slow corner | 0.6 to 0.8 ns | 0.625 to 0.754 ns | `make check-clocks` |
+| clk skew and insertion, slow | no target | 0.625 ns, 2.229 to 2.855 ns | `make check-clocks` |
 | outline | 2:1, die area in the limits | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | sign-off `goals`, `make check-floorplan` |
 | utilization at placement | 52% | 52.8% | `make check-floorplan` |
-| placed cells | about 31,000 | 45,423 without fill | sign-off `placement`, `runs/synth_first.rst` |
-| static IR drop | 27 mV per rail | 1.39 mV (VDD), 1.27 mV (VSS) | sign-off `ir` |
-| power, slow corner | about 70 mW | 49.96 mW | sign-off `power` |
+| placed cells | about 31,000 | 45,877 without fill | sign-off `placement` |
+| static IR drop | 27 mV per rail | 1.44 mV (VDD), 1.27 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 50.01 mW | sign-off `power` |
 | scan chains flushed | 8 | 8 | `make check-scan` |
 | four-state reset, no unknown control output | pass | pass | `make reset-x` |
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2-final` |
 | withdrawn macro shape | none | none | `make check-withdrawn-final` |
-| antenna diode at every input gate | within 50 um | 203 gates, at most 43.2 um (route 9: one at 52.2 um) | `make check-input-diodes` |
+| antenna diode at every input gate | within 50 um | 203 gates, at most 43.2 um | `make check-input-diodes` |
+| antennas, strict reading of the kit's deck | no marker | none (route 10: 18 on two SRAM inputs) | `make check-antenna-strict` |
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 6.0 ps at outputs | `make views` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | no marker, 862 rules with the extra rules (routes 9 and 10); density not checked | sign-off `drc` |
-| committed views | equal to the build | equal (route 9 against route 8's views; route 10's committed since) | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | route 9: SIGNOFF PASS, release bars passed, one own check failed | `runs/route9.rst` |
+| DRC | no marker | not run on route 14; route 11: no marker, 862 rules with the extra rules, density not checked | sign-off `drc` |
+| committed views | equal to the build | route 14's views committed; route 11 matched route 10's | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | route 11 (commit ab41d7f): SIGNOFF PASS, release bars passed, own checks passed; current design: no whole run | *Routes 11 to 14* |
 
 ## Release
 
-Release 1.0 is not made. Its candidate is the current commit, whose committed views
-are route 10's. It needs one whole `make signoff NUM_CORES=8` from a clean checkout
-that ends in SIGNOFF PASS with every own check passing. The input diode row then
-comes out of `signoff/pending`, and `make signoff-release` must pass on the same build
-with nothing open. Route 9 showed both
-sign-off runs on the commit before the fix: SIGNOFF PASS from `make signoff` and from `make signoff-release`.
+Release 1.0 is not made. Commit ab41d7f met its sign-off bars in route 11, but its
+abstract could not be connected to supplies and two SRAM inputs fail the strict
+antenna reading, so it is not released. The candidate is the current design. It
+needs one whole `make signoff NUM_CORES=8` from a clean checkout, ending in SIGNOFF
+PASS with every own check passing, and then `make signoff-release` on the same build
+with nothing open in `tb/pending` or `signoff/pending`.
 
 ## Tools
 
@@ -98,10 +113,10 @@ the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests and `signoff run --early` |
-| `make -f tb/sim.mk sim` | all twelve testbench runs in Verilator |
+| `make -f tb/sim.mk sim` | all twelve testbench runs in Verilator, at the block's merge-queue depth of 4 |
 | `make -f tb/sim.mk sim-matrix` | every run at merge-queue depths 4, 8 and 16 and three seeds |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/varde_hlr` |
-| `make gds` | clock trees, input diodes, routing, the repair on extracted wires, fill and the GDS |
+| `make gds` | clock trees, antenna diodes, routing, the repair on extracted wires, filler cells and the GDS |
 | `make views` | the hand-off views and their comparison with flat timing (*Varde-HLR integration*) |
 | `make signoff NUM_CORES=8` | from the RTL to the GDS, the views, the full sign-off run and the own checks below; about 3.5 hours, most of it DRC |
 | `make signoff-release` | the sign-off run under the release bars, on the same build |
@@ -110,17 +125,20 @@ the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 | `signoff run signoff/varde_hlr.toml` | the full sign-off of the routed block |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files. The flow repeats exactly at a fixed thread count; the committed
-views and figures come from `NUM_CORES=8`.
+committed files. The Makefile pins 4 threads, and the flow repeats exactly at a
+fixed thread count. The committed views and figures come from `NUM_CORES=8`, and a
+clean build at 4 threads reproduced route 10's committed abstract and models byte
+for byte.
 
 To build the views from a clean checkout, run `make views NUM_CORES=8`. It runs the
-flow first (about 35 minutes on 8 cores) and writes the files into
+flow first (about 35 minutes on 8 cores, 52 minutes on 4) and writes the files into
 `build/varde_hlr/views`.
 
 ## Own checks
 
-`signoff` judges what it covers. The project's own scripts measure the rest, and
-each one has been seen to fail on a planted fault (`make tests`, `make check`).
+`signoff` judges what it covers. The project's own scripts measure the rest. Each
+one has been seen to fail on a planted fault (`make tests`, `make check`), except
+the strict antenna reading, which failed on route 10's GDS before the SRAM diodes.
 
 | check | command | what it measures |
 |---|---|---|
@@ -131,6 +149,7 @@ each one has been seen to fail on a planted fault (`make tests`, `make check`).
 | floorplan | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows and orientation, scan chains and routing layers |
 | withdrawn shape | `make check-withdrawn-final` | no withdrawn SRAM shape in the netlist, the DEF or the macro views |
 | input diodes | `make check-input-diodes` | an antenna diode within 50 um of every gate that an input pin drives |
+| strict antennas | `make check-antenna-strict` | the kit's antenna deck with a driver's diffusion counted at each layer only where the metals up to it join it |
 | views | `make views` | every view written, the GDS complete, and the models within 20 ps of flat timing at every port |
 | flow check | `make ci` | the flow through global placement: unconstrained endpoints, constraints that match nothing, illegal macros and open supplies |
 
