@@ -59,7 +59,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict clean-flow views FORCE
+        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 
 all: place
@@ -299,7 +299,8 @@ depth-counts: $(KIT_MK)
 	done
 
 # Tests of the checks on planted faults
-tests: test-reset-x test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models
+tests: test-reset-x test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models \
+  test-antenna-strict
 test-withdrawn:
 	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
 	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
@@ -408,6 +409,15 @@ check-antenna-strict: $(RESULTS)/6_final.gds
 	  || { tail -5 $(ANTENNA_STRICT)/klayout.log; echo "FAIL antenna_strict: klayout stopped"; exit 1; }
 	$(PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT)/antenna.lyrdb
 
+# The strict antenna check's reading of its report: a marker and a report without its rules must fail
+test-antenna-strict:
+	@if $(PYTHON) scripts/check_antenna_strict.py tests/cases/antenna_strict/bad.lyrdb; then \
+	  echo "test-antenna-strict: FAIL, a marker passed"; exit 1; fi
+	@if $(PYTHON) scripts/check_antenna_strict.py tests/cases/antenna_strict/norules.lyrdb; then \
+	  echo "test-antenna-strict: FAIL, a report without its rules passed"; exit 1; fi
+	@$(PYTHON) scripts/check_antenna_strict.py tests/cases/antenna_strict/clean.lyrdb
+	@echo "test-antenna-strict: PASS (the marker and the missing rules failed, the clean report passed)"
+
 check-tm2-final: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
@@ -422,7 +432,8 @@ signoff: $(RESULTS)/6_final.gds
 	[ $$failed -eq 0 ]
 
 # Run every CI step, then count them; any failure fails the target
-CHECK_STEPS := signoff-function reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early
+CHECK_STEPS := signoff-function reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early \
+  test-antenna-strict
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \

@@ -112,7 +112,7 @@ the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests and `signoff run --early` |
+| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests (the strict antenna check's among them) and `signoff run --early` |
 | `make -f tb/sim.mk sim` | all twelve testbench runs in Verilator, at the block's merge-queue depth of 4 |
 | `make -f tb/sim.mk sim-matrix` | every run at merge-queue depths 4, 8 and 16 and three seeds |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/varde_hlr` |
@@ -136,9 +136,9 @@ flow first (about 35 minutes on 8 cores, 52 minutes on 4) and writes the files i
 
 ## Own checks
 
-`signoff` judges what it covers. The project's own scripts measure the rest. Each
-one has been seen to fail on a planted fault (`make tests`, `make check`), except
-the strict antenna reading, which failed on route 10's GDS before the SRAM diodes.
+`signoff` judges what it covers. The project's own scripts measure the rest, and
+each one has been seen to fail on a planted fault (`make tests`, `make check`). The
+strict antenna reading also failed on route 10's GDS, before the SRAM diodes.
 
 | check | command | what it measures |
 |---|---|---|
