@@ -149,9 +149,10 @@ rebuilt by the make targets.
      - `route11.rst <route11.rst>`_
    * - route 14
      - RTL at 7522941, repair rounds after routing
-     - GDS, views, sign-off but DRC, own checks
-     - Route 13's build from detailed routing with 9363b43: 28 checks passed, no
-       strict antenna marker, own checks passed; setup +0.185 ns, hold +0.041 ns.
+     - GDS, views, release bars, own checks
+     - Route 13's build from detailed routing with 9363b43: no strict antenna
+       marker, own checks passed, the release bars passed (DRC without the extra
+       rules); setup +0.185 ns, hold +0.041 ns.
      - `route11.rst <route11.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
 
@@ -280,7 +281,7 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 1.81 mm2 with macros, 55.2%
    * - route 14
-     - GDS, sign-off but DRC
+     - GDS, release bars
      - +0.185 (sign-off)
      - 0
      - +0.162, +0.041 (sign-off)

@@ -160,7 +160,15 @@ Sign-off over every check but ``drc``, ``rebuilt`` and ``record`` ended::
 
 The strict antenna reading found no marker, and every own check passed. Its abstract,
 models and figures are committed in ``views/`` and ``runs/signoff.csv``, so that the
-next whole run is held to them.
+next whole run is held to them. With those committed (commit 02e582a), ``make
+signoff-release`` on route 14's build printed::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 748 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS varde_hlr: 31 passed; not applicable: frozen, levels, faults
+
+Its DRC ran the 590 rules of the release bars, without the kit's extra rules.
 
 Figures
 -------
@@ -192,5 +200,6 @@ repair.
 Not run
 -------
 
-Routes 12 to 14 ran no DRC. No whole ``make signoff`` of the current design has
-been made, so it is not signed off, and release 1.0 waits for that run.
+Routes 12 and 13 ran no DRC, and route 14 ran it without the kit's extra rules. No
+whole ``make signoff`` of the current design has been made, so it is not signed off,
+and release 1.0 waits for that run.

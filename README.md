@@ -37,11 +37,12 @@ Two faults of that design were found afterwards, outside sign-off:
   reach the supply pins. It now leaves a lane along each supply pin out to the
   outline.
 
-Route 14, a build of the current design, passed every sign-off check but DRC (which
-it did not run), the strict antenna reading and every own check. The repair after
-detailed routing was corrected on the way (two load misses, in routes 12 and 13). Its
-abstract, models and figures are committed. A whole run of the current commit has not
-been made, so DRC and the verdict on the current design are open.
+Route 14, a build of the current design, passed the strict antenna reading, every
+own check and `make signoff-release` (SIGNOFF PASS, 31 checks, with the views and
+figures committed from it). The repair after detailed routing was corrected on the
+way, after load misses in routes 12 and 13. The release bars leave out the kit's
+extra DRC rules, and no whole run of the current commit has been made, so the
+current design is not signed off.
 
 The RTL is frozen at commit 7522941. Any later change to `rtl/` is listed in the run
 record *RTL changes after the freeze* (none so far). The outline was fixed from that
@@ -88,9 +89,9 @@ runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 6.0 ps at outputs | `make views` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | not run on route 14; route 11: no marker, 862 rules with the extra rules, density not checked | sign-off `drc` |
-| committed views | equal to the build | route 14's views committed; route 11 matched route 10's | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | route 11 (commit ab41d7f): SIGNOFF PASS, release bars passed, own checks passed; current design: no whole run | *Routes 11 to 14* |
+| DRC | no marker | route 14: no marker, 590 rules without the extra rules; route 11: no marker, 862 rules; density not checked | sign-off `drc` |
+| committed views | equal to the build | equal (route 14's, and route 11 against route 10's) | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | route 11 (commit ab41d7f, whole run): SIGNOFF PASS, release bars passed, own checks passed; route 14: release bars passed, no whole run | *Routes 11 to 14* |
 
 ## Release
 
