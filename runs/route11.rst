@@ -170,6 +170,21 @@ signoff-release`` on route 14's build printed::
 
 Its DRC ran the 590 rules of the release bars, without the kit's extra rules.
 
+``make views`` on route 14 printed, among its lines::
+
+    views: 38 TopMetal2 lanes open along the supply stripes, 39 obstructions between them
+    views: antenna areas on 203 input and 143 output pins of the abstract
+    views: clock to output from clk at 10 fF, slow 4.295 ns, typ 2.691 ns, fast 1.793 ns (fast/slow 0.42)
+    views: clock to output from pclk at 10 fF, slow 1.878 ns, typ 1.226 ns, fast 0.860 ns (fast/slow 0.46)
+    views: MODEL COMPARE: PASS
+    views: PASS
+
+The models' clock tree paths, read from the three Liberty files, and the largest
+model-minus-flat differences (956 slacks a corner, bound 20 ps) are those given in
+*Varde-HLR integration*, sections Clocks and modes and Timing views. ``make density``
+on the same GDS gave Activ 27.9%, GatPoly 18.1%, Metal1 24.8%, Metal2 14.6%, Metal3
+18.7%, Metal4 15.0%, Metal5 12.7%, TopMetal1 8.2% and TopMetal2 8.9%.
+
 Figures
 -------
 
