@@ -8,8 +8,8 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Repair setup at global route without a margin
-# Route 5 read 0.13 ns better once extracted than at the end of global route, and the
-# repair after detailed routing works on the extracted wires.
+# Global routing reads setup about 0.13 ns worse than extraction, and the repair after
+# detailed routing works on the extracted wires.
 set ::env(SETUP_SLACK_MARGIN) 0.0
 
 # Antenna diodes beside the gates that the input pins drive, before the router runs

@@ -4,9 +4,9 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Scale them to the extraction corners of sign-off
-# Sign-off extracts the slow corner with 12% more capacitance than the kit's nominal rules
-# and the fast corner with 12% less. Estimates at the nominal values let route 4 close
-# at +0.171 ns and miss by 0.192 ns once extracted, so every stage estimates per corner.
+# Estimate every stage with 12% more capacitance at the slow corner and 12% less at the
+# fast one, as sign-off extracts. At nominal values a block that closed in the flow
+# missed setup by 0.19 ns once extracted.
 set corner_scale {slow 1.12 fast 0.88}
 set source [open $::env(PLATFORM_DIR)/setRC.tcl]
 set lines [split [read $source] "\n"]

@@ -210,12 +210,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
 # Buffer the drivers of pins over their slew or load limit
-# The resizer judges its own moves on estimated wires even with extracted ones read, and
-# repair_design left route 5's four misses as they were: weak gates (a22oi_1, nor2_1)
-# driving SRAM inputs at up to 0.68 ns. Each such net gets a strong buffer at its driver's
-# pin, not at the driver's origin, which for an SRAM output is a far corner of the macro,
-# and a net over the fanout limit hands its farthest loads to a buffer among them. The
-# timer counts antenna diodes as fanout and sign-off does not, so they are left out.
+# Put a strong buffer at each such driver's pin, and hand the farthest loads of a net
+# over the fanout limit to a buffer among them. repair_design judges its moves on
+# estimated wires even with extracted ones read, and leaves such misses. The pin, not
+# the driver's origin, places the buffer, since an SRAM's origin is a far corner. Antenna
+# diodes are left out of the fanout, which sign-off does not count.
 proc ::varde::eco_violators {{text ""}} {
   if {$text eq ""} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -390,9 +389,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 
 # Buffer what the new wires pushed over a slew or load limit
-# Routing the touched nets moves their neighbours too, and on route 13 that put an SRAM
-# output at 64.16 fF against 64. Extract again and buffer each new violator at its
-# driver's pin, in at most two more rounds.
+# Extract again and buffer each new violator at its driver's pin, in at most two more
+# rounds, because routing the touched nets moves their neighbours too.
 for {set round 1} {$round <= 2} {incr round} {
   orfs_write_db $work/eco_round_$round.odb
   ::varde::eco_extract $work/eco_round_$round.odb $work 1
