@@ -58,9 +58,9 @@ Other open items, none of which fails a sign-off check:
 - The block's GDS carries no fill, and the kit's density rules were not run on it
   (*Varde-HLR integration*, section Fill and density).
 
-The figures below are from route 14, the design of commit 9363b43 (later commits change the
-flow since), and the verdict rows from the run named. All
-runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
+The figures below are from route 14, the design of commit 9363b43 (later commits
+change the flow only in comments and tests), and the verdict rows from the run
+named. All runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
 
 | target | limit | measured | source |
 |---|---|---|---|
