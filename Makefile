@@ -7,7 +7,7 @@ SHELL       := bash
 
 FLOW_HOME ?= /opt/orfs/flow
 
-# Pin the thread count so that runs repeat, and two flows fit side by side
+# Pin the thread count so that runs repeat and two flows fit side by side.
 NUM_CORES := 4
 PYTHON    ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python
@@ -23,11 +23,12 @@ STAMPS  := $(BUILD)/stamps
 KIT_MK  := $(BUILD)/kit/macros.mk
 WITHDRAWN := flow/varde_hlr/withdrawn.txt
 
-# MERGE_QUEUE_DEPTH (4 to 16) overrides the RTL's default depth
+# Override the merge queue depth
 ifneq ($(MERGE_QUEUE_DEPTH),)
 DEPTH_ARGS := VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)
 endif
 
+# Call the OpenROAD flow scripts
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) \
@@ -39,11 +40,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) $(DEPTH_ARGS)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
-# Environment of the flow's own OpenROAD scripts
+# Set the project scripts' environment
 FLOW_ENV = VARDE_ROOT=$(CURDIR) VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) VARDE_BUILD=$(CURDIR)/$(BUILD) \
   VARDE_RESULTS=$(CURDIR)/$(RESULTS) VARDE_REPORTS=$(CURDIR)/$(REPORTS)
 
-# Stage inputs, compared by content (scripts/stamp.sh)
+# List the stage inputs
 FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
 SYNTH_INPUTS  := $(SOURCES) flow/varde_hlr/config.mk constraints/varde_hlr_flow.sdc \
                  constraints/varde_hlr_common.sdc $(WITHDRAWN) scripts/setup_kit.py
@@ -94,7 +95,7 @@ help:
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the frozen outline fits depth 4)"
 
-# Stamps
+# Stamp the inputs by content
 $(STAMPS)/params.txt: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" | cmp -s - $@ || echo "MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)" > $@
@@ -116,13 +117,13 @@ $(STAMPS)/drt.in: FORCE
 $(STAMPS)/final.in: FORCE
 	@scripts/stamp.sh $@ $(FINAL_INPUTS)
 
-# Macro list
+# List the kit's macros
 setup: $(KIT_MK)
 $(KIT_MK): $(STAMPS)/synth.in
 	$(PYTHON) scripts/setup_kit.py --withdrawn $(WITHDRAWN) --out $(BUILD)/kit $(SOURCES)
 	@touch $@
 
-# Synthesis
+# Synthesize the RTL
 synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.in $(KIT_MK)
 	$(ORFS) clean_synth
@@ -131,12 +132,12 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.in $(KIT_MK)
 	$(PYTHON) scripts/synth_count.py $(REPORTS)/synth_stat.txt $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth_count.txt
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
-# Floorplan
+# Build the floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/fp.in
 	$(ORFS) do-floorplan
 
-# Placement
+# Place the design
 gp: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/gp.in
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -145,22 +146,22 @@ place: $(RESULTS)/3_place.odb $(REPORTS)/place_timing.txt
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/dp.in
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Clock trees
+# Build the clock trees
 cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.in
 	$(ORFS) do-4_1_cts do-4_cts
 
-# Global routing
+# Run global routing
 grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.in
 	$(ORFS) do-5_1_grt
 
-# Detailed routing and fill cells
+# Route and insert fill cells
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.in
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final timing and GDS
+# Report timing, write the GDS
 final gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.in
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -168,13 +169,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	@test -s $@
 
+# Report placed timing
 place-timing: $(REPORTS)/place_timing.txt
 $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc
 	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
 	@mv $(REPORTS)/place_timing.tmp $@
 	@sed -n '/^== summary/,/^== end summary/p' $@
 
-# Static IR drop of the placed design, slow corner
+# Report placed IR drop
 place-ir: $(REPORTS)/place_ir.txt
 $(REPORTS)/place_ir.txt: $(RESULTS)/3_place.odb scripts/place_ir.tcl
 	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_ir.tcl > $(LOGS)/place_ir.log 2>&1
@@ -182,7 +184,7 @@ $(REPORTS)/place_ir.txt: $(RESULTS)/3_place.odb scripts/place_ir.tcl
 	@test $$(grep -c 'Worstcase IR' $@.tmp) -eq 2
 	@mv $@.tmp $@
 
-# CI flow through global placement, then the checks
+# Check the globally placed design
 ci: $(RESULTS)/3_3_place_gp.odb
 	@for mode in func shift; do \
 	  $(FLOW_ENV) VARDE_MODE=$$mode VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/flow_check.tcl 2>&1 \
@@ -190,34 +192,35 @@ ci: $(RESULTS)/3_3_place_gp.odb
 	  grep -q '^FLOW CHECK: PASS' $(LOGS)/flow_check_$$mode.log; done
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb --build $(BUILD) --stage gp
 
+# Check the placed floorplan
 check-floorplan: $(RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/3_place.odb --build $(BUILD) --stage place
 
-# Early sign-off on the globally placed database
+# Run early sign-off
 signoff-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/varde_hlr.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early
 
-# Picture of the placed layout
+# Draw the placed layout
 layout-png: $(RESULTS)/3_place.odb
 	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/layout_png.tcl 2>&1 | grep -E 'layout_png|ERROR|Error'
 	@test -s $(REPORTS)/3_place.png
 
-# Picture of the routed layout
+# Draw the routed layout
 routed-png: $(RESULTS)/6_final.odb
 	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/routed_png.tcl 2>&1 | grep -E 'routed_png|ERROR|Error'
 	@test -s $(REPORTS)/6_final.png
 
-# Hand-off views of the routed block
+# Write the hand-off views
 VARDE_VIEWS_OUT ?= $(BUILD)/views
 VIEW_FILES := varde_hlr.gds varde_hlr.lef varde_hlr.v varde_hlr_slow.spef varde_hlr_fast.spef varde_hlr_typ.spef \
   varde_hlr_func_slow.lib varde_hlr_func_fast.lib varde_hlr_func_typ.lib varde_hlr_func.sdc varde_hlr_shift.sdc \
   varde_hlr_macros.txt
-# Output loads and the bound of the models' comparison with flat timing (integration notes, timing models)
+# Compare models with flat timing
 MODEL_LOADS    := 0.005 0.05
 MODEL_BOUND_PS := 20
-# Extraction first, then the SDC that the timing models read
+# Run extraction first, then the SDC, because the timing models read the SDC.
 VIEW_SESSIONS := extract:slow extract:fast extract:typ sdc:func sdc:shift model:slow model:fast model:typ layout:all
 views: $(RESULTS)/6_final.gds
 	@mkdir -p $(VARDE_VIEWS_OUT)/logs
@@ -268,11 +271,11 @@ views: $(RESULTS)/6_final.gds
 	echo "views: $(VARDE_VIEWS_OUT): $(VIEW_FILES)"; \
 	echo "views: PASS"
 
-# Layer densities of the block's GDS, which carries no fill
+# Report the GDS layer densities
 density: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/layer_density.py $(RESULTS)/6_final.gds varde_hlr | tee $(REPORTS)/layer_density.txt
 
-# The comparison's test: the typical model read as the slow one must fail
+# Test the model comparison
 test-models:
 	@test -s $(VARDE_VIEWS_OUT)/compare/flat_slow_0.005.txt || { echo "test-models: run make views first"; exit 1; }
 	VARDE_SIDE=model VARDE_CORNER=slow VARDE_LOAD=0.005 VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) \
@@ -286,7 +289,7 @@ test-models:
 	@grep -c '^FAIL' $(VARDE_VIEWS_OUT)/logs/compare_bad_model_result.log | sed 's/^/test-models: /; s/$$/ slacks beyond the bound/'
 	@echo "test-models: PASS (the typical model read as the slow one failed the comparison)"
 
-# Synthesized cell counts by merge queue depth, each in a build of its own
+# Count cells per queue depth
 depth-counts: $(KIT_MK)
 	@for depth in 4 8 16; do \
 	  echo "depth-counts: synthesizing at merge queue depth $$depth"; \
@@ -298,7 +301,7 @@ depth-counts: $(KIT_MK)
 	    | grep -E '^(cells|buffers|flops|cell_area)' | sed "s/^/depth $$depth: /"; \
 	done
 
-# Tests of the checks on planted faults
+# Test checks on planted faults
 tests: test-reset-x test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models \
   test-antenna-strict
 test-withdrawn:
@@ -333,7 +336,7 @@ test-check-floorplan: $(RESULTS)/3_place.odb
 	  grep -q "^FAIL $$item" $(BUILD)/tests/check_floorplan_bad.log || { echo "test-check-floorplan: FAIL, $$item did not fire"; exit 1; }; done
 	@echo "test-check-floorplan: PASS (the check failed on the mutated database)"
 
-# TopMetal2 wide-line spacing of the grid, and its test on a planted pair
+# Check TopMetal2 wide-line spacing
 check-tm2: $(RESULTS)/3_3_place_gp.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
@@ -343,37 +346,37 @@ test-tm2: $(RESULTS)/3_3_place_gp.odb
 	@grep -q 'planted_a' $(LOGS)/check_tm2_planted.log
 	@echo "test-tm2: PASS (the planted pair failed the check)"
 
-# Scan shift through every chain of the globally placed design
+# Shift every scan chain
 ci-scan: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(RESULTS)/3_3_place_gp.odb
 
-# Sign-off function checks on the sources
+# Run sign-off function checks
 signoff-function:
 	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
-# Full sign-off of the routed block and the project's own checks beside it
-# The views come first, since the run holds the committed LEF and Liberty to them
+# Sign off the routed block
+# Make the views first, because the run holds the committed LEF and Liberty to them.
 SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
   check-input-diodes check-antenna-strict
-# The record check compares the run's figures with runs/signoff.csv
+# Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv.
 signoff-full: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --out build/signoff/full
 
-# Renew runs/signoff.csv after a change that moves the figures (SIGNOFF_ONLY narrows the run)
+# Renew the sign-off record
 signoff-record: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --record $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/record
 
-# The release bars on the same build: nothing may stand open
+# Apply the release bars, under which nothing may stand open.
 signoff-release: $(RESULTS)/6_final.gds
 	signoff run signoff/varde_hlr.toml --release --out build/signoff/release
 
-# Withdrawn shapes in the synthesized netlist, the final DEF and the macro views
+# Check for withdrawn shapes
 check-withdrawn-final: $(RESULTS)/6_final.gds
 	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_synth.v $(RESULTS)/6_final.def \
 	  $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
 	@echo "check-withdrawn-final: PASS"
 
-# Antenna diodes beside every gate that an input pin drives, on the routed block
+# Check the input pin diodes
 check-input-diodes: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_input_diodes.tcl
 
@@ -391,10 +394,10 @@ test-input-diodes: $(RESULTS)/6_final.odb
 	@test $$(sed -n 's/^mutate: removed the diode of \(.*\), moved .*/\1/p' $(BUILD)/tests/mutate_diodes.log | wc -l) -eq 1
 	@echo "test-input-diodes: PASS (a removed and a moved diode each failed the check)"
 
-# Antennas under a strict reading of the kit's deck, on the block's GDS
-# The kit's deck exempts a net from every ratio once any diffusion joins it, even through a
-# higher metal than the one being etched. The copy made here counts diffusion only where the
-# metals up to each layer join it, so a macro pin that meets its driver only on Metal5 is judged.
+# Check antennas strictly
+# Count diffusion only where the metals up to each layer join it, so that a macro pin meeting its
+# driver only on Metal5 is judged. The kit's deck exempts a net from every ratio once any diffusion
+# joins it, even through a higher metal than the one being etched.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_STRICT := $(BUILD)/antenna_strict
 check-antenna-strict: $(RESULTS)/6_final.gds
@@ -409,7 +412,7 @@ check-antenna-strict: $(RESULTS)/6_final.gds
 	  || { tail -5 $(ANTENNA_STRICT)/klayout.log; echo "FAIL antenna_strict: klayout stopped"; exit 1; }
 	$(PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT)/antenna.lyrdb
 
-# The strict antenna check's reading of its report: a marker and a report without its rules must fail
+# Test the strict antenna check
 test-antenna-strict:
 	@if $(PYTHON) scripts/check_antenna_strict.py tests/cases/antenna_strict/bad.lyrdb; then \
 	  echo "test-antenna-strict: FAIL, a marker passed"; exit 1; fi
@@ -418,9 +421,11 @@ test-antenna-strict:
 	@$(PYTHON) scripts/check_antenna_strict.py tests/cases/antenna_strict/clean.lyrdb
 	@echo "test-antenna-strict: PASS (the marker and the missing rules failed, the clean report passed)"
 
+# Check routed TopMetal2 spacing
 check-tm2-final: $(RESULTS)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
+# Run every sign-off step
 signoff: $(RESULTS)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -431,7 +436,8 @@ signoff: $(RESULTS)/6_final.gds
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run every CI step, then count them; any failure fails the target
+# Run every CI step and count the results. A failed step does not stop the rest, but it fails
+# the target.
 CHECK_STEPS := signoff-function reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early \
   test-antenna-strict
 check:
@@ -447,6 +453,6 @@ check:
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(BUILD)/objects $(STAMPS) $(BUILD)/kit
 
-# Simulation
+# Include simulation and checks
 include tb/sim.mk
 include flow/checks.mk

@@ -1,7 +1,7 @@
 # Varde-HLR constraints, flow
 
-# Func timing with scan_en left free. Held at 0, its net would not be buffered (6,400
-# scan enables saw a 125 ns slew) and the shift paths would get no hold repair.
+# Time the func mode with scan_en left free. Held at 0, its net would not be buffered (a 125 ns
+# slew over 6,400 scan enable pins) and the shift paths would get no hold repair.
 set hlr_clk_period 8.51
 set hlr_pclk_period 20.0
 set hlr_test_mode 0

@@ -1,6 +1,6 @@
 # Scan shift and clock tree checks
 
-# The latest stage that exists, unless given
+# Default to the latest database
 SCAN_DB     ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
 SCAN_SEED   ?= 1
@@ -14,17 +14,17 @@ CLOCK_TRIAL := build/clock_trial
 
 .PHONY: check-scan test-scan check-clocks test-clocks clock-trial
 
-# Scan shift of the latest netlist
+# Check the scan shift
 check-scan:
 	@test -n "$(SCAN_DB)" || { echo "check-scan: FAIL, no placed or later database in $(RESULTS) (give SCAN_DB)"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --db $(SCAN_DB) --report $(SCAN_REPORT) --seed $(SCAN_SEED) --out $(SCAN_OUT)
 
-# Expect a line in a planted case's log
+# Expect a log line
 define expect_line
 grep -qE '$(3)' $(2) || { echo "$(1): FAIL, $(2) has no line '$(3)'"; exit 1; }
 endef
 
-# Scan shift on planted chain faults
+# Test on planted chain faults
 test-scan:
 	@test -n "$(SCAN_DB)" || { echo "test-scan: FAIL, no database to plant faults in (give SCAN_DB)"; exit 1; }
 	@mkdir -p $(SCAN_TEST)
@@ -44,7 +44,7 @@ test-scan:
 	@$(call expect_line,test-scan,$(SCAN_TEST)/swap.log,^FAIL chain 1: scan_in\[1\] reaches scan_out\[2\])
 	@$(call expect_line,test-scan,$(SCAN_TEST)/swap.log,^FAIL chain 2: [0-9]+ of [0-9]+ bits at scan_out differ)
 	@$(call expect_line,test-scan,$(SCAN_TEST)/hold.log,^FAIL chain 5: [0-9]+ of [0-9]+ bits at scan_out differ)
-# A flop held out of shift keeps the chain's structure: only the simulation may see it.
+# Expect only the simulation to catch the held flop, because it keeps the chain's structure.
 	@test $$(grep -c '^FAIL' $(SCAN_TEST)/hold.log) -eq 1 || { echo "test-scan: FAIL, the trace saw the held flop"; exit 1; }
 	@echo "test-scan: running without the chain report"
 	@if $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_TEST)/clean/netlist.v --report $(SCAN_TEST)/absent.txt \
@@ -52,13 +52,13 @@ test-scan:
 	@$(call expect_line,test-scan,$(SCAN_TEST)/no_report.log,^FAIL no scan chain report)
 	@echo "test-scan: PASS (the clean netlist passed; a cut, a swap across chains, a flop held out of shift and a missing report failed)"
 
-# One measurement session: database, corner, output stem, constraints
+# Run one measurement session
 define clock_session
 $(FLOW_ENV) VARDE_DB=$(1) VARDE_CORNER=$(2) VARDE_OUT=$(CURDIR)/$(3).txt VARDE_SDC=$(4) \
   $(OPENROAD) scripts/clock_measure.tcl > $(3).log 2>&1
 endef
 
-# Clock tree at the slow and fast corners, each in a session of its own
+# Measure the tree per corner
 check-clocks:
 	@test -n "$(CLOCK_DB)" || { echo "check-clocks: FAIL, no 4_cts.odb, 5_route.odb or 6_final.odb in $(RESULTS) (give CLOCK_DB, or make clock-trial)"; exit 1; }
 	@mkdir -p $(CLOCK_OUT)
@@ -74,7 +74,7 @@ check-clocks:
 	if [ $$failed -ne 0 ]; then echo "check-clocks: FAIL"; exit 1; fi; \
 	echo "check-clocks: PASS"
 
-# Clock measurement on planted faults, each against an item that the clean tree passes
+# Test on planted clock faults
 test-clocks:
 	@test -n "$(CLOCK_DB)" || { echo "test-clocks: FAIL, no clock tree database (give CLOCK_DB, or make clock-trial)"; exit 1; }
 	@test -f $(RESULTS)/3_place.odb || { echo "test-clocks: FAIL, no $(RESULTS)/3_place.odb for the case without a tree"; exit 1; }
@@ -107,7 +107,7 @@ test-clocks:
 	@$(call expect_line,test-clocks,$(CLOCK_TEST)/slow_buffer.log,^FAIL lead_u_st0.u_macro )
 	@echo "test-clocks: PASS (no tree, a tight clock-path limit and a slow buffer each failed an item that the clean tree passed)"
 
-# A quick tree on a copy of the placed database, to try the measurement before the flow's tree
+# Build a trial tree
 clock-trial:
 	@test -f $(RESULTS)/3_place.odb || { echo "clock-trial: FAIL, no $(RESULTS)/3_place.odb"; exit 1; }
 	@mkdir -p $(CLOCK_TRIAL)

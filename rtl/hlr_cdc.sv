@@ -32,7 +32,7 @@ module hlr_cdc (
   output logic [15:0] apb_resolve_cycles
 );
 
-  // Cycles that a send waits after a done event, so that its count has been registered
+  // Hold a send for seven cycles after a done event, so that its count has been registered.
   localparam logic [2:0] VALUE_WAIT = 3'd7;
 
   // ======================================================================== settings, APB side
@@ -51,6 +51,7 @@ module hlr_cdc (
   logic [3:0]  snapshot_min_samples;
   logic        snapshot_rebuild_en;
 
+  // Synchronize the acknowledge
   hlr_sync u_sync_cfg_acknowledge (
     .clk   (pclk),
     .rst_n (apb_rst_n),
@@ -58,7 +59,7 @@ module hlr_cdc (
     .q     (cfg_acknowledge_sync)
   );
 
-  // Keep the readiness of the core across an APB reset, so that STATUS never reads a stale 0
+  // Keep the readiness of the core across an APB reset, so that STATUS never reads a stale 0.
   hlr_sync u_sync_cfg_ready (
     .clk   (pclk),
     .rst_n (1'b1),
@@ -66,13 +67,13 @@ module hlr_cdc (
     .q     (core_cfg_seen)
   );
 
-  // Send a snapshot for a write, once after reset, and while the core waits for one. Sending
-  // waits until the APB side has settled after its reset, so that the core has taken any
-  // toggle that the reset made before the snapshot changes.
+  // Send a snapshot after a write, once after reset, and while the core waits for one. Wait
+  // until the APB side has settled after its reset, so that the core has taken any toggle
+  // that the reset made before the snapshot changes.
   assign cfg_idle = (cfg_request == cfg_acknowledge_sync) && apb_settled;
   assign cfg_send = cfg_idle && (cfg_write_pending || reg_cfg_written || !core_cfg_seen);
 
-  // Reset the pending flag high, so that the reset values are sent once
+  // Reset the pending flag high, so that the reset values are sent once.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       cfg_request       <= 1'b0;
@@ -92,7 +93,7 @@ module hlr_cdc (
     end
   end
 
-  // Hold the snapshot until the next send. It has no reset, so that it stays stable through presetn.
+  // Hold the snapshot without a reset, so that it stays stable through presetn.
   always_ff @(posedge pclk) begin
     if (cfg_send) begin
       snapshot_clip_level  <= reg_clip_level;
@@ -103,6 +104,7 @@ module hlr_cdc (
     end
   end
 
+  // Report a write in flight
   assign cfg_busy = cfg_write_pending || cfg_carries_write;
 
   // ======================================================================== settings, core side
@@ -112,6 +114,7 @@ module hlr_cdc (
   logic       cfg_live;
   logic       cfg_load;
 
+  // Synchronize the request
   hlr_sync u_sync_cfg_request (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -119,7 +122,7 @@ module hlr_cdc (
     .q     (cfg_request_sync)
   );
 
-  // Count the cycles since the core reset
+  // Count cycles since reset
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_settle <= 4'd0;
@@ -128,7 +131,8 @@ module hlr_cdc (
     end
   end
 
-  // Take the request state as found once the synchronizer holds it, without loading
+  // Take the request state found after reset as acknowledged, without loading, until the
+  // synchronizer holds it.
   assign cfg_live = (core_settle >= 4'd3);
   assign cfg_load = cfg_live && (cfg_request_sync != cfg_acknowledge);
 
@@ -144,6 +148,7 @@ module hlr_cdc (
     end
   end
 
+  // Load the settings
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_clip_level  <= 10'd1023;
@@ -179,6 +184,7 @@ module hlr_cdc (
   logic        event_done;
   logic        event_retry;
 
+  // Synchronize both handshake flags
   hlr_sync u_sync_event_acknowledge (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -193,12 +199,12 @@ module hlr_cdc (
     .q     (apb_settled_sync)
   );
 
-  // Wait after a core reset until the APB side has taken any toggle that the reset made
+  // Wait after a core reset until the APB side has taken any toggle that the reset made.
   assign event_match = (event_acknowledge_sync == event_request);
   assign event_send  = !event_busy && (core_settle == 4'd15) && apb_settled_sync && event_match &&
                        (event_wait == 3'd0) && (|event_collect);
 
-  // Confirm an acknowledge over two cycles, since the settled flag may arrive one cycle behind it
+  // Confirm an acknowledge over two cycles, since the settled flag may arrive one cycle behind it.
   assign event_done  = event_busy && event_matched && event_match;
   assign event_retry = event_doubt || !apb_settled_sync;
 
@@ -222,7 +228,7 @@ module hlr_cdc (
     end
   end
 
-  // Collect events, and take back those whose transfer an APB reset may have lost
+  // Collect events, and take back those whose transfer an APB reset may have lost.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_collect <= 7'd0;
@@ -237,6 +243,7 @@ module hlr_cdc (
     end
   end
 
+  // Capture the values to send
   always_ff @(posedge clk) begin
     if (event_send) begin
       event_label_count    <= core_label_count;
@@ -244,6 +251,7 @@ module hlr_cdc (
     end
   end
 
+  // Hold sends after done events
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_wait <= 3'd0;
@@ -261,6 +269,7 @@ module hlr_cdc (
   logic [1:0] apb_settle;
   logic       event_capture;
 
+  // Synchronize the request
   hlr_sync u_sync_event_request (
     .clk   (pclk),
     .rst_n (apb_rst_n),
@@ -268,11 +277,11 @@ module hlr_cdc (
     .q     (event_request_sync)
   );
 
-  // Take the request state as found after reset, and report to the core once settled
+  // Take the request state found after reset as seen, and report to the core once settled.
   assign event_capture = apb_settled && (event_request_sync != event_request_seen);
 
   // Acknowledge at the edge that takes the events into IRQ_STATUS, so that an APB reset
-  // before that edge leaves the transfer unacknowledged and the core sends it again
+  // before that edge leaves the transfer unacknowledged and the core sends it again.
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_settle       <= 2'd0;
@@ -289,6 +298,7 @@ module hlr_cdc (
     end
   end
 
+  // Capture the events and values
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_events         <= 7'd0;

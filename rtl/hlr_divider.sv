@@ -20,7 +20,7 @@ module hlr_divider (
   logic [15:0] shift_first;
   logic [15:0] shift_second;
 
-  // Trial subtraction, one quotient bit of each numerator
+  // Subtract the divisor on trial
   logic [18:0] trial_first;
   logic [18:0] trial_second;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,8 +56,8 @@ module hlr_divider (
     end
   end
 
-  // Load x >> 5 as the first partial remainder and bring down x[4:0], then zeros,
-  // so the sixteen bits are floor(x * 2048 / ref) up to bit 15
+  // Load x >> 5 as the first partial remainder and bring down x[4:0], then zeros, so that
+  // the sixteen quotient bits are floor(x * 2048 / ref) up to bit 15.
   always_ff @(posedge clk) begin
     if (start) begin
       divisor          <= denominator;
@@ -73,10 +73,11 @@ module hlr_divider (
     end
   end
 
-  // Saturate when bit 15 of the quotient is set
+  // Saturate an overflowing quotient
   assign quotient_first  = shift_first[15] ? 15'h7fff : shift_first[14:0];
   assign quotient_second = shift_second[15] ? 15'h7fff : shift_second[14:0];
 
+  // Check start while running
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !start || !running);
   /* verilator lint_on SYNCASYNCNET */

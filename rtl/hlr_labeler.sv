@@ -66,7 +66,7 @@ module hlr_labeler (
   output logic        ev_label_overflow
 );
 
-  // Unpack a pixel from its half of a line-buffer word
+  // Convert line-buffer words
   function automatic logic [31:0] pixel_a(input logic [31:0] half);
     return {half[31:30], half[20:0], half[29:21]};
   endfunction
@@ -79,7 +79,7 @@ module hlr_labeler (
     return {b[29:9], b[8:0], b[31:30], a[31:30], a[8:0], a[29:9]};
   endfunction
 
-  // Add the colors selected by a mask, one 12-bit sum per channel
+  // Sum the masked colors
   function automatic logic [35:0] masked_sum(input logic [3:0] mask, input logic [119:0] color);
     logic [35:0] sum;
     sum = '0;
@@ -150,7 +150,7 @@ module hlr_labeler (
 
   assign s2_pixel = s2_valid && !s2_marker;
 
-  // Unpack the row above, columns 2x - 1 to 2x + 2
+  // Unpack the row above
   logic [3:0][31:0] above;
   logic [3:0]       above_clip;
   logic [3:0]       above_labeled;
@@ -177,7 +177,7 @@ module hlr_labeler (
   assign above_counted[2] = above[2][30] || (above[3][31] && above[3][30]);
   assign above_counted[3] = above[3][30];
 
-  // Keep pixel b of the last beat and its marks on the row above
+  // Hold the west pixel state
   logic        west_clip;
   logic        west_labeled;
   logic        west_counted;
@@ -197,14 +197,14 @@ module hlr_labeler (
   assign west_free_now    = !west_clip && !west_counted && !s2_row_first;
   assign mark_right_now   = mark_right && !s2_row_first;
 
-  // Find the label to allocate and whether none is left
+  // Pick the fresh label
   logic [8:0] fresh_label;
   logic       exhausted;
 
   assign fresh_label = s2_sof ? 9'd1 : next_label[8:0];
   assign exhausted   = !s2_sof && next_label[9];
 
-  // Prepare pixel a without the west label
+  // Prepare pixel a
   logic       a_top;
   logic [8:0] a_top_label;
   logic [8:0] a_low_label;
@@ -215,7 +215,7 @@ module hlr_labeler (
   assign a_low_label   = above_labeled[0] ? above_label[0] : fresh_label;
   assign a_low_labeled = above_labeled[0] || !exhausted;
 
-  // Prepare pixel b without pixel a
+  // Prepare pixel b
   logic       b_top;
   logic [8:0] b_top_label;
   logic [8:0] b_low_label;
@@ -226,7 +226,7 @@ module hlr_labeler (
   assign b_low_label   = above_labeled[1] ? above_label[1] : fresh_label;
   assign b_low_labeled = above_labeled[1] || !exhausted;
 
-  // Decide pixel a from the west label, then pixel b from pixel a
+  // Decide the pixel labels
   logic [8:0] a_label;
   logic       a_labeled;
   logic [8:0] b_label;
@@ -237,7 +237,7 @@ module hlr_labeler (
   assign b_label   = b_top ? b_top_label : (a_labeled ? a_label : b_low_label);
   assign b_labeled = s2_clip_b && (b_top || a_labeled || b_low_labeled);
 
-  // Allocate at most one label, since pixel b needs one only when pixel a has none
+  // Allocate at most one label, since pixel b needs one only when pixel a has none.
   logic a_new;
   logic b_new;
   logic allocate;
@@ -246,7 +246,7 @@ module hlr_labeler (
   assign b_new    = s2_clip_b && !b_top && !a_labeled && !above_labeled[1];
   assign allocate = (a_new || b_new) && !exhausted;
 
-  // Merge NE with W, else with NW
+  // Find the merge partners
   logic       a_merge;
   logic [8:0] a_merge_other;
   logic       b_merge;
@@ -260,7 +260,8 @@ module hlr_labeler (
   assign b_merge_other = a_labeled ? a_label : above_label[1];
 
   // Pass on the one merge of the beat. Pixel a merges only when its NE is labeled, and that pixel
-  // is N of pixel b, which then takes rule 1, so a labeled NE of pixel a picks the merge of pixel a.
+  // is N of pixel b, which then takes its label without a merge. A labeled NE of pixel a therefore
+  // picks the merge of pixel a.
   logic       merge;
   logic [8:0] merge_first;
   logic [8:0] merge_other;
@@ -269,7 +270,7 @@ module hlr_labeler (
   assign merge_first = above_labeled[2] ? above_label[2] : above_label[3];
   assign merge_other = above_labeled[2] ? a_merge_other : b_merge_other;
 
-  // Count border samples for pixel a, then for pixel b after the marks of pixel a
+  // Count the border samples
   logic [3:0]       a_free;
   logic             a_self;
   logic [3:0][29:0] a_around;
@@ -291,7 +292,7 @@ module hlr_labeler (
   assign b_self    = !s2_clip_b && (|above_clip[3:1] || s2_clip_a);
   assign b_around  = {s2_color_a, above_color[3], above_color[2], above_color[1]};
 
-  // Take the update label of an unclipped pixel from its first clipped causal neighbor
+  // Find the first clipped neighbor
   logic [8:0] a_first_label;
   logic       a_first_labeled;
   logic [8:0] b_first_label;
@@ -353,19 +354,19 @@ module hlr_labeler (
   assign a_update_count = s2_clip_a ? ones(a_mask) : 3'd1;
   assign b_update_count = s2_clip_b ? ones(b_mask) : 3'd1;
 
-  // Pack the line-buffer word, where bit 30 of a clipped pixel says that it counted its W neighbor
+  // Pack the line-buffer word. Bit 30 of a clipped pixel says that it counted its W neighbor.
   logic [31:0] a_stored;
   logic [31:0] b_stored;
 
   assign a_stored = s2_clip_a ? {1'b1, west_free_now, 21'd0, a_label} : {1'b0, a_self || s2_clip_b, s2_color_a};
   assign b_stored = s2_clip_b ? {1'b1, b_free[3], 21'd0, b_label} : {1'b0, b_self, s2_color_b};
 
-  // Keep the statistics bundle when the beat or a causal neighbor is clipped
+  // Decide which statistics to keep
   logic stats_keep;
 
   assign stats_keep = s2_marker || s2_eof || s2_clip_a || s2_clip_b || west_clip_now || (|above_clip);
 
-  // Carry the last beat to the next one in the line
+  // Carry the beat state forward
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_label <= 10'd1;
@@ -437,7 +438,7 @@ module hlr_labeler (
     s3_update_count   <= {b_update_count, a_update_count};
   end
 
-  // Queue label beats in the output register and six entries behind it
+  // Queue the label beats
   localparam int STORE_DEPTH = 6;
 
   logic [STORE_DEPTH-1:0][21:0] store;
@@ -460,7 +461,7 @@ module hlr_labeler (
 
   assign out_next = (store_count != 3'd0) ? store[store_head] : s3_beat;
 
-  // Reset the sideband and load it only with a beat, so that it is never unknown
+  // Reset the sideband and load it only with a beat, so that it is never unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_lbl_tvalid <= 1'b0;
@@ -488,7 +489,8 @@ module hlr_labeler (
   end
 
   // Write every new beat at the tail, so that the late tready only moves the pointers. A full
-  // store never takes a beat, because the reservation holds seven beats at most.
+  // store never takes a beat, because the reservation holds seven beats at most, one in the
+  // output register and six in the store.
   always_ff @(posedge clk) begin
     if (out_load) begin
       m_lbl_tdata <= out_next[19:0];
@@ -506,7 +508,7 @@ module hlr_labeler (
   assign s3_merge_distinct  = s3_merge && (s3_merge_first != s3_merge_other);
   assign merge_empty_return = s3_valid && s3_merge_keep && !s3_eof && !s3_allocate && !s3_merge_distinct;
 
-  // Push the bundles one cycle after stage 3
+  // Push the bundles
   logic       bundle_parity;
   logic       bundle_eof;
   logic       bundle_allocate;
@@ -535,7 +537,7 @@ module hlr_labeler (
     frame_label_count  <= next_label - 10'd1;
   end
 
-  // Order the merge pair and drop a merge of equal labels
+  // Order the merge pair
   always_ff @(posedge clk) begin
     mb_merge_valid <= s3_merge_distinct;
     if (s3_merge_first < s3_merge_other) begin
@@ -547,7 +549,7 @@ module hlr_labeler (
     end
   end
 
-  // Add the update of pixel b into that of pixel a when both go to one label
+  // Combine updates to one label
   always_ff @(posedge clk) begin
     sb_update_valid    <= {s3_update[1] && !same_label, s3_update[0]};
     sb_update_label    <= s3_update_label;
@@ -568,6 +570,7 @@ module hlr_labeler (
     end
   end
 
+  // Share the bundle fields
   assign mb_parity                = bundle_parity;
   assign sb_parity                = bundle_parity;
   assign frame_label_count_parity = bundle_parity;
@@ -578,6 +581,7 @@ module hlr_labeler (
   assign mb_alloc_label           = bundle_alloc_label;
   assign sb_alloc_label           = bundle_alloc_label;
 
+  // Check the store for overflow
   assert property (@(posedge clk) disable iff (!rst_n) !store_push || store_pop || (store_count != 3'(STORE_DEPTH)));
 
 endmodule

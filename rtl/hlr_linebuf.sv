@@ -28,15 +28,16 @@ module hlr_linebuf (
   output logic        busy
 );
 
-  // Two entries per bank are enough when busy rises on a full queue. Once the input stops, each
-  // bank gets a free cycle between the writes still in flight, so no write meets a full queue.
+  // Queue two writes per bank, which is enough because busy rises on a full queue. Once the
+  // input stops, each bank gets a free cycle between the writes still in flight, so no write
+  // meets a full queue.
   localparam int QUEUE_DEPTH = 2;
 
-  // Absent pixels read as unclipped and counted
+  // Read absent pixels as unclipped and already counted.
   localparam logic [31:0] ABSENT_PIXEL = 32'h4000_0000;
   localparam logic [63:0] ABSENT_WORD  = 64'h0000_0001_4000_0000;
 
-  // Unpack a pixel from its half of a line-buffer word
+  // Unpack the word halves
   function automatic logic [31:0] pixel_a(input logic [31:0] half);
     return {half[31:30], half[20:0], half[29:21]};
   endfunction
@@ -45,7 +46,7 @@ module hlr_linebuf (
     return {half[1:0], half[31:11], half[10:2]};
   endfunction
 
-  // Queue the writes of each bank behind its reads
+  // Queue writes behind reads
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [1:0][8:0]  bank_addr;
@@ -70,7 +71,7 @@ module hlr_linebuf (
     assign write_here = wr_valid && (wr_word[0] == bank[0]);
     assign queued     = (count != 2'd0);
 
-    // Let the read win and park the write behind older ones
+    // Give reads priority over writes
     assign enqueue = write_here && (read_here || queued);
     assign dequeue = !read_here && queued;
 
@@ -82,6 +83,7 @@ module hlr_linebuf (
     assign count_next = count + 2'(enqueue) - 2'(dequeue);
     assign queue_full_next[bank] = (count_next == 2'(QUEUE_DEPTH));
 
+    // Move the queue pointers
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
@@ -99,7 +101,7 @@ module hlr_linebuf (
     end
 
     // Store every write at the tail, so that the late read only moves the tail pointer. A full
-    // queue that takes a write is draining its head to the macro in the same cycle.
+    // queue that takes a write drains its head to the macro in the same cycle.
     always_ff @(posedge clk) begin
       if (write_here) begin
         entry_addr[tail] <= wr_word[9:1];
@@ -107,9 +109,11 @@ module hlr_linebuf (
       end
     end
 
+    // Check the queue for overflow
     assert property (@(posedge clk) disable iff (!rst_n) !enqueue || dequeue || (count < 2'(QUEUE_DEPTH)));
   end
 
+  // Store even and odd words
   hlr_sram_512x64 u_bank_even (
     .clk    (clk),
     .enable (bank_enable[0]),
@@ -128,7 +132,7 @@ module hlr_linebuf (
     .rdata  (bank_rdata[1])
   );
 
-  // Stop the input while a queue is full
+  // Stall the input when full
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -137,7 +141,7 @@ module hlr_linebuf (
     end
   end
 
-  // Load the window of the row above
+  // Load the window above
   logic [63:0] next_word;
   logic        window_load;
 

@@ -90,7 +90,7 @@ module hlr_merge #(
   logic [1:0]            n_pf_hit;
   logic [1:0]            n_unknown;
 
-  // Prefetch
+  // Prefetch slot
   prefetch_t             pf_state;
   logic [8:0]            pf_label;
   logic [8:0]            pf_value;
@@ -150,7 +150,8 @@ module hlr_merge #(
   logic [8:0]            rd_data;
 
   // ---------------------------------------------------------------- bundle queue
-  // Drop a merge equal to a waiting one of the same frame
+
+  // Drop duplicate merges
   always_comb begin
     merge_dup = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
@@ -163,6 +164,7 @@ module hlr_merge #(
 
   assign merge_keep = mb_merge_valid && !merge_dup;
 
+  // Write the tail slot
   always_ff @(posedge clk) begin
     if (mb_valid) begin
       slot_parity[tail]      <= mb_parity;
@@ -175,7 +177,7 @@ module hlr_merge #(
     end
   end
 
-  // Head bundle, one item at a time: allocation, merge, end of frame
+  // Take head items in order
   assign load_block = (n_valid && (n_type == ITEM_EOF)) || (s1_valid && (s1_type == ITEM_EOF));
   assign n_free     = !n_valid || n_go;
   assign head_items = {slot_eof[head], slot_merge[head], slot_alloc[head]} & ~head_taken;
@@ -187,6 +189,7 @@ module hlr_merge #(
     return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
+  // Advance the queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy  <= '0;
@@ -216,20 +219,21 @@ module hlr_merge #(
   end
 
   // ---------------------------------------------------------------- S2 link
-  // N holds the next item and prefetches its first unknown label, S1 finds both roots and S2
-  // links them. An allocation carries its label as both roots, so it writes itself as parent.
+
+  // Hold the next item in N and prefetch its first unknown label, find both roots in S1 and link
+  // them in S2. An allocation carries its label as both roots, so it writes itself as parent.
   assign s2_eof    = s2_valid && (s2_type == ITEM_EOF);
   assign s2_link   = s2_valid && (s2_type == ITEM_MERGE) && (s2_root[0] != s2_root[1]);
   assign s2_write  = s2_link || (s2_valid && (s2_type == ITEM_ALLOC));
   assign link_low  = (s2_root[0] < s2_root[1]) ? s2_root[0] : s2_root[1];
   assign link_high = (s2_root[0] < s2_root[1]) ? s2_root[1] : s2_root[0];
 
-  // Follow this cycle's link: a held root that was just linked moves to its new parent
+  // Follow this cycle's link, so that a held root that was just linked moves to its new parent.
   function automatic logic [8:0] follow_link(input logic [8:0] root);
     return (s2_link && (root == link_high)) ? link_low : root;
   endfunction
 
-  // Words held for an address that is written now take the written parent
+  // Flag a held word whose address is written now, so that it takes the written parent.
   function automatic logic write_hit(input logic [8:0] addr);
     return s2_write && (addr == link_high);
   endfunction
@@ -250,7 +254,7 @@ module hlr_merge #(
       s1_parent[k] = ((s1_state[k] == FIND_READY) || s1_override[k]) ? s1_value[k] : rd_data;
       has_parent   = (s1_state[k] == FIND_READY) || ((s1_state[k] == FIND_PEND) && arriving);
 
-      // Check the parent against the cached labels and roots
+      // Check the root cache
       label_hit = 1'b0;
       root_hit  = 1'b0;
       root      = s1_parent[k];
@@ -278,7 +282,7 @@ module hlr_merge #(
 
   assign s1_depart = s1_valid && ((s1_type != ITEM_MERGE) || (s1_resolved == 2'b11));
 
-  // Read for a slot that needs one, label a first
+  // Issue reads, slot 0 first
   assign s1_read      = s1_valid && ((s1_state[0] == FIND_NEED) || (s1_state[1] == FIND_NEED));
   assign s1_read_slot = (s1_state[0] != FIND_NEED);
 
@@ -309,7 +313,8 @@ module hlr_merge #(
   assign pf_taken   = n_go && (n_pf_hit != 2'b00);
 
   // ---------------------------------------------------------------- table port
-  // The port is arbitrated from stage registers without a register of its own, so that a
+
+  // Arbitrate the port from the stage registers without a register of its own, so that a
   // find read costs two cycles. No address is taken from the capture register.
   assign eq_enable = s2_write || s1_read || pf_request;
   assign eq_write  = s2_write;
@@ -368,7 +373,7 @@ module hlr_merge #(
     end
   end
 
-  // Root cache order: the labels of the committed item first, then the older entries
+  // Order the cache, newest first
   always_comb begin
     int fill;
 
@@ -419,7 +424,7 @@ module hlr_merge #(
     end
   end
 
-  // N into S1, or S1 on its own
+  // Load or step S1
   always_ff @(posedge clk) begin
     if (n_go) begin
       s1_type   <= n_type;
@@ -514,7 +519,7 @@ module hlr_merge #(
     end
   end
 
-  // Read tags: a prefetch read follows its label into S1
+  // Tag the reads, so that a prefetch read follows its label into S1.
   always_ff @(posedge clk) begin
     rd1_prefetch <= pf_read && !n_go;
     rd1_slot     <= s1_read ? s1_read_slot : pf_slot;
@@ -525,15 +530,16 @@ module hlr_merge #(
   end
 
   // ---------------------------------------------------------------- checks
-  // The ingress reservation keeps the queue from overflowing
+
+  // Check the queue for overflow, which the ingress reservation prevents.
   assert property (@(posedge clk) disable iff (!rst_n)
     !mb_valid || !slot_busy[tail] || (head_free && (head == tail)));
 
-  // A read always returns to a slot that waits for it
+  // Check reads reach waiting slots
   assert property (@(posedge clk) disable iff (!rst_n)
     !rd2_valid || rd2_prefetch || (s1_valid && (s1_state[rd2_slot] == FIND_PEND)));
 
-  // Items of one frame never meet items of the next in the engine
+  // Check frames stay apart
   assert property (@(posedge clk) disable iff (!rst_n)
     !n_valid || !s1_valid || (n_parity == s1_parity));
 

@@ -67,7 +67,7 @@ module hlr_p1_ingress #(
   localparam int STATS_CAPACITY = 8;
   localparam int MERGE_BITS = $clog2(MERGE_QUEUE_DEPTH + 1);
 
-  // Hold one beat in the input register
+  // Hold the input beat
   logic        accept;
   logic        s0_valid;
   logic [29:0] s0_color_a;
@@ -106,7 +106,7 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Load the sideband only with a beat, since it may be unknown while tvalid is low
+  // Load the sideband only with a beat, since it may be unknown while tvalid is low.
   always_ff @(posedge clk) begin
     if (accept) begin
       s0_tlast <= s_pix_tlast;
@@ -125,7 +125,7 @@ module hlr_p1_ingress #(
   logic pos_y_last;
   logic [9:0] pos_rd_word;
 
-  // Decide what leaves the input register
+  // Classify the input beat
   logic [MERGE_BITS-1:0] merge_used;
   logic [3:0] stats_used;
   logic marker_room;
@@ -145,7 +145,7 @@ module hlr_p1_ingress #(
   assign s0_leave   = s0_advance || s0_drop;
   assign s0_frame_last = s0_pixel && pos_last && pos_y_last;
 
-  // Issue the line-buffer read two words ahead
+  // Read two words ahead
   assign lb_rd_valid = s0_advance;
   assign lb_rd_word  = pos_rd_word;
 
@@ -166,6 +166,7 @@ module hlr_p1_ingress #(
     end
   end
 
+  // Capture the frame settings
   always_ff @(posedge clk) begin
     if (s0_start) begin
       frame_clip_level  <= s0_clip_level;
@@ -176,7 +177,7 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Count the position of the next pixel beat
+  // Count the beat position
   logic [9:0] beats;
   logic [9:0] beats_less2;
   logic [9:0] beats_less3;
@@ -204,7 +205,7 @@ module hlr_p1_ingress #(
       pos_row0    <= 1'b1;
       pos_rd_word <= 10'd2;
     end else if (s0_start) begin
-      // Lines are at least 32 beats long, so beat 1 is never near the end
+      // Lines are at least 32 beats long, so beat 1 is never near the end.
       pos_x       <= 10'd1;
       pos_first   <= 1'b0;
       pos_y_last  <= (s0_height == 11'd1);
@@ -231,7 +232,7 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Detect clipping with the level of the beat's frame
+  // Detect clipping per frame
   logic [9:0] clip_level;
   logic       clip_a;
   logic       clip_b;
@@ -289,7 +290,7 @@ module hlr_p1_ingress #(
   assign frame_end_parity   = parity;
   assign ev_frame_done      = frame_end;
 
-  // Count the reservations, first without this cycle's acceptance
+  // Count the reservations
   logic [2:0] label_used;
   logic [3:0] label_base;
   logic [3:0] label_next;
@@ -319,7 +320,7 @@ module hlr_p1_ingress #(
     end
   end
 
-  // Decide ready for both outcomes of this cycle's tvalid, which arrives late
+  // Decide ready for both outcomes of this cycle's tvalid, which arrives late.
   logic start_waits;
   logic idle_hold;
   logic idle_room;

@@ -152,7 +152,7 @@ module hlr_p2_fill (
 
   assign ev_frame_done = frame_done;
 
-  // Ratio reads, addressed straight from the input register
+  // Read the ratio words
   logic [29:0] in_color_a;
   logic [29:0] in_color_b;
   logic [9:0]  in_field_a;
@@ -169,7 +169,7 @@ module hlr_p2_fill (
   assign rt_a_enable = advance && beat_paired && in_field_a[9] && (in_field_a[8:0] != 9'd0);
   assign rt_b_enable = advance && beat_paired && in_field_b[9] && (in_field_b[8:0] != 9'd0);
 
-  // Rebuild and clip decisions of the beat, with the frame's own settings
+  // Decide rebuild and clipping
   logic [9:0] clip_level;
   logic [9:0] label_count;
   logic       rebuild_frame;
@@ -244,7 +244,7 @@ module hlr_p2_fill (
     end
   end
 
-  // Stages 3 to 6 run on a gated clock
+  // Gate stages 3 to 6
   logic fill_clk;
 
   hlr_clock_gate u_clock_gate (
@@ -254,7 +254,7 @@ module hlr_p2_fill (
     .gated_clk   (fill_clk)
   );
 
-  // Stage 3: ref_channel value and ratios of each pixel
+  // Look up in stage 3
   typedef struct packed {
     logic [1:0]  ref_channel;
     logic [9:0]  value;
@@ -319,7 +319,7 @@ module hlr_p2_fill (
     s3.color_b <= s2.color_b;
   end
 
-  // Stage 4: partial products on the low eight and high seven ratio bits
+  // Form stage 4 partial products
   typedef struct packed {
     logic [1:0]  ref_channel;
     logic [1:0]  fill;
@@ -350,7 +350,7 @@ module hlr_p2_fill (
     s4   <= s3;
   end
 
-  // Stage 5: full products, less the ten bits below the rounding bit
+  // Sum the products in stage 5, dropping the ten bits below the rounding bit.
   typedef struct packed {
     logic [1:0]  ref_channel;
     logic [1:0]  fill;
@@ -377,7 +377,7 @@ module hlr_p2_fill (
     s5   <= s4;
   end
 
-  // Stage 6: round, keep at least the input, saturate and place the channels
+  // Round in stage 6, keep at least the input value and saturate at 4095.
   function automatic logic [11:0] fill_channel(input logic [9:0] color, input logic [14:0] product,
                                                input logic enable);
     logic [14:0] rounded;
@@ -429,7 +429,7 @@ module hlr_p2_fill (
     s6_user <= s5.user;
   end
 
-  // Output FIFO: the output register and nine entries behind it
+  // Queue the output beats
   localparam int SPARE_DEPTH = FIFO_DEPTH - 1;
 
   logic [SPARE_DEPTH-1:0][73:0] spare;
@@ -456,7 +456,7 @@ module hlr_p2_fill (
     wrap = (index == 4'(SPARE_DEPTH - 1)) ? 4'd0 : index + 4'd1;
   endfunction
 
-  // Reset the sideband and load it only with a beat, so that it is never unknown
+  // Reset the sideband and load it only with a beat, so that it is never unknown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_rgb_tvalid <= 1'b0;
@@ -483,8 +483,8 @@ module hlr_p2_fill (
     end
   end
 
-  // Clock the output data only while the register is free. The late m_rgb_tready then reaches
-  // one gate enable instead of the load enables of all 72 data registers.
+  // Clock the output data only while the register is free, so that the late m_rgb_tready
+  // reaches one gate enable instead of the load enables of all 72 data registers.
   logic head_clk;
 
   hlr_clock_gate u_head_gate (
@@ -498,16 +498,16 @@ module hlr_p2_fill (
     m_rgb_tdata <= head_next[71:0];
   end
 
-  // Write every beat of stage 6 into the free entry at the write index, and let only
-  // the index depend on m_rgb_tready. The entry is free because a beat in stage 6
-  // leaves at most eight others in the spare entries.
+  // Write every beat of stage 6 at the write index, so that only the index depends on
+  // m_rgb_tready. The entry is free because a beat in stage 6 leaves at most eight others
+  // in the nine spare entries.
   always_ff @(posedge clk) begin
     if (s6_valid) begin
       spare[spare_write] <= {s6_user, s6_last, s6_data};
     end
   end
 
-  // Stream ready: room for one more beat, and no frame start waiting in the input register
+  // Raise ready only with room for one more beat and no frame start in the input register.
   logic in_valid_next;
   logic in_user_next;
 
@@ -525,14 +525,14 @@ module hlr_p2_fill (
     end
   end
 
-  // Invariants
+  // Check the invariants
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 4'(FIFO_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !s6_valid || (spare_count < 4'(SPARE_DEPTH)));
   assert property (@(posedge clk) disable iff (!rst_n) !accept || !in_valid || advance);
 
   // A frame start always follows the release of its bank by a cycle or more, so the
-  // ready flag it waits for is never the stale one of a bank just released
+  // ready flag it waits for is never the stale one of a bank just released.
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(in_valid && in_user && frame_done) || (frame_done_parity != next_parity));
   /* verilator lint_on SYNCASYNCNET */

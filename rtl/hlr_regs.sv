@@ -35,7 +35,7 @@ module hlr_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h484C_0100;
 
-  // Register indices, by word address
+  // Register indices
   localparam int ID             = 0;
   localparam int CTRL           = 1;
   localparam int CLIP_LEVEL     = 2;
@@ -59,20 +59,21 @@ module hlr_regs (
 
   assign mapped = |select;
 
-  // A setup phase also covers an access phase held over from reset
+  // Count an access phase held over from reset as a setup phase.
   logic setup_phase;
   logic write_access;
 
   assign setup_phase  = apb_sel && (!apb_enable || !apb_ready);
   assign write_access = apb_sel && apb_enable && apb_ready && apb_write;
 
-  // Expand the byte strobes to bit masks of the low and high half
+  // Expand the byte strobes
   logic [10:0] low_mask;
   logic [10:0] high_mask;
 
   assign low_mask  = {{3{apb_strb[1]}}, {8{apb_strb[0]}}};
   assign high_mask = {{3{apb_strb[3]}}, {8{apb_strb[2]}}};
 
+  // Register fields
   logic        rebuild_en;
   logic [9:0]  clip_level;
   logic [10:0] width;
@@ -81,7 +82,7 @@ module hlr_regs (
   logic [6:0]  irq_status;
   logic [6:0]  irq_enable;
 
-  // Merge the strobed bytes into each field
+  // Merge the strobed bytes
   logic        rebuild_merged;
   logic [9:0]  clip_merged;
   logic [10:1] width_merged;
@@ -98,7 +99,7 @@ module hlr_regs (
   assign irq_enable_merged = apb_strb[0] ? apb_wdata[6:0] : irq_enable;
   assign irq_clear_merged  = apb_strb[0] ? apb_wdata[6:0] : 7'd0;
 
-  // Make the width even and hold the geometry to its range
+  // Clamp the frame geometry
   logic [10:0] width_even;
   logic [10:0] width_next;
   logic [10:0] height_next;
@@ -117,7 +118,7 @@ module hlr_regs (
 
   assign height_next = (height_merged == 11'd0) ? 11'd1 : height_merged;
 
-  // Let an event win over a clear in the same cycle
+  // Let events win over clears
   logic [6:0] irq_clear;
   logic [6:0] irq_raise;
   logic [6:0] irq_status_next;
@@ -139,7 +140,7 @@ module hlr_regs (
     .gated_clk   (gated_pclk)
   );
 
-  // Settings
+  // Write the settings
   always_ff @(posedge gated_pclk or negedge rst_n) begin
     if (!rst_n) begin
       rebuild_en  <= 1'b1;
@@ -164,7 +165,7 @@ module hlr_regs (
     end
   end
 
-  // Interrupt state
+  // Update the interrupt state
   always_ff @(posedge gated_pclk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 7'd0;
@@ -177,7 +178,7 @@ module hlr_regs (
     end
   end
 
-  // Read data
+  // Select the read data
   logic [31:0] register_word [10];
   logic [31:0] read_data;
 
@@ -199,7 +200,7 @@ module hlr_regs (
     end
   end
 
-  // Register the response in the setup phase for a zero-wait access
+  // Register the response in the setup phase, for a zero-wait access.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       apb_ready  <= 1'b0;
@@ -216,7 +217,7 @@ module hlr_regs (
     end
   end
 
-  // Pulse after a write to a setting
+  // Pulse on a setting write
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       reg_cfg_written <= 1'b0;
@@ -226,6 +227,7 @@ module hlr_regs (
     end
   end
 
+  // Drive the settings out
   assign reg_rebuild_en  = rebuild_en;
   assign reg_clip_level  = clip_level;
   assign reg_width       = width;

@@ -10,6 +10,7 @@ module hlr_reset_sync (
   logic stage1;
   logic stage2;
 
+  // Synchronize the reset release
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
@@ -20,7 +21,7 @@ module hlr_reset_sync (
     end
   end
 
-  // Bypass in test mode so that scan controls every reset pin
+  // Bypass the synchronizer in test mode, so that scan controls every reset pin.
   assign rst_out_n = test_mode ? rst_in_n : stage2;
 
 endmodule

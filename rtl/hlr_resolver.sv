@@ -94,8 +94,9 @@ module hlr_resolver (
   logic [15:0] cycle_count;
 
   // Keep a copy of the resolved parity for each group of selects, so that none drives a deep
-  // buffer tree: the bookkeeping, the parent read, the entry read, the top's bank selects and the
-  // ratio side. Each copy toggles from itself, so that synthesis does not merge them.
+  // buffer tree. The groups are the bookkeeping, the parent read, the entry read, the bank
+  // selects of the top and the ratio side. Each copy toggles from itself, so that synthesis
+  // does not merge them.
   logic resolve_parity;
   logic parent_parity;
   logic entry_parity;
@@ -150,7 +151,7 @@ module hlr_resolver (
     end
   end
 
-  // Store the settings of each frame at its end
+  // Store the frame settings
   always_ff @(posedge clk) begin
     if (frame_end) begin
       frame_clip[frame_end_parity]    <= frame_clip_level;
@@ -164,7 +165,7 @@ module hlr_resolver (
     end
   end
 
-  // Hand the settings to pass 2 with the ratio bank
+  // Hand settings to pass 2
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (finish && (resolve_parity == 1'(bank))) begin
@@ -216,7 +217,7 @@ module hlr_resolver (
   assign next_label  = label_low + 9'd1;
   assign last_label  = (label == label_count);
 
-  // Read data of the owned banks
+  // Select the bank read data
   logic [8:0]  eq_parent;
   logic [63:0] st_entry;
   logic [31:0] rt_word;
@@ -225,7 +226,7 @@ module hlr_resolver (
   assign st_entry  = entry_parity ? st1_rdata : st0_rdata;
   assign rt_word   = rt_parity ? ratio_a1_rdata : ratio_a0_rdata;
 
-  // Reference channel and numerators of a root entry
+  // Pick the reference channel
   logic [3:0]  entry_count;
   logic [17:0] entry_red;
   logic [17:0] entry_green;
@@ -250,11 +251,11 @@ module hlr_resolver (
   assign entry_first       = ref_is_red ? entry_green : entry_red;
   assign entry_second      = (ref_is_green || ref_is_red) ? entry_blue : entry_green;
 
-  // The smallest mantissa is 0 exactly when any mantissa is 0
+  // Test every mantissa for zero, since the smallest is zero exactly when any is.
   assign entry_zero = (entry_count < min_samples) || (entry_red == 18'd0) || (entry_green == 18'd0)
                       || (entry_blue == 18'd0);
 
-  // Divider
+  // Divide by the reference
   logic        div_start;
   logic        div_done;
   logic [14:0] quotient_first;
@@ -272,7 +273,7 @@ module hlr_resolver (
     .quotient_second  (quotient_second)
   );
 
-  // Sequencer
+  // Compute the next state
   state_t      state_next;
   logic [1:0]  wait_next;
   logic [9:0]  label_next;
@@ -323,7 +324,7 @@ module hlr_resolver (
     rt_addr_next   = label_low;
     rt_wdata_next  = rt_word;
 
-    // Write a finished ratio word ahead of everything else on the ratio port
+    // Write finished ratios first
     if (div_done) begin
       rt_write_next = 1'b1;
       rt_addr_next  = div_label;
@@ -352,7 +353,7 @@ module hlr_resolver (
           end
         end
 
-        // A parent equal to the cached root is a root, so its child folds at once
+        // A parent equal to the cached root is a root, so its child folds at once.
         FLAT_PARENT: begin
           if (!entry_is_root && !acc_hit) begin
             eq_read_next = 1'b1;
@@ -418,7 +419,7 @@ module hlr_resolver (
           end
         end
 
-        // Write the cached root back once the last fold has landed
+        // Write the cached root back once the last fold has landed.
         FLAT_FLUSH: begin
           if (!fold_a_valid && !fold_b_valid && !fold_c_valid) begin
             label_next = 10'd1;
@@ -438,7 +439,7 @@ module hlr_resolver (
         end
 
         // Both the parent and the statistics of the label are read, so a root goes
-        // straight to the divider
+        // straight to the divider.
         DIV_ENTRY: begin
           if (!entry_is_root) begin
             root_load  = 1'b1;
@@ -465,7 +466,7 @@ module hlr_resolver (
           end
         end
 
-        // A child of the root in the divider waits for its word
+        // A child of the root in the divider waits for its word.
         DIV_CHILD: begin
           if (!child_blocked) begin
             rt_read_next = 1'b1;
@@ -569,7 +570,7 @@ module hlr_resolver (
   assign rt_active = active;
   assign eq_wdata  = {7'd0, root_label};
 
-  // Fold stage A: align the entry with the smaller exponent
+  // Align in fold stage A
   logic [5:0]       acc_exponent;
   logic [5:0]       child_exponent;
   logic [6:0]       child_gap;
@@ -594,9 +595,9 @@ module hlr_resolver (
   logic [2:0][18:0] align_small;
   logic             align_round;
 
-  // Shift both entries by their own gap and pick after the shifters, to keep the
-  // exponent compare off the shift path. The smaller operand keeps one fraction bit,
-  // so the rounding of align() becomes the carry-in of the addition in stage B.
+  // Shift both entries by their own gap and pick after the shifters, to keep the exponent
+  // compare off the shift path. The smaller operand keeps one fraction bit, so the rounding
+  // of align() becomes the carry-in of the addition in stage B.
   always_ff @(posedge work_clk) begin
     if (fold_a_valid) begin
       align_count    <= count_sum[4] ? 4'd15 : count_sum[3:0];
@@ -610,7 +611,7 @@ module hlr_resolver (
     end
   end
 
-  // Fold stage B: add
+  // Add in fold stage B
   logic [3:0]       sum_count;
   logic [5:0]       sum_exponent;
   logic [2:0][18:0] sum_mantissa;
@@ -626,7 +627,7 @@ module hlr_resolver (
     end
   end
 
-  // Fold stage C: normalize into the cached root
+  // Normalize in fold stage C
   logic             sum_overflow;
   logic [2:0][17:0] normal_mantissa;
 
@@ -648,7 +649,7 @@ module hlr_resolver (
 
   assign st_wdata = acc;
 
-  // Invariants
+  // Check the invariants
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) !(rt_enable && rt_write) || !ratio_bank_ready[resolve_parity]);
   assert property (@(posedge clk) disable iff (!rst_n) !active || !bank_free[resolve_parity]);

@@ -32,7 +32,7 @@ module hlr_sram_512x32 (
     .A_BIST_BM   ({32{1'b0}})
   );
 
-  // Capture the macro word in the cycle after a read
+  // Hold the last read word
   always_ff @(posedge clk) begin
     read_pending <= enable && !write;
   end

@@ -107,11 +107,11 @@ module hlr_stats (
   logic              x_update;
   logic              x_eof;
 
-  // Fill stage: a miss adds its update to the captured table word
+  // Fill stage
   logic              f_valid;
   logic [3:0]        f_way;
 
-  // Cache
+  // Entry cache
   logic              cache_clk;
   logic              cache_enable;
   logic [3:0]        cache_valid;
@@ -156,6 +156,8 @@ module hlr_stats (
   logic [4:0]        count_sum;
 
   // ---------------------------------------------------------------- bundle queue
+
+  // Write the tail slot
   always_ff @(posedge clk) begin
     if (sb_valid) begin
       slot_parity[tail]      <= sb_parity;
@@ -171,13 +173,14 @@ module hlr_stats (
     end
   end
 
-  // Take the head bundle item by item: allocation, update 0, update 1, end of frame
+  // Take head items in order
   assign head_items = {slot_eof[head], slot_update[head], slot_alloc[head]} & ~head_taken;
   assign head_pick  = head_items & (~head_items + 4'd1);
   assign head_take  = slot_busy[head] && (head_items != 4'd0) && (!l_valid || l_go);
   assign head_free  = slot_busy[head] && ((head_items == 4'd0) || (head_take && (head_items == head_pick)));
   assign head_pick_update1 = head_pick[2];
 
+  // Advance the queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy  <= '0;
@@ -207,6 +210,8 @@ module hlr_stats (
   end
 
   // ---------------------------------------------------------------- lookup
+
+  // Load the lookup stage
   always_ff @(posedge clk) begin
     if (head_take) begin
       l_parity <= slot_parity[head];
@@ -227,7 +232,7 @@ module hlr_stats (
     end
   end
 
-  // Look up against the tags as they will be after this cycle's fill or allocation
+  // Look up against the tags as they will be after this cycle's fill or allocation.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       effective_valid[i] = cache_valid[i] || new_way[i];
@@ -239,6 +244,8 @@ module hlr_stats (
   assign l_go = l_valid && (!x_valid || x_done);
 
   // ---------------------------------------------------------------- execute
+
+  // Decode the item
   assign x_alloc  = x_valid && (x_type == ITEM_ALLOC);
   assign x_update = x_valid && (x_type == ITEM_UPDATE);
   assign x_eof    = x_valid && (x_type == ITEM_EOF);
@@ -261,7 +268,7 @@ module hlr_stats (
 
   assign victim_way = (f_valid && ((f_way & oldest_way) != 4'd0)) ? second_way : oldest_way;
 
-  // Find the first valid way for the flush
+  // Pick the flush way
   always_comb begin
     flush_way = '0;
     for (int i = 3; i >= 0; i--) begin
@@ -271,7 +278,7 @@ module hlr_stats (
     end
   end
 
-  // Way that goes to the table: the victim of an allocation or miss, or the flushed way
+  // Pick the spill way
   always_comb begin
     if (x_eof) begin
       spill_way = flush_way;
@@ -291,6 +298,7 @@ module hlr_stats (
     end
   end
 
+  // Find the touched rank
   always_comb begin
     touch_rank = '0;
     for (int i = 0; i < 4; i++) begin
@@ -303,7 +311,7 @@ module hlr_stats (
   assign new_way   = (x_alloc && !f_valid) ? victim_way : (x_write_back ? x_way : 4'd0);
   assign touch_way = f_valid ? f_way : (x_alloc ? victim_way : x_way);
 
-  // Table port: a miss reads first and writes its victim back in the next cycle
+  // Let a miss read first and write its victim back in the next cycle.
   always_comb begin
     spill_label = '0;
     for (int i = 0; i < 4; i++) begin
@@ -323,8 +331,9 @@ module hlr_stats (
   assign st_wdata  = {spill.count, 2'b00, spill.exponent, spill.red, spill.green, spill.blue};
 
   // ---------------------------------------------------------------- update arithmetic
+
   // Select the operand and the update one cycle ahead, so that the update loop starts from
-  // registers: the fill stage takes the captured word of its bank, a hit the held entry.
+  // registers. The fill stage takes the captured word of its bank, and a hit the held entry.
   assign held_way  = l_go ? l_hit_way : x_way;
   assign write_way = (x_hit_update ? x_way : 4'd0) | (f_valid ? f_way : 4'd0);
   assign clear_way = (x_alloc && !f_valid) ? victim_way : 4'd0;
@@ -351,12 +360,13 @@ module hlr_stats (
     end
   end
 
+  // Form the operand
   always_comb begin
     read_word = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
     operand   = {read_word[63:60], read_word[57:54], read_word[53:0]} | held;
   end
 
-  // Align the update to the entry exponent, rounding half up through the carry in
+  // Align the update to the entry exponent, rounding half up through the carry in.
   function automatic logic [18:0] channel_sum(input logic [17:0] mantissa, input logic [12:0] value,
                                               input logic [3:0] exponent);
     logic [13:0] shifted;
@@ -364,8 +374,8 @@ module hlr_stats (
     return {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
   endfunction
 
-  // Same sum plus one, halved: the normalized channel when any channel carries out. The rounding
-  // bit and the one come in as a two-bit addend, so that no increment follows the sum.
+  // Form the same sum plus one, halved, as the normalized channel for a carry out of any channel.
+  // The rounding bit and the one come in as a two-bit addend, so that no increment follows the sum.
   function automatic logic [17:0] channel_half(input logic [17:0] mantissa, input logic [12:0] value,
                                                input logic [3:0] exponent);
     logic [13:0] shifted;
@@ -375,6 +385,7 @@ module hlr_stats (
     return 18'(total >> 1);
   endfunction
 
+  // Add the update
   assign sum_red    = channel_sum(operand.red, arith_red, operand.exponent);
   assign sum_green  = channel_sum(operand.green, arith_green, operand.exponent);
   assign sum_blue   = channel_sum(operand.blue, arith_blue, operand.exponent);
@@ -384,7 +395,7 @@ module hlr_stats (
   assign carry_out  = sum_red[18] || sum_green[18] || sum_blue[18];
   assign count_sum  = {1'b0, operand.count} + {1'b0, arith_count};
 
-  // Normalize in one step: halve all three channels when any reaches 2^18
+  // Normalize in one step
   always_comb begin
     updated.count    = count_sum[4] ? 4'd15 : count_sum[3:0];
     updated.exponent = operand.exponent + {3'd0, carry_out};
@@ -426,6 +437,7 @@ module hlr_stats (
     end
   end
 
+  // Load the execute stage
   always_ff @(posedge clk) begin
     if (l_go) begin
       x_type   <= l_type;
@@ -452,6 +464,8 @@ module hlr_stats (
   end
 
   // ---------------------------------------------------------------- cache
+
+  // Gate the cache clock
   assign cache_enable = (slot_busy != '0) || l_valid || x_valid || f_valid;
 
   hlr_clock_gate u_cache_gate (
@@ -461,7 +475,7 @@ module hlr_stats (
     .gated_clk   (cache_clk)
   );
 
-  // Keep the tag state on the free-running clock so that it resets without a clock edge
+  // Keep the tag state on the free-running clock, so that it resets without a clock edge
   // through the gate. Only the tags and entries sit behind the gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -474,7 +488,7 @@ module hlr_stats (
         cache_valid <= cache_valid | new_way;
       end
 
-      // Make the touched way the most recent
+      // Promote the touched way
       if (f_valid || x_hit_update || (x_alloc && !f_valid)) begin
         for (int i = 0; i < 4; i++) begin
           if (touch_way[i]) begin
@@ -487,6 +501,7 @@ module hlr_stats (
     end
   end
 
+  // Write the tags and entries
   always_ff @(posedge cache_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (new_way[i]) begin
@@ -515,18 +530,19 @@ module hlr_stats (
   end
 
   // ---------------------------------------------------------------- checks
-  // The ingress reservation keeps the queue from overflowing
+
+  // Check the queue for overflow, which the ingress reservation prevents.
   assert property (@(posedge clk) disable iff (!rst_n) !sb_valid || !slot_busy[tail] || (head_free && (head == tail)));
 
-  // The exponent stays within four bits, and table words carry no higher exponent bits
+  // Check the exponent bits
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(x_hit_update || f_valid) || !(carry_out && (operand.exponent == 4'd15)));
   assert property (@(posedge clk) disable iff (!rst_n) !f_valid || (read_word[59:58] == 2'b00));
 
-  // A miss never meets the fill of the one before it in the write-back step
+  // Check no fill at write-back
   assert property (@(posedge clk) disable iff (!rst_n) !x_write_back || !f_valid);
 
-  // A hit adds into the held copy of its entry
+  // Check the held copy
   for (genvar i = 0; i < 4; i++) begin : g_held_check
     assert property (@(posedge clk) disable iff (!rst_n) !(x_hit_update && x_way[i]) || (held == cache_entry[i]));
   end

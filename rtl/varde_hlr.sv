@@ -1,6 +1,6 @@
 // Varde-HLR top level
 
-// Set the merge queue depth from the build, so that benches can run every accepted depth
+// Take the merge queue depth from the build, so that testbenches can run every accepted depth.
 `ifndef HLR_MERGE_QUEUE_DEPTH
 `define HLR_MERGE_QUEUE_DEPTH 4
 `endif
@@ -72,7 +72,7 @@ module varde_hlr #(
     .rst_out_n (apb_rst_n)
   );
 
-  // Scan chains are stitched after synthesis
+  // Tie scan_out low, because the scan chains are stitched after synthesis.
   assign scan_out = 8'h00;
 
   // Configuration and status, APB side
@@ -201,6 +201,7 @@ module varde_hlr #(
   logic        merge_empty_return;
   logic        stats_return;
 
+  // Sum the reservation releases
   assign merge_release = {1'b0, merge_pop} + {1'b0, merge_return} + {1'b0, merge_empty_return};
   assign stats_release = {1'b0, stats_pop} + {1'b0, stats_return};
 
@@ -285,7 +286,7 @@ module varde_hlr #(
     .busy             (lb_busy)
   );
 
-  // Labeler
+  // Pass-1 labeler
   logic        mb_valid;
   logic        mb_parity;
   logic        mb_eof;
@@ -442,7 +443,7 @@ module varde_hlr #(
     .frame_done_parity (stats_frame_done_parity)
   );
 
-  // Resolver
+  // Label resolver
   logic        rs_active;
   logic        rs_parity;
   logic        rs_rt_parity;
@@ -574,10 +575,11 @@ module varde_hlr #(
     .ev_frame_error       (ev_p2_frame_error)
   );
 
-  // Status events toward the register file
+  // Collect the status events
   assign core_events = {ev_p2_frame_error, ev_p1_line_error, ev_p1_frame_error, ev_label_overflow,
                         ev_p2_frame_done, ev_resolve_done, ev_p1_frame_done};
 
+  // Hold the last label count
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_label_count <= '0;
@@ -586,7 +588,7 @@ module varde_hlr #(
     end
   end
 
-  // Equivalence banks: the resolver owns a bank while it resolves that frame
+  // Switch the equivalence banks
   logic [1:0] eq_by_resolver;
   logic [1:0] eq_enable;
   logic [1:0] eq_write;
@@ -619,7 +621,7 @@ module varde_hlr #(
     .rdata  (eq1_rdata)
   );
 
-  // Statistics banks, owned like the equivalence banks
+  // Switch the statistics banks
   logic [1:0] st_enable;
   logic [1:0] st_write;
   logic [1:0][8:0]  st_addr;
@@ -650,7 +652,7 @@ module varde_hlr #(
     .rdata  (st1_rdata)
   );
 
-  // Ratio banks: the resolver writes both copies, pass 2 reads one copy per pixel
+  // Write both ratio copies from the resolver, so that pass 2 can read one copy per pixel.
   logic [1:0] rt_by_resolver;
   logic [1:0] rt_a_enable;
   logic [1:0] rt_b_enable;

@@ -20,7 +20,7 @@ if "<report-database>" not in text or "</report-database>" not in text:
     print(f"FAIL antenna_strict: {args.report} is not a complete marker database")
     sys.exit(1)
 
-# Every rule of the deck must have run
+# Check that every rule ran
 rules = set(re.findall(r"<name>'?(Ant\.[^<']*)'?</name>", text))
 expected = {"Ant.a", "Ant.i"} | {f"Ant.b_{layer}" for layer in
                                 ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")}
@@ -28,7 +28,7 @@ if expected - rules:
     print("FAIL antenna_strict: rules missing from the report: " + " ".join(sorted(expected - rules)))
     sys.exit(1)
 
-# Collect each marker's rule, gate and worst cumulative ratio
+# Collect each marker's worst ratio
 markers = []
 for item in re.findall(r"<item>(.*?)</item>", text, re.S):
     rule = re.search(r"<category>'?([^<']*)'?</category>", item)
@@ -42,7 +42,7 @@ for item in re.findall(r"<item>(.*?)</item>", text, re.S):
     y = sum(p[1] for p in points) / len(points)
     markers.append((rule.group(1), x, y, max(sums)))
 
-# Report each gate shape once, with its worst rule
+# Report each gate shape once
 gates = {}
 for rule, x, y, ratio in markers:
     key = (round(x, 1), round(y, 1))

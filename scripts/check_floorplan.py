@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check, which fails unless it ran and passed.
-
-usage: check_floorplan.py --db DB --build BUILD [--stage floorplan|gp|place]
-"""
+"""Floorplan and scan check"""
 import argparse
 import os
 import subprocess

@@ -2,16 +2,19 @@
 
 source [file join [file dirname [info script]] .. flow lib session.tcl]
 source [file join [file dirname [info script]] .. flow lib checks.tcl]
+
+# Read the pin plan without applying it
 set ::env(VARDE_PINS_NO_APPLY) 1
 if {![info exists ::env(VARDE_LIB)]} { set ::env(VARDE_LIB) [file normalize [file join [file dirname [info script]] .. flow lib]] }
 source [file join [file dirname [info script]] .. flow varde_hlr pins.tcl]
 
+# Open the database
 set stage [::varde::env VARDE_STAGE place]
 puts "check floorplan: [::varde::env VARDE_DB] at stage $stage"
 ::varde::open_db [::varde::env VARDE_DB] ""
 set block [::varde::block]
 
-# Flow settings
+# Read the flow settings
 set config [file join [::varde::env VARDE_ROOT] flow varde_hlr config.mk]
 set f [open $config]; set text [read $f]; close $f
 proc setting {text name} {
@@ -26,7 +29,7 @@ set gap [setting $text VARDE_MACRO_GAP]
 ::varde::result routing_settings [expr {$min_layer eq "Metal2" && $max_layer eq "Metal5"}] \
   "signal layers $min_layer to $max_layer in the flow's settings"
 
-# Routing layers in the database
+# Check the routing layers
 set tech [[ord::get_db] getTech]
 set max_level [[$tech findLayer Metal5] getRoutingLevel]
 set bad {}
@@ -43,7 +46,7 @@ foreach bterm [$block getBTerms] {
 ::varde::result routing_layers [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "signal pins on Metal5 or below, supply pins on TopMetal2"}]
 
-# Utilization and outline
+# Check utilization and outline
 lassign [::varde::core_um] clx cly cux cuy
 set core_area [expr {($cux - $clx) * ($cuy - $cly)}]
 set cells 0.0; set macro_area 0.0
@@ -64,7 +67,7 @@ set die_aspect [expr {($dux - $dlx) / ($duy - $dly)}]
   [format "core aspect %.3f, die %.2f x %.2f um aspect %.3f (2:1, long side east-west)" \
      $aspect [expr {$dux - $dlx}] [expr {$duy - $dly}] $die_aspect]
 
-# Macro rows: orientation, order, west start, gaps and pin channels
+# Check the macro rows
 set rows [::varde::macro_rows]
 set bad {}
 set ys {}
@@ -96,11 +99,12 @@ foreach band {band_a band_b} {
      [expr {[lindex [dict get $b band_b] 1] - [lindex [dict get $b band_b] 0]}] \
      [expr {[lindex [dict get $b middle_free] 1] - [lindex [dict get $b middle_free] 0] + $gap}]]}]
 
+# Check the macro placement
 set problems [::varde::macro_problems]
 ::varde::result macros_legal [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "fixed, in the core, on grid, apart"}]
 
-# Keep-outs: no row and no cell within the halo of a macro
+# Check the macro keep-outs
 set dbu_halo [::varde::to_dbu $halo]
 set keepouts {}
 foreach inst [::varde::macros] {
@@ -115,7 +119,7 @@ foreach row [$block getRows] {
     if {[$r xMin] < $x1 && $x0 < [$r xMax] && [$r yMin] < $y1 && $y0 < [$r yMax]} { lappend bad "row [$row getName] in the keep-out of $name" }
   }
 }
-# Global placement is not legal yet: only the rows are held to the keep-outs there
+# Hold only the rows to the keep-outs after global placement, because its cells are not legal yet.
 set cells_in 0
 foreach inst [$block getInsts] {
   if {$stage eq "gp" || [[$inst getMaster] getType] eq "BLOCK" || ![$inst isPlaced]} continue
@@ -131,7 +135,7 @@ foreach inst [$block getInsts] {
 ::varde::result keepouts [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "no row and no cell within $halo um of a macro"}]
 
-# Pin sides
+# Check the pin sides
 set bad {}
 set placed 0
 lassign [::varde::die_um] dlx dly dux duy
@@ -156,7 +160,7 @@ foreach {name side span patterns} [::varde::pin_plan] {
 ::varde::result pin_sides [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? "[llength $bad] off: [join [lrange $bad 0 7] {; }]" : "$placed pins on their side and span"}]
 
-# Scan chains
+# Trace the scan chains
 proc ::varde::chain_sinks {net} {
   set found {}
   set todo [list $net]

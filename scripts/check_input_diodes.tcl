@@ -1,8 +1,9 @@
 # Antenna diodes at the input pins
 
-# Fail a gate on an input port's net without an sg13g2_antennanp within the bound
+# Fail a gate on an input port's net that has no sg13g2_antennanp within this distance.
 set bound_um 50.0
 
+# Read the database
 read_db $::env(VARDE_CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,6 +13,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Check each input port's gates
 set failed 0
 set ports 0
 set gates 0
@@ -63,6 +65,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   }
 }
 
+# Report the verdict
 if {$ports == 0} {
   puts "FAIL input_diodes: no input port drives a gate in $::env(VARDE_CHECK_DB)"
   exit 1

@@ -1,18 +1,18 @@
 # TopMetal2 wide-line spacing check
 
-# Read the database named by the environment
+# Read the database
 set db_file $::env(VARDE_CHECK_DB)
 set plant [expr {[info exists ::env(VARDE_CHECK_PLANT)] && $::env(VARDE_CHECK_PLANT) == 1}]
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the rule from the kit's design manual (TM2.bR)
+# Take the values from rule TM2.bR of the kit's design manual.
 set min_space 5.0
 set wide_width 5.0
 set min_run 50.0
 
-# Collect every TopMetal2 rectangle: supply wires and pins
+# Collect the TopMetal2 rectangles
 set shapes {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -48,13 +48,14 @@ if {$plant} {
   lappend shapes [list planted_b $x [expr {$y + 10.0}] [expr {$x + 60.0}] [expr {$y + 16.0}]]
 }
 
+# Require a TopMetal2 grid
 puts "tm2 spacing: [llength $shapes] TopMetal2 rectangles in $db_file"
 if {[llength $shapes] == 0} {
   puts "tm2 spacing: FAIL, no TopMetal2 shape found, so the grid has no top layer"
   exit 1
 }
 
-# Compare every pair that runs side by side
+# Compare every pair of shapes
 proc width_of {shape} {
   lassign $shape name x1 y1 x2 y2
   return [expr {min($x2 - $x1, $y2 - $y1)}]

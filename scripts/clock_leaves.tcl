@@ -7,20 +7,22 @@ set spef [::varde::env VARDE_SPEF]
 set sdc [::varde::env VARDE_SDC constraints/varde_hlr_func.sdc]
 set platform [file join [::varde::env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
 
-# Load the slow corner with the extracted wires
+# Load the slow corner
 foreach lib [concat $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib [::varde::kit_var VARDE_MACRO_SLOW_LIBS]] {
   read_liberty $lib
 }
 read_db $db
 read_spef $spef
+
+# Read the post-tree constraints
 set ::clock_tree_built 1
 cd [::varde::env VARDE_ROOT]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Walk each register's clock pin back to the port
-# The branch is the last clock gate passed, or the register tree when there is none.
+# Trace a clock pin to the port
+# Name the branch after the clock gate nearest the register, or the register tree when there is none.
 proc trace {iterm} {
   set depth 0
   set branch "register tree"
@@ -46,6 +48,7 @@ proc trace {iterm} {
   return [list $depth $branch]
 }
 
+# Collect the clk register leaves
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -69,7 +72,7 @@ if {[llength $leaves] == 0} {
   exit 1
 }
 
-# Report the branches, then the earliest and latest leaves
+# Report each branch
 set branches {}
 foreach leaf $leaves {
   dict lappend branches [lindex $leaf 3] $leaf
@@ -82,6 +85,8 @@ dict for {branch list} $branches {
     [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $list]}] \
     [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 }
+
+# List the earliest and latest
 set sorted [lsort -real -index 1 $leaves]
 foreach {title list} [list earliest [lrange $sorted 0 4] latest [lreverse [lrange $sorted end-4 end]]] {
   puts "$title:"

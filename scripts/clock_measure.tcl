@@ -7,6 +7,8 @@ set corner [::varde::env VARDE_CORNER]
 set db [::varde::env VARDE_DB]
 set out [::varde::env VARDE_OUT]
 set sdc [::varde::env VARDE_SDC constraints/varde_hlr_func.sdc]
+
+# Set the specification's limits
 set lead_min 0.6
 set lead_max 0.8
 set macro_count 10
@@ -24,8 +26,7 @@ foreach lib $libs($corner) {
 }
 read_db $db
 
-# Extract a routed database, estimate a placed one
-# The extractor leaves a capacitance file in the working folder: run it in the report's.
+# Extract or estimate the parasitics
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 if {$clock_net eq "NULL"} { error "clock measure: the port clk has no net" }
@@ -33,11 +34,13 @@ source $platform/setRC.tcl
 if {[$clock_net getWire] ne "NULL"} {
   set rules $platform/rcx_patterns.rules
   if {![file exists $rules]} { error "clock measure: no extraction rules $rules" }
+
+  # Run the extractor in the report's folder, because it leaves a capacitance file in the working folder.
   cd [file dirname $out]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
 
-  # Scale to the corner as sign-off does: capacitance times 1.12 slow, 0.88 fast
+  # Scale the capacitance by 1.12 at the slow corner and 0.88 at the fast one, as sign-off does.
   set scale [dict get {slow 1.12 fast 0.88} $corner]
   adjust_rc -cc_factor $scale -gndc_factor $scale
   set spef [file rootname $out].spef
@@ -49,13 +52,14 @@ if {[$clock_net getWire] ne "NULL"} {
   set parasitics "estimated from the placement"
 }
 
-# Read the constraints as after the tree
+# Read the post-tree constraints
 set ::clock_tree_built 1
 cd [::varde::env VARDE_ROOT]
 if {![file exists $sdc]} { error "clock measure: no constraints $sdc" }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Write the report header
 set f [open $out w]
 puts $f "== clock tree, $corner corner"
 puts $f "database     $db"
@@ -63,7 +67,7 @@ puts $f "constraints  $sdc, read with ::clock_tree_built 1, clocks propagated"
 puts $f "parasitics   $parasitics"
 puts $f "arrivals     late arrival of the rising edge, derates included"
 
-# Clock-path slew limits that the constraints set
+# Read the clock-path slew limits
 set sdc_copy [file rootname $out].sdc
 write_sdc $sdc_copy
 set sdc_limit {}
@@ -78,7 +82,7 @@ foreach line [split [read $copy] "\n"] {
 }
 close $copy
 
-# Walk each tree from its port, counting the cells passed
+# Walk each clock tree
 proc tree_of {port} {
   set start [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
   set depth [dict create [get_full_name $start] 0]
@@ -103,13 +107,13 @@ proc tree_of {port} {
   return [list $nets $depth]
 }
 
-# Macro clock pins
+# Count the SRAM macros
 set macros [get_cells -quiet u_*.u_macro]
 set macro_names [lmap cell $macros { get_full_name $cell }]
 ::varde::result macros [expr {[llength $macros] == $macro_count}] \
   "[llength $macros] SRAM macros named u_*.u_macro, $macro_count in the specification"
 
-# Insertion delay and skew over the register clock pins
+# Measure insertion delay and skew
 puts $f ""
 puts $f [format "%-6s %9s %8s %8s %8s %8s  %s" clock registers "min ns" "mean ns" "max ns" "skew ns" "tree cells"]
 foreach clock {clk pclk} {
@@ -154,7 +158,8 @@ foreach clock {clk pclk} {
   set total 0.0
   foreach item $arrivals { set total [expr {$total + [lindex $item 1]}] }
   set mean($clock) [expr {$total / [llength $arrivals]}]
-  # A register on the port's net or behind its first cell has no tree above it.
+  # Require two cells above every register, because a register on the port's net or behind
+  # its first cell has no tree above it.
   set shallow [tcl::mathfunc::min {*}$levels]
   ::varde::result tree_$clock [expr {$shallow >= 2}] \
     "[dict size $cells] cells, [llength $arrivals] registers [format "%d to %d" $shallow [tcl::mathfunc::max {*}$levels]] cells from the port"
@@ -164,7 +169,7 @@ foreach clock {clk pclk} {
 }
 puts $f "       skew and insertion delay have no target in the specification: figures only"
 
-# Lead of the SRAM clock pins
+# Measure the SRAM clock lead
 puts $f ""
 if {$corner eq "slow"} {
   puts $f [format "SRAM clock lead over the mean clk register arrival, the specification's %.2f to %.2f ns" $lead_min $lead_max]
@@ -185,7 +190,7 @@ foreach cell [lsort $macro_names] {
   }
 }
 
-# Slew at every pin of the trees
+# Check every tree pin's slew
 puts $f ""
 puts $f [format "%-6s %-10s %6s %10s %10s %10s  %s" clock kind pins "slew ns" "limit ns" "slack ns" "worst pin"]
 foreach clock {clk pclk} {
@@ -204,17 +209,17 @@ foreach clock {clk pclk} {
     foreach line [split $text "\n"] {
       if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> name limit slew]} continue
 
-      # Skip the ports, whose slew is the constraints' driving cell
+      # Skip the ports, because their slew comes from the constraints' driving cell.
       set pin [get_pins -quiet $name]
       if {![llength $pin]} continue
       incr counted
 
-      # The timer leaves out the constraints' clock-path limit: apply it here, never above Liberty's.
+      # Apply the constraints' clock-path limit here, never above Liberty's, because the timer leaves it out.
       if {$clock_limit ne "" && $clock_limit < $limit} { set limit $clock_limit }
       set slack [expr {$limit - $slew}]
       if {$slack < 0} { lappend over "$name [format %.3f/%.3f $slew $limit]" }
 
-      # Sort the pin by its cell
+      # Classify each pin by cell
       set cell [get_cells -of_objects $pin]
       set lib_cell [get_lib_cells -of_objects $cell]
       if {[get_full_name $cell] in $macro_names} {
@@ -246,7 +251,7 @@ foreach clock {clk pclk} {
     "[llength $over] of $counted pins over $source[expr {[llength $over] ? ": [lrange $over 0 4]" : ""}]"
 }
 
-# Verdict
+# Write the verdict
 puts $f ""
 foreach item $::varde::results {
   lassign $item name ok detail

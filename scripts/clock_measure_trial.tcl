@@ -18,8 +18,8 @@ read_sdc constraints/varde_hlr_func.sdc
 source $platform/setRC.tcl
 
 # Build the tree
-# This tree only gives the clock measurement something to measure: it has no timing repair
-# and no SRAM lead. Liberty's fanout limit of 8 binds the clock nets too, hence the cluster size.
+# Cluster 8 sinks, because Liberty's fanout limit of 8 also binds the clock nets. The tree only
+# serves the clock measurement and has no timing repair and no SRAM lead.
 puts "clock trial: building the tree"
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -repair_clock_nets
@@ -29,5 +29,6 @@ puts "clock trial: legalizing"
 detailed_placement
 check_placement
 
+# Write the trial database
 write_db $out_db
 puts "clock trial: wrote $out_db"

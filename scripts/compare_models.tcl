@@ -16,6 +16,7 @@ proc need {path what} {
   }
 }
 
+# Name the corner's libraries
 set cell_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set cell_lib(typ) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -24,7 +25,7 @@ set macro_libs(fast) [::varde::kit_var VARDE_MACRO_FAST_LIBS]
 set macro_libs(typ) [::varde::kit_var VARDE_MACRO_TYP_LIBS]
 if {![info exists cell_lib($corner)]} { error "compare: corner $corner is not slow, fast or typ" }
 
-# Port constraints from the resolved SDC
+# Read the resolved port constraints
 set sdc $out/varde_hlr_func.sdc
 need $sdc "resolved func SDC"
 set f [open $sdc]
@@ -54,7 +55,7 @@ if {[llength $clocks] != 2 || [dict size $port_clock] == 0} {
   exit 1
 }
 
-# The design
+# Load the design
 read_liberty $cell_lib($corner)
 if {$side eq "flat"} {
   foreach lib $macro_libs($corner) { read_liberty $lib }
@@ -68,7 +69,7 @@ if {$side eq "flat"} {
   need $model "timing model"
   read_liberty $model
 
-  # A wrapper whose ports go straight to the model's pins, with the abstract's names
+  # Write the model's wrapper
   need $out/varde_hlr.lef "abstract LEF"
   set f [open $out/varde_hlr.lef]
   set lef [read $f]
@@ -101,9 +102,9 @@ if {$side eq "flat"} {
   error "compare: VARDE_SIDE $side is not flat or model"
 }
 
-# Apply the same port constraints on both sides
-# Zero port delays, no driving cell and no input transition, as the model was written.
-# Neither side is derated, since the model writer leaves the derate out of the arcs.
+# Constrain both sides alike
+# Set zero port delays, no driving cell and no input transition, as the model was written.
+# Derate neither side, because the model writer leaves the derate out of the arcs.
 foreach clock $clocks {
   lassign $clock name period port
   create_clock -name $name -period $period [get_ports $port]
@@ -125,6 +126,7 @@ dict for {port info} $port_clock {
   set_${dir}_delay 0 -clock [get_clocks $clock] [get_ports $port]
 }
 
+# Find a port's worst slack
 proc worst {dir port delay} {
   set ends [find_timing_paths [expr {$dir eq "input" ? "-from" : "-to"}] [get_ports $port] -path_delay $delay]
   if {[llength $ends] == 0} { return "-" }
@@ -133,9 +135,9 @@ proc worst {dir port delay} {
   return [format %.4f $slack]
 }
 
-# Write each port's worst setup and hold slack at this session's output load
-# Each load needs a session of its own: the timer keeps the net loads of the first
-# set_load after later ones on port nets with SPEF.
+# Write each port's worst slacks
+# Run each output load in a session of its own, because with SPEF the timer keeps the net
+# loads of the first set_load on port nets after later ones.
 set rows {}
 set_load -pin_load $load [all_outputs]
 dict for {port info} $port_clock {

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] .. flow lib session.tcl]
 
 ::varde::open_db [::varde::env VARDE_DB]
-# Estimate power at an activity of 0.2 everywhere
+
+# Estimate power at activity 0.2
 estimate_parasitics -placement
 set_power_activity -input -activity 0.2
 set_power_activity -global -activity 0.2

@@ -1,17 +1,17 @@
 # Placed timing
 
-# The placed database with the func SDC and placement parasitics, judged at the slow
-# corner. The Makefile renames place_timing.tmp to place_timing.txt.
-
 source [file join [file dirname [info script]] .. flow lib session.tcl]
 
+# Load the placed database
 ::varde::open_db [::varde::env VARDE_DB]
 estimate_parasitics -placement
 
+# Write to place_timing.tmp, which the Makefile renames to place_timing.txt.
 set out [file join [::varde::env VARDE_REPORTS] place_timing.tmp]
 set period 8.51
 set target [expr {-0.05 * $period}]
 
+# Find the worst slacks
 proc slack_of {scene kind} {
   set paths [find_timing_paths -path_delay $kind -scenes [get_scenes $scene] -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} { return "" }
@@ -23,6 +23,7 @@ set wns_fast [slack_of fast max]
 set whs_fast [slack_of fast min]
 set whs_slow [slack_of slow min]
 
+# Write the summary
 set f [open $out w]
 puts $f "== summary (placement parasitics, func SDC)"
 puts $f "database           [::varde::env VARDE_DB]"
@@ -35,7 +36,7 @@ puts $f "verdict            [expr {$wns_slow >= $target ? "MET" : "MISSED"}] (sl
 puts $f "== end summary"
 close $f
 
-# Logic levels of a path: cells other than buffers and inverters
+# Measure path arrival and levels
 proc path_arrival {path} {
   return [get_property [lindex [get_property $path points] end] arrival]
 }
@@ -53,7 +54,7 @@ proc path_levels {path} {
   return $levels
 }
 
-# Worst paths, one per endpoint
+# List the worst paths
 set f [open $out a]
 puts $f "\n== worst setup paths at the slow corner (one per endpoint)"
 puts $f [format "%9s %8s %6s  %s" slack arrival levels "startpoint -> endpoint"]
@@ -63,7 +64,7 @@ foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_pa
     [get_full_name [get_property $p startpoint]] [get_full_name [get_property $p endpoint]]]
 }
 
-# Worst path of each unit, by its endpoint
+# List each unit's worst path
 puts $f "\n== worst setup path of each unit (endpoint) within 1 ns of failing, slow corner"
 puts $f [format "%-14s %9s %8s %6s  %s" unit slack arrival levels "startpoint -> endpoint"]
 set shown {}
@@ -78,7 +79,7 @@ foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_pa
 }
 close $f
 
-# Violations by unit of the endpoint
+# Sum the violations by unit
 set units {}
 foreach p [find_timing_paths -path_delay max -scenes [get_scenes slow] -group_path_count 100000 \
              -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0.0] {
@@ -98,7 +99,7 @@ foreach unit [lsort [dict keys $units]] {
 }
 close $f
 
-# Everything else straight from OpenSTA, appended.
+# Append the OpenSTA reports
 puts "writing $out"
 report_tns -digits 3 >> $out
 report_worst_slack -max -digits 3 >> $out

@@ -1,11 +1,12 @@
 # Routed layout picture
 
+# Read the routed database
 read_db $::env(VARDE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
-# Show cells and signal routing, no fill or grid
+# Show cells and signal routing
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false

@@ -36,7 +36,7 @@ def run(cmd, log, timeout, env=None):
         raise Failure(f"{cmd[0]} stopped with exit {done.returncode}, see {log}:\n" + "\n".join(tail))
 
 
-# Netlist parsing
+# Parse the netlist
 
 def tokens(path):
     with open(path) as f:
@@ -169,7 +169,7 @@ def pin_directions(paths):
     return found
 
 
-# Chain trace
+# Trace the scan chains
 
 class Tracer:
     def __init__(self, netlist, directions):
@@ -206,7 +206,7 @@ class Tracer:
         net = self.netlist.cells[inst][1].get(pin)
         return self.netlist.find(net) if isinstance(net, str) else None
 
-    # Scan flops and scan outputs that nets reach through buffers and inverters
+    # Find each net's scan loads
     def reach(self, starts):
         found = []
         todo = list(starts)
@@ -296,7 +296,7 @@ def read_report(path):
     return rows
 
 
-# Bench files
+# Write the bench files
 
 def write_bench(netlist, lengths, clocks, out):
     chains = len(lengths)
@@ -328,7 +328,7 @@ def main():
     start = time.time()
 
     try:
-        # Check the tools and the kit
+        # Check the tools and kit
         for tool in ["yosys", "verilator"] + (["openroad"] if args.db else []):
             if shutil.which(tool) is None:
                 raise Failure(f"{tool} is not installed")
@@ -342,7 +342,7 @@ def main():
         os.makedirs(out, exist_ok=True)
         netlist_path = os.path.join(out, "netlist.v")
 
-        # Write the netlist of a copy of the database
+        # Write the database's netlist
         if args.db:
             if not os.path.isfile(args.db):
                 raise Failure(f"no database {args.db}")
@@ -363,8 +363,9 @@ def main():
                 shutil.copyfile(args.netlist, netlist_path)
             say(f"reading the netlist {args.netlist}")
 
-        # Make cell models from the kit's Liberty
-        # read_liberty leaves out the clock gates, whose function is a state table: the bench has its own model.
+        # Make cell models from Liberty
+        # Add the bench's own clock gate model, because read_liberty leaves out cells whose
+        # function is a state table.
         cells_path = os.path.join(out, "cells.v")
         say(f"making cell models from {liberty}")
         run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells_path}"],
@@ -375,7 +376,7 @@ def main():
             raise Failure("read_liberty now models sg13g2_slgcp_1: drop the bench's own model")
         sram_files = [os.path.join(srams, f) for f in sorted(os.listdir(srams))]
 
-        # Parse the netlist
+        # Read and check the netlist
         netlist = Netlist(netlist_path)
         if netlist.module != "varde_hlr":
             raise Failure(f"the netlist's module is {netlist.module}, not varde_hlr")
@@ -395,7 +396,7 @@ def main():
             raise Failure(f"the kit has no model for {', '.join(missing)}")
         say(f"{len(netlist.cells)} instances, {len(netlist.ports)} ports, {len(sram_cells)} macro types")
 
-        # Trace each chain from scan_in to scan_out
+        # Trace each scan chain
         tracer = Tracer(netlist, directions)
         chain_count = len(netlist.port_bits("scan_in"))
         if len(netlist.port_bits("scan_out")) != chain_count:
@@ -446,13 +447,13 @@ def main():
             os.path.join(out, "build.log"), 3600)
         say(f"built in {time.time() - build_start:.0f} s")
 
-        # Shift a random pattern through every chain
+        # Shift a random pattern
         say(f"shifting {cycles} times at 40 ns, seed {args.seed}")
         sim_log = os.path.join(out, "sim.log")
         run([os.path.join(obj, "Vscan_shift_tb"), f"+seed={args.seed}", f"+verilator+seed+{args.seed}",
              "+verilator+rand+reset+2"], sim_log, 1800)
 
-        # Judge each chain by the bench's lines
+        # Check each chain's result
         with open(sim_log) as f:
             lines = f.read().splitlines()
         for line in lines:

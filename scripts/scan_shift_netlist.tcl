@@ -1,5 +1,6 @@
 # Netlist for the scan shift
 
+# Read the database copy
 if {![info exists ::env(VARDE_DB)] || ![file exists $::env(VARDE_DB)]} {
   puts "scan-shift: ERROR no database to read"
   exit 1
@@ -7,7 +8,7 @@ if {![info exists ::env(VARDE_DB)] || ![file exists $::env(VARDE_DB)]} {
 read_db $::env(VARDE_DB)
 set block [ord::get_db_block]
 
-# Rename nets that share an instance's name
+# Rename nets named like instances
 # Verilog keeps nets and instances in one name space, and a hand-built tree may name a
 # buffer's output after the buffer. Only this copy of the database changes.
 set renamed 0
@@ -21,6 +22,6 @@ foreach net [$block getNets] {
 }
 puts "scan-shift: renamed $renamed nets that share an instance's name"
 
-# Leave the supplies out, as the cell models have none
+# Leave the supplies out, because the cell models have none.
 write_verilog $::env(VARDE_NETLIST)
 puts "scan-shift: wrote $::env(VARDE_NETLIST)"

@@ -11,7 +11,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Shift at 25 MHz on both clocks
+  // Shift at 25 MHz
   always #20 clk = ~clk;
   always #20 pclk = ~pclk;
 
@@ -34,13 +34,14 @@ module scan_shift_tb;
   int failed;
 
   initial begin
+    // Seed the random generator
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("scan-shift: %0d chains, %0d shifts of 40 ns", CHAINS, CYCLES);
 
-    // Both clocks rise together, so one loop drives and samples every chain.
+    // Drive and sample every chain in one loop, because both clocks rise together.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      // Drive the next bit of each chain
+      // Drive each chain's next bit
       for (int chain = 0; chain < CHAINS; chain++) begin
         sent[chain][cycle] = 1'($urandom);
         scan_in[chain] = sent[chain][cycle];
@@ -48,7 +49,7 @@ module scan_shift_tb;
       @(posedge clk);
       @(negedge clk);
 
-      // Compare once the chain is full
+      // Compare once the chain fills
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle + 1 >= LENGTH[chain]) begin
           compared[chain]++;

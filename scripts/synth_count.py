@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count of a synthesized netlist, with and without buffers.
-
-usage: synth_count.py [STAT] NETLIST.v
-"""
+"""Cell count of a synthesized netlist"""
 import collections
 import os
 import re

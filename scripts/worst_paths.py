@@ -36,7 +36,7 @@ def parse(block):
     crpr = float(crpr.group(1)) if crpr else 0.0
     launch_part, capture_part = block.split("data arrival time", 1)
 
-    # Launch clock latency at the startpoint's clock pin, then the data cells after it
+    # Measure launch latency and levels
     launch = None
     levels = 0
     seen_start = False
@@ -52,6 +52,8 @@ def parse(block):
             continue
         if seen_start and not pin.startswith(end + "/") and "/" in pin:
             levels += 1
+
+    # Measure the capture latency
     capture = None
     edge = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+clock \S+ \((?:rise|fall) edge\)", capture_part, re.M)
     period = float(edge.group(2)) if edge else 0.0

@@ -16,7 +16,7 @@ proc need {path what} {
   }
 }
 
-# Put the generator's name at the top of a view
+# Prepend the generator's notice
 proc stamp {path open close} {
   set f [open $path]
   set text [read $f]
@@ -27,7 +27,7 @@ proc stamp {path open close} {
   close $f
 }
 
-# Gate and diffusion area of each master pin, from the LEF files
+# Read the LEF antenna areas
 proc pin_antenna_areas {lefs} {
   set areas {}
   foreach path $lefs {
@@ -63,7 +63,7 @@ proc corner_of {} {
   return $corner
 }
 
-# Worst clock to output of a Liberty model at a load, by the clock named in related_pin
+# Interpolate clock to output delays
 proc clock_to_output {path load} {
   set f [open $path]
   set text [read $f]
@@ -88,7 +88,7 @@ proc clock_to_output {path load} {
     if {![regexp {values\("([^"]+)"\)} $line -> values]} continue
     set table 0
 
-    # Interpolate between the two load points around the load, or extend the nearest two
+    # Interpolate or extrapolate the delay
     set index [lmap value [split $index ,] { string trim $value }]
     set values [lmap value [split $values ,] { string trim $value }]
     set at [expr {[llength $index] - 2}]
@@ -110,8 +110,9 @@ proc clock_to_output {path load} {
 
 switch $view {
   extract {
-    # Extract in a session that reads only the database
-    # The extractor leaves a file in the working folder, and the database is never written back.
+    # Extract the parasitics
+    # Read only the database and never write it back. Run in a work folder, because the extractor
+    # leaves a file in the working folder.
     set corner [corner_of]
     set db [::varde::env VARDE_DB]
     need $db database
@@ -131,7 +132,7 @@ switch $view {
   }
 
   sdc {
-    # Resolve the mode's constraints on the routed database at the flow's corners
+    # Resolve the mode's constraints
     set mode [::varde::env VARDE_MODE]
     if {$mode ni {func shift}} { error "views: mode $mode is not func or shift" }
     set db [::varde::env VARDE_DB]
@@ -143,12 +144,14 @@ switch $view {
     ::varde::open_db $db ""
     foreach corner {slow fast} { read_spef -corner $corner $out/varde_hlr_$corner.spef }
 
-    # Port delays count from the mean register clock arrival, measured after the tree
+    # Set ::clock_tree_built, because port delays count from the mean register clock arrival
+    # measured after the tree.
     set ::clock_tree_built 1
     cd $root
     read_sdc $sdc
     write_sdc -no_timestamp $work/varde_hlr_$mode.sdc
 
+    # Write the resolved constraints
     set copy [open $work/varde_hlr_$mode.sdc]
     set body [read $copy]
     close $copy
@@ -162,7 +165,7 @@ switch $view {
 
   model {
     # Load this corner alone
-    # With several corners loaded the model takes the slow delays at every corner.
+    # With several corners loaded, the model takes the slow delays at every corner.
     set corner [corner_of]
     set db [::varde::env VARDE_DB]
     set spef $out/varde_hlr_$corner.spef
@@ -182,8 +185,8 @@ switch $view {
     read_spef $spef
 
     # Drop the port driving cells and loads
-    # The model would otherwise carry the clock port's driver in every arc, and each
-    # output's 10 fF in every point of its clock to output table.
+    # Otherwise the model carries the clock port's driver in every arc, and each output's
+    # 10 fF in every point of its clock to output table.
     set source [open $sdc]
     set lines [split [read $source] "\n"]
     close $source
@@ -197,6 +200,7 @@ switch $view {
     puts [format "views: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
       [sta::worst_slack -max] [sta::worst_slack -min]]
 
+    # Write the timing model
     set lib $out/varde_hlr_func_$corner.lib
     write_timing_model -library_name varde_hlr_func_$corner -cell_name varde_hlr $lib
     stamp $lib "/*" "*/"
@@ -207,6 +211,7 @@ switch $view {
   }
 
   layout {
+    # Read the routed database
     set db [::varde::env VARDE_DB]
     need $db database
     read_db $db
@@ -217,8 +222,8 @@ switch $view {
     set lef $out/varde_hlr.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
-    # Add the gate and diffusion area that each signal pin reaches
-    # The abstract carries none, and the chip's antenna check needs them.
+    # Add the pins' antenna areas
+    # The abstract carries no gate or diffusion area, and the chip's antenna check needs them.
     set areas [pin_antenna_areas [concat $platform/lef/sg13g2_stdcell.lef [::varde::kit_var VARDE_MACRO_LEFS]]]
     set f [open $lef]
     set text [read $f]
@@ -252,9 +257,10 @@ switch $view {
     }
     puts "views: antenna areas on [dict get $counted INPUT] input and [dict get $counted OUTPUT] output pins of the abstract"
 
-    # Open a TopMetal2 lane along each supply stripe, out to the outline
-    # The supply pins end inside the outline, so a chip strap must cross the obstruction to
-    # reach them. Each lane is the pin widened by the layer's spacing, so the strap can sit on it.
+    # Open the TopMetal2 supply lanes
+    # A chip strap must cross the obstruction to reach the supply pins, which end inside the
+    # outline. Each lane runs out to the outline and is the pin widened by the layer's spacing,
+    # so the strap can sit on it.
     set layer [[ord::get_db_tech] findLayer TopMetal2]
     set spacing [$layer getSpacing]
     set lanes {}
@@ -289,13 +295,14 @@ switch $view {
     set text [string map [list $whole $lines] $text]
     puts "views: [llength $lanes] TopMetal2 lanes open along the supply stripes, [llength $rects] obstructions between them"
 
+    # Write the edited abstract
     set f [open $lef w]
     puts -nonewline $f $text
     close $f
     stamp $lef "#" ""
     puts "views: wrote $lef"
 
-    # Count the abstract's pins against the ports
+    # Check the abstract's pin count
     set f [open $lef]
     set pins [regexp -all -line {^  PIN } [read $f]]
     close $f
@@ -305,8 +312,9 @@ switch $view {
       exit 1
     }
 
-    # Write the netlist without fill and tap cells
-    # Antenna diodes stay, since their pin capacitance is in the SPEF's nets.
+    # Write the netlist without fill
+    # Leave out fill, tap and end cells but keep the antenna diodes, because their pin
+    # capacitance is in the SPEF's nets.
     set physical {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
@@ -316,7 +324,7 @@ switch $view {
     write_verilog -remove_cells [dict keys $physical] $netlist
     puts "views: wrote $netlist, left out [join [lmap {name count} $physical { string cat "$count $name" }] {, }]"
 
-    # Report the outline and the pin sides
+    # Report the outline and pins
     lassign [::varde::die_um] x0 y0 x1 y1
     puts [format "views: die %.2f x %.2f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
     set die [$block getDieArea]
@@ -336,7 +344,7 @@ switch $view {
   }
 
   gds {
-    # Check that the copy holds the block and every macro it places
+    # Check the GDS structures
     set gds $out/varde_hlr.gds
     need $gds GDS
     set f [open $gds rb]
@@ -350,7 +358,7 @@ switch $view {
       binary scan $data @${position}Sucu length type
       if {$length < 4} break
 
-      # Take the names of STRNAME and SNAME records
+      # Take the names of STRNAME (6) and SNAME (18) records.
       if {$type == 6 || $type == 18} {
         binary scan $data @[expr {$position + 4}]a[expr {$length - 4}] name
         set name [string trimright $name "\0"]
@@ -371,9 +379,9 @@ switch $view {
   }
 
   compare {
-    # Compare the corners' clock to output
-    # A fast model written with slow delays lands within a few percent of the slow one, so
-    # anything above three quarters of it fails.
+    # Compare the corners' output delays
+    # Fail a fast to slow ratio above 0.75, because a fast model written with slow delays lands
+    # within a few percent of the slow one.
     foreach corner {slow fast typ} {
       set lib $out/varde_hlr_func_$corner.lib
       need $lib "$corner timing model"

@@ -23,13 +23,13 @@ sdc = ["constraints/varde_hlr_func.sdc"]
 name = "shift"
 sdc = ["constraints/varde_hlr_shift.sdc"]
 
-# driver and load of every port, from the interface description
+# Take every port's driver and load from the interface description.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# full-rate streaming at the planned and the largest accepted merge queue
+# Stream at full rate with the planned and the largest accepted merge queue depth.
 [[extra_bench]]
 top = "varde_hlr_tb"
 files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_bench.sv", "tb/varde_hlr_tb.sv"]
@@ -42,14 +42,15 @@ files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_benc
 plusargs = ["+test=backtoback"]
 defines = ["HLR_MERGE_QUEUE_DEPTH=16"]
 
-# test ports in func: at least 2.0 ns, under the SDC's quarter of the clk period (2.13 ns)
+# Require at least 2.0 ns on the test ports in func, which is under the SDC's quarter of the clk
+# period (2.13 ns).
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# every port in shift: no looser than the tightest stream budget
+# Check every port in shift at no looser than the tightest stream budget.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -62,7 +63,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# APB bits that no register uses
+# Allow unused port bits
 [[allow]]
 what = "constant_output"
 names = ["apb_rdata[28]", "apb_rdata[29]", "apb_rdata[31]"]
@@ -78,7 +79,7 @@ what = "unread_input"
 names = ["s_pix_tdata[30]", "s_pix_tdata[31]", "s_pix_tdata[62]", "s_pix_tdata[63]"]
 reason = "the pixel stream format leaves bits 31:30 and 63:62 of a beat unused"
 
-# settings and events between clk and pclk
+# Declare the clock crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.cfg_request", "u_cdc.cfg_acknowledge", "u_cdc.core_cfg_ready", "u_cdc.event_request", "u_cdc.event_acknowledge", "u_cdc.apb_settled"]
@@ -94,14 +95,14 @@ scheme = "qualified"
 from = ["u_cdc.event_sent", "u_cdc.event_label_count", "u_cdc.event_resolve_cycles"]
 reason = "the events and values are held while their request toggle is in flight, and the APB side loads them on the synchronized toggle"
 
-# asynchronous resets into their synchronizers
+# Declare the reset crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop hlr_reset_sync of its own clock"
 
-# hand-off views, committed and held to the ones that make views builds from the routed block
+# Compare committed and rebuilt views
 [[rebuilt]]
 committed = "views/varde_hlr.lef"
 built = "build/varde_hlr/views/varde_hlr.lef"

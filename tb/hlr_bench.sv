@@ -7,6 +7,7 @@ package hlr_bench_pkg;
   import hlr_model_pkg::*;
   import hlr_frames_pkg::*;
 
+  // Latencies, rates and limits
   localparam int     P1_LATENCY   = 4;
   localparam int     P2_LATENCY   = 7;
   localparam real    LINE_PERIOD  = 1740.7;
@@ -15,6 +16,7 @@ package hlr_bench_pkg;
   localparam int     APB_WAIT_LIMIT = 8;
   localparam int     LABEL_FIFO     = 7;
   localparam int     OUTPUT_FIFO    = 10;
+
   // Register map
   localparam bit [11:0] ADDR_ID             = 12'h000;
   localparam bit [11:0] ADDR_CTRL           = 12'h004;
@@ -28,7 +30,7 @@ package hlr_bench_pkg;
   localparam bit [11:0] ADDR_RESOLVE_CYCLES = 12'h024;
   localparam bit [31:0] ID_VALUE            = 32'h484C_0100;
 
-  // Stream beat for either input, with its timing
+  // Stream beat and its timing
   typedef struct {
     bit [79:0] data;
     bit        last;
@@ -42,6 +44,7 @@ package hlr_bench_pkg;
     int        tag;
   } stream_item_t;
 
+  // Source of one input stream
   class stream_source;
     stream_item_t queue[$];
     stream_item_t current;
@@ -84,7 +87,7 @@ package hlr_bench_pkg;
       return real'(moment) >= line_begin + $floor(real'(item.index) / BEAT_RATE) + real'(slip);
     endfunction
 
-    // Choose the beat for the coming edge, returns whether it moves there
+    // Choose the next edge's beat
     function automatic bit step(bit ready, longint moment);
       if (!presenting) begin
         if (queue.size() > 0 && released(queue[0], moment)) begin
@@ -128,7 +131,7 @@ package hlr_bench_pkg;
     int        beat_index;
   endclass
 
-  // Sink state of one output stream
+  // Sink of one output stream
   class stream_sink;
     string  name;
     int     latency;
@@ -166,7 +169,7 @@ package hlr_bench_pkg;
       head_seen = 1'b0;
     endfunction
 
-    // Ready for the coming edge
+    // Choose the next ready
     function automatic bit next_ready(hlr_random random);
       if (ready_script.size() > 0) begin
         return ready_script.pop_front();
@@ -177,7 +180,7 @@ package hlr_bench_pkg;
       return random.chance(ready_percent);
     endfunction
 
-    // Latency of a beat that moves now, accepted at edge accepted
+    // Check one beat's latency
     function automatic string timing(longint accepted, bit start, output bit bad);
       int observed = int'(head_first - accepted);
       bad = 1'b0;
@@ -212,6 +215,7 @@ package hlr_bench_pkg;
   class hlr_bench;
     virtual hlr_bus_if bus;
     real       clk_period = 8.51;
+
     // Run state
     string      test_name = "workload";
     bit         verbose   = 1'b0;
@@ -251,13 +255,13 @@ package hlr_bench_pkg;
     endfunction
 
 
-    // Stream activity, decided at the falling edge for the next rising edge
+    // Prepare the next rising edge
     function automatic void clock_fall();
       if (running) begin
         check_core_reset();
         drive_readies();
 
-        // Skip the output checks from the moment a core reset is chosen until it has been applied and released
+        // Skip the output checks from the moment a core reset is chosen until rst_n is high again.
         if (!core_in_reset && bus.rst_n) begin
           watch_labels();
           watch_outputs();
@@ -272,16 +276,15 @@ package hlr_bench_pkg;
     endfunction
 
     function automatic void pclock_fall();
+      // Check the APB outputs in reset
       if (running && !bus.presetn && bus.apb_ready) begin
         fail("apb_ready high during presetn");
       end
-
-      // IRQ_STATUS is clear in reset, so irq must be low
       if (running && !bus.presetn && bus.irq) begin
         fail("irq high during presetn");
       end
 
-      // Drive any address, data, write and strobes between transfers, as APB allows
+      // Randomize the idle APB signals
       if (running && !apb_in_use) begin
         drive_apb_idle();
       end
@@ -313,7 +316,7 @@ package hlr_bench_pkg;
       bus.m_rgb_tready_drive = output_sink.next_ready(random);
     endfunction
 
-    // Label stream: handshake rules, latency, comparison, capture for the replay
+    // Check the label stream
     function automatic void watch_labels();
       bit [21:0]   actual;
       label_expect expected;
@@ -362,7 +365,7 @@ package hlr_bench_pkg;
       label_sink.held    = {60'd0, actual};
     endfunction
 
-    // Rebuilt stream: the same rules against the model
+    // Check the rebuilt stream
     function automatic void watch_outputs();
       bit [73:0]      actual;
       bit [71:0]      expected_data;
@@ -422,7 +425,7 @@ package hlr_bench_pkg;
       output_sink.held    = {8'd0, actual};
     endfunction
 
-    // Pixel stream source
+    // Drive the pixel stream
     function automatic void drive_pixels();
       bit          moves;
       bit [21:0]   expected;
@@ -467,7 +470,7 @@ package hlr_bench_pkg;
       end
     endfunction
 
-    // Replay stream source
+    // Drive the replay stream
     function automatic void drive_replays();
       bit             moves;
       hlr_replay_beat beat;
@@ -505,7 +508,7 @@ package hlr_bench_pkg;
       end
     endfunction
 
-    // Waiting
+    // Wait on clocks and streams
     task automatic clocks(int count);
       repeat (count) @(negedge bus.clk);
     endtask
@@ -554,7 +557,8 @@ package hlr_bench_pkg;
       bus.apb_strb_drive   = write ? strobes : 4'(random.next());
       bus.apb_prot_drive   = 3'(random.next());
 
-      // Access phase, ready is registered so its value now holds at the next edge
+      // Access phase
+      // Sample ready at the falling edge, as it is registered and holds there until the rising edge.
       @(negedge bus.pclk);
       bus.apb_enable_drive = 1'b1;
       while (!bus.apb_ready) begin
@@ -575,7 +579,7 @@ package hlr_bench_pkg;
                        strobes, read_data, error));
       end
 
-      // Back to idle after the completing edge
+      // Return to idle
       @(negedge bus.pclk);
       drive_apb_idle();
       apb_in_use = 1'b0;
@@ -608,7 +612,7 @@ package hlr_bench_pkg;
       end
     endtask
 
-    // Register shadow and the settings the core uses
+    // Shadow of the registers
     settings_t shadow;
     bit [6:0]  shadow_irq_enable;
 
@@ -663,7 +667,7 @@ package hlr_bench_pkg;
       endcase
     endfunction
 
-    // Write the settings and wait until the core has them
+    // Write the settings and wait
     task automatic wait_config(string what);
       bit [31:0] status;
       int polls = 0;
@@ -693,7 +697,7 @@ package hlr_bench_pkg;
       wait_config("configure");
     endtask
 
-    // Events: every certain occurrence after the last clear must be seen, nothing else may be
+    // Check events. Every certain occurrence since the last clear must appear, and nothing else may.
     longint clear_time[EVENT_COUNT];
 
     function automatic bit events_quiet(longint now);
@@ -742,7 +746,7 @@ package hlr_bench_pkg;
         fail($sformatf("%s: the run did not cause events %b it was built for", where, required & ~expected));
       end
 
-      // Level of irq once nothing is in flight
+      // Check irq once quiet
       if (quiet) begin
         irq_checks++;
         pclocks(2);
@@ -768,7 +772,7 @@ package hlr_bench_pkg;
         end
       end
 
-      // Drop occurrences that can no longer arrive
+      // Drop expired occurrences
       foreach (model.occurrences[i]) begin
         occurrence_t occurrence = model.occurrences[i];
         if (occurrence.last == NEVER || occurrence.last + EVENT_SLACK >= clear_time[occurrence.bit_index]) begin
@@ -778,7 +782,7 @@ package hlr_bench_pkg;
       model.occurrences = kept;
     endtask
 
-    // Frames and replays
+    // Queue frames and replays
     task automatic queue_beats(hlr_image image, int first, int count, bit user_first, int gap_percent = 0,
                                int tag = 0, bit no_stall = 1'b0, bit paced = 1'b0, real nominal = 0.0);
       int per_line = image.width / 2;
@@ -803,7 +807,7 @@ package hlr_bench_pkg;
       queue_beats(image, 0, image.beats(), 1'b1, gap_percent, tag, no_stall, paced, nominal);
     endtask
 
-    // Wait until the block has sent every label beat of a frame
+    // Wait for a frame's labels
     task automatic wait_labels(hlr_frame frame);
       longint start = bus.cycle;
       while (!(frame.ended && frame.sent.size() == frame.beats_seen)) begin
@@ -815,7 +819,7 @@ package hlr_bench_pkg;
       end
     endtask
 
-    // Replay beats of a frame with the labels that the block sent for it
+    // Replay with the block's labels
     task automatic queue_replay_beats(hlr_frame frame, int first, int count, bit user_first, int gap_percent = 0,
                                       int tag = 0, bit paced = 1'b0, real nominal = 0.0);
       for (int beat = first; beat < first + count; beat++) begin
@@ -842,7 +846,7 @@ package hlr_bench_pkg;
       queue_replay_beats(frame, 0, frame.beats_seen, 1'b1, gap_percent, tag, paced, nominal);
     endtask
 
-    // Pixel beats while no frame is open
+    // Queue beats outside a frame
     task automatic queue_stray(hlr_image image, int count);
       queue_beats(image, 0, count, 1'b0);
     endtask
@@ -858,7 +862,7 @@ package hlr_bench_pkg;
       end
     endtask
 
-    // One frame and its replay, the replay left running
+    // Start a frame and replay
     task automatic frame_and_replay(hlr_image image, int gap_percent = 0, int replay_gap_percent = 0);
       int index = model.frames.size();
       queue_frame(image, gap_percent);
@@ -866,7 +870,7 @@ package hlr_bench_pkg;
       queue_replay(model.frames[index], replay_gap_percent);
     endtask
 
-    // Wait for pass 1 to have opened a given number of frames
+    // Wait for a frame start
     task automatic wait_frame(int index);
       longint start = bus.cycle;
       while (model.frames.size() <= index) begin
@@ -878,7 +882,7 @@ package hlr_bench_pkg;
       end
     endtask
 
-    // Resets
+    // Apply the power-on reset
     task automatic power_on();
       bus.rst_n_drive   = 1'b0;
       bus.presetn_drive = 1'b0;
@@ -906,7 +910,7 @@ package hlr_bench_pkg;
       $finish(0);
     endfunction
 
-    // Runs
+    // Test runs
     task automatic run_workload();
       hlr_image images[3];
       real      frame_period = 10.0 * LINE_PERIOD;
@@ -922,10 +926,10 @@ package hlr_bench_pkg;
         add_highlights(images[k], random, 1000, 14);
       end
 
-      // Clip two full lines, which have nothing to merge and must keep the line rate
+      // Clip two full lines, which have nothing to merge and must keep the line rate.
       add_speckle(images[2], random, 1000, 0, 2, 1920, 2, 100);
 
-      // Pass-1 frames at line timing, replays one frame later
+      // Queue paced frames and replays
       start = real'(bus.cycle + 20);
       for (int k = 0; k < 3; k++) begin
         queue_frame(images[k], 0, k, 1'b0, 1'b1, start + k * frame_period);
@@ -937,6 +941,8 @@ package hlr_bench_pkg;
                        model.frames[k].label_count, model.frames[k].root_count(), model.frames[k].rebuilding_roots(),
                        model.frames[k].merges, model.frames[k].updates));
       end
+
+      // Check events and registers
       wait_streams(400000);
       check_events("after the workload", 7'b0000111);
       reg_expect(ADDR_LABEL_COUNT, 32'(model.last_label_count), "LABEL_COUNT after the workload");
@@ -945,6 +951,8 @@ package hlr_bench_pkg;
       if (value == 0 || value > 20000) begin
         fail($sformatf("RESOLVE_CYCLES %0d out of range for %0d labels", value, model.last_label_count));
       end
+
+      // Report latency and line timing
       $display("FIGURE p1_latency_max %0d", label_sink.latency_max);
       $display("FIGURE p2_latency_max %0d", output_sink.latency_max);
       $display("FIGURE late_lines %0d", pixel_source.late_lines);
@@ -972,6 +980,8 @@ package hlr_bench_pkg;
       note("two pixels per cycle, clip-free frames must never stall");
       configure(1920, 4, 1000, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
+
+      // Draw five frames, three clip-free
       for (int k = 0; k < 5; k++) begin
         images[k] = new(1920, 4);
         fill_background(images[k], random, 1000);
@@ -979,6 +989,8 @@ package hlr_bench_pkg;
           add_highlights(images[k], random, 1000, 160);
         end
       end
+
+      // Stream them back to back
       for (int k = 0; k < 5; k++) begin
         queue_frame(images[k], 0, k, clean[k]);
       end
@@ -1028,7 +1040,7 @@ package hlr_bench_pkg;
     endtask
 
 
-    // Random images
+    // Draw a highlight image
     function automatic hlr_image highlight_image(int width, int height, int clip_level, int spacing);
       hlr_image image = new(width, height);
       fill_background(image, random, clip_level);
@@ -1044,7 +1056,8 @@ package hlr_bench_pkg;
       configure(128, 4, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // A stopped replay lets pass 1 finish four frames, then holds the fifth until the replay of the first
+      // Hold back the replays. Pass 1 must finish four frames and then hold the fifth until the replay
+      // of the first.
       for (int k = 0; k < 5; k++) begin
         queue_frame(highlight_image(128, 4, 900, 12));
       end
@@ -1065,7 +1078,7 @@ package hlr_bench_pkg;
       wait_streams();
       check_events("after the stopped replay", 7'b0000111);
 
-      // Single-cycle drops at every phase of a ten-cycle period
+      // Drop ready at every phase
       for (int phase = 0; phase < 10; phase++) begin
         label_sink.ready_script.delete();
         output_sink.ready_script.delete();
@@ -1078,7 +1091,7 @@ package hlr_bench_pkg;
       wait_streams();
       check_events("after the single-cycle drops", 7'b0000111);
 
-      // Long stretches, on each output and on both
+      // Stall each output, then both
       for (int stretch = 0; stretch < 3; stretch++) begin
         longint replay_stalls;
         label_sink.ready_script.delete();
@@ -1103,7 +1116,7 @@ package hlr_bench_pkg;
         end
       end
 
-      // Random ready with random input gaps
+      // Randomize ready and input gaps
       label_sink.ready_script.delete();
       output_sink.ready_script.delete();
       label_sink.ready_mode     = 1;
@@ -1120,7 +1133,7 @@ package hlr_bench_pkg;
       note($sformatf("%0d label and %0d output beats compared", label_sink.beats, output_sink.beats));
     endtask
 
-    // Isolated one-pixel highlights on every other column of every other row
+    // Place isolated one-pixel highlights
     function automatic hlr_image dotted_image(int width, int height, int dots, int clip_level);
       hlr_image image = new(width, height);
       int placed = 0;
@@ -1144,7 +1157,7 @@ package hlr_bench_pkg;
       configure(256, 8, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Exactly 511 labels, and the resolver time for them
+      // Fill and time 511 labels
       image = dotted_image(256, 8, 511, 900);
       frame_and_replay(image);
       wait_streams();
@@ -1162,7 +1175,7 @@ package hlr_bench_pkg;
                        resolve_cycles));
       end
 
-      // Run out of labels, then let labeled and unlabeled pixels touch
+      // Run out of labels, then let labeled and unlabeled pixels touch.
       configure(256, 16, 900, 1, 1'b1);
       image = dotted_image(256, 16, 512, 900);
       add_speckle(image, random, 900, 0, 7, 256, 9, 40);
@@ -1181,7 +1194,7 @@ package hlr_bench_pkg;
       check_events("after the label overflow", 7'b0001111);
       reg_expect(ADDR_LABEL_COUNT, 32'd511, "LABEL_COUNT after the overflow frame");
 
-      // Labels start again from 1 in the next frame
+      // Check labels restart from 1
       configure(256, 4, 900, 1, 1'b1);
       frame_and_replay(highlight_image(256, 4, 900, 12));
       wait_streams();
@@ -1189,6 +1202,7 @@ package hlr_bench_pkg;
       reg_expect(ADDR_LABEL_COUNT, 32'(model.frames[2].label_count), "LABEL_COUNT after the overflow");
     endtask
 
+    // Draw merge-heavy images
     function automatic hlr_image stripe_image(int width, int height, int clip_level);
       hlr_image image = new(width, height);
       fill_background(image, random, clip_level);
@@ -1258,7 +1272,7 @@ package hlr_bench_pkg;
       check_events("after the merge frames", 7'b0000111);
       $display("FIGURE merge_stall_pct %0.2f", 100.0 * real'(total_stalls) / real'(total_busy));
 
-      // Time lines that only merge against the merge engine's rates
+      // Time merge-only lines
       for (int k = 0; k < 3; k++) begin
         hlr_image image;
         int       index = model.frames.size();
@@ -1275,7 +1289,7 @@ package hlr_bench_pkg;
         queue_replay(model.frames[index]);
         wait_streams();
 
-        // Bound the resolve of the ladder's single root
+        // Bound the ladder's resolve
         if (k == 1) begin
           check_star_resolve(model.frames[index]);
         end
@@ -1287,9 +1301,9 @@ package hlr_bench_pkg;
       run_scattered_clusters();
     endtask
 
-    // Speckle below the percolation density leaves many separate clusters that each merge inside
-    // themselves and have their own border colors, so a root found in the wrong cluster changes the
-    // rebuilt pixels. Its bursts of merges keep the engine busy, so that prefetches wait in N.
+    // Use speckle below the percolation density, which leaves many separate clusters that each merge
+    // inside themselves and have their own border colors, so a root found in the wrong cluster changes
+    // the rebuilt pixels. The bursts of merges keep the engine busy, so that prefetches wait in stage N.
     task automatic run_scattered_clusters();
       int links = 0;
       int roots = 0;
@@ -1314,7 +1328,7 @@ package hlr_bench_pkg;
       end
       wait_streams();
 
-      // Guard the kind of frame, many roots that each gathered labels
+      // Check the cluster counts
       if (roots < 8 * 40 || links < 8 * 40) begin
         fail($sformatf("the speckle frames made %0d roots and %0d links, too few separate merging clusters",
                        roots, links));
@@ -1322,10 +1336,10 @@ package hlr_bench_pkg;
       check_events("after the scattered clusters", 7'b0000111);
     endtask
 
-    // The resolver costs 3 cycles a label to flatten and fold a root or a child of the last root, and
-    // 511 roots resolve in 10,226 cycles, so the divide pass costs at most 17 cycles a label. A child
-    // needs no division of its own, so a frame of one root and its children resolves in at most 20
-    // cycles a label and the 6 cycles of the 511-root figure that no label accounts for.
+    // Bound a one-root resolve. Flattening and folding take 3 cycles a label for a root or a child of
+    // the last root, and 511 roots resolve in 10,226 cycles, so the divide pass takes at most 17 cycles
+    // a label. A child needs no division, so one root and its children resolve within 20 cycles a label
+    // plus the 6 cycles of the 511-root figure that no label accounts for.
     task automatic check_star_resolve(hlr_frame frame);
       bit [31:0] value;
       int        labels = frame.label_count;
@@ -1341,11 +1355,11 @@ package hlr_bench_pkg;
     endtask
 
     // Merge line timing
-    // A find read and a link take 2.5 cycles per merge, a merge of two labels already in one set
-    // with one in the last request 1.5. Only lines whose merges are all of these kinds and that
-    // allocate and update nothing are timed. Allow 64 cycles for what earlier lines left queued:
-    // the deepest merge queue and four stages at 2.5 cycles (50), or eight statistics bundles at
-    // two cycles (40), which drain together, plus the registered ready.
+    // A merge with a find read and a link takes 2.5 cycles, and a merge of two labels already in one
+    // set, one of them in the last request, takes 1.5. Only lines that allocate and update nothing and
+    // have at most one other merge (4.5 cycles) are timed. The 64 cycles of slack cover what earlier
+    // lines left queued, either the deepest merge queue and four stages at 2.5 cycles (50) or eight
+    // statistics bundles at two cycles (40), which drain together, plus the registered ready.
     localparam real LINK_MERGE_CYCLES = 2.5;
     localparam real NEAR_MERGE_CYCLES = 1.5;
     localparam real OTHER_MERGE_CYCLES = 4.5;
@@ -1379,8 +1393,8 @@ package hlr_bench_pkg;
       end
     endfunction
 
-    // Vertical stripes every four columns closed by a full bottom line, with a dot between the stripes
-    // two lines up that counts the pixels the bottom line would otherwise count
+    // Draw stripes every four columns, closed by a full bottom line. A dot between the stripes two
+    // lines up counts the pixels that the bottom line would otherwise count.
     function automatic hlr_image teeth_image(int width, int height, int clip_level);
       hlr_image image = new(width, height);
       fill_background(image, random, clip_level);
@@ -1392,9 +1406,9 @@ package hlr_bench_pkg;
       return image;
     endfunction
 
-    // A bar with teeth every eight columns and three dots between each pair of teeth, closed by a
-    // full line and repeated once, so that each full line merges a tooth and the dots in turn and then
-    // the next tooth, the second time with every label already in one set
+    // Draw a bar with teeth every eight columns and three dots between each pair of teeth, closed by a
+    // full line and repeated once. Each full line then merges a tooth, the dots in turn and the next
+    // tooth, the second time with every label already in one set.
     function automatic hlr_image comb_image(int width, int clip_level);
       hlr_image image = new(width, 6);
       fill_background(image, random, clip_level);
@@ -1412,7 +1426,7 @@ package hlr_bench_pkg;
       return image;
     endfunction
 
-    // Dots on even columns, with every odd line clipped through, so that the odd lines merge and update nothing
+    // Draw dots on even columns and clip every odd line, so that the odd lines merge and update nothing.
     function automatic hlr_image ladder_image(int width, int height, int clip_level);
       hlr_image image = new(width, height);
       fill_background(image, random, clip_level);
@@ -1426,14 +1440,14 @@ package hlr_bench_pkg;
       return image;
     endfunction
 
-    // Cycles from the first to the last accepted beat of a line
+    // Measure one line's cycles
     function automatic longint line_cycles(hlr_frame frame, int line);
       int first = line * frame.beats_per_line;
       return frame.accept_cycles[first + frame.beats_per_line - 1] - frame.accept_cycles[first] + 1;
     endfunction
 
 
-    // Report the entry and word of the root of a labeled pixel
+    // Report a label's root
     function automatic void show_root(hlr_frame frame, int label, string what);
       int     root  = frame.root[label];
       entry_t entry = frame.folded[root];
@@ -1449,7 +1463,7 @@ package hlr_bench_pkg;
       note("statistics: exponent growth, folds that overflow, stale entries, minimum samples, zero references");
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Border sums that pass 2^18 many times, then change color
+      // Push the border sums past 2^18 many times, then change their color.
       configure(1920, 3, 1010, 1, 1'b1);
       image = new(1920, 3);
       fill_color(image, make_color(300, 300, 300));
@@ -1470,7 +1484,7 @@ package hlr_bench_pkg;
         fail($sformatf("the long bar reached exponent %0d in the model, not 3", frame.folded[1].exponent));
       end
 
-      // Two provisional labels whose folded sums overflow
+      // Overflow a two-label fold
       configure(1920, 4, 1010, 1, 1'b1);
       image = new(1920, 4);
       fill_color(image, make_color(950, 1000, 900));
@@ -1491,7 +1505,7 @@ package hlr_bench_pkg;
         fail("the two bars did not fold with an overflow in the model");
       end
 
-      // A long bar whose label merges under a small earlier one, so the child has the larger exponent
+      // Merge a long bar under a small earlier label, so that the child has the larger exponent.
       configure(1920, 3, 1010, 1, 1'b1);
       image = new(1920, 3);
       fill_color(image, make_color(300, 320, 340));
@@ -1510,7 +1524,7 @@ package hlr_bench_pkg;
         fail("the bar did not fold into a small root with a larger exponent in the model");
       end
 
-      // Labels with samples, then the same labels with none in the same bank
+      // Give labels samples, then reuse them without samples in the same bank.
       configure(64, 2, 1010, 1, 1'b1);
       image = new(64, 2);
       fill_color(image, make_color(1000, 300, 300));
@@ -1536,7 +1550,7 @@ package hlr_bench_pkg;
       end
       frame_and_replay(image);
 
-      // Roots below and at the minimum sample count
+      // Test the minimum sample count
       for (int minimum = 3; minimum <= 15; minimum += 4) begin
         configure(64, 3, 1010, minimum, 1'b1);
         image = new(64, 3);
@@ -1584,7 +1598,7 @@ package hlr_bench_pkg;
       note("border samples counted once, green rebuilt from red or blue, clip level changes");
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Blobs on steep gradients and blobs sharing border pixels
+      // Share border pixels between blobs
       configure(128, 10, 900, 1, 1'b1);
       for (int k = 0; k < 3; k++) begin
         image = new(128, 10);
@@ -1602,7 +1616,7 @@ package hlr_bench_pkg;
         frame_and_replay(image, 20, 20);
       end
 
-      // Clipped green with unclipped red and blue around it
+      // Clip only the green channel
       image = new(128, 10);
       for (int y = 0; y < 10; y++) begin
         for (int x = 0; x < 128; x++) begin
@@ -1632,7 +1646,7 @@ package hlr_bench_pkg;
         fail("no highlight of the green frame has red or blue as its reference");
       end
 
-      // Clip level changes between frames, and a frame with rebuilding off
+      // Vary clip level and rebuilding
       for (int k = 0; k < 5; k++) begin
         configure(128, 6, clip_levels[k], 1, k != 3);
         image = new(128, 6);
@@ -1656,17 +1670,17 @@ package hlr_bench_pkg;
       configure(64, 4, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // A clean frame for reference
+      // Send a clean frame
       frame_and_replay(highlight_image(64, 4, 900, 8));
       wait_streams();
       check_events("clean frame", 7'b0000111);
 
-      // Beats while no frame is open are dropped
+      // Drop beats outside a frame
       queue_stray(highlight_image(64, 4, 900, 8), 5);
       wait_streams();
       check_events("beats outside a frame", 7'b0010000);
 
-      // A tuser before the last beat ends the open frame
+      // Cut a frame with tuser
       index = model.frames.size();
       image = highlight_image(64, 4, 900, 6);
       queue_beats(image, 0, 50, 1'b1);
@@ -1680,13 +1694,13 @@ package hlr_bench_pkg;
       end
       check_events("early tuser in pass 1", 7'b0010001);
 
-      // Replay the cut frame as it was written, so the next tuser comes early in pass 2
+      // Replay the cut frame as it was written, so that the next tuser comes early in pass 2.
       queue_replay(model.frames[index]);
       queue_replay(model.frames[index + 1]);
       wait_streams();
       check_events("early tuser in pass 2", 7'b1000100);
 
-      // tlast on a wrong beat, then tlast missing at a line end
+      // Misplace tlast, then omit it
       index = model.frames.size();
       image = highlight_image(64, 4, 900, 8);
       queue_frame(image);
@@ -1703,13 +1717,13 @@ package hlr_bench_pkg;
       wait_streams();
       check_events("tlast missing at a line end", 7'b0100001);
 
-      // Replay beats after the last beat of a frame
+      // Replay past the frame end
       queue_replay(model.frames[index]);
       queue_replay_beats(model.frames[index], 40, 6, 1'b0);
       wait_streams();
       check_events("replay beats after the last beat", 7'b1000100);
 
-      // The next frame pairs as usual
+      // Pair the next frame normally
       queue_replay(model.frames[index + 1]);
       frame_and_replay(highlight_image(64, 4, 900, 8));
       wait_streams();
@@ -1717,7 +1731,8 @@ package hlr_bench_pkg;
     endtask
 
 
-    // Resets in the middle of traffic, chosen after a rising edge and applied after the next falling edge
+    // Reset in mid-traffic. A reset is chosen after a rising edge and reaches the block after the next
+    // falling edge.
     task automatic assert_core_reset();
       bus.rst_n_drive = 1'b0;
       core_in_reset   = 1'b1;
@@ -1750,7 +1765,7 @@ package hlr_bench_pkg;
       apb_wait_until    = bus.pcycle + 4;
     endtask
 
-    // Pulse one or both resets for a number of cycles of their own clocks
+    // Pulse one or both resets
     task automatic reset_pulse(bit core, bit apb, int core_cycles, int apb_cycles);
       while (apb_in_use) begin
         @(negedge bus.pclk);
@@ -1781,7 +1796,7 @@ package hlr_bench_pkg;
       join
     endtask
 
-    // Wait for the settings to settle in the core after a reset
+    // Wait for a ready core
     task automatic wait_core_ready(string what);
       bit [31:0] status;
       int polls = 0;
@@ -1821,7 +1836,7 @@ package hlr_bench_pkg;
 
       note("register file: reset values, read and write, strobes, clamping, errors, W1C and irq");
 
-      // Reset values
+      // Check the reset values
       wait_core_ready("after power-on");
       reg_expect(ADDR_ID, ID_VALUE, "ID");
       reg_expect(ADDR_CTRL, 32'h1, "CTRL reset value");
@@ -1834,7 +1849,7 @@ package hlr_bench_pkg;
       reg_expect(ADDR_LABEL_COUNT, 32'h0, "LABEL_COUNT before any frame");
       reg_expect(ADDR_RESOLVE_CYCLES, 32'h0, "RESOLVE_CYCLES before any frame");
 
-      // Random writes with random strobes
+      // Write with random strobes
       for (int i = 0; i < 40; i++) begin
         bit [11:0] address = writable[random.range(0, 4)];
         bit [3:0]  strobes = 4'(random.next());
@@ -1843,7 +1858,7 @@ package hlr_bench_pkg;
       end
       check_registers("after the random writes");
 
-      // Each byte lane alone
+      // Write each byte lane alone
       for (int lane = 0; lane < 4; lane++) begin
         foreach (writable[i]) begin
           reg_write(writable[i], random.next(), 4'(1 << lane));
@@ -1851,7 +1866,7 @@ package hlr_bench_pkg;
         check_registers($sformatf("after writes on byte lane %0d", lane));
       end
 
-      // Width and height held to their ranges
+      // Clamp width and height
       foreach (sizes[i]) begin
         reg_write(ADDR_FRAME_SIZE, (32'(sizes[i][1]) << 16) | 32'(sizes[i][0]));
         reg_expect(ADDR_FRAME_SIZE, shadow_value(ADDR_FRAME_SIZE),
@@ -1860,7 +1875,7 @@ package hlr_bench_pkg;
       reg_write(ADDR_FRAME_SIZE, 32'h0000_0400, 4'b0011);
       reg_expect(ADDR_FRAME_SIZE, shadow_value(ADDR_FRAME_SIZE), "FRAME_SIZE width written alone");
 
-      // CONFIG_BUSY follows a settings write, not an enable write
+      // Check CONFIG_BUSY after writes
       wait_config("before the busy check");
       reg_write(ADDR_CLIP_LEVEL, 32'd777);
       reg_read(ADDR_STATUS, value);
@@ -1874,7 +1889,7 @@ package hlr_bench_pkg;
         fail($sformatf("STATUS %h after an IRQ_ENABLE write, expected 2", value));
       end
 
-      // Read-only registers ignore writes without an error
+      // Write the read-only registers
       foreach (read_only[i]) begin
         bit [31:0] original;
         reg_read(read_only[i], original);
@@ -1882,7 +1897,7 @@ package hlr_bench_pkg;
         reg_expect(read_only[i], original, "read-only register after a write");
       end
 
-      // Unlisted addresses answer with slverr, read 0 and write nothing
+      // Access unlisted addresses
       foreach (unlisted[i]) begin
         reg_read(unlisted[i], value, 1'b1);
         if (value != 0) begin
@@ -1892,7 +1907,7 @@ package hlr_bench_pkg;
       end
       check_registers("after writes to unlisted addresses");
 
-      // Events and irq levels
+      // Check events and irq levels
       configure(64, 1, 900, 1, 1'b1);
       reg_write(ADDR_IRQ_ENABLE, 32'h0);
       image = highlight_image(64, 1, 900, 8);
@@ -1932,7 +1947,7 @@ package hlr_bench_pkg;
       end
       model.occurrences.delete();
 
-      // Clear at every distance from a stray-beat event, the event must never be lost
+      // Clear at every distance from a stray-beat event. The event must never be lost.
       reg_write(ADDR_IRQ_ENABLE, 32'h10);
       kept    = 0;
       cleared = 0;
@@ -1972,7 +1987,7 @@ package hlr_bench_pkg;
       model.occurrences.delete();
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Settings written over APB reach the next frame
+      // Check that settings reach frames
       configure(128, 2, 700, 3, 1'b1);
       frame_and_replay(highlight_image(128, 2, 700, 8));
       configure(64, 3, 1000, 0, 1'b0);
@@ -1989,7 +2004,7 @@ package hlr_bench_pkg;
       check_settings_at_frame_start();
     endtask
 
-    // Read LABEL_COUNT back to back until irq rises, failing on a new value read while irq is low
+    // Poll LABEL_COUNT until irq
     task automatic poll_label_count(bit [31:0] reference, output bit [31:0] value);
       int polls = 0;
       while (apb_in_use) begin
@@ -2013,7 +2028,7 @@ package hlr_bench_pkg;
         end
         value = bus.apb_rdata;
 
-        // Fail on a new count while irq, which rises with P1_FRAME_DONE, is still low after the completing edge
+        // Fail on a new count while irq is low after the completing edge, since irq rises with P1_FRAME_DONE.
         if (value != reference && !bus.irq) begin
           fail($sformatf("LABEL_COUNT reads %0d, changed from %0d before P1_FRAME_DONE was raised", value, reference));
         end
@@ -2037,7 +2052,7 @@ package hlr_bench_pkg;
       clear_time[EV_P1_FRAME_DONE] = bus.cycle;
       reg_read(ADDR_LABEL_COUNT, reference);
 
-      // Poll frames of different label counts from their first beat to their event
+      // Poll frames until their events
       for (int k = 0; k < 12; k++) begin
         index = model.frames.size();
         queue_frame(dotted_image(64, 2, k + 2, 900));
@@ -2046,7 +2061,7 @@ package hlr_bench_pkg;
         wait_labels(model.frames[index]);
         reg_expect(ADDR_LABEL_COUNT, 32'(model.frames[index].label_count), "LABEL_COUNT once P1_FRAME_DONE is raised");
 
-        // Clear the event and take the new count as the reference
+        // Clear and update the reference
         reg_write(ADDR_IRQ_STATUS, 32'h1);
         clear_time[EV_P1_FRAME_DONE] = bus.cycle;
         pclocks(2);
@@ -2084,7 +2099,7 @@ package hlr_bench_pkg;
           default:          data = (shadow.min_samples == 1) ? 32'd9 : 32'd1;
         endcase
 
-        // Hold the first beat until the completing edge of the write releases it for the second clk edge
+        // Hold the first beat until the completing edge of the write releases it for the second clk edge.
         index = model.frames.size();
         queue_frame(probe_image(shadow.width, 2, shadow.clip_level));
         pixel_source.queue[0].paced   = 1'b1;
@@ -2119,7 +2134,7 @@ package hlr_bench_pkg;
       check_events("after the settings written at frame starts", 7'b0000111);
     endtask
 
-    // Pixels between two clip levels tell which one the core uses
+    // Probe the clip level
     function automatic hlr_image probe_image(int width, int height, int clip_level);
       hlr_image image = highlight_image(width, height, clip_level, 10);
       for (int x = 0; x < width; x += 5) begin
@@ -2148,7 +2163,7 @@ package hlr_bench_pkg;
       queue_replay(model.frames[index], 60);
       previous = model.frames[index];
 
-      // Two settings reach the core before the reset
+      // Apply two settings before reset
       queue_frame(probe_image(64, 8, 900), 30);
       wait_frame(index + 1);
       cut = model.frames[index + 1];
@@ -2165,7 +2180,7 @@ package hlr_bench_pkg;
       reset_pulse(1'b1, 1'b0, 6, 0);
       release_cycle = bus.cycle;
 
-      // A tuser beat and an APB read in the first cycle after the reset
+      // Send a tuser beat and an APB read in the first cycle after the reset.
       queue_frame(probe_image(64, 8, 850), 40);
       fork
         reg_expect(ADDR_CLIP_LEVEL, 32'd850, "CLIP_LEVEL kept through the core reset");
@@ -2182,7 +2197,7 @@ package hlr_bench_pkg;
                        first_accept - release_cycle));
       end
 
-      // The rest of the old replay and a replay of the cut frame pass through
+      // Send the rest of the old replay and a replay of the cut frame, which both pass through.
       for (int i = 0; i < rest.size() && i < 48; i++) begin
         rest[i].user = 1'b0;
         replay_source.queue.push_back(rest[i]);
@@ -2190,7 +2205,7 @@ package hlr_bench_pkg;
       queue_replay_beats(cut, 0, cut.sent.size() < 40 ? cut.sent.size() : 40, 1'b1);
       queue_replay(model.frames[0]);
 
-      // Following frames pair and rebuild with the settings written before the reset
+      // Rebuild with the kept settings
       frame_and_replay(probe_image(64, 8, 850));
       frame_and_replay(probe_image(64, 8, 850), 20, 20);
       frame_and_replay(probe_image(64, 8, 850));
@@ -2213,7 +2228,7 @@ package hlr_bench_pkg;
       wait_frame(index);
       queue_replay(model.frames[index], 70);
 
-      // The next frame ends during the reset, with a tlast error just before its end
+      // End a frame during reset
       queue_frame(probe_image(64, 4, 900));
       pixel_source.queue[120].last = 1'b1;
       wait_frame(index + 1);
@@ -2222,8 +2237,8 @@ package hlr_bench_pkg;
         @(negedge bus.clk);
       end
 
-      // Hold presetn for ten cycles and on until the frame has ended, since merge stalls of a short
-      // queue may delay its end
+      // Hold presetn for ten cycles and then until the frame has ended, since merge stalls of a short
+      // queue may delay its end.
       while (apb_in_use) begin
         @(negedge bus.pclk);
       end
@@ -2245,7 +2260,7 @@ package hlr_bench_pkg;
       wait_streams();
       check_events("events raised during the APB reset", 7'b0100001);
 
-      // The core takes the reset values from its next frame
+      // Probe the reset values
       wait_core_ready("after the APB reset");
       index = model.frames.size();
       image = probe_image(1920, 2, 1023);
@@ -2262,7 +2277,7 @@ package hlr_bench_pkg;
       check_events("after the frames that follow the APB reset", 7'b1010111);
     endtask
 
-    // Probe the settings in force, which after an APB reset are the reset values of a 1920-pixel frame
+    // Probe the settings in force, which after an APB reset are the reset values of a 1920-pixel frame.
     task automatic probe_settings(bit apb_reset);
       int       index;
       hlr_image image;
@@ -2300,7 +2315,7 @@ package hlr_bench_pkg;
         bit  core   = kind != 1;
         bit  apb    = kind != 0;
 
-        // Traffic in flight, then a settings write and the reset some cycles into its transfer
+        // Reset during a settings transfer
         index = model.frames.size();
         queue_frame(probe_image(64, 2, shadow.clip_level), 30);
         wait_frame(index);
@@ -2312,7 +2327,7 @@ package hlr_bench_pkg;
         reset_pulse(core, apb, 2, 2);
         note($sformatf("%s reset %0d cycles into a settings transfer", kinds[kind], offset));
 
-        // A frame that survives the reset is replayed
+        // Replay a surviving frame
         if (!core) begin
           wait_pixels_sent();
           queue_replay(traffic);
@@ -2320,7 +2335,7 @@ package hlr_bench_pkg;
         wait_streams();
         wait_core_ready("after a short reset");
 
-        // The first event after the reset must arrive on its own
+        // Check the first event alone
         queue_stray(probe_image(64, 2, shadow.clip_level), 1);
         wait_streams();
         check_events($sformatf("first event after the %s reset at offset %0d", kinds[kind], offset), 7'b0010000);
@@ -2329,7 +2344,7 @@ package hlr_bench_pkg;
         check_events($sformatf("after the %s reset at offset %0d", kinds[kind], offset));
       end
 
-      // Both clocks stopped while both resets are low
+      // Stop both clocks in reset
       queue_frame(probe_image(64, 2, shadow.clip_level), 30);
       clocks(random.range(10, 60));
       @(posedge bus.clk);
@@ -2357,7 +2372,7 @@ package hlr_bench_pkg;
       check_events("after the stopped clocks");
     endtask
 
-    // Main sequence
+    // Run the chosen test
     task automatic run();
       $timeformat(-9, 1, " ns", 12);
       void'($value$plusargs("test=%s", test_name));

@@ -21,7 +21,7 @@ interface hlr_bus_if;
   logic [7:0] scan_in   = 8'h00;
   logic [7:0] scan_out;
 
-  // Streams
+  // Stream signals
   logic [63:0] s_pix_tdata  = '0;
   logic        s_pix_tvalid = 1'b0;
   logic        s_pix_tready;
@@ -43,7 +43,7 @@ interface hlr_bus_if;
   logic        m_rgb_tlast;
   logic        m_rgb_tuser;
 
-  // APB
+  // APB and interrupt
   logic [11:0] apb_addr   = '0;
   logic        apb_sel    = 1'b0;
   logic        apb_enable = 1'b0;
@@ -56,7 +56,7 @@ interface hlr_bus_if;
   logic        apb_slverr;
   logic        irq;
 
-  // Values the bench chooses for every input
+  // Input values to apply
   logic        rst_n_drive        = 1'b0;
   logic        presetn_drive      = 1'b0;
   logic [63:0] s_pix_tdata_drive  = '0;
@@ -77,8 +77,8 @@ interface hlr_bus_if;
   logic [3:0]  apb_strb_drive     = '0;
   logic [2:0]  apb_prot_drive     = '0;
 
-  // Apply the chosen values from processes of this interface, half a nanosecond after the falling edge.
-  // Writes made through a virtual interface alone do not wake the clock-gate latches in Verilator.
+  // Apply the chosen values 0.5 ns after the falling edge, from processes of this interface. Writes
+  // made only through a virtual interface do not wake the clock-gate latches in Verilator.
   always @(negedge clk) begin
     #(0.5);
     rst_n        = rst_n_drive;
@@ -106,6 +106,7 @@ interface hlr_bus_if;
     apb_prot   = apb_prot_drive;
   end
 
+  // Count the cycles
   always @(posedge clk) begin
     cycle = cycle + 1;
   end

@@ -4,7 +4,7 @@ package hlr_frames_pkg;
 
   import hlr_model_pkg::*;
 
-  // Repeatable random numbers, the same in every simulator
+  // Generate the random numbers here, so that every simulator draws the same ones.
   class hlr_random;
     longint unsigned state;
 
@@ -63,7 +63,7 @@ package hlr_frames_pkg;
       return width / 2 * height;
     endfunction
 
-    // Pixel beat with noise in the ignored bits
+    // Add noise to ignored bits
     function automatic bit [63:0] beat_data(int beat, int unsigned noise);
       int x = (beat % (width / 2)) * 2;
       int y = beat / (width / 2);
@@ -75,7 +75,7 @@ package hlr_frames_pkg;
     endfunction
   endclass
 
-  // Clipped color with at least one channel at or above the clip level
+  // Draw a clipped color
   function automatic int hard_color(hlr_random random, int clip_level);
     int channel[3];
     int clipped = random.range(0, 2);
@@ -86,7 +86,7 @@ package hlr_frames_pkg;
     return make_color(channel[0], channel[1], channel[2]);
   endfunction
 
-  // Smooth background with noise, every channel below the clip level
+  // Fill a smooth unclipped background
   function automatic void fill_background(hlr_image image, hlr_random random, int clip_level);
     int base_red   = random.range(100, clip_level - 200);
     int base_green = random.range(100, clip_level - 200);
@@ -110,7 +110,7 @@ package hlr_frames_pkg;
     end
   endfunction
 
-  // Clipped shapes
+  // Draw clipped shapes
   function automatic void add_ellipse(hlr_image image, hlr_random random, int clip_level, int center_x, int center_y,
                                       int radius_x, int radius_y);
     for (int y = center_y - radius_y; y <= center_y + radius_y; y++) begin
@@ -125,7 +125,7 @@ package hlr_frames_pkg;
     end
   endfunction
 
-  // V shape: two diagonals that meet at the bottom, so two labels merge
+  // Draw a V of two diagonals that meet at the bottom, so that two labels merge.
   function automatic void add_vee(hlr_image image, hlr_random random, int clip_level, int left, int top, int depth);
     for (int i = 0; i <= depth; i++) begin
       image.set(left + i, top + i, hard_color(random, clip_level));
@@ -133,7 +133,7 @@ package hlr_frames_pkg;
     end
   endfunction
 
-  // U shape: two columns joined by a bottom row
+  // Draw a U shape
   function automatic void add_cup(hlr_image image, hlr_random random, int clip_level, int left, int top, int span,
                                   int depth);
     for (int y = top; y <= top + depth; y++) begin
@@ -163,7 +163,7 @@ package hlr_frames_pkg;
     end
   endfunction
 
-  // Random scattered clipped pixels
+  // Scatter clipped pixels
   function automatic void add_speckle(hlr_image image, hlr_random random, int clip_level, int left, int top,
                                       int span_x, int span_y, int percent);
     for (int y = top; y < top + span_y; y++) begin
@@ -175,7 +175,7 @@ package hlr_frames_pkg;
     end
   endfunction
 
-  // Mixed highlights of every shape, about one per spacing columns
+  // Mix highlights of all shapes
   function automatic void add_highlights(hlr_image image, hlr_random random, int clip_level, int spacing);
     int x = random.range(0, spacing);
     while (x < image.width) begin

@@ -18,11 +18,11 @@ package hlr_model_pkg;
   localparam int EV_P2_FRAME_ERROR  = 6;
   localparam int EVENT_COUNT        = 7;
 
-  // Cycles from the causing beat's acceptance within which the core raises an event
+  // The core raises an event within this many cycles of accepting the causing beat.
   localparam longint EVENT_DELAY = 24;
   localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
 
-  // Resolver budget for 511 labels, with room for the queues to drain
+  // Bound the resolve of 511 labels, with room for the queues to drain.
   localparam longint RESOLVE_BOUND = 21000;
 
   typedef struct {
@@ -151,7 +151,7 @@ package hlr_model_pkg;
       return 32'd0;
     end
 
-    // Pick the reference, ties to green, then red, then blue
+    // Take the smallest sum as the reference, with ties going to green, then red, then blue.
     if (entry.green <= entry.red && entry.green <= entry.blue) begin
       if (entry.green == 0) begin
         return 32'd0;
@@ -177,7 +177,7 @@ package hlr_model_pkg;
     return word;
   endfunction
 
-  // Rebuild of one pixel
+  // Rebuild one pixel
   function automatic bit [35:0] plain_pixel(int color);
     return {2'b00, 10'(red_of(color)), 2'b00, 10'(green_of(color)), 2'b00, 10'(blue_of(color))};
   endfunction
@@ -213,7 +213,7 @@ package hlr_model_pkg;
     return {12'(channel[0]), 12'(channel[1]), 12'(channel[2])};
   endfunction
 
-  // One pass-1 frame from its first beat to its resolved ratio bank
+  // Model one pass-1 frame
   class hlr_frame;
     int        index;
     settings_t settings;
@@ -320,7 +320,7 @@ package hlr_model_pkg;
       first_root  = find(first);
       second_root = find(second);
 
-      // Count the kinds of merge whose rates the specification states
+      // Count link and near merges
       if (first_root != second_root) begin
         line_links[row]++;
       end else if (first == last_merge[0] || first == last_merge[1] || second == last_merge[0]
@@ -342,7 +342,7 @@ package hlr_model_pkg;
       update.pixels += 1;
     endfunction
 
-    // Label decision and border samples of one pixel
+    // Label and sample one pixel
     function automatic update_t visit(int x, int color, output bit clipped, output int label);
       update_t update;
       bit nw_present;
@@ -396,7 +396,7 @@ package hlr_model_pkg;
           beat_overflow = 1'b1;
         end
 
-        // Count the causal neighbors not counted yet
+        // Count uncounted causal neighbors
         update.label = label;
         if (nw_present && !above_clip[x-1] && !above_counted[x-1]) begin
           above_counted[x-1] = 1'b1;
@@ -416,7 +416,7 @@ package hlr_model_pkg;
         end
         row_counted[x] = 1'b0;
       end else begin
-        // Count this pixel for its first clipped causal neighbor
+        // Count toward a clipped neighbor
         row_counted[x] = 1'b1;
         if (nw_present && above_clip[x-1]) begin
           update.label = above_label[x-1];
@@ -438,7 +438,7 @@ package hlr_model_pkg;
       row_label[x] = label;
       row_color[x] = color;
 
-      // Drop the colors counted for label 0
+      // Drop samples of label 0
       if (update.label == 0) begin
         update.pixels = 0;
       end
@@ -454,7 +454,7 @@ package hlr_model_pkg;
       entries[update.label] = add_update(entries[update.label], update);
     endfunction
 
-    // One pixel beat, returns both label fields
+    // Label one pixel beat
     function automatic bit [19:0] beat(bit [63:0] data);
       update_t update_a;
       update_t update_b;
@@ -468,7 +468,7 @@ package hlr_model_pkg;
       update_a = visit(x, int'(data[29:0]), clipped_a, label_a);
       update_b = visit(x + 1, int'(data[61:32]), clipped_b, label_b);
 
-      // Add the updates of both pixels when their labels match
+      // Merge updates of one label
       if (update_a.pixels != 0 && update_b.pixels != 0 && update_a.label == update_b.label) begin
         update_a.red    += update_b.red;
         update_a.green  += update_b.green;
@@ -536,7 +536,7 @@ package hlr_model_pkg;
     endfunction
   endclass
 
-  // Expected output of one replay beat, settled when it leaves
+  // Record one replay beat. Its expected output is settled when the beat leaves.
   class hlr_replay_beat;
     bit [79:0] data;
     bit        last;
@@ -546,7 +546,7 @@ package hlr_model_pkg;
     longint    accept_cycle;
   endclass
 
-  // Framing, pairing and events of the whole block
+  // Model framing, pairing and events
   class hlr_model;
     settings_t   core_settings;
     hlr_frame    frames[$];
@@ -576,7 +576,7 @@ package hlr_model_pkg;
       occurrences.push_back(occurrence);
     endfunction
 
-    // Clear the core state, keeping only events that may still arrive
+    // Clear the core state. Events that may still arrive stay allowed but are no longer required.
     function automatic void core_reset(longint now);
       frames.delete();
       open_frame      = null;
@@ -606,7 +606,7 @@ package hlr_model_pkg;
       open_frame = null;
     endfunction
 
-    // Bound the resolve of a frame once a later beat proves it finished
+    // Bound a resolve proven finished
     function automatic void resolve_seen(int frame_index, longint now);
       foreach (occurrences[i]) begin
         if (occurrences[i].bit_index == EV_RESOLVE_DONE && occurrences[i].frame == frame_index
@@ -616,7 +616,7 @@ package hlr_model_pkg;
       end
     endfunction
 
-    // Bound every resolve whose ratio bank pass 2 has released
+    // Bound resolves of released banks
     function automatic void refresh_resolves();
       foreach (occurrences[i]) begin
         int index = occurrences[i].frame;
@@ -632,7 +632,7 @@ package hlr_model_pkg;
       end
     endfunction
 
-    // Pass 1: one accepted pixel beat, gives the expected label beat if any
+    // Accept one pass-1 beat
     function automatic bit p1_accept(bit [63:0] data, bit last, bit user, longint now, output bit [21:0] expected);
       bit [19:0] labels;
       expected = '0;
@@ -648,7 +648,7 @@ package hlr_model_pkg;
         return 1'b0;
       end
 
-      // Check tlast against the block's own count
+      // Check tlast against the count
       if (last != (open_frame.beat_in_row == open_frame.beats_per_line - 1)) begin
         note_event(EV_P1_LINE_ERROR, now, now + EVENT_DELAY, 1'b1);
       end
@@ -664,7 +664,7 @@ package hlr_model_pkg;
       return 1'b1;
     endfunction
 
-    // Pass 2: one accepted replay beat
+    // Accept one replay beat
     function automatic hlr_replay_beat p2_accept(bit [79:0] data, bit last, bit user, longint now);
       hlr_replay_beat beat = new();
       beat.data         = data;
@@ -683,7 +683,7 @@ package hlr_model_pkg;
           beat.either = 1'b1;
         end
 
-        // Pair with the next pass-1 frame once frame 0 has ended
+        // Pair with the next pass-1 frame, or pass through until frame 0 has ended.
         p2_open  = 1'b1;
         p2_beats = 0;
         if (frames_ended == 0) begin
@@ -717,7 +717,7 @@ package hlr_model_pkg;
       return beat;
     endfunction
 
-    // Rebuilt output of a replay beat, by the frame it was paired with
+    // Rebuild by the paired frame
     function automatic bit [71:0] p2_output(hlr_replay_beat beat);
       bit [71:0] output_beat;
       hlr_frame frame;

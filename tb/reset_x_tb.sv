@@ -94,7 +94,7 @@ module reset_x_tb;
     forever #10 pclk = ~pclk;
   end
 
-  // Core-side control outputs
+  // Watch core control outputs
   always @(negedge clk) begin
     if (watching) begin
       checks = checks + 1;
@@ -110,7 +110,7 @@ module reset_x_tb;
     end
   end
 
-  // APB-side control outputs
+  // Watch APB control outputs
   always @(negedge pclk) begin
     if (watching) begin
       checks = checks + 1;
@@ -168,7 +168,7 @@ module reset_x_tb;
     end
   endtask
 
-  // Known traffic so the next reset finds a busy core: one small frame and its replay
+  // Load the core with traffic
   task traffic;
     integer beat;
     begin
@@ -205,7 +205,7 @@ module reset_x_tb;
     presetn = 1'bx;
     #20;
 
-    // Both resets at power-on
+    // Reset both at power-on
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (2) @(negedge pclk);
@@ -216,7 +216,7 @@ module reset_x_tb;
     repeat (60) @(negedge clk);
     $display("reset-x: power-on reset done, %0d samples so far", checks);
 
-    // Core reset alone in mid-traffic
+    // Reset the core mid-traffic
     phase = "rst_n alone";
     fork
       traffic;
@@ -230,7 +230,7 @@ module reset_x_tb;
     repeat (60) @(negedge clk);
     $display("reset-x: core reset done, %0d samples so far", checks);
 
-    // APB reset alone
+    // Reset the APB side alone
     phase = "presetn alone";
     traffic;
     presetn = 1'b0;
@@ -239,7 +239,7 @@ module reset_x_tb;
     repeat (30) @(negedge pclk);
     $display("reset-x: APB reset done, %0d samples so far", checks);
 
-    // Both resets at their minimum length
+    // Apply minimum-length resets
     phase = "both resets";
     traffic;
     rst_n   = 1'b0;

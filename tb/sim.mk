@@ -21,7 +21,7 @@ SIM_FLAGS   := --binary --timing -DFUNCTIONAL --top-module varde_hlr_tb -Wno-fat
 
 .PHONY: sim sim-build sim-depths sim-matrix reset-x test-reset-x $(addprefix sim-,$(SIM_TESTS)) $(addprefix sim-depth-,$(SIM_DEPTHS))
 
-# Build one bench per merge queue depth
+# Build one bench per depth
 $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.mk
 	@mkdir -p $(SIM_BUILD)/depth$*
 	@echo "sim: building the bench, merge queue depth $*"
@@ -31,8 +31,9 @@ $(SIM_BUILD)/depth%/Vvarde_hlr_tb: $(SIM_RTL) $(SIM_BENCH) $(SIM_MODELS) tb/sim.
 
 sim-build: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 
-# Run one test and judge it: a zero exit, no failure or simulator error anywhere, and BENCH PASS as the last
-# line before the simulator's closing report, whose lines begin with a dash
+# Run and judge one test
+# A pass needs a zero exit, no failure or simulator error in the log, and BENCH PASS as the last line
+# before the simulator's closing report, whose lines begin with a dash.
 define sim_run
 	@echo "sim: $(1) at depth $(2), seed $(SIM_SEED)"
 	@log=$(SIM_BUILD)/$(1)_d$(2)_s$(SIM_SEED).log; start=$$(date +%s.%N); \
@@ -51,7 +52,7 @@ endef
 $(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 	$(call sim_run,$*,$(SIM_DEPTH))
 
-# Every test at the block's depth, then a summary
+# Run every test, then summarize
 sim: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
@@ -61,13 +62,13 @@ sim: $(SIM_BUILD)/depth$(SIM_DEPTH)/Vvarde_hlr_tb
 	echo "sim: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The full-rate test at every merge queue depth
+# Run backtoback at every depth
 $(addprefix sim-depth-,$(SIM_DEPTHS)): sim-depth-%: $(SIM_BUILD)/depth%/Vvarde_hlr_tb
 	$(call sim_run,backtoback,$*)
 
 sim-depths: $(addprefix sim-depth-,$(SIM_DEPTHS))
 
-# Every test at every depth and seed, then a summary
+# Run every depth and seed
 sim-matrix: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/Vvarde_hlr_tb)
 	@passed=0; failed=0; \
 	for depth in $(SIM_DEPTHS); do for seed in $(SIM_SEEDS); do for test in $(SIM_TESTS); do \
@@ -77,15 +78,15 @@ sim-matrix: $(foreach depth,$(SIM_DEPTHS),$(SIM_BUILD)/depth$(depth)/Vvarde_hlr_
 	echo "sim: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# One test at one depth, as sim-run-TEST-DEPTH, on a bench built before
+# Run one test at one depth as sim-run-TEST-DEPTH, on a bench that is already built.
 sim-run-%:
 	$(call sim_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
 
-# Four-state reset check in Icarus
+# Check reset values in Icarus
 reset-x:
 	tb/reset_x.sh $(SIM_BUILD)/reset_x
 
-# The check's test: an unknown reset value of irq must fail it
+# Test the check itself
 test-reset-x:
 	@if RESET_X_PLANT=1 tb/reset_x.sh $(SIM_BUILD)/reset_x_planted; then \
 	  echo "test-reset-x: FAIL, the planted unknown passed"; exit 1; fi

@@ -52,8 +52,8 @@ module varde_hlr_tb;
     .irq          (bus.irq)
   );
 
-  // Core clock from the run's period, APB clock at a fixed offset and the bench's period, each resting low
-  // while stopped
+  // Drive the core clock
+  // Both clocks rest low while stopped.
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
@@ -64,6 +64,7 @@ module varde_hlr_tb;
     end
   end
 
+  // Drive the APB clock
   initial begin
     #(3.7);
     forever begin
@@ -74,7 +75,7 @@ module varde_hlr_tb;
     end
   end
 
-  // Bench activity on the falling edges
+  // Act on the falling edges
   always @(negedge bus.clk) begin
     if (bench != null) begin
       bench.clock_fall();
@@ -87,6 +88,7 @@ module varde_hlr_tb;
     end
   end
 
+  // Start the bench
   initial begin
     bench = new(bus);
     bench.run();

@@ -6,12 +6,14 @@ namespace eval ::varde {
   variable results {}
 }
 
+# Record a check result
 proc ::varde::result {name ok detail} {
   variable results
   lappend results [list $name $ok $detail]
   puts [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
 
+# Print the verdict
 proc ::varde::verdict {title} {
   variable results
   set failed [llength [lsearch -all -index 1 $results 0]]
@@ -20,7 +22,7 @@ proc ::varde::verdict {title} {
   return $failed
 }
 
-# Read the SDC and return every warning it raised (an unmatched name among them).
+# Collect the SDC read warnings
 proc ::varde::read_sdc_warnings {sdc} {
   cd [env VARDE_ROOT]
   sta::redirect_string_begin
@@ -30,7 +32,7 @@ proc ::varde::read_sdc_warnings {sdc} {
   return [lsearch -all -inline -regexp [split $text "\n"] {WARNING|ERROR|not found}]
 }
 
-# Lines of check_setup -verbose: empty when every endpoint and port is constrained.
+# Collect the check_setup lines
 proc ::varde::check_setup_lines {} {
   sta::redirect_string_begin
   check_setup -verbose
@@ -38,8 +40,7 @@ proc ::varde::check_setup_lines {} {
   return [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*$}]
 }
 
-# Macros placed, inside the core, on the manufacturing grid, in an orientation of their
-# symmetry, overlapping no other macro.
+# Check the macro placement
 proc ::varde::macro_problems {} {
   set problems {}
   set core [[block] getCoreArea]
@@ -68,8 +69,7 @@ proc ::varde::macro_problems {} {
   return $problems
 }
 
-# Supply pins: every instance's on VDD or VSS, and every macro supply pin under a via of
-# its own net (the grid reaches it).
+# Check the supply pins
 proc ::varde::supply_problems {} {
   set problems {}
   set open 0

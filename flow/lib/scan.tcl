@@ -1,10 +1,11 @@
 # Scan insertion
 
-# Done on the database: execute_dft_plan adds no lockup latch and may end a chain on a
-# synchronizer's first stage. Clock gates come from the RTL with their test enable.
+# Insert scan on the database, because execute_dft_plan adds no lockup latch and may end a
+# chain on a synchronizer's first stage. Clock gates come from the RTL with their test enable.
 
 source [file join [file dirname [info script]] varde.tcl]
 
+# Swap flops for scan twins
 proc ::varde::scan_swap {} {
   set block [block]
   set db [ord::get_db]
@@ -39,7 +40,7 @@ proc ::varde::scan_swap {} {
   return $swapped
 }
 
-# Order points in a U, up the west half and down the east half, in bands that alternate
+# Order the points in a U, up the west half and down the east half in bands of alternating
 # direction, so that both ends of a chain lie at the south edge.
 proc ::varde::u_order {points band} {
   if {[llength $points] < 2} { return [lmap p $points {lindex $p 0}] }
@@ -64,10 +65,13 @@ proc ::varde::u_order {points band} {
   return $order
 }
 
+# Stitch the chains by clock
 proc ::varde::scan_stitch {} {
   set block [block]
   set chains_clk [env VARDE_SCAN_CHAINS_CLK 7]
   set chains_pclk [env VARDE_SCAN_CHAINS_PCLK 1]
+
+  # Find each flop's clock
   set flops {}
   set domains {}
   set inverted {}
@@ -92,7 +96,7 @@ proc ::varde::scan_stitch {} {
       lappend members [list [$inst getName] [um [expr {$x + [$w getWidth] / 2}]] [um [expr {$y + [$w getHeight] / 2}]]]
     }
     if {[llength $members] < $count} { error "varde scan: $root has [llength $members] flops for $count chains" }
-    # west to east stripes of equal count, one chain each
+    # Split the flops into stripes
     set members [lsort -real -index 1 $members]
     set n [llength $members]
     for {set k 0} {$k < $count} {incr k} {
@@ -101,11 +105,11 @@ proc ::varde::scan_stitch {} {
       set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
       set band [expr {max(8.0, 2.0 * sqrt($area / [llength $part]))}]
       set order [u_order $part $band]
-      # Shift inverted-clock flops first, ahead of the rising edge
+      # Put inverted-clock flops first
       set neg {}; set pos {}
       foreach f $order { if {$f in $inverted} { lappend neg $f } else { lappend pos $f } }
       set order [concat $neg $pos]
-      # Never end on a synchronizer's first stage
+      # Keep synchronizers off chain ends
       if {[dict exists $first [lindex $order end]]} {
         for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
           if {![dict exists $first [lindex $order $i]]} break
@@ -123,6 +127,7 @@ proc ::varde::scan_stitch {} {
   utl::info FLW 9103 "varde scan: $chain chains stitched ([llength $flops] flops, [dict size $first] first stages kept off the chain ends, [llength $inverted] on an inverted clock)"
 }
 
+# Stitch one chain
 proc ::varde::stitch_chain {k order} {
   set block [block]
   set prev [bterm_net "scan_in\[$k\]"]
@@ -133,7 +138,7 @@ proc ::varde::stitch_chain {k order} {
     $scd connect $prev
     set prev [iterm_net $inst Q]
   }
-  # Move scan_out from its tie cell to the last Q
+  # Move scan_out off its tie
   set so [$block findBTerm "scan_out\[$k\]"]
   set old [$so getNet]
   if {$old ne "NULL"} {
@@ -151,9 +156,9 @@ proc ::varde::stitch_chain {k order} {
   $so connect $prev
 }
 
-# Put a buffer between each signal port and its logic
-# The stock port buffering runs before the chains are stitched, and skips test_mode,
-# which the flow holds by case analysis; sign-off wants a buffer at every switching port.
+# Buffer the remaining ports
+# The stock port buffering runs before the chains are stitched and skips test_mode, which
+# the flow holds by case analysis. Sign-off wants a buffer at every switching port.
 proc ::varde::buffer_ports_left {master_name clocks} {
   set block [block]
   set master [[ord::get_db] findMaster $master_name]
@@ -168,7 +173,7 @@ proc ::varde::buffer_ports_left {master_name clocks} {
     if {[llength $pins] == 0} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
 
-    # Skip a constant output and a port whose only neighbour is already a buffer
+    # Skip tied and buffered ports
     set tied 0
     foreach pin $pins {
       if {[$pin isOutputSignal] && [string match {sg13g2_tie*} [[[$pin getInst] getMaster] getName]]} { set tied 1 }
@@ -180,7 +185,7 @@ proc ::varde::buffer_ports_left {master_name clocks} {
       if {[string match {sg13g2_buf_*} [$only_master getName]] && [$only isOutputSignal] != $input} continue
     }
 
-    # Insert the buffer at the pin
+    # Insert the port buffer
     set stem [string map {[ _ ] ""} $name]
     set buffer [odb::dbInst_create $block $master "port_buffer_$stem"]
     set inner [odb::dbNet_create $block "port_net_$stem"]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] varde.tcl]
 
+# Read a kit variable
 proc ::varde::kit_var {name} {
   set mk [env VARDE_KIT_MK]
   set f [open $mk]
@@ -11,6 +12,7 @@ proc ::varde::kit_var {name} {
   return $value
 }
 
+# Open a database with views
 proc ::varde::open_db {db {sdc constraints/varde_hlr_func.sdc}} {
   set platform [file join [env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]
   define_corners slow fast

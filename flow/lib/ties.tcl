@@ -2,8 +2,7 @@
 
 source [file join [file dirname [info script]] varde.tcl]
 
-# Merge tie cells that lie within DISTANCE um of each other, up to LOADS pins a tie.
-# Ties that drive a port are left alone.
+# Merge nearby tie cells
 proc ::varde::share_ties {loads distance} {
   set block [block]
   set step [to_dbu $distance]
@@ -20,7 +19,7 @@ proc ::varde::share_ties {loads distance} {
       dict lappend buckets "[expr {$x / $step}],[expr {$y / $step}]" [list $inst $net]
     }
 
-    # Move the loads of each group onto its first tie
+    # Move loads onto shared ties
     dict for {key ties} $buckets {
       set keeper ""
       set count 0

@@ -1,17 +1,17 @@
 # Varde-HLR flow library
 
-# ORFS sources hooks inside a procedure, so everything shared lives in ::varde.
+# Keep everything shared in ::varde, because ORFS sources the hooks inside a procedure.
 namespace eval ::varde {
   variable sram_pattern {RM_IHPSG13_1P_*_c2_bm_bist}
 
-  # Macro rows north to south, wrappers west to east, and where their pins must face
+  # List the macro rows
   variable rows {
     north  south {u_ratio_a0 u_ratio_b0 u_ratio_a1 u_ratio_b1}
     middle south {u_linebuf.u_bank_even u_linebuf.u_bank_odd}
     south  north {u_st0 u_st1 u_eq0 u_eq1}
   }
 
-  # Flops and their scan twins
+  # Pair flops with scan twins
   variable scan_twin {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
@@ -20,23 +20,27 @@ namespace eval ::varde {
   }
 }
 
+# Convert database units
 proc ::varde::block {} { return [ord::get_db_block] }
 proc ::varde::dbu {} { return [[::varde::block] getDbUnitsPerMicron] }
 proc ::varde::um {v} { return [expr {double($v) / [::varde::dbu]}] }
 proc ::varde::to_dbu {v} { return [expr {round($v * [::varde::dbu])}] }
 
+# Read an environment setting
 proc ::varde::env {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   if {$default eq ""} { error "varde: environment variable $name is not set" }
   return $default
 }
 
+# Convert rectangles to microns
 proc ::varde::rect_um {rect} {
   return [list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
 }
 proc ::varde::core_um {} { return [rect_um [[block] getCoreArea]] }
 proc ::varde::die_um {} { return [rect_um [[block] getDieArea]] }
 
+# Find the SRAM macros
 proc ::varde::is_sram {inst} {
   variable sram_pattern
   set master [$inst getMaster]
@@ -62,7 +66,7 @@ proc ::varde::find_macro {wrapper} {
   return [lindex $hits 0]
 }
 
-# Edge of the master that holds every signal pin, from its LEF
+# Find the master's pin edge
 proc ::varde::pin_edge {master} {
   set w [$master getWidth]; set h [$master getHeight]
   set near {bottom 0 top 0 left 0 right 0}
@@ -84,6 +88,7 @@ proc ::varde::pin_edge {master} {
   error "varde: signal pins of [$master getName] are not all on one edge ($near)"
 }
 
+# Map pin edges to orientations
 proc ::varde::orient_facing {master facing} {
   set edge [pin_edge $master]
   set table {
@@ -107,6 +112,7 @@ proc ::varde::pins_facing {inst} {
   return [dict get $map $orient $edge]
 }
 
+# Collect the placed rows
 proc ::varde::macro_rows {} {
   variable rows
   set out {}
@@ -128,7 +134,7 @@ proc ::varde::row_span {insts} {
   return [list $lx $ly $ux $uy]
 }
 
-# Logic bands between the placed rows, and the free spans east of them
+# Find bands and free spans
 proc ::varde::bands {} {
   lassign [core_um] clx cly cux cuy
   foreach r [macro_rows] {
@@ -144,6 +150,7 @@ proc ::varde::bands {} {
     middle_free [list [expr {[lindex $span(middle) 2] + $gap}] $cux]]
 }
 
+# Find or create pin nets
 proc ::varde::bterm_net {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL"} { error "varde: no port $name" }
@@ -170,11 +177,12 @@ proc ::varde::iterm_net {inst pin} {
   return $net
 }
 
+# Recognize a scan flop
 proc ::varde::is_scan_flop {inst} {
   return [string match {sg13g2_sdf*} [[$inst getMaster] getName]]
 }
 
-# Clock port behind a clock pin, through gates, buffers and inverters
+# Trace a clock pin's port
 proc ::varde::clock_root {iterm} {
   set inversions 0
   set net [$iterm getNet]
@@ -204,7 +212,7 @@ proc ::varde::clock_root {iterm} {
   return [list "" $inversions]
 }
 
-# Net of the tree that a clock net hangs from, through buffers only
+# Trace a net's buffer root
 proc ::varde::buffer_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
@@ -217,8 +225,8 @@ proc ::varde::buffer_root {net} {
   return $net
 }
 
-# Flops that sample another domain, a port or a constant directly. These are the first
-# stages of hlr_sync and hlr_reset_sync, found by structure.
+# Find the first stages of hlr_sync and hlr_reset_sync by structure, as the flops that
+# sample another domain, a port or a constant directly.
 proc ::varde::first_stages {flops domains} {
   set first {}
   foreach inst $flops {
@@ -244,7 +252,7 @@ proc ::varde::first_stages {flops domains} {
   return $first
 }
 
-# Setup and hold slack at both corners, as the flow reads them
+# Report slack at both corners
 proc ::varde::report_slack {stage} {
   foreach corner {slow fast} {
     utl::info FLW 9120 [format "varde timing: %s, %s corner, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
@@ -254,7 +262,7 @@ proc ::varde::report_slack {stage} {
   }
 }
 
-# Mean late (max) or early (min) arrival at the clk register leaves; macros left out
+# Average the clk leaf arrivals
 proc ::varde::leaf_mean {side} {
   set sum 0.0
   set count 0
@@ -266,8 +274,7 @@ proc ::varde::leaf_mean {side} {
   return [expr {$sum / $count}]
 }
 
-# Lead of each SRAM clock pin over the mean register leaf, late at the slow corner and
-# early at the fast one
+# Report each SRAM's clock lead
 proc ::varde::report_sram_lead {} {
   set slow [leaf_mean max]
   set fast [leaf_mean min]

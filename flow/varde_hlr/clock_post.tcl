@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Collect the ungated clk tree: every net that buffers alone lead to from the port
+# Collect the ungated clk tree
 set tree {}
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
@@ -25,7 +25,7 @@ while {[llength $queue]} {
 }
 utl::info FLW 9111 "varde clock: [llength $tree] buffers in the ungated clk tree"
 
-# Read the late arrival at the output of each tree buffer, slow corner
+# Read the tree buffers' arrivals
 proc ::varde::tree_arrivals {tree} {
   set arrivals {}
   foreach inst $tree {
@@ -34,10 +34,11 @@ proc ::varde::tree_arrivals {tree} {
   return $arrivals
 }
 
-# Pick a tree buffer in the macro's band and the length of the buffer chain from it
-# The early nets of the tree run through the middle of the die, far from most macros,
-# and an unbuffered clock wire of 1 mm costs about 0.5 ns: so each SRAM clock comes over
-# a chain of buffers up to 300 um apart, and the source is chosen for the chain's delay.
+# Pick a chain's source and length
+# Feed each SRAM clock over a chain of buffers up to 300 um apart, because the tree's early
+# nets run through the middle of the die, far from most macros, and an unbuffered clock
+# wire of 1 mm costs about 0.5 ns. The source is a tree buffer in the macro's band, chosen
+# for the chain's delay.
 proc ::varde::pick_source {arrivals used spot band target stage} {
   lassign $spot px py
   lassign $band low high
@@ -63,8 +64,8 @@ proc ::varde::pick_source {arrivals used spot band target stage} {
   return $best
 }
 
-# Chain STAGES buffers from the source's net to the pin, along x, then y, ending at SPOT
-# Buffers and nets take different names: Verilog refuses a cell named like a wire.
+# Chain buffers to the pin
+# Name the buffers and nets apart, because Verilog refuses a cell named like a wire.
 proc ::varde::build_chain {name source pin spot stages} {
   set block [block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -98,7 +99,7 @@ proc ::varde::build_chain {name source pin spot stages} {
   return $buffers
 }
 
-# Take a chain off its pin and delete it
+# Delete a chain
 proc ::varde::remove_chain {buffers pin} {
   $pin disconnect
   foreach buffer $buffers {
@@ -108,7 +109,7 @@ proc ::varde::remove_chain {buffers pin} {
   }
 }
 
-# Side of the middle macro row that a point lies on
+# Find a point's row side
 proc ::varde::row_side {x y span gap} {
   lassign $span lx ly ux uy
   if {$x > $ux + $gap} { return east }
@@ -116,7 +117,7 @@ proc ::varde::row_side {x y span gap} {
   return south
 }
 
-# Keep each tree net on one side of the middle macro row
+# Keep tree nets on one side
 # Move a load across the row to a buffer of the same tree on its own side (arrival within
 # 60 ps, a free output) where the way round is over 200 um longer. The tree builder does
 # not see the macros, and no vertical signal layer crosses one, so such a wire detours
@@ -124,7 +125,7 @@ proc ::varde::row_side {x y span gap} {
 set middle [::varde::row_span [lindex [lsearch -inline -index 0 [::varde::macro_rows] middle] 2]]
 set gap [::varde::env VARDE_MACRO_GAP 20]
 
-# Find where wires cross the middle row: the gaps between its macros and its east end
+# Find the middle row's crossings
 set edges {}
 foreach inst [lindex [lsearch -inline -index 0 [::varde::macro_rows] middle] 2] {
   lappend edges [::varde::rect_um [$inst getBBox]]
@@ -137,6 +138,7 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
   }
 }
 
+# Collect the clock buffer drivers
 set drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -151,6 +153,8 @@ foreach net [$block getNets] {
       arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]]
   }
 }
+
+# Move the crossing loads
 set moved 0
 set stranded 0
 dict for {name driver} $drivers {
@@ -164,7 +168,7 @@ dict for {name driver} $drivers {
     set side [::varde::row_side $x $y $middle $gap]
     if {$side eq "east" || [dict get $driver side] eq "east" || $side eq [dict get $driver side]} continue
 
-    # Leave loads whose way through a gap or round the row's end is short
+    # Skip loads with short detours
     set dx [dict get $driver x]
     set detour 1e9
     foreach crossing $crossings {
@@ -200,11 +204,11 @@ dict for {name driver} $drivers {
 utl::info FLW 9117 "varde clock: $moved tree loads moved to a buffer on their side of the middle row, $stranded left"
 estimate_parasitics -placement
 
-# Give each register far from its tree buffer a buffer of its own
-# The tree builder can hang a single register on an upper-level net whose other loads
-# lie far away. On the first run with the moves above, one sat 730 um down such a wire
-# and saw 152 ps of clock-pin slew at the typical corner. Each sink over 200 um from its
-# driver, counted through the middle row's crossings, gets a buffer beside it.
+# Find the far clock sinks
+# Give each sink over 200 um from its driver, counted through the middle row's crossings,
+# a buffer beside it. The tree builder can hang a single register on an upper-level net
+# whose other loads lie far away, and one sat 730 um down such a wire with 152 ps of
+# clock-pin slew at the typical corner.
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 set far_sinks {}
 foreach net [$block getNets] {
@@ -236,6 +240,8 @@ foreach net [$block getNets] {
     if {$length > 200} { lappend far_sinks [list $pin $x $y] }
   }
 }
+
+# Buffer the far sinks
 set index 0
 foreach sink $far_sinks {
   lassign $sink pin x y
@@ -256,7 +262,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Find each SRAM's spot in front of its pins, past the halo, and its logic band
+# Find the SRAM spots and bands
 set bands [::varde::bands]
 set macro_clocks {}
 foreach inst [::varde::macros] {
@@ -276,14 +282,16 @@ foreach inst [::varde::macros] {
   dict set macro_clocks [$inst getName] [dict create inst $inst pin $pin spot $spot band $band stage 0.12 buffers {}]
 }
 
-# Hang each SRAM on a chain from the tree, then resize the chains that miss the window
-# A chain keeps its source while its length can be set to hit the window, so that the
-# rounds converge. Chains share a source only where that fits the target better by 20 ps, since each
-# shared net loses a little of its own timing, and the band of the ratio macros has few early nets.
-# Placement estimates read the tree about 15% slower than the extracted layout, and the
-# lead shrinks with it: aim 15% above the specification's 0.6 to 0.8 ns.
+# Set the SRAM lead target
+# Aim 15% above the specification's 0.6 to 0.8 ns, because placement estimates read the
+# tree about 15% slower than the extracted layout and the lead shrinks with it.
 set lead_target 0.82
 set lead_window {0.74 0.90}
+
+# Build and resize the chains
+# A chain keeps its source while its length can hit the window, so that the rounds converge.
+# Chains share a source only where that fits the target 20 ps better, since each shared net
+# loses a little of its own timing and the band of the ratio macros has few early nets.
 for {set round 0} {$round < 10} {incr round} {
   set mean [::varde::leaf_mean max]
   set arrivals [::varde::tree_arrivals $tree]
@@ -292,7 +300,7 @@ for {set round 0} {$round < 10} {incr round} {
     set pin [dict get $clock pin]
     set index [lsearch [dict keys $macro_clocks] $name]
 
-    # Lengthen or shorten a chain that misses the window, from the same source
+    # Resize chains outside the window
     if {[llength [dict get $clock buffers]]} {
       set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
       set lead [expr {$mean - $arrival}]
@@ -314,7 +322,7 @@ for {set round 0} {$round < 10} {incr round} {
       }
     }
 
-    # Pick a source for a new chain
+    # Start a new chain
     set used [lmap other [dict values $macro_clocks] {expr {[dict exists $other source] ? [dict get $other source] : [continue]}}]
     lassign [::varde::pick_source $arrivals $used [dict get $clock spot] [dict get $clock band] \
       [expr {$mean - $lead_target}] [dict get $clock stage]] source stages shortest
@@ -331,12 +339,13 @@ for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
 }
 
-# Report the SRAM lead at both corners
+# Report the SRAM leads
 ::varde::report_sram_lead
 
-# Split clock nets over the kit's fanout limit of 8
-# The tree builder can leave a root with more branches than that, as under a clock gate
-# with few sinks; each group of up to 8 loads, taken west to east, gets a buffer of its own.
+# Split clock nets over fanout
+# Split every clock net over the kit's fanout limit of 8 into groups of up to 8 loads,
+# taken west to east, each with a buffer of its own. The tree builder can leave a root with
+# more branches than that, as under a clock gate with few sinks.
 set master [[ord::get_db] findMaster sg13g2_buf_16]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -374,18 +383,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # Read the constraints against the built tree
-# Port delays now count from the register nearest the mean arrival (-reference_pin).
+# With ::clock_tree_built set, the port delays count from the register nearest the mean
+# arrival (-reference_pin).
 set ::clock_tree_built 1
 cd $::env(VARDE_ROOT)
 read_sdc $::env(VARDE_SDC)
 estimate_parasitics -placement
 
-# Repair setup, then hold, at both corners
+# Repair setup, then hold
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Legalize the new and resized cells
+# Legalize new and resized cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,10 +1,12 @@
 # Timing of the extracted layout
 
 source $::env(VARDE_LIB)/varde.tcl
+
+# Report slack and SRAM leads
 ::varde::report_slack "final"
 ::varde::report_sram_lead
 
-# Report the spread of the clock arrivals at the register leaves
+# Report the leaf arrival spread
 foreach clock {clk pclk} {
   foreach {corner side} {slow max fast min} {
     set arrivals {}

@@ -2,9 +2,7 @@
 
 source $::env(VARDE_LIB)/varde.tcl
 
-# Place three west-aligned rows with the pins facing their logic
-# The north and south rows lie on the core edges, and the middle row splits the height
-# left between the two logic bands.
+# Place three west-aligned macro rows
 proc ::varde::place_macros {} {
   lassign [core_um] clx cly cux cuy
   set gap [env VARDE_MACRO_GAP 20]
@@ -22,6 +20,8 @@ proc ::varde::place_macros {} {
     }
     dict set heights $row $h
   }
+
+  # Split the free height between the bands
   set free [expr {($cuy - $cly) - [tcl::mathop::+ {*}[dict values $heights]]}]
   if {$free < 2 * $min_band} {
     error "varde floorplan: [format %.1f $free] um left for the two logic bands"
@@ -54,12 +54,14 @@ proc ::varde::place_macros {} {
     puts [format "floorplan: %-6s row ends at %.2f, %.2f um free to the east" $row [expr {$x - $gap}] [expr {$cux - $x + $gap}]]
   }
 
-  # Check that every macro has its place
+  # Check every macro is placed
   foreach inst [macros] {
     if {[$inst getName] ni $placed} {
       error "varde floorplan: macro [$inst getName] is in no row"
     }
   }
+
+  # Report the band heights
   set b [bands]
   puts [format "floorplan: band A %.2f um, band B %.2f um high" \
     [expr {[lindex [dict get $b band_a] 1] - [lindex [dict get $b band_a] 0]}] \

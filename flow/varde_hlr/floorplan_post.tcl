@@ -1,5 +1,6 @@
 # Scan flops
 
-# Swap before the power grid: scan_replace crashes on IHP once the grid is built.
+# Swap in the scan flops before the power grid is built, because scan_replace crashes on
+# IHP once the grid exists.
 source $::env(VARDE_LIB)/scan.tcl
 ::varde::scan_swap

@@ -3,6 +3,7 @@
 source $::env(VARDE_LIB)/varde.tcl
 
 proc ::varde::size_core {} {
+  # Sum the cell areas by kind
   set db [ord::get_db]
   set std 0.0
   set buffers 0.0
@@ -32,15 +33,15 @@ proc ::varde::size_core {} {
     }
   }
 
-  # Size for the cells at placement: ABC buffers go, scan twins and placement buffers come
+  # Estimate the cells at placement
   set place [env VARDE_PLACE_ALLOWANCE 0.05]
   set tree [env VARDE_TREE_ALLOWANCE 0.18]
   set util [env VARDE_UTILIZATION 0.52]
   set cells [expr {($std - $buffers + $scan) * (1.0 + $place)}]
 
-  # Place the frozen outline
-  # The core and die were fixed at RTL freeze from this same derivation; the estimate
-  # below must still land near the utilization they were sized for.
+  # Set the frozen outline
+  # The core and die were fixed at RTL freeze from this same derivation, and the estimate
+  # must still land near the utilization that they were sized for.
   set site_w 0.48
   set row_h 3.78
   set width [env VARDE_CORE_WIDTH]
@@ -49,12 +50,16 @@ proc ::varde::size_core {} {
   set die_h [env VARDE_DIE_HEIGHT]
   set mx [expr {($die_w - $width) / 2}]
   set my [expr {($die_h - $height) / 2}]
+
+  # Keep the outline on grid
   foreach {value grid what} [list $width $site_w "core width" $height $row_h "core height" \
       $mx $site_w "west margin" $my $row_h "south margin"] {
     if {abs($value / $grid - round($value / $grid)) > 1e-6} {
       error "floorplan: $what $value um is off the $grid um grid"
     }
   }
+
+  # Set the core and die areas
   set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $mx $my [expr {$mx + $width}] [expr {$my + $height}]]
   set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_w $die_h]
   if {[info exists ::env(CORE_UTILIZATION)]} {
@@ -83,7 +88,7 @@ proc ::varde::size_core {} {
   }
   close $report
 
-  # Stop where the netlist has outgrown or shrunk from the outline
+  # Stop if the estimate drifts
   if {abs($start / 100.0 - $util) > 0.02} {
     error [format "floorplan: the cells fill %.1f%% of the frozen core, against %.0f%% +- 2" $start [expr {100 * $util}]]
   }

@@ -2,15 +2,17 @@
 
 source $::env(VARDE_LIB)/varde.tcl
 
-# Give each gate on an input port's net a diode of its own
-# The abstract tells the chip's router nothing of the gates behind the pins, so a long
-# chip-level net could break the antenna rule at the first gate. Outputs need none, since
-# the block's own output buffers drive them.
+# Protect the input gates
+# Give each gate on an input port's net a diode of its own, because the abstract tells the
+# chip's router nothing of the gates behind the pins and a long chip-level net could break
+# the antenna rule at the first gate. Outputs need none, since the block's own output
+# buffers drive them.
 proc ::varde::input_diodes {} {
   set block [block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   if {$master eq "NULL"} { error "varde: sg13g2_antennanp is not in the loaded libraries" }
 
+  # Collect the input port nets
   set ports {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
@@ -19,6 +21,7 @@ proc ::varde::input_diodes {} {
     lappend ports [list [$bterm getName] $net]
   }
 
+  # Place diodes beside the gates
   set added {}
   set unread {}
   set index 0
@@ -48,7 +51,7 @@ proc ::varde::input_diodes {} {
     }
   }
 
-  # Legalize the diodes alone: every placed cell keeps its place
+  # Legalize the diodes alone
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
@@ -60,7 +63,7 @@ proc ::varde::input_diodes {} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect
 
-  # How far each diode landed from its gate
+  # Measure the farthest diode
   set worst 0.0
   foreach diode $added {
     set net [[$diode findITerm A] getNet]
@@ -80,12 +83,13 @@ proc ::varde::input_diodes {} {
     [llength $added] [expr {[llength $ports] - [llength $unread]}] $worst [llength $unread] [join $unread " "]]
 }
 
-# Give each SRAM input that logic drives a diode in front of its pin
-# The macro's own wire from the pin to its gate is already at a quarter of the cumulative
-# ratio, and the router's check counts the driver's diffusion even where only a higher metal
-# joins it. A net that climbs to Metal5 on its way to the driver then broke the ratio at the
-# macro's gate (246 against 200). A diode at the pin protects the pin's side of every net.
-# Tie cells sit beside the pins, and the clock pins are left alone to keep the SRAM lead.
+# Protect the SRAM inputs
+# Give each SRAM input that logic drives a diode in front of its pin, which protects the
+# pin's side of every net. The macro's own wire from the pin to its gate is already at a
+# quarter of the cumulative ratio, and the router's check counts the driver's diffusion
+# even where only a higher metal joins it, so a net that climbed to Metal5 on its way to
+# the driver broke the ratio at the macro's gate (246 against 200). Tied inputs are skipped,
+# as their tie cells sit beside the pins, and so are the clock pins, to keep the SRAM lead.
 proc ::varde::sram_diodes {} {
   set block [block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -106,7 +110,7 @@ proc ::varde::sram_diodes {} {
       }
       if {$tied} continue
 
-      # Place the diode past the halo, in line with the pin
+      # Place the diode past the halo
       set pin [$iterm getBBox]
       set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
       set diode [odb::dbInst_create $block $master "varde_sram_diode_$index"]
@@ -137,7 +141,7 @@ proc ::varde::sram_diodes {} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   global_connect
 
-  # How far each diode landed from its pin
+  # Measure the farthest diode
   set worst 0
   foreach pair $added {
     lassign $pair diode iterm

@@ -1,9 +1,9 @@
 # Wire parasitics by corner
 
-# Start from the platform's layer values
+# Read the platform's layer values
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Scale them to the extraction corners of sign-off
+# Scale to sign-off's extraction corners
 # Estimate every stage with 12% more capacitance at the slow corner and 12% less at the
 # fast one, as sign-off extracts. At nominal values a block that closed in the flow
 # missed setup by 0.19 ns once extracted.
@@ -20,8 +20,9 @@ foreach {corner scale} $corner_scale {
     }
   }
 
-  # Take via resistance from the technology, as extraction does
-  # The platform file gives 2 ohms a cut, the technology 20 on Via1 to Via4.
+  # Use the technology's via resistance
+  # The platform file gives 2 ohms a cut and the technology 20 on Via1 to Via4, which
+  # extraction uses.
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
     if {[$layer getName] in {Cont}} continue

@@ -1,6 +1,7 @@
 # Routing tracks
 
-# The platform's tracks miss the cells' pin grid; the core origin lies on this one.
+# Lay the tracks on the cells' pin grid, which the platform's tracks miss. The core origin
+# lies on this grid.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -2,6 +2,7 @@
 
 source $::env(VARDE_LIB)/varde.tcl
 
+# Match signal ports by pattern
 proc ::varde::ports_of {patterns} {
   set names {}
   foreach bterm [[block] getBTerms] {
@@ -12,10 +13,7 @@ proc ::varde::ports_of {patterns} {
   return [lsort -dictionary $names]
 }
 
-# Put each interface on its edge at the height of the band that uses it
-# Pixels in and labels out sit at band A, replay in and rebuilt pixels out at band B, APB
-# on the north edge and clock, reset and test on the south edge. Buses keep their bits
-# together and in order, and place_pins chooses the place within the span.
+# Place interfaces beside their bands
 proc ::varde::pin_plan {} {
   set b [bands]
   set inset 5.0
@@ -28,17 +26,19 @@ proc ::varde::pin_plan {} {
     test bottom [lambda_span $b south_free $inset] {clk rst_n pclk presetn test_mode scan_en scan_in* scan_out*}]
 }
 
+# Inset a band's span
 proc ::varde::lambda_span {bands key inset} {
   lassign [dict get $bands $key] lo hi
   return [list [expr {$lo + $inset}] [expr {$hi - $inset}]]
 }
 
+# Constrain each interface's pins
 proc ::varde::constrain_pins {} {
   set seen {}
   foreach {name side span patterns} [pin_plan] {
     lassign $span lo hi
     set region [format "%s:%.2f-%.2f" $side $lo $hi]
-    # Group the buses, then bound the interface
+    # Group each bus in order
     set ports [ports_of $patterns]
     set buses {}
     foreach p $ports {
@@ -51,11 +51,14 @@ proc ::varde::constrain_pins {} {
     puts [format "varde pins: %-5s %-6s %4d pins on %s" $name $side [llength $ports] $region]
     lappend seen {*}$ports
   }
+
+  # Catch ports without a side
   set missing {}
   foreach p [ports_of [list *]] { if {$p ni $seen} { lappend missing $p } }
   if {[llength $missing]} { error "varde pins: ports without a side: $missing" }
 }
 
+# Apply the pin plan
 if {[info exists ::env(VARDE_PINS_NO_APPLY)] == 0} {
   ::varde::constrain_pins
 }

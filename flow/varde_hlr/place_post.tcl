@@ -1,18 +1,20 @@
 # Timing after legalization
 
-# Estimate by corner again
+# Load the corner values again
 # The stock detailed placement step reloads the platform's nominal layer values.
 source $::env(LAYER_PARASITICS_FILE)
 
-# Legalizing the repaired placement cost up to 0.6 ns, and the resized cells reopened a
-# few slew limits on macro pins: repair both again, then legalize the new and resized cells.
+# Repair slew and setup again, because legalizing the repaired placement cost up to 0.6 ns
+# and the resized cells reopened a few slew limits on macro pins.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
+
+# Legalize new and resized cells
 detailed_placement
 optimize_mirroring
 utl::info FLW 9104 "Placement violations after the second repair: [check_placement -verbose]."
 estimate_parasitics -placement
 
-# Connect the supplies of new cells
+# Connect the new cells' supplies
 global_connect

@@ -1,9 +1,9 @@
 # Placement timing repair
 
-# repair_design leaves high-fanout nets on chains of small buffers, which read up to
-# 9 ns late before sizing. Repair setup here, before legalization.
+# Repair setup here, before legalization, because repair_design leaves high-fanout nets on
+# chains of small buffers that read up to 9 ns late before sizing.
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# Connect the supplies of new cells
+# Connect the new cells' supplies
 global_connect

@@ -2,19 +2,19 @@
 
 source $::env(VARDE_LIB)/varde.tcl
 
+# Set up the work folder
 set block [ord::get_db_block]
 set work $::env(OBJECTS_DIR)/route_eco
 file mkdir $work
 
-# Keep the routed database as the router left it
+# Save the routed database
 # Extraction drops the router's patches, so it runs in a session of its own on this copy.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
-# Extract the routed wires at the sign-off corners
-# Sign-off scales the kit's nominal capacitance by 1.12 at the slow corner and 0.88 at
-# the fast one. Repair against these, not the estimates, leaves nothing for extraction
-# to take back. Each adjust_rc factor applies to the extracted values, not to the last
-# adjustment.
+# Extract the routed wires at sign-off's corners
+# Scale the kit's nominal capacitance by 1.12 at the slow corner and 0.88 at the fast one,
+# as sign-off does, so that the repair leaves nothing for extraction to take back. Each
+# adjust_rc factor applies to the extracted values, not to the last adjustment.
 proc ::varde::eco_extract {db work {check 0}} {
   set lines [list \
     "read_db $db" \
@@ -26,9 +26,10 @@ proc ::varde::eco_extract {db work {check 0}} {
     "adjust_rc -cc_factor 0.88 -gndc_factor 0.88" \
     "write_spef $work/fast.spef"]
 
-  # Judge the limits at the slow corner with 2% more capacitance
-  # The timer's violator list leaves out a pin just over its limit (64.16 fF against 64),
-  # which sign-off fails, so the check runs on wires 2% heavier than sign-off's.
+  # Check the limits 2% heavier
+  # Judge slew and load on wires 2% heavier than sign-off's slow corner, because the
+  # timer's violator list leaves out a pin just over its limit (64.16 fF against 64),
+  # which sign-off fails.
   if {$check} {
     lappend lines \
       "adjust_rc -cc_factor [expr {1.12 * 1.02}] -gndc_factor [expr {1.12 * 1.02}]" \
@@ -55,11 +56,13 @@ proc ::varde::eco_extract {db work {check 0}} {
     read_spef -corner $corner $work/$corner.spef
   }
 }
+
+# Read the extracted wires
 ::varde::eco_extract $::env(RESULTS_DIR)/5_2_route_pre_eco.odb $work
 set_propagated_clock [all_clocks]
 ::varde::report_slack "routed, extracted"
 
-# Note every cell and its nets before the repair
+# Record the cells before repair
 set before {}
 foreach inst [$block getInsts] {
   set nets {}
@@ -69,10 +72,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Let the global router follow the edits below
+# Start incremental global routing
 global_route -start_incremental
 
-# Bring each SRAM clock lead into its window
+# Fix the SRAM clock leads
 # Set the leads again on the extracted wires, because global routing estimates the
 # leaves about 0.45 ns late and the SRAM chains about 25% fast. A lead over 0.8 ns gets
 # a delay cell in front of the clock pin. One under 0.6 ns gets stronger chain buffers,
@@ -83,6 +86,8 @@ set lead_aim 0.7
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set lead_nets {}
 set mean [::varde::leaf_mean max]
+
+# Collect the tree buffers
 set tree {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -94,13 +99,15 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Fix leads outside the window
 foreach macro [::varde::macros] {
   set name [$macro getName]
   set pin [$macro findITerm A_CLK]
   set lead [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
   if {$lead >= $lead_low && $lead <= $lead_high} continue
 
-  # Walk the chain back to its first buffer and its source
+  # Trace the chain back
   set first ""
   set net [$pin getNet]
   while {1} {
@@ -116,7 +123,7 @@ foreach macro [::varde::macros] {
   set source $driver
 
   if {$lead > $lead_high} {
-    # Delay the pin by the cell that brings the lead nearest the aim
+    # Delay the clock pin
     set end [[$pin getNet] getName]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] "varde_sram_delay_[llength $lead_nets]"]
     set driver_inst [lindex [lmap other [[$pin getNet] getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}] 0]
@@ -146,7 +153,7 @@ foreach macro [::varde::macros] {
     continue
   }
 
-  # Speed the chain up with stronger buffers
+  # Strengthen the chain buffers
   set net [$pin getNet]
   set chain {}
   while {1} {
@@ -170,7 +177,7 @@ foreach macro [::varde::macros] {
   if {$lead_fast >= $lead_low} continue
   set lead $lead_fast
 
-  # Take the chain from an earlier buffer of the same tree
+  # Move the chain's source earlier
   set old [[$first findITerm A] getNet]
   set root [::varde::buffer_root $old]
   set start [get_property [get_pins [$source getName]/X] arrival_max_rise]
@@ -205,16 +212,17 @@ foreach macro [::varde::macros] {
     $name $lead [$best getName] $after]
 }
 
-# Repair setup and hold on the extracted wires
+# Repair setup and hold
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
-# Buffer the drivers of pins over their slew or load limit
-# Put a strong buffer at each such driver's pin, and hand the farthest loads of a net
-# over the fanout limit to a buffer among them. repair_design judges its moves on
-# estimated wires even with extracted ones read, and leaves such misses. The pin, not
-# the driver's origin, places the buffer, since an SRAM's origin is a far corner. Antenna
-# diodes are left out of the fanout, which sign-off does not count.
+# Buffer the pins over a limit
+# Put a strong buffer at the pin of each driver over its slew or load limit, and hand the
+# farthest loads of a net over the fanout limit to a buffer among them, because
+# repair_design judges its moves on estimated wires even with extracted ones read and
+# leaves such misses. The pin, not the driver's origin, places the buffer, since an
+# SRAM's origin is a far corner. Antenna diodes are left out of the fanout, which
+# sign-off does not count.
 proc ::varde::eco_violators {{text ""}} {
   if {$text eq ""} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -231,9 +239,13 @@ proc ::varde::eco_violators {{text ""}} {
   }
   return $found
 }
+
+# List the violating nets
 set found [::varde::eco_violators]
 set nets [dict get $found nets]
 set wide [dict get $found wide]
+
+# Insert buffers at driver pins
 proc ::varde::eco_buffer_drivers {nets prefix} {
   set block [ord::get_db_block]
   set index 0
@@ -250,7 +262,11 @@ proc ::varde::eco_buffer_drivers {nets prefix} {
   }
   return $index
 }
+
+# Buffer the overloaded drivers
 set index [::varde::eco_buffer_drivers $nets varde_eco_drive]
+
+# Split the nets over fanout
 foreach net $wide {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]
   set origin [$block findInst [get_full_name [get_cells -of_objects $driver]]]
@@ -275,10 +291,10 @@ foreach net $wide {
 }
 utl::info FLW 9132 "varde eco: [llength $nets] nets over a slew or load limit buffered at their driver, [llength $wide] over the fanout limit split"
 
-# Keep a diode beside every gate on an input port's net
-# Hold repair after global routing can put a buffer between a port and its first gate, and
-# the diode placed before routing then sits at the old gate. Move a diode that no gate is
-# near to the new gate, or add one, within the 50 um that the input diode check allows.
+# Keep the input gate diodes
+# Move a diode that no gate is near to the new gate, or add one, within the 50 um that the
+# input diode check allows. Hold repair after global routing can put a buffer between a
+# port and its first gate, and the diode placed before routing then sits at the old gate.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set reach [::varde::to_dbu 50]
 set moved 0
@@ -334,7 +350,7 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 9135 "varde eco: $moved input diodes moved beside a new first gate, $added added"
 
-# Find the new, resized and removed cells and the nets they touch
+# Find the changed cells' nets
 set touched {}
 set changed {}
 foreach inst [$block getInsts] {
@@ -356,7 +372,7 @@ dict for {name record} $before {
   foreach net [lindex $record 2] { dict set touched $net 1 }
 }
 
-# Legalize only what the repair changed
+# Legalize the changed cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
@@ -382,15 +398,15 @@ utl::info FLW 9131 "varde eco: [llength $changed] cells new or changed, $removed
 global_route -end_incremental
 detailed_route {*}$::all_args
 
-# Repair the antennas that the new wires made
+# Repair the new antennas
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$::all_args
 }
 
-# Buffer what the new wires pushed over a slew or load limit
-# Extract again and buffer each new violator at its driver's pin, in at most two more
-# rounds, because routing the touched nets moves their neighbours too.
+# Buffer the new violators
+# Extract again and buffer each new slew or load violator at its driver's pin, in at most
+# two more rounds, because routing the touched nets moves their neighbours too.
 for {set round 1} {$round <= 2} {incr round} {
   orfs_write_db $work/eco_round_$round.odb
   ::varde::eco_extract $work/eco_round_$round.odb $work 1
@@ -400,12 +416,16 @@ for {set round 1} {$round <= 2} {incr round} {
   close $report
   utl::info FLW 9136 "varde eco: round $round, [llength $nets] nets over a slew or load limit after routing"
   if {[llength $nets] == 0} break
+
+  # Insert the round's buffers
   global_route -start_incremental
   set count [::varde::eco_buffer_drivers $nets varde_eco_round${round}_drive]
   set added {}
   foreach inst [$block getInsts] {
     if {[string match varde_eco_round${round}_drive_* [$inst getName]]} { lappend added $inst }
   }
+
+  # Legalize the new buffers
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
@@ -417,6 +437,8 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
   global_connect
+
+  # Route their nets again
   set rerouted 0
   foreach inst $added {
     foreach pin [$inst getITerms] {
@@ -430,6 +452,8 @@ for {set round 1} {$round <= 2} {incr round} {
   utl::info FLW 9137 "varde eco: round $round, $count drivers buffered, $rerouted nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
+
+  # Repair the new antennas
   for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
     repair_antennas
     detailed_route {*}$::all_args

@@ -1,5 +1,5 @@
 # Rows around the macros
 
-# IHP needs no tap cells. Rows within the halo of a macro are cut, which keeps its pin
-# channel and the gaps inside a macro row free of cells.
+# Cut the rows within each macro's halo instead of placing tap cells, which IHP does not
+# need. This keeps the pin channel and the gaps inside a macro row free of cells.
 cut_rows -halo_width_x $::env(VARDE_MACRO_HALO) -halo_width_y $::env(VARDE_MACRO_HALO)

@@ -9,7 +9,7 @@ module sg13g2_slgcp_1 (
 
   reg enable_latched;
 
-  // Hold the enable while the clock is high
+  // Latch the enable
   always_latch begin
     if (!CLK) begin
       enable_latched = GATE | SCE;
