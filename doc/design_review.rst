@@ -98,12 +98,12 @@ Minor
      - A lead of 0.6 to 0.8 ns at the slow corner and about 550 hold cells
        budgeted.
      - Hold at both corners after the clock tree: sign-off ``slack`` on
-       route 14, +0.162 ns slow and +0.041 ns fast, and the leads measured
-       at 0.625 to 0.754 ns (run record *Routes 11 to 14*)
+       route 16, +0.162 ns slow and +0.041 ns fast, and the leads measured
+       at 0.625 to 0.754 ns (run record *Routes 15 and 16*)
    * - 511 roots need 16,352 cycles of division alone, over a budget of
        10,000.
      - A budget of 20,000 cycles, with both ratios of a root divided together.
      - ``labels511`` (``resolve_cycles``)
    * - The IR budget used 1.2 V at the typical corner.
      - 27 mV at the slow corner.
-     - Sign-off ``ir`` on route 14: 1.44 mV on VDD, 1.27 mV on VSS
+     - Sign-off ``ir`` on route 16: 1.44 mV on VDD, 1.27 mV on VSS

@@ -50,9 +50,10 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 14, built with the
-frozen outline of *Varde-HLR specification*, section Floorplan. The abstract always
-carries the outline of the database it was written from.
+The figures below were read from the final database of route 16, the release
+run, built with the frozen outline of *Varde-HLR specification*, section
+Floorplan. The abstract always carries the outline of the database it was
+written from.
 
 The die is 2,668.32 x 1,334.34 um with its origin at the lower left. Every
 signal pin is a 0.20 x 0.72 um rectangle on the die edge. The spans give the
@@ -110,7 +111,7 @@ protects your net as a diode would.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 14 it moved one, and
+gate on an input's net that has none within 50 um. On route 16 it moved one, and
 every diode stands within 43.2 um of its gate. ``make check-input-diodes`` fails
 the routed block when a gate on an input's net has no diode within 50 um.
 
@@ -121,7 +122,7 @@ that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 ar
 etched. Neither the router's check nor the kit's deck counts this, because both
 take the driver's diffusion as present once any metal joins it. ``make
 check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
-only where the metals up to that layer join it, and found no marker on route 14.
+only where the metals up to that layer join it, and found no marker on route 16.
 The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
@@ -138,7 +139,7 @@ At the slow corner the block draws 50.01 mW on the testbench's sustained
 1.27 mV on ``VSS``. The drop budget is 2.5% of 1.08 V (27 mV) per rail from the
 chip's supply to any cell, so your grid may drop at most 25.5 mV on ``VDD`` and
 25.7 mV on ``VSS`` up to the block's pins at this current. The figures are
-sign-off's ``power`` and ``ir`` checks on route 14. The power rests on activity
+sign-off's ``power`` and ``ir`` checks on route 16. The power rests on activity
 from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
@@ -169,7 +170,7 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 14, against the kit's global limits:
+from the GDS of route 16, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
@@ -205,7 +206,7 @@ The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin, which the block clocks 0.6 to 0.8 ns
 ahead of the mean register arrival at the slow corner (0.625 to 0.754 ns on
-route 14, ``make check-clocks``). The registers' arrivals that ``make
+route 16, ``make check-clocks``). The registers' arrivals that ``make
 check-clocks`` reports (2.23 to 2.86 ns after the ``clk`` pin at the slow corner,
 1.02 to 1.35 ns at the fast one) include sign-off's 5% derate and are not the
 models' figures. The models' arcs count the block's own clock tree, so balance
@@ -264,15 +265,15 @@ typ   1.20 V, 25 C           2.691 ns       1.226 ns
 fast  1.32 V, -40 C          1.793 ns       0.860 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 14's database at
-a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
+The clock to output figures are from the ``make views`` run on route 16's database
+at a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
 ``scan_out[7]`` on ``pclk`` at every corner.
 
 ``make views`` compares each model with a flat analysis of the netlist, its SPEF
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 14 the largest differences, model less flat, were:
+route 16 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output

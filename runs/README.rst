@@ -155,6 +155,19 @@ rebuilt by the make targets.
        rules); setup +0.185 ns, hold +0.041 ns.
      - `route11.rst <route11.rst>`_,
        `varde_hlr_routed.png <varde_hlr_routed.png>`_
+   * - route 15
+     - RTL at 7522941, repair rounds after routing
+     - GDS, full sign-off, own checks
+     - ``make signoff`` of afc73aa beside the locked limits: SIGNOFF PASS, 31
+       checks, DRC with the extra rules, all 10 steps passed.
+     - `route15.rst <route15.rst>`_
+   * - route 16
+     - RTL at 7522941, comments rewritten
+     - GDS, full sign-off, release bars, own checks
+     - ``make signoff`` of 044328f, beside route 15: the same DEF and figures,
+       SIGNOFF PASS, all 10 steps passed, and the release bars passed on the same
+       build. Release 1.0.
+     - `route15.rst <route15.rst>`_
 
 Clock tree to GDS
 -----------------
@@ -282,6 +295,22 @@ routing; area is the final cell area without fill, utilization over the core.
      - 1.81 mm2 with macros, 55.2%
    * - route 14
      - GDS, release bars
+     - +0.185 (sign-off)
+     - 0
+     - +0.162, +0.041 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 15
+     - GDS, full sign-off
+     - +0.185 (sign-off)
+     - 0
+     - +0.162, +0.041 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 16
+     - GDS, full sign-off, release bars
      - +0.185 (sign-off)
      - 0
      - +0.162, +0.041 (sign-off)

@@ -217,4 +217,5 @@ Not run
 
 Routes 12 and 13 ran no DRC, and route 14 ran it without the kit's extra rules. No
 whole ``make signoff`` of the current design has been made, so it is not signed off,
-and release 1.0 waits for that run.
+and release 1.0 waits for that run. Routes 15 and 16 are those runs (*Routes 15 and
+16: the release runs*).

@@ -16,51 +16,13 @@ units*), the integration guide for the chip team (*Varde-HLR integration*) and t
 design review table (*Varde-HLR design review*). Flow runs are recorded in `runs/`,
 with their table in `runs/README.rst`.
 
-## Status
+## Targets
 
-The block is **not signed off** at the current commit, and release 1.0 is not made.
-
-Route 11 was a whole `make signoff NUM_CORES=8` from a clean checkout of commit
-ab41d7f, with the specification's locked limits in place. It ended in SIGNOFF PASS
-(31 checks, DRC with the kit's extra rules included), every own check passed, and
-`make signoff-release` on the same build passed as well. That closes the design of
-ab41d7f under every check that `make signoff` then ran.
-
-Two faults of that design were found afterwards, outside sign-off:
-
-- A strict reading of the kit's antenna deck, which counts a driver's diffusion only
-  where the metals up to each layer join it, marked two SRAM inputs at cumulative
-  ratios of 246.1 and 200.4 against 200. Each SRAM input that logic drives now has
-  an antenna diode in front of its pin, and `make check-antenna-strict` is part of
-  `make signoff`.
-- The abstract obstructed TopMetal2 over the whole die, so a chip strap could not
-  reach the supply pins. It now leaves a lane along each supply pin out to the
-  outline.
-
-Route 14, a build of the current design, passed the strict antenna reading, every
-own check and `make signoff-release` (SIGNOFF PASS, 31 checks, with the views and
-figures committed from it). The repair after detailed routing was corrected on the
-way, after load misses in routes 12 and 13. The release bars leave out the kit's
-extra DRC rules, and no whole run of the current commit has been made, so the
-current design is not signed off.
-
-The RTL is frozen at commit 7522941. Any later change to `rtl/` is listed in the run
-record *RTL changes after the freeze* (none so far). The outline was fixed from that
-netlist (*Varde-HLR specification*, section Floorplan), and the limits file holds it
-as a die-area goal.
-
-Other open items, none of which fails a sign-off check:
-
-- The block has 45,877 placed cells without fill, against the plan's estimate of
-  about 31,000 (run record *First synthesis of the RTL*). The size check passes,
-  since the limits plan 62,000 cells and allow 1.5 times that.
-- Five mutants survive the bench (*Surviving mutants*, in `tb/`).
-- The block's GDS carries no fill, and the kit's density rules were not run on it
-  (*Varde-HLR integration*, section Fill and density).
-
-The figures below are from route 14, the design of commit 9363b43 (later commits
-change the flow only in comments and tests), and the verdict rows from the run
-named. All runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
+Release 1.0 is commit 044328f, signed off by route 16: a whole `make signoff
+NUM_CORES=8` from a clean checkout beside the specification's locked limits, and
+`make signoff-release` on the same build (run record *Routes 15 and 16*). Every
+figure below is route 16's. The layout picture above equals the one drawn from its
+database.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -86,22 +48,50 @@ named. All runs are recorded in `runs/`, routes 11 to 14 in *Routes 11 to 14*.
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | `make check-tm2-final` |
 | withdrawn macro shape | none | none | `make check-withdrawn-final` |
 | antenna diode at every input gate | within 50 um | 203 gates, at most 43.2 um | `make check-input-diodes` |
-| antennas, strict reading of the kit's deck | no marker | none (route 10: 18 on two SRAM inputs) | `make check-antenna-strict` |
+| antennas, strict reading of the kit's deck | no marker | none | `make check-antenna-strict` |
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 6.0 ps at outputs | `make views` |
 | routing, antennas, LVS | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | route 14: no marker, 590 rules without the extra rules; route 11: no marker, 862 rules; density not checked | sign-off `drc` |
-| committed views | equal to the build | equal (route 14's, and route 11 against route 10's) | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | route 11 (commit ab41d7f, whole run): SIGNOFF PASS, release bars passed, own checks passed; route 14: release bars passed, no whole run | *Routes 11 to 14* |
+| DRC | no marker | no marker, 862 rules with the kit's extra rules; density not checked | sign-off `drc` |
+| committed views | equal to the build | equal | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed; 10 of 10 `make signoff` steps passed | route 16 |
+
+## Status
+
+The block is **signed off** at release 1.0. Route 16's sign-off run passed every
+check, with DRC under the kit's extra rules and LVS, and every own check passed.
+The release run passed with nothing open in `signoff/pending`. Route 15, the same
+whole run of the commit before (afc73aa), which differs only in comments, passed in
+the same way and built the same DEF.
+
+The RTL is frozen at commit 7522941. Any later change to `rtl/` is listed in the run
+record *RTL changes after the freeze*, and commit 044328f changes comments only. The
+outline was fixed from that netlist (*Varde-HLR specification*, section Floorplan),
+and the limits file holds it as a die-area goal.
+
+These items stay open, and none of them fails a sign-off check:
+
+- The block has 45,877 placed cells without fill, against the plan's estimate of
+  about 31,000 (run record *First synthesis of the RTL*). The size check passes,
+  since the limits plan 62,000 cells and allow 1.5 times that.
+- Five mutants survive the bench (*Surviving mutants*, in `tb/`).
+- The block's GDS carries no fill, and the kit's density rules were not run on it
+  (*Varde-HLR integration*, section Fill and density).
+- The SRAM macros are black boxes to DRC and LVS, and the views were not run
+  through a top-level router.
 
 ## Release
 
-Release 1.0 is not made. Commit ab41d7f met its sign-off bars in route 11, but its
-abstract could not be connected to supplies and two SRAM inputs fail the strict
-antenna reading, so it is not released. The candidate is the current design. It
-needs one whole `make signoff NUM_CORES=8` from a clean checkout, ending in SIGNOFF
-PASS with every own check passing, and then `make signoff-release` on the same build
-with nothing open in `tb/pending` or `signoff/pending`.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | 044328f | route 16, `make signoff NUM_CORES=8` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps |
+
+To rebuild it, check out the release commit into a clean folder and run `make
+signoff NUM_CORES=8`, then `make signoff-release`. The whole
+run takes about 3.5 hours, most of it DRC. The flow repeats exactly at a fixed
+thread count, so the views and figures equal the committed ones. Later commits of
+this repository that change no flow input keep the released design buildable in the
+same way.
 
 ## Tools
 
