@@ -1,6 +1,11 @@
 include = "signoff/varde_hlr.limits.toml"
 design = "design.json"
 
+# Triple every tool's time-out. The kit's latch-up rules run flat on one thread and took
+# 169 minutes of the 180 allowed on the machine that made release 1.0, so a slower machine
+# ran out of time.
+patience = 3
+
 [files]
 synth = "build/varde_hlr/results/1_synth.v"
 odb = "build/varde_hlr/results/6_final.odb"
