@@ -22,6 +22,14 @@ LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 KIT_MK  := $(BUILD)/kit/macros.mk
 WITHDRAWN := flow/varde_hlr/withdrawn.txt
+SIGNOFF_CONFIG := signoff/varde_hlr_125.toml
+
+# Read the grade's clk period
+GRADE_SDC    := constraints/varde_hlr_grade.sdc
+GRADE_PERIOD := $(shell sed -n 's/^set hlr_grade_period *\([0-9.]*\) *$$/\1/p' $(GRADE_SDC))
+ifeq ($(GRADE_PERIOD),)
+$(error no hlr_grade_period in $(GRADE_SDC))
+endif
 
 # Override the merge queue depth
 ifneq ($(MERGE_QUEUE_DEPTH),)
@@ -37,6 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   VARDE_ROOT=$(CURDIR) \
   VARDE_SOURCES="$(abspath $(SOURCES))" \
   VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) \
+  VARDE_GRADE_PERIOD=$(GRADE_PERIOD) \
   NUM_CORES=$(NUM_CORES) $(DEPTH_ARGS)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -77,6 +86,7 @@ help:
 	@echo "make gds              the same as make final"
 	@echo "make routed-png       picture of the routed layout"
 	@echo "make views            hand-off views of the routed block: GDS, LEF, netlist, SPEF, timing models, SDC"
+	@echo "make design-json      the grade's clk period from constraints/varde_hlr_grade.sdc into design.json"
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
 	@echo "make signoff-early    signoff run --early on the globally placed database"
@@ -169,9 +179,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	@test -s $@
 
+# Write the grade's period into design.json, which sign-off reads and cannot take a variable.
+design-json:
+	$(PYTHON) scripts/design_json.py $(GRADE_SDC) design.json
+
 # Report placed timing
 place-timing: $(REPORTS)/place_timing.txt
-$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb scripts/place_timing.tcl constraints/varde_hlr_func.sdc constraints/varde_hlr_common.sdc $(GRADE_SDC)
 	$(FLOW_ENV) VARDE_DB=$(CURDIR)/$< $(OPENROAD) scripts/place_timing.tcl 2>&1 | tee $(LOGS)/place_timing.log
 	@mv $(REPORTS)/place_timing.tmp $@
 	@sed -n '/^== summary/,/^== end summary/p' $@
@@ -198,7 +212,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # Run early sign-off
 signoff-early: $(RESULTS)/3_3_place_gp.odb
-	signoff run signoff/varde_hlr.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff_early
 
 # Draw the placed layout
 layout-png: $(RESULTS)/3_place.odb
@@ -295,7 +309,7 @@ depth-counts: $(KIT_MK)
 	  echo "depth-counts: synthesizing at merge queue depth $$depth"; \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
 	    WORK_HOME=$(CURDIR)/$(BUILD)/depth$$depth VARDE_ROOT=$(CURDIR) VARDE_SOURCES="$(abspath $(SOURCES))" \
-	    VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) NUM_CORES=$(NUM_CORES) VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$$depth \
+	    VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) VARDE_GRADE_PERIOD=$(GRADE_PERIOD) NUM_CORES=$(NUM_CORES) VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$$depth \
 	    synth > $(BUILD)/depth$$depth.log 2>&1 || { tail -20 $(BUILD)/depth$$depth.log; exit 1; }; \
 	  $(PYTHON) scripts/synth_count.py $(BUILD)/depth$$depth/results/ihp-sg13g2/varde_hlr/base/1_2_yosys.v \
 	    | grep -E '^(cells|buffers|flops|cell_area)' | sed "s/^/depth $$depth: /"; \
@@ -352,7 +366,7 @@ ci-scan: $(RESULTS)/3_3_place_gp.odb
 
 # Run sign-off function checks
 signoff-function:
-	signoff run signoff/varde_hlr.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Sign off the routed block
 # Make the views first, because the run holds the committed LEF and Liberty to them.
@@ -360,15 +374,15 @@ SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-fi
   check-input-diodes check-antenna-strict
 # Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv.
 signoff-full: $(RESULTS)/6_final.gds
-	signoff run signoff/varde_hlr.toml --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Renew the sign-off record
 signoff-record: $(RESULTS)/6_final.gds
-	signoff run signoff/varde_hlr.toml --record $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/record
+	signoff run $(SIGNOFF_CONFIG) --record $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/record
 
 # Apply the release bars, under which nothing may stand open.
 signoff-release: $(RESULTS)/6_final.gds
-	signoff run signoff/varde_hlr.toml --release --out build/signoff/release
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 # Check for withdrawn shapes
 check-withdrawn-final: $(RESULTS)/6_final.gds

@@ -4,7 +4,7 @@
 source /opt/signoff/sdc.tcl
 
 # Set bounds, drivers and budgets
-set hlr_cdc_bound   8.51
+set hlr_cdc_bound   $hlr_grade_period
 set hlr_port_driver sg13g2_buf_4
 set hlr_port_load   0.010
 set hlr_budget(pix) 3.8

@@ -13,13 +13,13 @@ budgets hold for every port of an interface in both directions, counted from
 the mean clock arrival at the block's registers, with a ``sg13g2_buf_4``
 driving each input and 10 fF on each output. The test ports (``scan_*``,
 ``scan_en`` and ``test_mode``) have a quarter of their clock's period in
-either mode: 2.13 ns on ``clk`` and 5 ns on ``pclk`` in ``func``, and 10 ns in
+either mode: 2.0 ns on ``clk`` and 5 ns on ``pclk`` in ``func``, and 10 ns in
 ``shift``, where the other ports keep their ``func`` budgets.
 
 ================== ===== ===== ========================================= ======
 port               dir   bits  function                                  budget
 ================== ===== ===== ========================================= ======
-``clk``            in    1     core clock, 117.5 MHz
+``clk``            in    1     core clock, 125 MHz
 ``rst_n``          in    1     core reset, active low, asynchronous
 ``pclk``           in    1     APB clock, 50 MHz, asynchronous to clk
 ``presetn``        in    1     APB reset, active low, asynchronous

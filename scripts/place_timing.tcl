@@ -8,7 +8,8 @@ estimate_parasitics -placement
 
 # Write to place_timing.tmp, which the Makefile renames to place_timing.txt.
 set out [file join [::varde::env VARDE_REPORTS] place_timing.tmp]
-set period 8.51
+source [file join [::varde::env VARDE_ROOT] constraints varde_hlr_grade.sdc]
+set period $hlr_grade_period
 set target [expr {-0.05 * $period}]
 
 # Find the worst slacks

@@ -1,6 +1,6 @@
 # Varde-HLR flow settings
 
-# VARDE_ROOT, VARDE_SOURCES, VARDE_KIT_MK and WORK_HOME come from the top-level Makefile.
+# VARDE_ROOT, VARDE_SOURCES, VARDE_KIT_MK, VARDE_GRADE_PERIOD and WORK_HOME come from the top-level Makefile.
 export DESIGN_NAME     = varde_hlr
 export DESIGN_NICKNAME = varde_hlr
 export PLATFORM        = ihp-sg13g2
@@ -27,7 +27,7 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_CLOCK_PERIOD_IN_PS = $(shell echo "$(VARDE_GRADE_PERIOD) * 1000 / 1" | bc)
 
 # Set up the floorplan
 export PRE_FLOORPLAN_TCL     = $(VARDE_FLOW)/floorplan_size.tcl

@@ -1,8 +1,8 @@
-include = "signoff/varde_hlr.limits.toml"
+include = "signoff/varde_hlr_125.limits.toml"
 design = "design.json"
 
 # Triple every tool's time-out. The kit's latch-up rules run flat on one thread and took
-# 169 minutes of the 180 allowed on the machine that made release 1.0, so a slower machine
+# 169 minutes of the 180 allowed on the machine that made release 1.0, and a slower machine
 # ran out of time.
 patience = 3
 
@@ -47,8 +47,7 @@ files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_benc
 plusargs = ["+test=backtoback"]
 defines = ["HLR_MERGE_QUEUE_DEPTH=16"]
 
-# Require at least 2.0 ns on the test ports in func, which is under the SDC's quarter of the clk
-# period (2.13 ns).
+# Require at least 2.0 ns on the test ports in func, the SDC's quarter of the grade's clk period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
