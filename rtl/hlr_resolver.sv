@@ -94,30 +94,33 @@ module hlr_resolver (
   logic [15:0] cycle_count;
 
   // Keep a copy of the resolved parity for each group of selects, so that none drives a deep
-  // buffer tree. The groups are the bookkeeping, the parent read, the entry read, the bank
-  // selects of the top and the ratio side. Each copy toggles from itself, so that synthesis
-  // does not merge them.
+  // buffer tree. The groups are the bookkeeping, the parent read, each half of the entry read,
+  // the bank selects of the top and the ratio side. Each copy toggles from itself, so that
+  // synthesis does not merge them. One copy for the whole 64-bit entry select drove 158 fF
+  // from an x1 flop and took 1.0 ns at the slow corner.
   logic resolve_parity;
   logic parent_parity;
-  logic entry_parity;
+  logic entry_parity_low;
+  logic entry_parity_high;
 
   assign start = !active && frame_ended[resolve_parity] && merge_done[resolve_parity]
                  && stats_done[resolve_parity] && !ratio_bank_ready[resolve_parity];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_free        <= 2'b11;
-      frame_ended      <= 2'b00;
-      merge_done       <= 2'b00;
-      stats_done       <= 2'b00;
-      ratio_bank_ready <= 2'b00;
-      resolve_parity   <= 1'b0;
-      parent_parity    <= 1'b0;
-      entry_parity     <= 1'b0;
-      parity           <= 1'b0;
-      rt_parity        <= 1'b0;
-      ev_resolve_done  <= 1'b0;
-      resolve_cycles   <= 16'd0;
+      bank_free         <= 2'b11;
+      frame_ended       <= 2'b00;
+      merge_done        <= 2'b00;
+      stats_done        <= 2'b00;
+      ratio_bank_ready  <= 2'b00;
+      resolve_parity    <= 1'b0;
+      parent_parity     <= 1'b0;
+      entry_parity_low  <= 1'b0;
+      entry_parity_high <= 1'b0;
+      parity            <= 1'b0;
+      rt_parity         <= 1'b0;
+      ev_resolve_done   <= 1'b0;
+      resolve_cycles    <= 16'd0;
     end else begin
       ev_resolve_done <= finish;
       if (frame_start) begin
@@ -143,7 +146,8 @@ module hlr_resolver (
         ratio_bank_ready[resolve_parity] <= 1'b1;
         resolve_parity                   <= !resolve_parity;
         parent_parity                    <= !parent_parity;
-        entry_parity                     <= !entry_parity;
+        entry_parity_low                 <= !entry_parity_low;
+        entry_parity_high                <= !entry_parity_high;
         parity                           <= !parity;
         rt_parity                        <= !rt_parity;
         resolve_cycles                   <= cycle_count;
@@ -223,7 +227,8 @@ module hlr_resolver (
   logic [31:0] rt_word;
 
   assign eq_parent = parent_parity ? eq1_rdata[8:0] : eq0_rdata[8:0];
-  assign st_entry  = entry_parity ? st1_rdata : st0_rdata;
+  assign st_entry  = {entry_parity_high ? st1_rdata[63:32] : st0_rdata[63:32],
+                       entry_parity_low ? st1_rdata[31:0] : st0_rdata[31:0]};
   assign rt_word   = rt_parity ? ratio_a1_rdata : ratio_a0_rdata;
 
   // Pick the reference channel
@@ -654,7 +659,8 @@ module hlr_resolver (
   assert property (@(posedge clk) disable iff (!rst_n) !(rt_enable && rt_write) || !ratio_bank_ready[resolve_parity]);
   assert property (@(posedge clk) disable iff (!rst_n) !active || !bank_free[resolve_parity]);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !active || ((parent_parity == resolve_parity) && (entry_parity == resolve_parity)
+                   !active || ((parent_parity == resolve_parity) && (entry_parity_low == resolve_parity)
+                               && (entry_parity_high == resolve_parity)
                                && (parity == resolve_parity) && (rt_parity == resolve_parity)));
   assert property (@(posedge clk) disable iff (!rst_n) !frame_start || bank_free[frame_start_parity]);
   assert property (@(posedge clk) disable iff (!rst_n)

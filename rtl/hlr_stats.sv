@@ -131,6 +131,7 @@ module hlr_stats (
 
   // Update arithmetic
   logic [1:0]        read_select;
+  logic [1:0]        read_select_exponent;
   logic [3:0]        held_way;
   logic [3:0]        write_way;
   logic [3:0]        clear_way;
@@ -141,6 +142,7 @@ module hlr_stats (
   logic [12:0]       arith_blue;
   logic [3:0]        arith_count;
   logic [63:0]       read_word;
+  logic [3:0]        read_exponent;
   entry_t            operand;
   entry_t            updated;
   entry_t            spill;
@@ -360,10 +362,24 @@ module hlr_stats (
     end
   end
 
+  // Keep a select of the exponent field of its own
+  // The exponent sets the alignment shift at the head of the update path, and the full select
+  // fans out to 128 gates. The copy resets asynchronously, which keeps synthesis from merging
+  // it with the full select. Its value in reset is never used.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select_exponent <= 2'b00;
+    end else begin
+      read_select_exponent <= x_write_back ? {x_parity, !x_parity} : 2'b00;
+    end
+  end
+
   // Form the operand
   always_comb begin
-    read_word = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
-    operand   = {read_word[63:60], read_word[57:54], read_word[53:0]} | held;
+    read_word     = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
+    read_exponent = (st0_rdata[57:54] & {4{read_select_exponent[0]}})
+                    | (st1_rdata[57:54] & {4{read_select_exponent[1]}});
+    operand       = {read_word[63:60], read_exponent, read_word[53:0]} | held;
   end
 
   // Align the update to the entry exponent, rounding half up through the carry in.
