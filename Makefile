@@ -56,19 +56,20 @@ FLOW_ENV = VARDE_ROOT=$(CURDIR) VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) VARDE_BUILD=$(C
 # List the stage inputs
 FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
 SYNTH_INPUTS  := $(SOURCES) flow/varde_hlr/config.mk constraints/varde_hlr_flow.sdc \
-                 constraints/varde_hlr_common.sdc $(WITHDRAWN) scripts/setup_kit.py
+                 constraints/varde_hlr_common.sdc $(GRADE_SDC) $(WITHDRAWN) scripts/setup_kit.py
 FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow/varde_hlr/floorplan_post.tcl \
                  flow/varde_hlr/floorplan.tcl flow/varde_hlr/tapcell.tcl flow/varde_hlr/pdn.tcl \
                  flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
 GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
 DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
 CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
-                 constraints/varde_hlr_flow.sdc constraints/varde_hlr_common.sdc $(FLOW_LIB)
+                 flow/varde_hlr/sram_leads.tcl \
+                 constraints/varde_hlr_flow.sdc constraints/varde_hlr_common.sdc $(GRADE_SDC) $(FLOW_LIB)
 GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/grt_adjust.tcl flow/varde_hlr/input_diodes.tcl flow/varde_hlr/grt_post.tcl $(FLOW_LIB)
-DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde_hlr/layer_rc.tcl $(FLOW_LIB)
+DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde_hlr/sram_leads.tcl flow/varde_hlr/layer_rc.tcl $(FLOW_LIB)
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
+.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
         test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 

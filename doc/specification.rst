@@ -3,8 +3,9 @@ Varde-HLR specification
 
 Varde-HLR finds the clipped highlights of every video frame of a 1080p60
 surgical endoscope and rebuilds their clipped color channels from the colors
-around them. It is one flat block, ``varde_hlr``, in IHP SG13G2 at 117.5 MHz,
-with ten single-port SRAM macros. The ports, stream formats, registers and
+around them. It is one flat block, ``varde_hlr``, in IHP SG13G2 at 125 MHz,
+with ten single-port SRAM macros. Release 1.0 of the same design ran at 117.5 MHz,
+and this speed grade changes no function. The ports, stream formats, registers and
 reset rules are in the interface description (*Varde-HLR interface*). This
 document describes what the block computes, how it is built, and the sizes
 and margins behind it.
@@ -435,7 +436,7 @@ mantissas in 53:36, 35:18 and 17:0.
 
 Every macro output is captured by a register in the wrapper, with no logic
 before it other than the register's load enable. The slow-corner clock to
-output is 6.45 to 6.48 ns, which leaves about 1.1 ns of the 8.51 ns period
+output is 6.45 to 6.48 ns, which leaves about 0.6 ns of the 8.0 ns period
 after OCV, uncertainty and the capture setup, before the clock lead is added.
 
 Clocks, resets and modes
@@ -444,7 +445,7 @@ Clocks, resets and modes
 ========= ========= ====================== ===================================
 clock     port      period                 domain
 ========= ========= ====================== ===================================
-``clk``   ``clk``   8.51 ns (117.5 MHz)    pass 1, resolver, pass 2, macros
+``clk``   ``clk``   8.0 ns (125 MHz)       pass 1, resolver, pass 2, macros
 ``pclk``  ``pclk``  20 ns (50 MHz)         APB register file
 ========= ========= ====================== ===================================
 
@@ -461,26 +462,105 @@ enable instead of the load enables of 72 registers. ``scan_en`` forces every gat
 ``scan_in[6:0]`` and ``scan_out[6:0]`` on ``clk``, ``scan_in[7]`` and
 ``scan_out[7]`` on ``pclk``. No chain ends on a synchronizer's first stage.
 
-The SRAM clock pins lead the register clock by 0.6 to 0.8 ns at the slow
-corner, which gives the read path its margin. The register trees are
-H-trees with leaf clusters of 8, the kit's fanout limit. The ten SRAM clock
-pins are kept off the tree while it is built, and each then hangs on a short
-chain of buffers from an earlier net of the tree in its own logic band, whose
-length is set for the lead (run record *Clock trees, routing and GDS*). Global routing estimates the
-tree's leaves about 0.45 ns later and the chains about 25% faster than extraction finds
-them, so the lead is set again on the extracted wires after detailed routing. A lead
-over 0.8 ns gets a delay cell in front of the clock pin, and a lead under 0.6 ns gets
+The grade's period is set once, in ``constraints/varde_hlr_grade.sdc``. The
+constraints of both modes, the bounds on the crossings and resets, the synthesis
+clock and the clock entry of ``design.json`` (``make design-json``) all take it
+from there.
+
+Clock tree
+~~~~~~~~~~
+
+The register trees start as the tree builder's H-trees with leaf clusters of 8,
+the kit's fanout limit, and every clock gate's registers get a subtree of their own
+below the gate. The ``clk`` pin is on the south edge at x = 2,204 um, east of the
+south row. The flow then shapes the ``clk`` tree in this order, on placement
+estimates:
+
+1. A load whose wire would have to go round the middle row moves to a buffer of its
+   own tree on its side of the row that arrives within 60 ps of its driver.
+2. A register over 200 um from its buffer moves to a leaf buffer of its own tree
+   within 150 um that arrives within 80 ps of that tree's median leaf. Only where
+   none has a free output does it get a buffer beside it.
+3. A net with more than 8 loads is split among buffers of its own.
+4. The branches are balanced against the median register arrival. A clock gate
+   whose registers arrive over 150 ps late takes its clock one level higher. A
+   leaf buffer whose registers arrive over 80 ps late takes its input from a tree
+   buffer within 250 um that arrives early enough, and one whose registers arrive
+   over 80 ps early gets a buffer stage in front of it. Five passes settle it.
+   Only ``sg13g2_buf_8`` and ``sg13g2_buf_16`` take moved leaves.
+5. The read select registers of the statistics engine (``u_stats.read_select``
+   and ``u_stats.read_select_exponent``) hang on a tree buffer within 400 um that
+   arrives 0.15 to 0.40 ns ahead of their own leaf. This branch is kept early on
+   purpose: these registers launch the accumulator's update paths through the
+   alignment shift and the adders into ``u_stats.held`` and ``u_stats.cache_entry``,
+   the longest of the block, and only the stage control feeds them.
+6. A trunk of ``sg13g2_buf_16`` stages, up to 300 um apart, carries the clock from
+   the port buffer north through the open east end of the middle row and west along
+   band B under the ratio macros. Those macros sit 2.6 to 3.0 mm from the ``clk``
+   pin, and the tree's own nets in their band arrive too late for the lead that
+   their reads need.
+7. The ten SRAM clock pins, kept off the tree while it was built, each hang on a
+   chain of buffers from a tree or trunk buffer in their own band, whose source
+   and length are set for the macro's lead.
+
+The aim is a ``clk`` skew under 0.30 ns at the slow corner over the registers, and
+``make check-clocks`` measures it. Global routing estimates the tree's leaves about
+0.45 ns later and the chains about 25% faster than extraction finds them, so the
+leads are set again on the extracted wires after detailed routing: a lead over its
+window gets a delay cell in front of the clock pin, and a lead under it gets
 stronger chain buffers or an earlier source (run record *Routes 5 and 6 and the
-repair on extracted wires*). The macros' input hold (about
-1.0 ns at the slow corner and 0.4 ns at the fast one) is not fully covered by
-the lead, which shrinks by about half at the fast corner, so about 550 hold
-delay cells on macro inputs are in the cell budget.
+repair on extracted wires*). The macros' input hold (about 1.0 ns at the slow
+corner and 0.4 ns at the fast one) is not fully covered by the leads, which shrink
+by about half at the fast corner, so hold delay cells on macro inputs are in the
+cell budget.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin leads the mean ``clk`` register arrival by a window of its own.
+A lead moves the macro's clock edge earlier, so its reads gain the lead and every
+path into the macro loses it. The window is therefore derived from each macro's
+read slack (``A_DOUT`` to the wrapper's register) and input slack (logic to
+``A_ADDR``, ``A_DIN``, ``A_WEN``, ``A_REN`` and ``A_MEN``), both at the slow
+corner and 8.0 ns, on the layout of release 1.0 (run record *Route 17*): the least
+lead leaves the read 50 ps, the greatest leaves the inputs 50 ps. No window goes
+below 0.25 ns, where the macros' input hold at the slow corner would take more hold
+cells, or above 1.20 ns, where no slack bounds the lead and the chains would only
+grow longer. ``flow/varde_hlr/sram_leads.tcl`` holds the windows, which the tree
+step aims at (its middle, 17% higher on placement estimates), the repair after
+routing holds, and ``make check-clocks`` checks on extracted wires.
+
+================================ ======= ======= ======= ================
+macro                            lead    read    input   window, slow
+================================ ======= ======= ======= ================
+``u_eq0``                        0.712   +0.650  -0.237  0.25 to 0.42
+``u_eq1``                        0.754   +0.981  +0.317  0.25 to 1.02
+``u_linebuf.u_bank_even``        0.704   +0.568  +2.355  0.25 to 1.20
+``u_linebuf.u_bank_odd``         0.749   +0.498  +1.416  0.30 to 1.20
+``u_st0``                        0.699   +0.249  +0.114  0.50 to 0.76
+``u_st1``                        0.693   +0.802  +0.220  0.25 to 0.86
+``u_ratio_a0``                   0.625   +0.109  +1.226  0.57 to 1.20
+``u_ratio_a1``                   0.714   +0.736  +2.363  0.25 to 1.20
+``u_ratio_b0``                   0.684   +0.006  +1.274  0.73 to 1.20
+``u_ratio_b1``                   0.653   +0.827  +0.613  0.25 to 1.20
+================================ ======= ======= ======= ================
+
+Leads and slacks are in ns. The window is the lead less the read slack plus 0.05 to
+the lead plus the input slack less 0.05, within 0.25 to 1.20. At the fast corner the
+lead is about 0.45 times the slow one. Setup there has over 4.7 ns to spare, and a
+macro's read hold (the read of one edge against the capture at the same edge) over
+1.8 ns, so every macro's fast window is 0.10 to 1.50 ns: hold repair covers the macro
+inputs above 0.10 ns, and 1.50 ns leaves the read hold 0.3 ns.
 
 The block is one flat level, so its flat timing is its own timing and no
 separate flat analysis across levels is needed.
 
 Timing is repaired at every stage against the corners that sign-off extracts: the
-kit's nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one. The
+kit's nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+Setup repair leaves runs of ``sg13g2_buf_1`` in series on some paths, each driving
+only the next and all within 20 um, which add up to 2.7 ns of pure delay on the
+accumulator's update paths. After every setup repair the flow takes out each run of
+three or more, keeps its last buffer, and repairs hold again. The
 last repair works on the extracted layout after detailed routing, since global-route
 estimates of setup were 0.13 ns pessimistic and of the SRAM input slews up to 37%
 optimistic on route 5. It leaves 0.05 ns of setup and 0.04 ns of hold at the flow's own
@@ -560,12 +640,11 @@ Timing margins
 
 A macro read is launched at one clock edge and captured at the next, in the
 register of its wrapper. At the slow corner the macro's clock to output is
-6.45 to 6.48 ns, and 5% of late derate makes it about 6.8 ns. The 8.51 ns
+6.45 to 6.48 ns, and 5% of late derate makes it about 6.8 ns. The 8.0 ns
 period less 0.25 ns of uncertainty and about 0.3 ns of capture setup leaves
-about 1.1 ns for the wire to the register, before the SRAM clock lead is added.
-The lead of 0.6 to 0.8 ns moves the launch earlier, so the read path gains it,
-while every path into the macro loses it. The address and data pins had 5 ns
-or more to spare at placement, so they can give it.
+about 0.6 ns for the wire to the register, before the SRAM clock lead is added.
+The lead moves the launch earlier, so the read path gains it, while every path
+into the macro loses it, which is why each macro has a window of its own.
 
 A stream port's budget counts from the mean clock arrival at the registers. A
 3.8 ns input budget leaves about 4.2 ns inside the block for the input
@@ -583,7 +662,7 @@ pass-1 latency              4 cycles                               5
 pass-2 latency              7 cycles                               8
 spare cycles at 1080p60     37% (0.632 beats per cycle in video)   stalls fit
 resolver                    20,000 cycles at 511 labels            blanking
-SRAM read path              6.8 ns with OCV, 1.1 ns left           8.26 ns
+SRAM read path              6.8 ns with OCV, 0.6 ns left           7.75 ns
 placed cells                31,000, about 550 of them hold cells   4 to 16 deep
 utilization                 52% at placement                       fixed at
                                                                    RTL freeze
@@ -592,4 +671,6 @@ IR drop                     27 mV per rail at the slow corner      2.5%
 
 At 1080p60 a line of 1,920 pixels is 960 beats in 1,740.7 cycles of
 117.5 MHz, so 0.552 beats per cycle on average and 0.632 within a line's
-active part leave 37% of the cycles for stalls.
+active part leave 37% of the cycles for stalls. The cycle figures of this document
+are at 117.5 MHz, the testbench's clock. At 125 MHz a line has 1,851.9 cycles, so
+each of them holds with 6% more room.

@@ -2,15 +2,14 @@
 
 source [file join [file dirname [info script]] .. flow lib checks.tcl]
 source [file join [file dirname [info script]] .. flow lib session.tcl]
+source [file join [file dirname [info script]] .. flow varde_hlr sram_leads.tcl]
 
 set corner [::varde::env VARDE_CORNER]
 set db [::varde::env VARDE_DB]
 set out [::varde::env VARDE_OUT]
 set sdc [::varde::env VARDE_SDC constraints/varde_hlr_func.sdc]
 
-# Set the specification's limits
-set lead_min 0.6
-set lead_max 0.8
+# Set the specification's macro count
 set macro_count 10
 if {$corner ni {slow fast}} { error "clock measure: corner $corner is neither slow nor fast" }
 if {![file exists $db]} { error "clock measure: no database $db" }
@@ -167,15 +166,26 @@ foreach clock {clk pclk} {
     [expr {$high - $low}] [dict size $cells]]
   puts $f [format "       earliest %s, latest %s" [lindex $sorted 0 0] [lindex $sorted end 0]]
 }
-puts $f "       skew and insertion delay have no target in the specification: figures only"
-
-# Measure the SRAM clock lead
-puts $f ""
-if {$corner eq "slow"} {
-  puts $f [format "SRAM clock lead over the mean clk register arrival, the specification's %.2f to %.2f ns" $lead_min $lead_max]
+if {$corner eq "slow" && [info exists mean(clk)]} {
+  puts $f "       the specification aims at a clk skew under 0.30 ns here, a figure and not a check"
 } else {
-  puts $f "SRAM clock lead over the mean clk register arrival, no target at the fast corner"
+  puts $f "       skew and insertion delay have no target at this corner: figures only"
 }
+
+# Find a worst slack
+proc worst_slack {kind args} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} { return "none" }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+# Measure each SRAM's clock lead and its read and input slack
+# The read slack ends at the registers that A_DOUT drives, and the input slack at the macro's
+# address, data, mask and enable pins.
+puts $f ""
+puts $f "SRAM clock lead over the mean clk register arrival, against the specification's window for this corner"
+puts $f "with the setup and hold slack of each macro's reads and inputs"
+puts $f [format "  %-30s %8s %8s %14s %9s %9s %9s %9s" macro "arrival" "lead" "window" "read" "input" "read h" "input h"]
 foreach cell [lsort $macro_names] {
   set pin [get_pins -quiet $cell/A_CLK]
   if {![llength $pin] || ![info exists mean(clk)]} {
@@ -184,10 +194,18 @@ foreach cell [lsort $macro_names] {
   }
   set arrival [get_property $pin arrival_max_rise]
   set lead [expr {$mean(clk) - $arrival}]
-  puts $f [format "  %-36s arrival %6.3f  lead %6.3f" $cell $arrival $lead]
-  if {$corner eq "slow"} {
-    ::varde::result lead_$cell [expr {$lead >= $lead_min && $lead <= $lead_max}] [format "%.3f ns" $lead]
+  lassign [::varde::lead_window $cell $corner] low high
+  set inputs [get_pins $cell/A_* -filter "direction == input"]
+  set read [worst_slack max -through [get_pins $cell/A_DOUT*]]
+  set input [worst_slack max -to $inputs]
+  set read_hold [worst_slack min -through [get_pins $cell/A_DOUT*]]
+  set input_hold [worst_slack min -to $inputs]
+  if {"none" in [list $read $input $read_hold $input_hold]} {
+    ::varde::result slack_$cell 0 "a read or input path of $cell has no slack"
   }
+  puts $f [format "  %-30s %8.3f %8.3f %6.2f to %4.2f %9s %9s %9s %9s" $cell $arrival $lead $low $high \
+    $read $input $read_hold $input_hold]
+  ::varde::result lead_$cell [expr {$lead >= $low && $lead <= $high}] [format "%.3f ns, window %.2f to %.2f ns" $lead $low $high]
 }
 
 # Check every tree pin's slew

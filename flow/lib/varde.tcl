@@ -284,3 +284,59 @@ proc ::varde::report_sram_lead {} {
       [expr {$slow - [get_property $pin arrival_max_rise]}] [expr {$fast - [get_property $pin arrival_min_rise]}]]
   }
 }
+
+# Remove delay chains
+# Take out every run of three or more sg13g2_buf_1 in series, each driving only the next,
+# and keep the last of the run. Setup repair leaves such runs within 20 um of each other on
+# the accumulator's update paths, up to 26 long and 2.7 ns, where hold has over 1 ns to
+# spare. The caller repairs hold again afterwards.
+proc ::varde::remove_delay_chains {} {
+  set block [block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+
+    # Start at a buffer that no single-load sg13g2_buf_1 drives
+    set input [[$inst findITerm A] getNet]
+    set driver ""
+    foreach pin [$input getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_buf_1" && [llength [$input getITerms]] == 2
+        && [llength [$input getBTerms]] == 0} continue
+
+    # Follow the run
+    set chain [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set output [[$current findITerm X] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] != 2} break
+      set next ""
+      foreach pin [$output getITerms] {
+        if {![$pin isOutputSignal]} { set next [$pin getInst] }
+      }
+      if {[[$next getMaster] getName] ne "sg13g2_buf_1"} break
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= 3} { lappend chains $chain }
+  }
+
+  # Feed the last buffer of each run from the run's input
+  set removed 0
+  foreach chain $chains {
+    set input [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
+    set last [$block findInst [lindex $chain end]]
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect $input
+    foreach name [lrange $chain 0 end-1] {
+      set buffer [$block findInst $name]
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
+      incr removed
+    }
+  }
+  utl::info FLW 9105 "varde repair: $removed buffers of [llength $chains] delay chains removed"
+  return $removed
+}

@@ -1,5 +1,7 @@
 # Timing after legalization
 
+source $::env(VARDE_LIB)/varde.tcl
+
 # Load the corner values again
 # The stock detailed placement step reloads the platform's nominal layer values.
 source $::env(LAYER_PARASITICS_FILE)
@@ -9,6 +11,9 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
+
+# Remove the delay chains that setup repair leaves
+::varde::remove_delay_chains
 
 # Legalize new and resized cells
 detailed_placement

@@ -1,6 +1,7 @@
 # Repair on the extracted layout
 
 source $::env(VARDE_LIB)/varde.tcl
+source $::env(VARDE_FLOW)/sram_leads.tcl
 
 # Set up the work folder
 set block [ord::get_db_block]
@@ -77,12 +78,9 @@ global_route -start_incremental
 
 # Fix the SRAM clock leads
 # Set the leads again on the extracted wires, because global routing estimates the
-# leaves about 0.45 ns late and the SRAM chains about 25% fast. A lead over 0.8 ns gets
-# a delay cell in front of the clock pin. One under 0.6 ns gets stronger chain buffers,
-# or else its chain from an earlier buffer of the tree within 300 um.
-set lead_low 0.6
-set lead_high 0.8
-set lead_aim 0.7
+# leaves about 0.45 ns late and the SRAM chains about 25% fast. A lead over its macro's
+# window gets a delay cell in front of the clock pin. One under it gets stronger chain
+# buffers, or else its chain from an earlier buffer of the tree within 300 um.
 set delay_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set lead_nets {}
 set mean [::varde::leaf_mean max]
@@ -105,6 +103,8 @@ foreach macro [::varde::macros] {
   set name [$macro getName]
   set pin [$macro findITerm A_CLK]
   set lead [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  lassign [::varde::lead_window $name slow] lead_low lead_high
+  set lead_aim [::varde::lead_aim $name]
   if {$lead >= $lead_low && $lead <= $lead_high} continue
 
   # Trace the chain back
@@ -213,7 +213,9 @@ foreach macro [::varde::macros] {
 }
 
 # Repair setup and hold
+# Remove the delay chains that setup repair leaves before hold repair.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+::varde::remove_delay_chains
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
 # Buffer the pins over a limit
@@ -250,10 +252,15 @@ proc ::varde::eco_buffer_drivers {nets prefix} {
   set block [ord::get_db_block]
   set index 0
   foreach net $nets {
-    set pin [get_full_name [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set box [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getBBox]
+    # Take an input port's pin where no cell drives the net
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter direction==output]
+    if {[llength $drivers]} {
+      set box [[sta::sta_to_db_pin [lindex $drivers 0]] getBBox]
+    } else {
+      set port [lindex [get_ports -quiet -of_objects [get_nets $net]] 0]
+      if {$port eq ""} { error "varde eco: $net over a limit has no driver" }
+      set box [[lindex [[[$block findBTerm [get_full_name $port]] getBPins]] 0] getBBox]
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [::varde::um $x] [::varde::um $y]] \
@@ -269,11 +276,11 @@ set index [::varde::eco_buffer_drivers $nets varde_eco_drive]
 # Split the nets over fanout
 foreach net $wide {
   set driver [lindex [get_pins -of_objects [get_nets $net] -filter direction==output] 0]
-  set origin [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set origin [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   lassign [$origin getLocation] dx dy
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net] -filter direction==input] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
     lassign [$inst getLocation] x y
     lappend loads [list [get_full_name $pin] $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
