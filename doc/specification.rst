@@ -591,6 +591,11 @@ core on the grid (5,325 sites, 339 rows)    2,556.00 x 1,281.42 um
 die                                         2,668.32 x 1,334.34 um, 3.560 mm2
 =========================================== ==========================
 
+The 125 MHz grade maps its logic for delay instead of area, because the area mapping
+made ripple chains of the accumulator's adders. Its netlist has 29,619 cells without
+ABC buffers and 584,681 um2 of them (3% more area, 16% fewer cells), and fills the
+same outline to 52.5% at placement.
+
 The die adds 26.46 um (seven rows) north and south for the supply ring and 56.16 um
 east and west, so that the die is 2:1 as well (1.9997). The floorplan stage checks that
 each netlist's estimate stays within two points of 52% and stops otherwise. The clock

@@ -535,16 +535,21 @@ for {set pass 0} {$pass < 5} {incr pass} {
 }
 utl::info FLW 9114 "varde clock: $padded leaves delayed by a buffer stage, $moved leaves moved to a near buffer, $raised gates raised"
 
-# Take the statistics read selects early
-# Hang each read select register of the statistics engine on a tree buffer within 400 um
-# that arrives 0.15 to 0.40 ns ahead of its own clock pin, the nearest that does. These registers launch the update
-# paths of the accumulator (the bank word through the alignment shift and the adders into
-# the held entry and the cache entries), which are the longest of the block, and only the
-# stage control feeds them.
+# Take the select registers early
+# Hang each read select register of the statistics engine, and each entry select of the
+# resolver, on a tree buffer within 400 um that arrives 0.15 to 0.40 ns ahead of its own
+# clock pin, the nearest that does. The read selects launch the update paths of the
+# accumulator (the bank word through the alignment shift and the adders into the held
+# entry and the cache entries), the longest of the block. The entry selects sit on the
+# ungated tree and launch into the divider behind the resolver's gate, which missed by
+# 0.035 ns with their own clock. Only short paths feed either.
+proc ::varde::is_early_select {name} {
+  return [expr {[string match {u_stats.read_select*} $name] || [string match {u_resolver.entry_parity*} $name]}]
+}
 set early 0
 set free [::varde::free_buffers $middle $gap]
 foreach inst [$block getInsts] {
-  if {![string match {u_stats.read_select*} [$inst getName]]} continue
+  if {![::varde::is_early_select [$inst getName]]} continue
   set pin [$inst findITerm CLK]
   set before [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   set root [::varde::buffer_root [$pin getNet]]
@@ -572,11 +577,11 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-  if {![string match {u_stats.read_select*} [$inst getName]]} continue
+  if {![::varde::is_early_select [$inst getName]]} continue
   utl::info FLW 9113 [format "varde clock: %s clock at %.3f ns" [$inst getName] \
     [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
 }
-utl::info FLW 9113 "varde clock: $early statistics read select registers taken early"
+utl::info FLW 9113 "varde clock: $early select registers taken early"
 
 # Run a trunk into the ratio band
 # Carry the clock from the port buffer's net north through the open east side of the middle

@@ -22,10 +22,13 @@ export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 export LAYER_PARASITICS_FILE = $(VARDE_FLOW)/layer_rc.tcl
 
 # Synthesize at the slow corner
+# Map for delay at the grade's period, not for area. The area mapping turned the 19-bit
+# adders of the accumulator into ripple chains that missed 8.0 ns by 0.12 ns after routing,
+# and the delay mapping has 3% more cell area (52.5% at placement) and 16% fewer cells.
 export LIB_FILES              = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
-export ABC_AREA               = 1
+export ABC_AREA               = 0
 export REMOVE_ABC_BUFFERS     = 1
 export ABC_CLOCK_PERIOD_IN_PS = $(shell echo "$(VARDE_GRADE_PERIOD) * 1000 / 1" | bc)
 

@@ -213,9 +213,9 @@ foreach macro [::varde::macros] {
 }
 
 # Repair setup and hold
-# Remove the delay chains that setup repair leaves before hold repair.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-::varde::remove_delay_chains
+# Repair setup without new buffers, because the buffer move leaves runs of sg13g2_buf_1 in
+# series, and taking them out here crashed the detailed router's pin access (route 22).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
 # Buffer the pins over a limit
