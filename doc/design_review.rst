@@ -107,3 +107,52 @@ Minor
    * - The IR budget used 1.2 V at the typical corner.
      - 27 mV at the slow corner.
      - Sign-off ``ir`` on route 16: 1.44 mV on VDD, 1.27 mV on VSS
+
+The 125 MHz grade
+-----------------
+
+The plan for the faster grade (``clk`` at 8.0 ns, with the outline, pins, port
+budgets in ns and function of release 1.0) was reviewed in one round against release
+1.0's sign-off timing. Its fixes are in the specification, sections Clock tree and
+SRAM clock leads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Failing case
+     - Fix
+     - Test or run
+   * - Serious. Lowering the register insertion takes lead from the ratio
+       macros, whose chains reached only 0.42 to 0.71 ns at the tree stage.
+       ``u_ratio_b0`` reads with +0.006 ns at 8.0 ns.
+     - A trunk from the port buffer into the ratio band, from which their
+       chains hang, and a window per macro that the leads may not leave.
+     - Route 17 (release 1.0 timed at 8.0 ns): ``u_ratio_b0`` lead 0.684 ns,
+       read +0.006 ns; ``u_ratio_a0`` 0.625 ns, +0.109 ns. Route 19: 1.080 ns,
+       +1.116 ns and 0.937 ns, +0.622 ns (run records *Route 17* and
+       *Routes 18 to 21*)
+   * - Serious. ``u_resolver.entry_parity`` is on the ungated tree and
+       launches into registers behind the resolver's gate. It drives 158 fF
+       from an x1 flop, and 43 of the 47 endpoints that fail at 8.0 ns once
+       the branches arrive together start there.
+     - The register is split in two, each half selecting 32 bits of the
+       statistics word, before the tree is balanced.
+     - Route 17: the resolver's paths at -0.245 ns, 63 endpoints under
+       +0.3 ns. Route 19, with the split and the balanced tree: +0.135 ns,
+       2 endpoints under +0.3 ns
+   * - Minor. 307 endpoints lie under +0.51 ns, not 681.
+     - Corrected in the plan.
+     - Route 17
+   * - Minor. The lead window sat in three scripts (0.74 to 0.90 ns at the
+       tree, 0.6 ns floor after routing, 0.6 to 0.8 ns in the check), so
+       ``u_eq0``, which needs at most about 0.48 ns, would be raised back.
+     - One window per macro in ``flow/varde_hlr/sram_leads.tcl``, read by the
+       tree step, the repair after routing and ``make check-clocks``.
+     - Route 19: ``u_eq0`` lead 0.326 ns, input +0.392 ns (``make
+       check-clocks``)
+   * - Minor. The period also sat in ``design.json`` and the synthesis
+       settings, and the test-port budget follows it.
+     - One variable in ``constraints/varde_hlr_grade.sdc``; the ``func``
+       test-port budget is 2.0 ns.
+     - ``signoff run --only design`` on the grade's configuration

@@ -7,6 +7,13 @@ stripes on TopMetal2 and its signal pins at the die edge, and time it with the
 views below. The ports, registers, stream formats and reset rules are in
 *Varde-HLR interface* and are not repeated here.
 
+The figures in this guide are those of release 1.0, at 117.5 MHz, whose views are
+committed under ``views/`` (route 16). The 125 MHz grade at the head of the
+repository keeps the outline, the macro rows and every pin edge of release 1.0, so
+it drops into the same chip floorplan, but it is not released yet. Its views,
+insertion delays, SRAM leads and supply currents replace the figures below when it
+is.
+
 Views
 -----
 
