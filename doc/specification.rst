@@ -558,9 +558,13 @@ separate flat analysis across levels is needed.
 Timing is repaired at every stage against the corners that sign-off extracts: the
 kit's nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one.
 Setup repair leaves runs of ``sg13g2_buf_1`` in series on some paths, each driving
-only the next and all within 20 um, which add up to 2.7 ns of pure delay on the
-accumulator's update paths. After every setup repair the flow takes out each run of
-three or more, keeps its last buffer, and repairs hold again. The
+only the next and all within 20 um, which added up to 2.7 ns of pure delay on the
+accumulator's update paths. After the setup repairs of placement and of the tree
+stage the flow takes out each run of three or more, keeps its last buffer, and
+repairs hold again. It leaves those of global routing and of the repair after
+detailed routing in place, because taking them out of the routed design crashed the
+detailed router, and repairing without the buffer move there cost the resolver's
+entry select 0.25 ns. The
 last repair works on the extracted layout after detailed routing, since global-route
 estimates of setup were 0.13 ns pessimistic and of the SRAM input slews up to 37%
 optimistic on route 5. It leaves 0.05 ns of setup and 0.04 ns of hold at the flow's own

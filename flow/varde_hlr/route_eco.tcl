@@ -213,9 +213,10 @@ foreach macro [::varde::macros] {
 }
 
 # Repair setup and hold
-# Repair setup without new buffers, because the buffer move leaves runs of sg13g2_buf_1 in
-# series, and taking them out here crashed the detailed router's pin access (route 22).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+# Leave the delay chains of setup repair in place here, because taking them out of the
+# routed design crashed the detailed router's pin access (route 22). The tree stage has
+# taken out those of the earlier repairs.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -repair_tns 100
 
 # Buffer the pins over a limit
