@@ -131,16 +131,21 @@ SRAM clock leads.
      - Route 17 (release 1.0 timed at 8.0 ns): ``u_ratio_b0`` lead 0.684 ns,
        read +0.006 ns; ``u_ratio_a0`` 0.625 ns, +0.109 ns. Route 19: 1.080 ns,
        +1.116 ns and 0.937 ns, +0.622 ns (run records *Route 17* and
-       *Routes 18 to 21*)
+       *Routes 18 to 25*)
    * - Serious. ``u_resolver.entry_parity`` is on the ungated tree and
        launches into registers behind the resolver's gate. It drives 158 fF
        from an x1 flop, and 43 of the 47 endpoints that fail at 8.0 ns once
        the branches arrive together start there.
      - The register is split in two, each half selecting 32 bits of the
-       statistics word, before the tree is balanced.
+       statistics word, before the tree is balanced. Both halves then hang on
+       a tree buffer 0.15 to 0.40 ns early, a branch kept early on purpose for
+       their paths into the divider and the fold.
      - Route 17: the resolver's paths at -0.245 ns, 63 endpoints under
        +0.3 ns. Route 19, with the split and the balanced tree: +0.135 ns,
-       2 endpoints under +0.3 ns
+       2 endpoints under +0.3 ns. Route 23, mapped for delay: -0.035 ns into
+       the divider with a skew term of -0.131 ns. Route 25, with both halves early:
+       -0.071 ns on sign-off's timer at 2 endpoints into the divider, the
+       grade's only timing miss
    * - Minor. 307 endpoints lie under +0.51 ns, not 681.
      - Corrected in the plan.
      - Route 17

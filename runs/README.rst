@@ -168,6 +168,45 @@ rebuilt by the make targets.
        SIGNOFF PASS, all 10 steps passed, and the release bars passed on the same
        build. Release 1.0.
      - `route15.rst <route15.rst>`_
+   * - route 17
+     - RTL at 7522941, longer time-outs
+     - GDS, full sign-off, own checks
+     - ``make signoff`` of 08efcf3 (``patience = 3``) beside the locked limits:
+       SIGNOFF PASS, 31 checks, DRC 9,904 s with the latch-up part at 9,373 s, all 10 steps passed. Its layout timed at 8.0 ns is where the 125 MHz grade starts.
+     - `route17.rst <route17.rst>`_
+   * - route 18
+     - RTL at 7522941, ``clk`` at 8.0 ns
+     - detailed routing (stopped)
+     - Release 1.0's flow at 8.0 ns: -0.251 ns extracted; the repair after routing
+       stopped on an escaped register name.
+     - `route18.rst <route18.rst>`_
+   * - routes 19 to 22
+     - RTL at 64bd2b0, designed tree
+     - detailed routing
+     - Per-macro lead windows, ratio band trunk, balanced tree, delay chains
+       removed: from -0.273 to -0.122 ns on the flow's extraction, only the
+       accumulator failing. Route 20 was stopped, and route 22's router crashed
+       after chains were removed on the routed design.
+     - `route18.rst <route18.rst>`_
+   * - route 23
+     - RTL at 64bd2b0, delay mapping
+     - detailed routing
+     - Synthesis mapped for delay: -0.035 ns on the flow's extraction, one
+       endpoint; the accumulator at +0.119 ns.
+     - `route18.rst <route18.rst>`_
+   * - route 24
+     - RTL at 64bd2b0, delay mapping, selects early
+     - detailed routing (stopped)
+     - No buffer move after the tree stage: the entry select's path 0.4 ns slower,
+       -0.286 ns before the repair after routing.
+     - `route18.rst <route18.rst>`_
+   * - route 25
+     - RTL at 64bd2b0, delay mapping, selects early
+     - GDS, sign-off without DRC, own checks
+     - ``signoff run --only`` of every check but DRC: setup -0.071 ns at 2 of
+       12,980 endpoints (entry select into the divider), every other check but
+       ``rebuilt`` and ``record`` passed; all SRAM leads in their windows.
+     - `route18.rst <route18.rst>`_
 
 Clock tree to GDS
 -----------------
@@ -317,3 +356,75 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 0
      - 1.81 mm2 with macros, 55.2%
+   * - route 17
+     - GDS, full sign-off
+     - +0.185 (sign-off)
+     - 0
+     - +0.162, +0.041 (sign-off)
+     - 0
+     - 0
+     - 1.81 mm2 with macros, 55.2%
+   * - route 18 (8.0 ns)
+     - detailed routing (stopped in the repair)
+     - -0.171 at the tree, -0.251 extracted
+     - -13.4, -8.2
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - route 19 (8.0 ns)
+     - detailed routing
+     - -0.568 at the tree, -0.273 extracted after repair
+     - -48.8, -15.9 before repair
+     - +0.131, -0.014 before repair
+     - 0
+     - 0
+     - 1.82 mm2 with macros, 56%
+   * - route 20 (8.0 ns)
+     - detailed routing (stopped)
+     - -0.311 at the tree
+     - -9.8
+     - +0.140, +0.051
+     - n/a
+     - n/a
+     - n/a
+   * - route 21 (8.0 ns)
+     - detailed routing
+     - -0.095 at the tree, -0.122 extracted after repair
+     - -2.8, -6.2 before repair
+     - +0.060, -0.039 before repair
+     - 0
+     - 0
+     - 1.82 mm2 with macros, 55%
+   * - route 22 (8.0 ns)
+     - detailed routing (router crashed in the repair)
+     - -0.129 at the tree, -0.814 extracted before repair
+     - -3.2, -13.7
+     - +0.024, -0.066 before repair
+     - 0
+     - n/a
+     - n/a
+   * - route 23 (8.0 ns)
+     - detailed routing
+     - -0.167 at the tree, -0.035 extracted after repair
+     - -7.2, -0.2 before repair
+     - +0.068, +0.004 before repair
+     - 0
+     - 0
+     - 1.83 mm2 with macros, 56%
+   * - route 24 (8.0 ns)
+     - detailed routing (stopped)
+     - -0.167 at the tree, -0.286 extracted before repair
+     - -7.2, -1.2
+     - +0.064, +0.001 before repair
+     - 0
+     - n/a
+     - n/a
+   * - route 25 (8.0 ns)
+     - GDS, sign-off without DRC
+     - -0.071 (sign-off)
+     - -0.131 (sign-off)
+     - +0.095, +0.034 (sign-off)
+     - 0
+     - 0
+     - 1.83 mm2 with macros, 56%

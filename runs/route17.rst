@@ -1,5 +1,5 @@
 Route 17: release 1.0 with longer time-outs, and its timing at 8.0 ns
-====================================================================
+=====================================================================
 
 A clean rebuild of commit 044328f on another machine failed sign-off: the kit's
 latch-up rules (LU.c and LU.c1), one of DRC's parts, run flat on one thread and had
@@ -40,20 +40,21 @@ Timing at 8.0 ns
 ----------------
 
 Route 17's database, with the flow's slow and fast extraction from ``make views`` and
-the grade's constraints (``clk`` at 8.0 ns), is where the grade starts. Its failing
-endpoints at the slow corner, grouped by the units of their start and end points:
+the grade's constraints (``clk`` at 8.0 ns), is where the grade starts. Its
+endpoints under +0.3 ns at the slow corner, grouped by the units of their start and end
+points:
 
-=================================== ========= ==========
-start and end                       under +0.3 worst (ns)
-=================================== ========= ==========
-``u_stats`` to ``u_stats``          284       -0.325
-``u_resolver`` to ``u_resolver``    63        -0.245
-``u_merge`` to ``u_eq0`` (inputs)   3         -0.237
-``s_rpl_tvalid`` to ``u_p2_fill``   27        -0.226 (*)
-``u_st0`` to ``u_stats``            4         -0.193
-``u_merge`` to ``u_merge``          15        -0.028
-``u_ratio_b0`` read                 2         +0.006
-=================================== ========= ==========
+=================================== =========== ===========
+start and end                       under +0.3  worst (ns)
+=================================== =========== ===========
+``u_stats`` to ``u_stats``          284         -0.325
+``u_resolver`` to ``u_resolver``    63          -0.245
+``u_merge`` to ``u_eq0`` (inputs)   3           -0.237
+``s_rpl_tvalid`` to ``u_p2_fill``   27          -0.226 (*)
+``u_st0`` to ``u_stats``            4           -0.193
+``u_merge`` to ``u_merge``          15          -0.028
+``u_ratio_b0`` read                 2           +0.006
+=================================== =========== ===========
 
 (*) The table's figures come from the flow's timer with the flow's extraction.
 Sign-off's timer read this port path at -0.072 ns (+0.438 ns at 8.51 ns), and the
@@ -81,6 +82,6 @@ register tree (ungated)             4,558   2.229   2.450   2.632
 ``u_stats.u_cache_gate``            346     2.575   2.623   2.819
 =================================== ======= ======= ======= =======
 
-The gated branches arrive about 0.1 ns after the ungated tree on average, and the
+The gated branches arrive about 0.1 ns          after the ungated tree on average, and the
 ends of the spread (0.626 ns) are single leaves: the earliest near the root in the
 east, the latest far sinks on buffers of their own.

@@ -4,11 +4,12 @@ Varde-HLR is the highlight reconstructor of a 1080p60 surgical endoscope video
 processor. It labels the 8-connected clipped regions of each frame in one raster
 pass, sums the colors around each region, resolves the labels in vertical
 blanking, and rebuilds the clipped channels of the replayed frame from the
-region's color ratios. It is one flat block, `varde_hlr`, in IHP SG13G2 at
-117.5 MHz, with ten single-port SRAM macros, AXI4-Stream video ports and an APB4
-register file.
+region's color ratios. It is one flat block, `varde_hlr`, in IHP SG13G2, with ten
+single-port SRAM macros, AXI4-Stream video ports and an APB4 register file. Release
+1.0 runs at 117.5 MHz and is signed off. The head of this repository builds the
+125 MHz speed grade, which is not signed off yet (section Status).
 
-<img src="runs/varde_hlr_routed.png" width="640" alt="Routed layout of varde_hlr">
+<img src="runs/varde_hlr_routed.png" width="640" alt="Routed layout of varde_hlr, release 1.0">
 
 The documents are in `doc/`: the specification (*Varde-HLR specification*), the
 ports and registers (*Varde-HLR interface*), the unit connections (*Varde-HLR
@@ -21,8 +22,8 @@ with their table in `runs/README.rst`.
 Release 1.0 is commit 044328f, signed off by route 16: a whole `make signoff
 NUM_CORES=8` from a clean checkout beside the specification's locked limits, and
 `make signoff-release` on the same build (run record *Routes 15 and 16*). Every
-figure below is route 16's. The layout picture above equals the one drawn from its
-database.
+figure below is route 16's, at 117.5 MHz. The layout picture above equals the one
+drawn from its database. The 125 MHz grade's figures so far follow the table.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,25 +57,68 @@ database.
 | committed views | equal to the build | equal | sign-off `rebuilt` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks; release bars passed; 10 of 10 `make signoff` steps passed | route 16 |
 
+### The 125 MHz grade so far
+
+The grade's limits are the specification's with `clk` at 8.0 ns
+(`signoff/varde_hlr_125.limits.toml`). No whole sign-off run of it exists yet. The
+figures below are route 25's, built with the flow of commit 35d32c2 (run record
+*Routes 18 to 25*), from `signoff run --only` with every check but DRC, and from the
+own checks on the same build.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| setup, slow corner, func and shift | 0 | -0.071 ns at 2 of 12,980 endpoints, +2.144 ns | sign-off `slack` (fails) |
+| hold, slow and fast corners | 0 | +0.095 ns, +0.034 ns | sign-off `slack` |
+| SRAM clock lead, slow corner | each macro's window (*Varde-HLR specification*) | all ten inside, 0.371 to 0.981 ns | `make check-clocks` |
+| clk skew and insertion, slow | aim 0.30 ns | 0.664 ns (0.289 ns between the 1st and 99th percentile), 2.188 to 2.853 ns | `make check-clocks` |
+| clock-pin slew, typical corner | 150 ps | 76.8 ps | sign-off `clocks` |
+| placed cells | about 31,000 | 40,169 without fill | route 25's database |
+| static IR drop | 27 mV per rail | 1.26 mV (VDD), 1.18 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 53.5 mW at 125 MHz | sign-off `power` |
+| routing, antennas, LVS, equivalence, gate simulation | clean | clean | sign-off |
+| DRC | no marker | not run | |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, and `rebuilt` and `record` until the release run | route 25 |
+
 ## Status
 
-The block is **signed off** at release 1.0. Route 16's sign-off run passed every
-check, with DRC under the kit's extra rules and LVS, and every own check passed.
-The release run passed with nothing open in `signoff/pending`. Route 15, the same
-whole run of the commit before (afc73aa), which differs only in comments, passed in
-the same way and built the same DEF.
+Release 1.0 is **signed off**. Route 16's sign-off run passed every check, with DRC
+under the kit's extra rules and LVS, and every own check passed. The release run
+passed with nothing open in `signoff/pending`.
 
-The RTL is frozen at commit 7522941. Any later change to `rtl/` is listed in the run
-record *RTL changes after the freeze*, and commit 044328f changes comments only. The
-outline was fixed from that netlist (*Varde-HLR specification*, section Floorplan),
-and the limits file holds it as a die-area goal.
+A clean rebuild of commit 044328f on a slower machine failed DRC: the kit's latch-up
+rules run flat on one thread and ran past sign-off's 180-minute time-out. Commit
+35f968d triples every time-out (`patience = 3`) and changes no flow input. Route 17,
+the whole `make signoff NUM_CORES=8` of commit 08efcf3 (that fix plus the grade's
+locked limits, which it does not read), gave SIGNOFF PASS with 31 checks, DRC at 9,904 s (the latch-up part alone 9,373 s), and 10 of 10 steps passed (run record *Route 17*).
 
-These items stay open, and none of them fails a sign-off check:
+The **125 MHz grade is not signed off**. The head of the repository builds it:
+`clk` at 8.0 ns, the outline, macro rows and pin edges of release 1.0, a designed
+`clk` tree with per-macro SRAM lead windows, two RTL changes that move no cycle
+(run record *RTL changes after the freeze*) and synthesis mapped for delay. No whole
+sign-off run of the grade exists yet, and these items stand open (`signoff/pending`
+holds the sign-off rows):
+
+- Setup at the slow corner in `func` misses by 0.071 ns on sign-off's timer (route
+  25, `signoff run --only` of every check but DRC), at two of 12,980 endpoints: the
+  resolver's entry select into the first step of the divider. Every other sign-off
+  check that ran passed, except `rebuilt` and `record` below.
+- DRC has not run on the grade's GDS, and no whole `make signoff` of it exists.
+- The committed views and `runs/signoff.csv` are still release 1.0's, so `rebuilt`
+  and `record` fail at the grade's limits until its release run writes them.
+- The `clk` skew is 0.664 ns at the slow corner against the aim of 0.30 ns. Between
+  the first and the last percentile of the registers it is 0.289 ns. The six select
+  registers that are taken early on purpose and a few statistics cache registers on
+  buffers of their own set the ends (run record *Routes 18 to 25*).
+
+These items of release 1.0 stay open, and none of them fails a sign-off check:
 
 - The block has 45,877 placed cells without fill, against the plan's estimate of
   about 31,000 (run record *First synthesis of the RTL*). The size check passes,
   since the limits plan 62,000 cells and allow 1.5 times that.
-- Five mutants survive the bench (*Surviving mutants*, in `tb/`).
+- Five mutants survive the bench (*Surviving mutants*, in `tb/`). On the grade's RTL
+  the draw changed and a sixth survives (mutant 30, the fold's count sum), which the
+  locked bench cannot be given a test for in this grade (run record *RTL changes
+  after the freeze*).
 - The block's GDS carries no fill, and the kit's density rules were not run on it
   (*Varde-HLR integration*, section Fill and density).
 - The SRAM macros are black boxes to DRC and LVS, and the views were not run
@@ -85,13 +129,16 @@ These items stay open, and none of them fails a sign-off check:
 | release | commit | run | verdict |
 |---|---|---|---|
 | 1.0 | 044328f | route 16, `make signoff NUM_CORES=8` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps |
+| 1.0, longer time-outs | 08efcf3 | route 17, `make signoff NUM_CORES=8` | SIGNOFF PASS, 10 of 10 steps |
+| 1.1 (125 MHz) | none yet | | not signed off |
 
-To rebuild it, check out the release commit into a clean folder and run `make
-signoff NUM_CORES=8`, then `make signoff-release`. The whole
-run takes about 3.5 hours, most of it DRC. The flow repeats exactly at a fixed
-thread count, so the views and figures equal the committed ones. Later commits of
-this repository that change no flow input keep the released design buildable in the
-same way.
+To rebuild release 1.0, check out commit 08efcf3 into a clean folder beside the
+locked limits and run `make signoff NUM_CORES=8`, then `make signoff-release`. It
+builds the same design as 044328f, whose own configuration times DRC out on a machine
+slower than route 16's. The whole run takes about 3.5 hours, most of it DRC, and the
+latch-up part of DRC alone up to 3 hours on one thread. The flow repeats exactly at a
+fixed thread count, so the views and figures equal the committed ones. Later commits
+build the 125 MHz grade instead.
 
 ## Tools
 
@@ -114,7 +161,8 @@ the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff-release` | the sign-off run under the release bars, on the same build |
 | `make signoff-record` | a sign-off run that renews `runs/signoff.csv` after a change that moves the figures |
 | `make tests` | the own checks' tests on planted faults (needs a routed build) |
-| `signoff run signoff/varde_hlr.toml` | the full sign-off of the routed block |
+| `signoff run signoff/varde_hlr_125.toml` | the full sign-off of the routed block at the grade's limits |
+| `make design-json` | writes the grade's `clk` period from `constraints/varde_hlr_grade.sdc` into `design.json` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files. The Makefile pins 4 threads, and the flow repeats exactly at a
@@ -136,7 +184,7 @@ strict antenna reading also failed on route 10's GDS, before the SRAM diodes.
 |---|---|---|
 | four-state reset | `make reset-x` | Icarus simulation in which no control output is unknown after reset |
 | scan shift | `make check-scan` | a pattern shifted through each of the eight chains of the routed netlist |
-| clocks | `make check-clocks` | skew and insertion delay, the SRAM clock lead of 0.6 to 0.8 ns, and clock slew, at the slow and fast corners |
+| clocks | `make check-clocks` | skew and insertion delay, each SRAM clock lead against its window with the macro's read and input slack, and clock slew, at the slow and fast corners |
 | TopMetal2 spacing | `make check-tm2-final` | 5 um between TopMetal2 lines over 5 um wide that run side by side for over 50 um |
 | floorplan | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows and orientation, scan chains and routing layers |
 | withdrawn shape | `make check-withdrawn-final` | no withdrawn SRAM shape in the netlist, the DEF or the macro views |
