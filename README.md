@@ -63,7 +63,7 @@ The grade's limits are the specification's with `clk` at 8.0 ns
 (`signoff/varde_hlr_125.limits.toml`). No whole sign-off run of it exists yet. The
 figures below are route 25's, built with the flow of commit 35d32c2 (run record
 *Routes 18 to 25*), from `signoff run --only` with every check but DRC, and from the
-own checks on the same build.
+own checks on the same build. Its routed layout is in `runs/varde_hlr_routed_125.png`.
 
 | target | limit | measured | source |
 |---|---|---|---|
