@@ -89,7 +89,9 @@ A clean rebuild of commit 044328f on a slower machine failed DRC: the kit's latc
 rules run flat on one thread and ran past sign-off's 180-minute time-out. Commit
 35f968d triples every time-out (`patience = 3`) and changes no flow input. Route 17,
 the whole `make signoff NUM_CORES=8` of commit 08efcf3 (that fix plus the grade's
-locked limits, which it does not read), gave SIGNOFF PASS with 31 checks, DRC at 9,904 s (the latch-up part alone 9,373 s), and 10 of 10 steps passed (run record *Route 17*).
+locked limits, which it does not read), gave SIGNOFF PASS with 31 checks, DRC at
+9,904 s (the latch-up part alone 9,373 s), and 10 of 10 steps passed (run record
+*Route 17*).
 
 The **125 MHz grade is not signed off**. The head of the repository builds it:
 `clk` at 8.0 ns, the outline, macro rows and pin edges of release 1.0, a designed
