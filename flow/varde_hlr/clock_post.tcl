@@ -542,14 +542,15 @@ utl::info FLW 9114 "varde clock: $padded leaves delayed by a buffer stage, $move
 # accumulator (the bank word through the alignment shift and the adders into the held
 # entry and the cache entries), the longest of the block. The entry selects sit on the
 # ungated tree and launch into the divider behind the resolver's gate, which missed by
-# 0.035 ns with their own clock. Only short paths feed either.
+# 0.035 ns with their own clock. Only short paths feed either. The tie cells that share a
+# register's name are left out.
 proc ::varde::is_early_select {name} {
   return [expr {[string match {u_stats.read_select*} $name] || [string match {u_resolver.entry_parity*} $name]}]
 }
 set early 0
 set free [::varde::free_buffers $middle $gap]
 foreach inst [$block getInsts] {
-  if {![::varde::is_early_select [$inst getName]]} continue
+  if {![::varde::is_early_select [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
   set pin [$inst findITerm CLK]
   set before [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   set root [::varde::buffer_root [$pin getNet]]
@@ -577,7 +578,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-  if {![::varde::is_early_select [$inst getName]]} continue
+  if {![::varde::is_early_select [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
   utl::info FLW 9113 [format "varde clock: %s clock at %.3f ns" [$inst getName] \
     [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]]
 }
