@@ -102,7 +102,7 @@ help:
 	@echo "make check-antenna-strict  antenna ratios of the GDS, counting diffusion only where lower metals join it"
 	@echo "make signoff-record   sign-off run that renews runs/signoff.csv (SIGNOFF_ONLY=checks narrows it)"
 	@echo "make signoff-release  sign-off run under the release bars, on the same build"
-	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it"
+	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it (RECORD=1 renews runs/signoff.csv)"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
 	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the frozen outline fits depth 4)"
 
@@ -373,9 +373,10 @@ signoff-function:
 # Make the views first, because the run holds the committed LEF and Liberty to them.
 SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
   check-input-diodes check-antenna-strict
-# Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv.
+# Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv;
+# RECORD=1 renews that row from the run instead, for a release run whose figures moved.
 signoff-full: $(RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RECORD)),--record) --out build/signoff/full
 
 # Renew the sign-off record
 signoff-record: $(RESULTS)/6_final.gds

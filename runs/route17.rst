@@ -82,6 +82,6 @@ register tree (ungated)             4,558   2.229   2.450   2.632
 ``u_stats.u_cache_gate``            346     2.575   2.623   2.819
 =================================== ======= ======= ======= =======
 
-The gated branches arrive about 0.1 ns          after the ungated tree on average, and the
+The gated branches arrive about 0.1 ns after the ungated tree on average, and the
 ends of the spread (0.626 ns) are single leaves: the earliest near the root in the
 east, the latest far sinks on buffers of their own.

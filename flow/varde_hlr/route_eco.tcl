@@ -64,14 +64,27 @@ set_propagated_clock [all_clocks]
 ::varde::report_slack "routed, extracted"
 
 # Record the cells before repair
-set before {}
-foreach inst [$block getInsts] {
+# Keep each cell's master, place and nets, so that the changed cells can be legalized and
+# their nets routed again, those of removed cells too.
+# A cell whose nets changed pins counts as changed, because a pin swap of setup repair
+# leaves master and place as they were, while each of its nets now ends on the other pin.
+proc ::varde::eco_snapshot_inst {inst} {
   set nets {}
   foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} { lappend nets [[$pin getNet] getName] }
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend nets "[[$pin getMTerm] getName]:[[$pin getNet] getName]"
+    }
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
+proc ::varde::eco_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [::varde::eco_snapshot_inst $inst]
+  }
+  return $snapshot
+}
+set before [::varde::eco_snapshot]
 
 # Start incremental global routing
 global_route -start_incremental
@@ -358,85 +371,37 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 9135 "varde eco: $moved input diodes moved beside a new first gate, $added added"
 
-# Find the changed cells' nets
-set touched {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  lappend changed $inst
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} { dict set touched [[$pin getNet] getName] 1 }
-  }
-}
-foreach net $lead_nets { dict set touched $net 1 }
-set removed 0
-dict for {name record} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  incr removed
-  foreach net [lindex $record 2] { dict set touched $net 1 }
-}
-
-# Legalize the changed cells
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-
-# Route the touched nets again
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-utl::info FLW 9131 "varde eco: [llength $changed] cells new or changed, $removed removed, $rerouted nets routed again"
-global_route -end_incremental
-detailed_route {*}$::all_args
-
-# Repair the new antennas
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$::all_args
-}
-
-# Buffer the new violators
-# Extract again and buffer each new slew or load violator at its driver's pin, in at most
-# two more rounds, because routing the touched nets moves their neighbours too.
-for {set round 1} {$round <= 2} {incr round} {
-  orfs_write_db $work/eco_round_$round.odb
-  ::varde::eco_extract $work/eco_round_$round.odb $work 1
-  if {![file exists $work/violators.txt]} { error "varde eco: no violators.txt, see $work/extract.log" }
-  set report [open $work/violators.txt]
-  set nets [dict get [::varde::eco_violators "[read $report]\n"] nets]
-  close $report
-  utl::info FLW 9136 "varde eco: round $round, [llength $nets] nets over a slew or load limit after routing"
-  if {[llength $nets] == 0} break
-
-  # Insert the round's buffers
-  global_route -start_incremental
-  set count [::varde::eco_buffer_drivers $nets varde_eco_round${round}_drive]
-  set added {}
+# Legalize and route the changed cells
+# Lock every unchanged cell around detailed placement, so that only new and resized cells
+# move, then route again each net of a changed, moved or removed cell and each named net.
+proc ::varde::eco_commit {before extra_nets what} {
+  set block [ord::get_db_block]
+  set touched {}
+  set changed {}
   foreach inst [$block getInsts] {
-    if {[string match varde_eco_round${round}_drive_* [$inst getName]]} { lappend added $inst }
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location nets
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+          && $nets eq [lindex [::varde::eco_snapshot_inst $inst] 2]} continue
+    }
+    lappend changed $inst
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] in {SIGNAL CLOCK}} { dict set touched [[$pin getNet] getName] 1 }
+    }
+  }
+  foreach net $extra_nets { dict set touched $net 1 }
+  set removed 0
+  dict for {name record} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach entry [lindex $record 2] { dict set touched [regsub {^[^:]*:} $entry ""] 1 }
   }
 
-  # Legalize the new buffers
+  # Legalize the changed cells
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -446,18 +411,16 @@ for {set round 1} {$round <= 2} {incr round} {
   check_placement -verbose
   global_connect
 
-  # Route their nets again
+  # Route the touched nets again
   set rerouted 0
-  foreach inst $added {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      incr rerouted
-    }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
   }
-  utl::info FLW 9137 "varde eco: round $round, $count drivers buffered, $rerouted nets routed again"
+  utl::info FLW 9131 "varde eco: $what, [llength $changed] cells new or changed, $removed removed, $rerouted nets routed again"
   global_route -end_incremental
   detailed_route {*}$::all_args
 
@@ -466,4 +429,42 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_antennas
     detailed_route {*}$::all_args
   }
+}
+::varde::eco_commit $before $lead_nets "first pass"
+
+# Check and repair again on the routed wires
+# Extract again after each pass, because routing the touched nets moves their neighbours
+# too: route 25's pass left setup at +0.069 ns before routing and -0.071 ns after it, on a
+# path that the pass had not touched. Each round buffers the new slew or load violators at
+# their driver's pin (judged 2% heavier, as above) and repairs setup and hold where they
+# fall under their floors, with the first pass's margins. The fourth extraction only checks.
+set setup_floor 0.02
+set hold_floor 0.005
+set rounds 3
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  orfs_write_db $work/eco_round_$round.odb
+  ::varde::eco_extract $work/eco_round_$round.odb $work 1
+  if {![file exists $work/violators.txt]} { error "varde eco: no violators.txt, see $work/extract.log" }
+  set report [open $work/violators.txt]
+  set nets [dict get [::varde::eco_violators "[read $report]\n"] nets]
+  close $report
+  ::varde::report_slack "routed, ECO round $round"
+  set setup [tcl::mathfunc::min [sta::worst_slack -max -scene slow] [sta::worst_slack -max -scene fast]]
+  set hold [tcl::mathfunc::min [sta::worst_slack -min -scene slow] [sta::worst_slack -min -scene fast]]
+  utl::info FLW 9136 [format "varde eco: round %d, %d nets over a slew or load limit, setup WNS %.3f ns, hold WNS %.3f ns" \
+    $round [llength $nets] $setup $hold]
+  if {[llength $nets] == 0 && $setup >= $setup_floor && $hold >= $hold_floor} break
+  if {$round > $rounds} {
+    utl::warn FLW 9138 "varde eco: still over a limit or under a slack floor after $rounds rounds"
+    break
+  }
+
+  # Buffer the violators and repair
+  set before [::varde::eco_snapshot]
+  global_route -start_incremental
+  set count [::varde::eco_buffer_drivers $nets varde_eco_round${round}_drive]
+  if {$setup < $setup_floor} { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+  if {$setup < $setup_floor || $hold < $hold_floor} { repair_timing -hold -hold_margin 0.04 -repair_tns 100 }
+  utl::info FLW 9137 "varde eco: round $round, $count drivers buffered"
+  ::varde::eco_commit $before {} "round $round"
 }
