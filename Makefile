@@ -60,7 +60,7 @@ SYNTH_INPUTS  := $(SOURCES) flow/varde_hlr/config.mk constraints/varde_hlr_flow.
 FP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/floorplan_size.tcl flow/varde_hlr/floorplan_post.tcl \
                  flow/varde_hlr/floorplan.tcl flow/varde_hlr/tapcell.tcl flow/varde_hlr/pdn.tcl \
                  flow/varde_hlr/make_tracks.tcl flow/varde_hlr/fastroute.tcl $(FLOW_LIB)
-GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/pins.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
+GP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/pins.tcl flow/varde_hlr/pins_post.tcl flow/varde_hlr/pins_release.tcl flow/varde_hlr/scan_stitch.tcl $(FLOW_LIB)
 DP_INPUTS     := flow/varde_hlr/config.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/place_repair.tcl flow/varde_hlr/place_post.tcl $(FLOW_LIB)
 CTS_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/clock.tcl flow/varde_hlr/clock_post.tcl \
                  flow/varde_hlr/sram_leads.tcl \
@@ -70,7 +70,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
+        pin-table test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 
 all: place
@@ -87,6 +87,7 @@ help:
 	@echo "make gds              the same as make final"
 	@echo "make routed-png       picture of the routed layout"
 	@echo "make views            hand-off views of the routed block: GDS, LEF, netlist, SPEF, timing models, SDC"
+	@echo "make pin-table        the pin table of release 1.0 from its committed abstract (flow/varde_hlr/pins_release.tcl)"
 	@echo "make design-json      the grade's clk period from constraints/varde_hlr_grade.sdc into design.json"
 	@echo "make ci               synthesis to global placement, then the flow and floorplan checks"
 	@echo "make check-floorplan  floorplan and scan check of the placed design"
@@ -179,6 +180,14 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.in
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	@test -s $@
+
+# Write the pin table of release 1.0, from its committed abstract, which the pin placement
+# step keeps every later build to.
+PIN_RELEASE        := 1.0
+PIN_RELEASE_COMMIT := 044328f
+pin-table:
+	git show $(PIN_RELEASE_COMMIT):views/varde_hlr.lef > $(BUILD)/release_pins.lef
+	$(PYTHON) scripts/pin_table.py $(BUILD)/release_pins.lef "$(PIN_RELEASE) (commit $(PIN_RELEASE_COMMIT))" > flow/varde_hlr/pins_release.tcl
 
 # Write the grade's period into design.json, which sign-off reads and cannot take a variable.
 design-json:

@@ -199,12 +199,12 @@ Sign-off's worst paths, as its timer read them:
 ================== ========================================= ====== ======= ============
 mode, corner       start and end                             levels arrival skew term
 ================== ========================================= ====== ======= ============
-func setup, slow   ``u_resolver.entry_parity_low`` to        23     9.737   -0.181 ns
+func setup, slow   ``u_resolver.entry_parity_low`` to        21     9.737   -0.181 ns
                    ``u_resolver.u_divider.shift_second[13]``
                    (resolver), -0.071 ns
 shift setup, slow  ``rst_n`` to ``u_resolver.u_clock_gate``  n/a     n/a    none
                    (reset bound), +2.144 ns
-func hold, fast    ``u_p2_fill.spare[568]`` to               2      1.162   +0.169 ns
+func hold, fast    ``u_p2_fill.spare[568]`` to               0      1.162   +0.169 ns
                    ``u_p2_fill.s6_data[64]`` (pass 2),
                    +0.034 ns
 ================== ========================================= ====== ======= ============

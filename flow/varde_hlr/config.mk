@@ -66,6 +66,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_IO_PLACEMENT_TCL   = $(VARDE_FLOW)/pins.tcl
+export POST_IO_PLACEMENT_TCL  = $(VARDE_FLOW)/pins_post.tcl
 export POST_GLOBAL_PLACE_TCL  = $(VARDE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(VARDE_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(VARDE_FLOW)/place_post.tcl
