@@ -70,7 +70,7 @@ DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
 .PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
-        pin-table test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
+        pin-table test-pins test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 
 all: place
@@ -326,8 +326,13 @@ depth-counts: $(KIT_MK)
 	done
 
 # Test checks on planted faults
-tests: test-reset-x test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models \
+tests: test-reset-x test-pins test-withdrawn test-flow-check test-check-floorplan test-tm2 test-scan test-clocks test-input-diodes test-models \
   test-antenna-strict
+test-pins: $(RESULTS)/3_place.odb
+	VARDE_LIB=$(CURDIR)/flow/lib VARDE_FLOW=$(CURDIR)/flow/varde_hlr VARDE_DB=$(CURDIR)/$< \
+	  openroad -no_init -no_splash -exit tests/cases/pins_bad/check.tcl 2>&1 | tee $(LOGS)/test_pins.log | grep '^test-pins'
+	@grep -q '^test-pins: PASS' $(LOGS)/test_pins.log
+
 test-withdrawn:
 	@if $(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) tests/cases/withdrawn_ref/netlist.v tests/cases/withdrawn_ref/macro.lef; \
 	  then echo "test-withdrawn: FAIL, the planted references passed"; exit 1; fi
