@@ -30,16 +30,16 @@ varde_hlr_125,bench_p1_start_wait_max,0
 varde_hlr_125,bench_p2_latency_max,7
 varde_hlr_125,bench_p2_start_wait_max,0
 varde_hlr_125,bench_resolve_cycles,10226
-varde_hlr_125,cell_area_um2,822244
+varde_hlr_125,cell_area_um2,820649
 varde_hlr_125,core_area_um2,3.27531e+06
 varde_hlr_125,die_area_um2,3.56045e+06
-varde_hlr_125,excepted_endpoints,1362
+varde_hlr_125,excepted_endpoints,1346
 varde_hlr_125,exceptions,10
-varde_hlr_125,hold_slack_ns,0.033423
+varde_hlr_125,hold_slack_ns,0.043739
 varde_hlr_125,max_delays_ns,8
 varde_hlr_125,period_ns,8
-varde_hlr_125,power_mw,53.4949
-varde_hlr_125,setup_slack_ns,0.070687
+varde_hlr_125,power_mw,52.646
+varde_hlr_125,setup_slack_ns,0.076423
 varde_hlr_125,synth_cells,42093
-varde_hlr_125,timed_endpoints,27268
-varde_hlr_125,wire_length_um,2.83923e+06
+varde_hlr_125,timed_endpoints,27260
+varde_hlr_125,wire_length_um,2.81909e+06

@@ -542,10 +542,14 @@ utl::info FLW 9114 "varde clock: $padded leaves delayed by a buffer stage, $move
 # accumulator (the bank word through the alignment shift and the adders into the held
 # entry and the cache entries), the longest of the block. The entry selects sit on the
 # ungated tree and launch into the divider behind the resolver's gate, which missed by
-# 0.035 ns with their own clock. Only short paths feed either. The tie cells that share a
-# register's name are left out.
+# 0.035 ns with their own clock. Only short paths feed either. The read data registers of
+# u_st0 launch the statistics fold into the held and cache entries behind the cache's gate,
+# the grade's worst paths once the pins stand at release 1.0's places (route 28: -0.031 ns
+# after the repair rounds), and only the macro's read feeds them (+0.39 ns of setup at
+# route 27). The tie cells that share a register's name are left out.
 proc ::varde::is_early_select {name} {
-  return [expr {[string match {u_stats.read_select*} $name] || [string match {u_resolver.entry_parity*} $name]}]
+  return [expr {[string match {u_stats.read_select*} $name] || [string match {u_resolver.entry_parity*} $name]
+                || [string match {u_st0.rdata*} $name]}]
 }
 set early 0
 set free [::varde::free_buffers $middle $gap]
