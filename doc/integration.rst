@@ -7,12 +7,16 @@ stripes on TopMetal2 and its signal pins at the die edge, and time it with the
 views below. The ports, registers, stream formats and reset rules are in
 *Varde-HLR interface* and are not repeated here.
 
-The figures in this guide are those of release 1.0, at 117.5 MHz, whose views are
-committed under ``views/`` (route 16). The 125 MHz grade at the head of the
-repository keeps the outline, the macro rows and every pin edge of release 1.0, so
-it drops into the same chip floorplan, but it is not released yet. Its views,
-insertion delays, SRAM leads and supply currents replace the figures below when it
-is.
+The figures in this guide are those of the 125 MHz grade (``clk`` at 8.0 ns) as
+signed off by route 27, commit 2518b99, whose views are committed under ``views/`` in
+that commit. That build keeps release 1.0's outline, macro rows and the edge and
+layer of every pin, but 89 pins moved along their edges (section Outline and pins), so
+a chip floorplan made for release 1.0 needs those pins rerouted, and it is a release
+candidate, not release 1.1. The head of the repository builds the grade with every
+pin at release 1.0's place (route 30); ``views/`` at the head holds that build's
+views, which have not had their whole sign-off run, and its figures are in the run
+record *Routes 26 to 30*. Release 1.0, at 117.5 MHz, is rebuilt from its own commit,
+and its figures are in the run record *Routes 15 and 16*.
 
 Views
 -----
@@ -57,7 +61,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 16, the release
+The figures below were read from the final database of route 27, the release
 run, built with the frozen outline of *Varde-HLR specification*, section
 Floorplan. The abstract always carries the outline of the database it was
 written from.
@@ -70,10 +74,42 @@ pin centres.
 edge   layer      pins  span (um)                       ports
 ====== ========== ===== =============================== ===============================
 west   Metal3     152   y 509.46 to 1,043.70            ``s_pix_*``, ``s_rpl_*``
-east   Metal3     100   y 542.22 to 1,055.46            ``m_lbl_*``, ``m_rgb_*``
+east   Metal3     100   y 542.22 to 994.98              ``m_lbl_*``, ``m_rgb_*``
 north  Metal2     89    x 1,809.12 to 2,606.88          APB ports, ``irq``
 south  Metal2     22    x 2,184.48 to 2,204.64          clocks, resets, test and scan
 ====== ========== ===== =============================== ===============================
+
+Every pin is on the same edge and layer as in release 1.0. The pin placer orders
+the pins inside each interface's span by the placement, and the grade's placement
+moved 89 of them along their edges, against release 1.0's abstract (commit 044328f):
+
+============================== ====== ============================================
+pins                           edge   move (um)
+============================== ====== ============================================
+``m_rgb_tdata[71:0]``          east   60.48 south, as one block (now y 935.34 to
+                                      994.98)
+``m_rgb_tlast``,               east   30.24, 32.76, 24.36 and 24.36 south
+``m_rgb_tuser``,
+``m_rgb_tready``,
+``m_rgb_tvalid``
+``apb_ready``, ``apb_sel``,    north  order changed among the same five places
+``apb_slverr``, ``apb_write``,        (x 1,812.96 to 1,829.28), 16.32 at most
+``irq``
+``s_pix_tlast``,               west   order changed among the same four places
+``s_pix_tready``,                     (y 509.46 to 511.98), 2.52 at most
+``s_pix_tuser``,
+``s_pix_tvalid``
+``s_rpl_tlast``,               west   5.04 north (``tlast``, ``tuser``) and 0.84
+``s_rpl_tready``,                     north (``tready``, ``tvalid``)
+``s_rpl_tuser``,
+``s_rpl_tvalid``
+============================== ====== ============================================
+
+No record shows that these places limit the clock tree or a port budget; they are a
+side effect of the pin placer. The flow at the head of the repository places every pin
+at release 1.0's place, from a table that ``make pin-table`` writes from release 1.0's
+abstract, and fails when a pin is off it (run record *Routes 26 to 30*). Its build has
+no pin move.
 
 No signal pin is on Metal4 or Metal5. ``VDD`` and ``VSS`` are 19 TopMetal2
 shapes each, all running east to west:
@@ -118,8 +154,8 @@ protects your net as a diode would.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 16 it moved one, and
-every diode stands within 43.2 um of its gate. ``make check-input-diodes`` fails
+gate on an input's net that has none within 50 um. On route 27 it moved seven, and
+every diode stands within 47.3 um of its gate. ``make check-input-diodes`` fails
 the routed block when a gate on an input's net has no diode within 50 um.
 
 Inside the block, each of the 522 SRAM inputs that logic drives has an
@@ -129,7 +165,7 @@ that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 ar
 etched. Neither the router's check nor the kit's deck counts this, because both
 take the driver's diffusion as present once any metal joins it. ``make
 check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
-only where the metals up to that layer join it, and found no marker on route 16.
+only where the metals up to that layer join it, and found no marker on route 27.
 The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
@@ -140,13 +176,15 @@ array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The slow
 corner is 1.08 V at 125 C and the fast corner is 1.32 V at -40 C (-55 C in the
 SRAM macros' Liberty).
 
-At the slow corner the block draws 50.01 mW on the testbench's sustained
-1080p60 workload, which is 46.3 mA into ``VDD`` and out of ``VSS``. Fed at its
-19 TopMetal2 shapes of each net, its own grid drops 1.44 mV on ``VDD`` and
-1.27 mV on ``VSS``. The drop budget is 2.5% of 1.08 V (27 mV) per rail from the
-chip's supply to any cell, so your grid may drop at most 25.5 mV on ``VDD`` and
-25.7 mV on ``VSS`` up to the block's pins at this current. The figures are
-sign-off's ``power`` and ``ir`` checks on route 16. The power rests on activity
+At the slow corner, with ``clk`` at 125 MHz, the block draws 53.49 mW on the
+testbench's sustained 1080p60 workload, which is 49.5 mA into ``VDD`` and out of
+``VSS`` (50.01 mW and 46.3 mA in release 1.0 at 117.5 MHz). Of the 53.49 mW,
+25.6 mW is clock power. Fed at its 19 TopMetal2 shapes of each net, its own grid
+drops 1.26 mV on ``VDD`` and 1.18 mV on ``VSS``, 4.7% and 4.4% of the budget. The
+drop budget is 2.5% of 1.08 V (27 mV) per rail from the chip's supply to any cell,
+so your grid may drop at most 25.7 mV on ``VDD`` and 25.8 mV on ``VSS`` up to the
+block's pins at this current. The figures are sign-off's ``power`` and ``ir``
+checks on route 27. The power rests on activity
 from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
@@ -177,18 +215,18 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 16, against the kit's global limits:
+from the GDS of route 26, which route 27 repeats, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
 =========== ======= ===============
-Activ       27.9%   35 to 55%
+Activ       28.2%   35 to 55%
 GatPoly     18.1%   at least 15%
-Metal1      24.8%   35 to 60%
-Metal2      14.6%   35 to 60%
-Metal3      18.7%   35 to 60%
+Metal1      25.0%   35 to 60%
+Metal2      14.5%   35 to 60%
+Metal3      18.5%   35 to 60%
 Metal4      15.0%   35 to 60%
-Metal5      12.7%   35 to 60%
+Metal5      12.5%   35 to 60%
 TopMetal1    8.2%   25 to 70%
 TopMetal2    8.9%   25 to 70%
 =========== ======= ===============
@@ -204,28 +242,32 @@ to any other.
 Clocks and modes
 ----------------
 
-``clk`` (117.5 MHz, 8.51 ns) clocks the core and the macros, and ``pclk``
+``clk`` (125 MHz, 8.0 ns) clocks the core and the macros, and ``pclk``
 (50 MHz, 20 ns) clocks the APB register file. The two clocks are asynchronous,
 and every crossing goes through the block's own synchronizers. In scan shift
 both clocks run at 25 MHz (40 ns).
 
 The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
-minimum on ``clk`` is an SRAM clock pin, which the block clocks 0.6 to 0.8 ns
-ahead of the mean register arrival at the slow corner (0.625 to 0.754 ns on
-route 16, ``make check-clocks``). The registers' arrivals that ``make
-check-clocks`` reports (2.23 to 2.86 ns after the ``clk`` pin at the slow corner,
-1.02 to 1.35 ns at the fast one) include sign-off's 5% derate and are not the
-models' figures. The models' arcs count the block's own clock tree, so balance
-your tree to the models' insertion delays below. The remaining gap between the
-two maxima was not traced.
+minimum on ``clk`` is an SRAM clock pin. The block clocks each SRAM ahead of the
+mean register arrival by a lead inside a window of its own (*Varde-HLR
+specification*, section SRAM clock leads): at the slow corner 0.371 ns for
+``u_eq0`` (window 0.25 to 0.42 ns), 0.53 to 0.54 ns for ``u_st0`` and ``u_st1``,
+0.71 to 0.83 ns for ``u_eq1``, the line buffer and ``u_ratio_a0``, ``a1`` and
+``b1``, and 0.981 ns for ``u_ratio_b0`` (window 0.73 to 1.20 ns); at the fast corner
+0.174 to 0.474 ns (route 27, ``make check-clocks``). The registers' arrivals that
+``make check-clocks`` reports (2.19 to 2.85 ns after the ``clk`` pin at the slow
+corner, 1.02 to 1.28 ns at the fast one) include sign-off's 5% derate and are not the
+models' figures. The models' arcs count the block's own clock tree, so balance your
+tree to the models' insertion delays below. The remaining gap between the two maxima
+was not traced.
 
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
 ====== ================= ================= =================
-slow   1.498, 2.575 ns   1.013, 1.367 ns
-typ    0.971, 1.728 ns   0.685, 0.912 ns
-fast   0.684, 1.240 ns   0.487, 0.655 ns
+slow   1.326, 2.572 ns   0.930, 1.358 ns
+typ    0.867, 1.676 ns   0.618, 0.903 ns
+fast   0.612, 1.177 ns   0.434, 0.649 ns
 ====== ================= ================= =================
 
 ====== ============= =========== ===========================================
@@ -237,8 +279,8 @@ shift  1             1           scan shift, reset synchronizers bypassed
 
 Both pins are static in a mode and are held by case analysis in its SDC.
 There are eight scan chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
-``scan_out[6:0]`` on ``clk``. Chains 0 to 5 have 865 flops and chain 6 has
-866. Chain 7 runs from ``scan_in[7]`` to ``scan_out[7]`` on ``pclk`` and has
+``scan_out[6:0]`` on ``clk``. Chains 0, 2 and 4 have 865 flops and chains 1,
+3, 5 and 6 have 866. Chain 7 runs from ``scan_in[7]`` to ``scan_out[7]`` on ``pclk`` and has
 167 flops. The lengths are from the flow's scan chain report of the same build,
 and ``make check-scan`` shifts a pattern through every chain of the routed
 netlist.
@@ -249,7 +291,7 @@ Resets
 ``rst_n`` resets the core and ``presetn`` the APB domain. Each is asserted
 asynchronously and released through a two-flop synchronizer of its own clock,
 which ``test_mode`` bypasses. The SDC bounds each reset input by one ``clk``
-period (8.51 ns) and checks no hold on it. The length of the reset pulse and
+period (8.0 ns) and checks no hold on it. The length of the reset pulse and
 the behavior after it are in *Varde-HLR interface*, section Resets.
 
 Timing views
@@ -267,30 +309,31 @@ apply your own to the block's arcs as to any cell.
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          4.295 ns       1.878 ns
-typ   1.20 V, 25 C           2.691 ns       1.226 ns
-fast  1.32 V, -40 C          1.793 ns       0.860 ns
+slow  1.08 V, 125 C          3.892 ns       1.846 ns
+typ   1.20 V, 25 C           2.469 ns       1.206 ns
+fast  1.32 V, -40 C          1.670 ns       0.848 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 16's database
-at a 10 fF load. The worst clock to output is ``s_pix_tready`` on ``clk`` and
-``scan_out[7]`` on ``pclk`` at every corner.
+The clock to output figures are from the ``make views`` run on route 27's database
+at a 10 fF load. The worst clock to output on ``clk`` is ``scan_out[2]`` at the slow
+corner and ``scan_out[1]`` at the others, and on ``pclk`` ``scan_out[7]`` at every
+corner.
 
 ``make views`` compares each model with a flat analysis of the netlist, its SPEF
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 16 the largest differences, model less flat, were:
+route 27 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output
 ====== ========== ============== ============== =================
-slow   0.1 ps     0.8 ps         5.7 ps         ``m_lbl_tuser``
-typ    0.1 ps     0.8 ps         6.0 ps         ``m_lbl_tuser``
-fast   0.1 ps     0.8 ps         5.6 ps         ``m_lbl_tuser``
+slow   0.1 ps     0.8 ps         5.4 ps         ``m_rgb_tuser``
+typ    0.1 ps     0.7 ps         5.3 ps         ``m_rgb_tlast``
+fast   0.1 ps     0.7 ps         5.2 ps         ``m_rgb_tuser``
 ====== ========== ============== ============== =================
 
-At 50 fF the model's clock to output is up to 6 ps early, so at the outputs it is
+At 50 fF the model's clock to output is up to 5.4 ps early, so at the outputs it is
 optimistic for setup and pessimistic for hold by that much. The comparison does not
 cover the port driving cells or the reference pins of the SDC, and there is no
 timing model of mode ``shift``. For scan timing, you use the netlist, the SPEF

@@ -493,7 +493,12 @@ estimates:
    arrives 0.15 to 0.40 ns ahead of their own leaf. This branch is kept early on
    purpose: these registers launch the accumulator's update paths through the
    alignment shift and the adders into ``u_stats.held`` and ``u_stats.cache_entry``,
-   the longest of the block, and only the stage control feeds them.
+   the longest of the block, and only the stage control feeds them. The resolver's
+   entry selects (``u_resolver.entry_parity_low`` and ``_high``) and the read data
+   registers of ``u_st0`` (``u_st0.rdata``) are taken early the same way: the first
+   launch into the divider behind the resolver's gate, the second into the
+   statistics fold, and only short paths and the macro's read feed them. Where no
+   buffer within 400 um arrives early enough, the register keeps its leaf.
 6. A trunk of ``sg13g2_buf_16`` stages, up to 300 um apart, carries the clock from
    the port buffer north through the open east end of the middle row and west along
    band B under the ratio macros. Those macros sit 2.6 to 3.0 mm from the ``clk``
@@ -567,8 +572,13 @@ detailed router, and repairing without the buffer move there cost the resolver's
 entry select 0.25 ns. The
 last repair works on the extracted layout after detailed routing, since global-route
 estimates of setup were 0.13 ns pessimistic and of the SRAM input slews up to 37%
-optimistic on route 5. It leaves 0.05 ns of setup and 0.04 ns of hold at the flow's own
-extraction, which read hold 12 ps higher than sign-off did.
+optimistic on route 5. Its first pass repairs to 0.05 ns of setup and 0.04 ns of hold at
+the flow's own extraction, which read hold 12 ps higher than sign-off did. Routing the
+touched nets again moves their neighbours, so the repair then extracts again and, in
+up to three rounds, repairs setup under +0.02 ns and hold under +0.005 ns with the same
+margins, and routes the changed cells' nets again. On route 26 the first pass read
++0.069 ns before routing and -0.071 ns after it, and the rounds ended at +0.071 ns,
+which sign-off read too. A larger margin in the rounds did not converge (route 29).
 
 Floorplan
 ~~~~~~~~~
@@ -629,7 +639,11 @@ bands. Macros in a row stand 20 um apart, and no cell is placed within 10 um
 of a macro. The stream pins sit at the height of their band, inputs on the
 west edge and outputs on the east edge. The APB pins are on the north edge east
 of the north row, and the clock, reset and test pins on the south edge east of
-the south row.
+the south row. Each interface's pins lie in its span of the edge. Release 1.0's pin
+placer ordered them in the span by its placement. Later builds place every signal pin
+at release 1.0's place, from ``flow/varde_hlr/pins_release.tcl`` (``make pin-table``
+writes it from release 1.0's abstract), so that the speed grade drops into the same
+chip floorplan, and the flow fails when a pin is off that table.
 
 The power grid has Metal1 rails, Metal5 straps across the standard-cell area,
 a Metal5 grid across each macro that lands on its Metal4 supply pins

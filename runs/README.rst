@@ -207,6 +207,38 @@ rebuilt by the make targets.
        12,980 endpoints (entry select into the divider), every other check but
        ``rebuilt`` and ``record`` passed; all SRAM leads in their windows.
      - `route18.rst <route18.rst>`_
+   * - route 26
+     - RTL at 64bd2b0, repair rounds after routing
+     - GDS, views, sign-off without DRC
+     - Three repair rounds on the re-extracted wires took setup from -0.071 to
+       +0.071 ns; views committed, ``--record`` wrote the grade's figures.
+     - `route26.rst <route26.rst>`_
+   * - route 27
+     - the same, commit 2518b99
+     - GDS, full sign-off, own checks, release bars
+     - ``make signoff NUM_CORES=8 RECORD=1`` beside the locked limits, and
+       ``make signoff-release``: SIGNOFF PASS under both, DRC 8,547 s, all 10 steps
+       passed. 89 pins moved along their edges, so 2518b99 is a candidate, not
+       release 1.1.
+     - `route26.rst <route26.rst>`_
+   * - route 28
+     - the same, pins at release 1.0's places
+     - GDS, views
+     - Every pin from release 1.0's abstract; the placement moved with them and
+       the repair rounds ended at -0.031 ns on the statistics fold.
+     - `route26.rst <route26.rst>`_
+   * - route 29
+     - route 28, rounds to 0.12 ns
+     - GDS, views
+     - The rounds reached at most +0.077 ns before routing and did not converge:
+       -0.049 ns.
+     - `route26.rst <route26.rst>`_
+   * - route 30
+     - route 28, ``u_st0``'s read registers early
+     - GDS, views, sign-off without DRC
+     - 44 of 64 read registers on an earlier buffer: +0.076 ns after three rounds,
+       29 sign-off checks passed; views and figures committed (cdc5d3b).
+     - `route26.rst <route26.rst>`_
 
 Clock tree to GDS
 -----------------
@@ -428,3 +460,35 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 0
      - 1.83 mm2 with macros, 56%
+   * - route 26, 27 (8.0 ns)
+     - GDS, full sign-off
+     - +0.071 (sign-off)
+     - 0
+     - +0.095, +0.033 (sign-off)
+     - 0
+     - 0
+     - 1.83 mm2 with macros, 55.9%
+   * - route 28 (8.0 ns)
+     - GDS, views
+     - -0.272 at the tree, -0.031 extracted after repair
+     - -16.5, -0.03
+     - +0.154, +0.041 extracted
+     - 0
+     - 0
+     - n/a
+   * - route 29 (8.0 ns)
+     - GDS, views
+     - -0.049 extracted after repair
+     - -0.14
+     - +0.155, +0.041 extracted
+     - 0
+     - 0
+     - n/a
+   * - route 30 (8.0 ns)
+     - GDS, sign-off without DRC
+     - -0.247 at the tree, +0.076 (sign-off)
+     - -13.5, 0
+     - +0.151, +0.044 (sign-off)
+     - 0
+     - 0
+     - 1.83 mm2 with macros, 55.9%
