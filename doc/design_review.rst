@@ -130,9 +130,10 @@ SRAM clock leads.
        chains hang, and a window per macro that the leads may not leave.
      - Route 17 (release 1.0 timed at 8.0 ns): ``u_ratio_b0`` lead 0.684 ns,
        read +0.006 ns; ``u_ratio_a0`` 0.625 ns, +0.109 ns. Route 19: 1.080 ns,
-       +1.116 ns and 0.937 ns, +0.622 ns. Route 27 (the signed-off grade): 0.981 ns,
-       +1.257 ns and 0.825 ns, +1.047 ns, each inside its window (run records
-       *Route 17*, *Routes 18 to 25* and *Routes 26 to 30*)
+       +1.116 ns and 0.937 ns, +0.622 ns. Route 27 (a candidate): 0.981 ns,
+       +1.257 ns and 0.825 ns, +1.047 ns. Route 31 (release 1.1): 1.046 ns,
+       +1.363 ns and 0.854 ns, +1.116 ns, each inside its window (run records
+       *Route 17*, *Routes 18 to 25*, *Routes 26 to 30* and *Route 31: release 1.1*)
    * - Serious. ``u_resolver.entry_parity`` is on the ungated tree and
        launches into registers behind the resolver's gate. It drives 158 fF
        from an x1 flop, and 43 of the 47 endpoints that fail at 8.0 ns once
@@ -146,9 +147,12 @@ SRAM clock leads.
        2 endpoints under +0.3 ns. Route 23, mapped for delay: -0.035 ns into
        the divider with a skew term of -0.131 ns. Route 25, with both halves early:
        -0.071 ns on sign-off's timer at 2 endpoints into the divider. Route 27
-       (the signed-off grade), with repair rounds after routing that made the low half an
+       (a candidate), with repair rounds after routing that made the low half an
        x2 flop: its worst path +0.239 ns, and sign-off's setup +0.071 ns on the
-       statistics fold
+       statistics fold. Route 31 (release 1.1): sign-off's worst setup path,
+       +0.076 ns, from the low half into ``u_resolver.st_addr[5]``, launched at
+       2.204 ns on its early buffer, with a skew term of +0.068 ns (run record
+       *Route 31: release 1.1*)
    * - Minor. 307 endpoints lie under +0.51 ns, not 681.
      - Corrected in the plan.
      - Route 17

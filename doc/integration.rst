@@ -7,16 +7,12 @@ stripes on TopMetal2 and its signal pins at the die edge, and time it with the
 views below. The ports, registers, stream formats and reset rules are in
 *Varde-HLR interface* and are not repeated here.
 
-The figures in this guide are those of the 125 MHz grade (``clk`` at 8.0 ns) as
-signed off by route 27, commit 2518b99, whose views are committed under ``views/`` in
-that commit. That build keeps release 1.0's outline, macro rows and the edge and
-layer of every pin, but 89 pins moved along their edges (section Outline and pins), so
-a chip floorplan made for release 1.0 needs those pins rerouted, and it is a release
-candidate, not release 1.1. The head of the repository builds the grade with every
-pin at release 1.0's place (route 30); ``views/`` at the head holds that build's
-views, which have not had their whole sign-off run, and its figures are in the run
-record *Routes 26 to 30*. Release 1.0, at 117.5 MHz, is rebuilt from its own commit,
-and its figures are in the run record *Routes 15 and 16*.
+The figures in this guide are those of release 1.1, the 125 MHz grade (``clk`` at
+8.0 ns), as signed off by route 31, commit d4fa9d1, whose views are committed under
+``views/`` in that commit. It keeps release 1.0's outline, macro rows and every pin at
+its place, so a chip floorplan made for release 1.0 takes it unchanged. Release 1.0,
+at 117.5 MHz, is rebuilt from its own commit, and its figures are in the run record
+*Routes 15 and 16*.
 
 Views
 -----
@@ -61,7 +57,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 27, the release
+The figures below were read from the final database of route 31, the release
 run, built with the frozen outline of *Varde-HLR specification*, section
 Floorplan. The abstract always carries the outline of the database it was
 written from.
@@ -74,42 +70,17 @@ pin centres.
 edge   layer      pins  span (um)                       ports
 ====== ========== ===== =============================== ===============================
 west   Metal3     152   y 509.46 to 1,043.70            ``s_pix_*``, ``s_rpl_*``
-east   Metal3     100   y 542.22 to 994.98              ``m_lbl_*``, ``m_rgb_*``
+east   Metal3     100   y 542.22 to 1,055.46             ``m_lbl_*``, ``m_rgb_*``
 north  Metal2     89    x 1,809.12 to 2,606.88          APB ports, ``irq``
 south  Metal2     22    x 2,184.48 to 2,204.64          clocks, resets, test and scan
 ====== ========== ===== =============================== ===============================
 
-Every pin is on the same edge and layer as in release 1.0. The pin placer orders
-the pins inside each interface's span by the placement, and the grade's placement
-moved 89 of them along their edges, against release 1.0's abstract (commit 044328f):
-
-============================== ====== ============================================
-pins                           edge   move (um)
-============================== ====== ============================================
-``m_rgb_tdata[71:0]``          east   60.48 south, as one block (now y 935.34 to
-                                      994.98)
-``m_rgb_tlast``,               east   30.24, 32.76, 24.36 and 24.36 south
-``m_rgb_tuser``,
-``m_rgb_tready``,
-``m_rgb_tvalid``
-``apb_ready``, ``apb_sel``,    north  order changed among the same five places
-``apb_slverr``, ``apb_write``,        (x 1,812.96 to 1,829.28), 16.32 at most
-``irq``
-``s_pix_tlast``,               west   order changed among the same four places
-``s_pix_tready``,                     (y 509.46 to 511.98), 2.52 at most
-``s_pix_tuser``,
-``s_pix_tvalid``
-``s_rpl_tlast``,               west   5.04 north (``tlast``, ``tuser``) and 0.84
-``s_rpl_tready``,                     north (``tready``, ``tvalid``)
-``s_rpl_tuser``,
-``s_rpl_tvalid``
-============================== ====== ============================================
-
-No record shows that these places limit the clock tree or a port budget; they are a
-side effect of the pin placer. The flow at the head of the repository places every pin
-at release 1.0's place, from a table that ``make pin-table`` writes from release 1.0's
-abstract, and fails when a pin is off it (run record *Routes 26 to 30*). Its build has
-no pin move.
+Every signal pin is at its place in release 1.0's abstract (commit 044328f), on the
+same edge and layer and at the same position. The flow places each pin from a table
+that ``make pin-table`` writes from that abstract, and fails when a pin is off it. A
+candidate build of the grade (route 27, commit 2518b99) had let the pin placer order
+the pins and moved 89 of them along their edges, ``m_rgb_tdata[71:0]`` by 60.48 um. It
+was not released (run record *Routes 26 to 30*).
 
 No signal pin is on Metal4 or Metal5. ``VDD`` and ``VSS`` are 19 TopMetal2
 shapes each, all running east to west:
@@ -154,8 +125,8 @@ protects your net as a diode would.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 27 it moved seven, and
-every diode stands within 47.3 um of its gate. ``make check-input-diodes`` fails
+gate on an input's net that has none within 50 um. On route 31 it moved one, and
+every diode stands within 41.3 um of its gate. ``make check-input-diodes`` fails
 the routed block when a gate on an input's net has no diode within 50 um.
 
 Inside the block, each of the 522 SRAM inputs that logic drives has an
@@ -165,7 +136,7 @@ that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 ar
 etched. Neither the router's check nor the kit's deck counts this, because both
 take the driver's diffusion as present once any metal joins it. ``make
 check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
-only where the metals up to that layer join it, and found no marker on route 27.
+only where the metals up to that layer join it, and found no marker on route 31.
 The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
@@ -176,16 +147,15 @@ array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The slow
 corner is 1.08 V at 125 C and the fast corner is 1.32 V at -40 C (-55 C in the
 SRAM macros' Liberty).
 
-At the slow corner, with ``clk`` at 125 MHz, the block draws 53.49 mW on the
-testbench's sustained 1080p60 workload, which is 49.5 mA into ``VDD`` and out of
-``VSS`` (50.01 mW and 46.3 mA in release 1.0 at 117.5 MHz). Of the 53.49 mW,
-25.6 mW is clock power. Fed at its 19 TopMetal2 shapes of each net, its own grid
-drops 1.26 mV on ``VDD`` and 1.18 mV on ``VSS``, 4.7% and 4.4% of the budget. The
+At the slow corner, with ``clk`` at 125 MHz, the block draws 52.65 mW on the
+testbench's sustained 1080p60 workload, which is 48.7 mA into ``VDD`` and out of
+``VSS`` (50.01 mW and 46.3 mA in release 1.0 at 117.5 MHz). Of the 52.65 mW,
+24.7 mW is clock power. Fed at its 19 TopMetal2 shapes of each net, its own grid
+drops 1.23 mV on ``VDD`` and 1.25 mV on ``VSS``, 4.6% of the budget on each. The
 drop budget is 2.5% of 1.08 V (27 mV) per rail from the chip's supply to any cell,
-so your grid may drop at most 25.7 mV on ``VDD`` and 25.8 mV on ``VSS`` up to the
-block's pins at this current. The figures are sign-off's ``power`` and ``ir``
-checks on route 27. The power rests on activity
-from a simulation without cell delays, so glitch power is left out.
+so your grid may drop at most 25.7 mV on either rail up to the block's pins at this
+current. The figures are sign-off's ``power`` and ``ir`` checks on route 31. The power
+rests on activity from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
 ------------------------------
@@ -215,7 +185,7 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 26, which route 27 repeats, against the kit's global limits:
+from the GDS of route 31, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
@@ -225,7 +195,7 @@ GatPoly     18.1%   at least 15%
 Metal1      25.0%   35 to 60%
 Metal2      14.5%   35 to 60%
 Metal3      18.5%   35 to 60%
-Metal4      15.0%   35 to 60%
+Metal4      14.9%   35 to 60%
 Metal5      12.5%   35 to 60%
 TopMetal1    8.2%   25 to 70%
 TopMetal2    8.9%   25 to 70%
@@ -251,23 +221,23 @@ The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin. The block clocks each SRAM ahead of the
 mean register arrival by a lead inside a window of its own (*Varde-HLR
-specification*, section SRAM clock leads): at the slow corner 0.371 ns for
-``u_eq0`` (window 0.25 to 0.42 ns), 0.53 to 0.54 ns for ``u_st0`` and ``u_st1``,
-0.71 to 0.83 ns for ``u_eq1``, the line buffer and ``u_ratio_a0``, ``a1`` and
-``b1``, and 0.981 ns for ``u_ratio_b0`` (window 0.73 to 1.20 ns); at the fast corner
-0.174 to 0.474 ns (route 27, ``make check-clocks``). The registers' arrivals that
-``make check-clocks`` reports (2.19 to 2.85 ns after the ``clk`` pin at the slow
-corner, 1.02 to 1.28 ns at the fast one) include sign-off's 5% derate and are not the
-models' figures. The models' arcs count the block's own clock tree, so balance your
-tree to the models' insertion delays below. The remaining gap between the two maxima
-was not traced.
+specification*, section SRAM clock leads): at the slow corner 0.357 ns for
+``u_eq0`` (window 0.25 to 0.42 ns), 0.56 to 0.64 ns for ``u_st0``, ``u_st1`` and
+``u_eq1``, 0.72 to 0.91 ns for the line buffer and ``u_ratio_a0``, ``a1`` and ``b1``,
+and 1.046 ns for ``u_ratio_b0`` (window 0.73 to 1.20 ns); at the fast corner 0.159 to
+0.476 ns (route 31, ``make check-clocks``). The registers' arrivals that ``make
+check-clocks`` reports (2.19 to 2.97 ns after the ``clk`` pin at the slow corner, 0.98
+to 1.37 ns at the fast one) include sign-off's 5% derate and are not the models'
+figures. The models' arcs count the block's own clock tree, so balance your tree to
+the models' insertion delays below. The remaining gap between the two maxima was not
+traced.
 
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
 ====== ================= ================= =================
-slow   1.326, 2.572 ns   0.930, 1.358 ns
-typ    0.867, 1.676 ns   0.618, 0.903 ns
-fast   0.612, 1.177 ns   0.434, 0.649 ns
+slow   1.191, 2.673 ns   0.946, 1.183 ns
+typ    0.780, 1.770 ns   0.632, 0.779 ns
+fast   0.554, 1.261 ns   0.448, 0.554 ns
 ====== ================= ================= =================
 
 ====== ============= =========== ===========================================
@@ -309,31 +279,30 @@ apply your own to the block's arcs as to any cell.
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          3.892 ns       1.846 ns
-typ   1.20 V, 25 C           2.469 ns       1.206 ns
-fast  1.32 V, -40 C          1.670 ns       0.848 ns
+slow  1.08 V, 125 C          3.856 ns       2.076 ns
+typ   1.20 V, 25 C           2.427 ns       1.312 ns
+fast  1.32 V, -40 C          1.634 ns       0.887 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 27's database
-at a 10 fF load. The worst clock to output on ``clk`` is ``scan_out[2]`` at the slow
-corner and ``scan_out[1]`` at the others, and on ``pclk`` ``scan_out[7]`` at every
-corner.
+The clock to output figures are from the ``make views`` run on route 31's database
+at a 10 fF load. The worst clock to output on ``clk`` is ``s_pix_tready`` and on
+``pclk`` ``scan_out[7]``, at every corner.
 
 ``make views`` compares each model with a flat analysis of the netlist, its SPEF
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 27 the largest differences, model less flat, were:
+route 31 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output
 ====== ========== ============== ============== =================
-slow   0.1 ps     0.8 ps         5.4 ps         ``m_rgb_tuser``
-typ    0.1 ps     0.7 ps         5.3 ps         ``m_rgb_tlast``
-fast   0.1 ps     0.7 ps         5.2 ps         ``m_rgb_tuser``
+slow   0.1 ps     0.6 ps         4.7 ps         ``m_rgb_tvalid``
+typ    0.1 ps     0.6 ps         4.5 ps         ``m_rgb_tvalid``
+fast   0.1 ps     0.7 ps         4.5 ps         ``m_rgb_tvalid``
 ====== ========== ============== ============== =================
 
-At 50 fF the model's clock to output is up to 5.4 ps early, so at the outputs it is
+At 50 fF the model's clock to output is up to 4.7 ps early, so at the outputs it is
 optimistic for setup and pessimistic for hold by that much. The comparison does not
 cover the port driving cells or the reference pins of the SDC, and there is no
 timing model of mode ``shift``. For scan timing, you use the netlist, the SPEF

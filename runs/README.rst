@@ -239,6 +239,14 @@ rebuilt by the make targets.
      - 44 of 64 read registers on an earlier buffer: +0.076 ns after three rounds,
        29 sign-off checks passed; views and figures committed (cdc5d3b).
      - `route26.rst <route26.rst>`_
+   * - route 31
+     - the same, commit d4fa9d1
+     - GDS, full sign-off, own checks, release bars
+     - ``make signoff NUM_CORES=8 RECORD=1`` beside the locked limits, and
+       ``make signoff-release``: the same DEF as route 30, SIGNOFF PASS under both,
+       DRC 10,396 s, all 10 steps passed. Release 1.1.
+     - `route31.rst <route31.rst>`_,
+       `varde_hlr_routed_125.png <varde_hlr_routed_125.png>`_
 
 Clock tree to GDS
 -----------------
@@ -488,6 +496,14 @@ routing; area is the final cell area without fill, utilization over the core.
      - GDS, sign-off without DRC
      - -0.247 at the tree, +0.076 (sign-off)
      - -13.5, 0
+     - +0.151, +0.044 (sign-off)
+     - 0
+     - 0
+     - 1.83 mm2 with macros, 55.9%
+   * - route 31 (8.0 ns)
+     - GDS, full sign-off, release bars
+     - +0.076 (sign-off)
+     - 0
      - +0.151, +0.044 (sign-off)
      - 0
      - 0

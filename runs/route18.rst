@@ -219,8 +219,9 @@ The other figures: hold +0.095 ns at the slow corner and +0.034 ns at the fast o
 76.8 ps of clock-pin slew at the typical corner, and 2.84 m of wire. The own checks
 passed on the same build: ``make reset-x``, ``check-scan`` (8 chains), ``check-tm2-final``,
 ``check-floorplan``, ``check-withdrawn-final``, ``check-input-diodes`` and
-``check-antenna-strict``. ``make routed-png`` drew the routed layout,
-`varde_hlr_routed_125.png <varde_hlr_routed_125.png>`_.
+``check-antenna-strict``. ``make routed-png`` drew the routed layout, which was
+committed as ``runs/varde_hlr_routed_125.png`` and has since been replaced by release
+1.1's (route 31).
 
 ``make check-clocks`` passed at both corners with every lead inside its window:
 

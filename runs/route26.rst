@@ -323,3 +323,6 @@ route   change                                       setup after the rounds
 
 All on the flow's extraction, which read route 26 as sign-off did; route 30's +0.0764 ns
 is sign-off's.
+
+Route 31 is the whole run of commit d4fa9d1, whose flow is route 30's, and made it
+release 1.1 (run record *Route 31: release 1.1*).

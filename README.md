@@ -7,16 +7,13 @@ blanking, and rebuilds the clipped channels of the replayed frame from the
 region's color ratios. It is one flat block, `varde_hlr`, in IHP SG13G2, with ten
 single-port SRAM macros, AXI4-Stream video ports and an APB4 register file.
 
-Release 1.0 runs at 117.5 MHz and is signed off. The 125 MHz speed grade is signed
-off at commit 2518b99 (route 27), but that build moved 89 pins along their edges,
-which the grade's plan does not allow, so it stands as a release candidate and not
-as release 1.1. The head of this repository builds the grade with every pin at
-release 1.0's place (route 30): it passes every sign-off check that has run, and DRC
-and its whole `make signoff` have not run yet (section Status).
+Release 1.0 runs at 117.5 MHz and release 1.1, the 125 MHz speed grade, at 8.0 ns.
+Both are signed off, and release 1.1 keeps release 1.0's outline, macro rows and
+every pin at its place, so it drops into the same chip floorplan.
 
-<img src="runs/varde_hlr_routed_125.png" width="640" alt="Routed layout of varde_hlr, 125 MHz grade, route 27">
+<img src="runs/varde_hlr_routed_125.png" width="640" alt="Routed layout of varde_hlr, release 1.1, route 31">
 
-The picture is the 125 MHz grade's routed layout, drawn from route 27's database by
+The picture is release 1.1's routed layout, drawn from route 31's database by
 `make routed-png`; release 1.0's is `runs/varde_hlr_routed.png`. The documents are
 in `doc/`: the specification (*Varde-HLR specification*), the ports and registers
 (*Varde-HLR interface*), the unit connections (*Varde-HLR units*), the integration
@@ -26,46 +23,46 @@ guide for the chip team (*Varde-HLR integration*) and the design review table
 
 ## Targets
 
-The 125 MHz grade's limits are the specification's with `clk` at 8.0 ns
-(`signoff/varde_hlr_125.limits.toml`). Route 27 is the whole `make signoff NUM_CORES=8
-RECORD=1` of commit 2518b99 from a clean checkout beside the locked limits, and
-`make signoff-release` on the same build (run record *Routes 26 to 30*). Route 30 is
-the head's layout (commit cdc5d3b's flow), checked by `signoff run --only` with every
-check but DRC. Release 1.0 is commit 044328f, signed off by route 16 at 8.51 ns (run
-record *Routes 15 and 16*). Each column's figures are that run's.
+Release 1.1's limits are the specification's with `clk` at 8.0 ns
+(`signoff/varde_hlr_125.limits.toml`). Route 31 is the whole `make signoff NUM_CORES=8
+RECORD=1` of commit d4fa9d1 from a clean checkout beside the locked limits, and `make
+signoff-release` on the same build (run record *Route 31: release 1.1*). Release 1.0
+is commit 044328f, signed off by route 16 at 8.51 ns (run record *Routes 15 and 16*).
+Each column's figures are that run's.
 
-| target | limit | grade, route 27 (2518b99) | grade, route 30 (head) | 1.0, route 16 | source |
-|---|---|---|---|---|---|
-| pass-1 latency | at most 5 cycles | 4 | 4 | 4 | bench `workload`, `p1_latency_max` |
-| pass-2 latency | at most 8 cycles | 7 | 7 | 7 | bench `workload`, `p2_latency_max` |
-| lines late at 1080p60 | 0 | 0 | 0 | 0 | bench `workload`, `late_lines` |
-| resolver, 511 labels | 20,000 cycles | 10,226 | 10,226 | 10,226 | bench `labels511` |
-| RTL line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.1% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 93.3%, 80% | 93.3%, 80% | 96.7%, 80% | sign-off `mutants` |
-| setup, slow corner, func and shift | 0 | +0.071 ns, +2.007 ns | +0.076 ns, +1.468 ns | +0.185 ns, +2.300 ns | sign-off `slack` |
-| hold, fast corner, func and shift | 0 | +0.033 ns, +0.033 ns | +0.044 ns, +0.044 ns | +0.041 ns, +0.041 ns | sign-off `slack` |
-| slew, load, fanout | Liberty's | no miss | no miss | no miss | sign-off `electrical` |
-| clock-pin slew, typical corner | 150 ps | 77 ps | 128 ps | 83 ps | sign-off `clocks` |
-| SRAM clock lead, slow corner | grade: each macro's window; 1.0: 0.6 to 0.8 ns | all inside, 0.371 to 0.981 ns | all inside, 0.357 to 1.046 ns | 0.625 to 0.754 ns | `make check-clocks` |
-| clk skew and insertion, slow | grade: aim 0.30 ns | 0.664 ns, 2.188 to 2.852 ns | 0.785 ns, 2.186 to 2.971 ns | 0.625 ns, 2.229 to 2.855 ns | `make check-clocks` |
-| outline | 2:1, die area in the limits | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | the same | the same | sign-off `goals`, `make check-floorplan` |
-| utilization at placement | 52% | 53.3% | 53.3% | 52.8% | `make check-floorplan` |
-| pins | grade: release 1.0's places | 89 moved along their edges | at release 1.0's places | | *Varde-HLR integration*, pin step |
-| placed cells | about 31,000 | 40,169 without fill | 40,230 without fill | 45,877 without fill | sign-off `placement` |
-| static IR drop | 27 mV per rail | 1.26 mV (VDD), 1.18 mV (VSS) | 1.25 mV, 1.23 mV | 1.44 mV, 1.27 mV | sign-off `ir` |
-| power, slow corner | about 70 mW | 53.49 mW at 125 MHz | 52.65 mW at 125 MHz | 50.01 mW at 117.5 MHz | sign-off `power` |
-| scan chains flushed | 8 | 8 | 8 | 8 | `make check-scan` |
-| four-state reset, no unknown control output | pass | pass | not run | pass | `make reset-x` |
-| TopMetal2 wide-line spacing | 5 um over 50 um | no pair | not run | no pair | `make check-tm2-final` |
-| withdrawn macro shape | none | none | not run | none | `make check-withdrawn-final` |
-| antenna diode at every input gate | within 50 um | 203 gates, at most 47.3 um | 203 gates, at most 41.3 um | 203 gates, at most 43.2 um | `make check-input-diodes` |
-| antennas, strict reading of the kit's deck | no marker | none | not run | none | `make check-antenna-strict` |
-| timing models against flat timing | 20 ps | 0.1 ps at inputs, 5.4 ps at outputs | 0.1 ps, 4.7 ps | 0.1 ps, 6.0 ps | `make views` |
-| routing, antennas, LVS | clean | clean | clean | clean | sign-off `routing`, `antenna`, `lvs` |
-| equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | proved, `scan_en` at 0 | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | no marker, 862 rules with the kit's extra rules (8,547 s); density not checked | not run | no marker, 862 rules with the kit's extra rules; density not checked | sign-off `drc` |
-| committed views | equal to the build | equal | equal | equal | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | SIGNOFF PARTIAL, 29 checks passed, DRC not run | SIGNOFF PASS, 31 checks; release bars passed; 10 of 10 `make signoff` steps passed | route 27, route 30, route 16 |
+| target | limit | release 1.1, route 31 (d4fa9d1) | release 1.0, route 16 (044328f) | source |
+|---|---|---|---|---|
+| pass-1 latency | at most 5 cycles | 4 | 4 | bench `workload`, `p1_latency_max` |
+| pass-2 latency | at most 8 cycles | 7 | 7 | bench `workload`, `p2_latency_max` |
+| lines late at 1080p60 | 0 | 0 | 0 | bench `workload`, `late_lines` |
+| resolver, 511 labels | 20,000 cycles | 10,226 | 10,226 | bench `labels511` |
+| RTL line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.1% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 93.3%, 80% | 96.7%, 80% | sign-off `mutants` |
+| `clk` period | 1.1: 8.0 ns; 1.0: 8.51 ns | 8.0 ns | 8.51 ns | sign-off `power` (bench against SDC) |
+| setup, slow corner, func and shift | 0 | +0.076 ns, +1.468 ns | +0.185 ns, +2.300 ns | sign-off `slack` |
+| hold, fast corner, func and shift | 0 | +0.044 ns, +0.044 ns | +0.041 ns, +0.041 ns | sign-off `slack` |
+| slew, load, fanout | Liberty's | no miss | no miss | sign-off `electrical` |
+| clock-pin slew, typical corner | 150 ps | 128 ps | 83 ps | sign-off `clocks` |
+| SRAM clock lead, slow corner | 1.1: each macro's window; 1.0: 0.6 to 0.8 ns | all inside, 0.357 to 1.046 ns | 0.625 to 0.754 ns | `make check-clocks` |
+| clk skew and insertion, slow | 1.1: aim 0.30 ns | 0.785 ns, 2.186 to 2.971 ns (0.295 ns over 98%) | 0.625 ns, 2.229 to 2.855 ns | `make check-clocks` |
+| outline | 2:1, die area in the limits | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | the same | sign-off `goals`, `make check-floorplan` |
+| utilization at placement | 52% | 53.3% | 52.8% | `make check-floorplan` |
+| pins | 1.1: release 1.0's places | all 363 at release 1.0's places | | the pin step, *Varde-HLR integration* |
+| placed cells | about 31,000 | 40,230 without fill | 45,877 without fill | sign-off `placement` |
+| static IR drop | 27 mV per rail | 1.23 mV (VDD), 1.25 mV (VSS) | 1.44 mV (VDD), 1.27 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 52.65 mW at 125 MHz | 50.01 mW at 117.5 MHz | sign-off `power` |
+| scan chains flushed | 8 | 8 | 8 | `make check-scan` |
+| four-state reset, no unknown control output | pass | pass | pass | `make reset-x` |
+| TopMetal2 wide-line spacing | 5 um over 50 um | no pair | no pair | `make check-tm2-final` |
+| withdrawn macro shape | none | none | none | `make check-withdrawn-final` |
+| antenna diode at every input gate | within 50 um | 203 gates, at most 41.3 um | 203 gates, at most 43.2 um | `make check-input-diodes` |
+| antennas, strict reading of the kit's deck | no marker | none | none | `make check-antenna-strict` |
+| timing models against flat timing | 20 ps | 0.1 ps at inputs, 4.7 ps at outputs | 0.1 ps, 6.0 ps | `make views` |
+| routing, antennas, LVS | clean | clean | clean | sign-off `routing`, `antenna`, `lvs` |
+| equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
+| DRC | no marker | no marker, 862 rules with the kit's extra rules (10,396 s); density not checked | no marker, 862 rules with the kit's extra rules; density not checked | sign-off `drc` |
+| committed views | equal to the build | equal | equal | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | SIGNOFF PASS, 31 checks; release bars passed; 10 of 10 `make signoff` steps passed | route 31, route 16 |
 
 ## Status
 
@@ -73,46 +70,32 @@ Release 1.0 is **signed off** at 117.5 MHz (route 16, commit 044328f). A clean r
 of that commit on a slower machine timed out in DRC; commit 08efcf3 triples every
 time-out and rebuilds it (route 17, run record *Route 17*).
 
-The **125 MHz grade is not released**. Commit 2518b99 is signed off at the grade's
-limits: route 27's whole run gave SIGNOFF PASS with 30 checks, DRC under the kit's
-extra rules included, every own check passed, and its release run on the same build
-passed with 31 checks. Its layout has a designed `clk` tree with per-macro SRAM lead
-windows, two RTL changes that move no cycle (run record *RTL changes after the
-freeze*), synthesis mapped for delay, and repair rounds on the extracted wires after
-routing, which took route 25's last miss of 0.071 ns to
-+0.071 ns. But the pin placer moved 89 pins along their edges against release 1.0's
-abstract: the 72 bits of `m_rgb_tdata` by 60.48 um and four `m_rgb_*` controls by 24
-to 33 um on the east edge, and 13 APB and stream controls by up to 16 um
-(*Varde-HLR integration*, section Outline and pins). The grade's plan allows a pin to
-move along its edge only where a record shows that its place limits the tree or a
-port budget, and none does.
+Release 1.1 is **signed off** at 125 MHz (route 31, commit d4fa9d1). Its whole run
+from a clean checkout gave SIGNOFF PASS at the grade's limits with the lock checked,
+every own check passed, and its release run on the same build passed with
+`signoff/pending` empty. It has a designed `clk` tree with an early branch into the
+ratio macros' band, an SRAM lead window per macro, two RTL changes that move no cycle
+(run record *RTL changes after the freeze*), synthesis mapped for delay, repair rounds
+on the extracted wires after routing, and every pin at release 1.0's place (run records
+*Routes 18 to 25*, *Routes 26 to 30* and *Route 31: release 1.1*). Commit 2518b99
+(route 27) had signed off the grade too, but with 89 pins moved along their edges, and
+stays a candidate that was not released.
 
-The head of the repository places every pin from release 1.0's abstract (`make
-pin-table`), checks them after the pin step, and has a planted-fault test (`make
-test-pins`). With the pins there, the repair rounds missed by 0.031 and 0.049 ns
-(routes 28 and 29), and taking `u_st0`'s read registers early closed the layout at
-+0.076 ns (route 30). Its views and figures are committed. Open on the head:
+These items stand open, and none of them fails a sign-off check:
 
-- DRC, the strict antenna check, the TopMetal2 and withdrawn-shape checks, the
-  four-state reset simulation and the whole `make signoff` have not run on route
-  30's layout, so there is no release 1.1 yet. The whole run takes about 3.5 hours.
-- Route 30's `clk` spread is 0.785 ns at the slow corner and its clock-pin slew
-  128 ps (limit 150 ps), both wider than route 27's.
-
-These items stand open for the grade, and none of them fails a sign-off check:
-
-- The `clk` skew is 0.664 ns at the slow corner on route 27 (0.785 ns on route 30)
-  against the aim of 0.30 ns. Between the first and the last percentile of the
-  registers it is 0.289 ns on route 27. The select registers taken early on purpose
-  and a few statistics cache registers on buffers of their own set the ends (run
-  records *Routes 18 to 25* and *Routes 26 to 30*).
-- The block has 40,169 placed cells without fill, against the plan's estimate of
+- The `clk` skew of release 1.1 is 0.785 ns at the slow corner against the aim of
+  0.30 ns; between the first and the last percentile of the registers it is 0.295 ns.
+  The ends are held by registers kept early on purpose for the statistics fold and the
+  divider, and by 27 registers of the resolver's fold on two long leaf wires, whose
+  paths have over 2 ns of slack (run record *Route 31: release 1.1*, section Clock
+  leaves by branch).
+- The block has 40,230 placed cells without fill, against the plan's estimate of
   about 31,000 (run record *First synthesis of the RTL*). The size check passes,
   since the limits plan 62,000 cells and allow 1.5 times that.
-- Five mutants survive release 1.0's bench (*Surviving mutants*, in `tb/`). On the
-  grade's RTL the draw changed and a sixth survives (mutant 30, the fold's count
-  sum), which the locked bench could not be given a test for in this grade (run
-  record *RTL changes after the freeze*).
+- Five mutants survive release 1.0's bench (*Surviving mutants*, in `tb/`). On release
+  1.1's RTL the draw changed and a sixth survives (mutant 30, the fold's count sum),
+  which the locked bench could not be given a test for (run record *RTL changes after
+  the freeze*).
 - The block's GDS carries no fill, and the kit's density rules were not run on it
   (*Varde-HLR integration*, section Fill and density).
 - The SRAM macros are black boxes to DRC and LVS, and the views were not run
@@ -125,13 +108,13 @@ These items stand open for the grade, and none of them fails a sign-off check:
 | 1.0 | 044328f | route 16, `make signoff NUM_CORES=8` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps |
 | 1.0, longer time-outs | 08efcf3 | route 17, `make signoff NUM_CORES=8` | SIGNOFF PASS, 10 of 10 steps |
 | 125 MHz candidate, pins moved | 2518b99 | route 27, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; not released, 89 pins moved along their edges |
-| 1.1 (125 MHz) | none yet | route 30 (head), `signoff run --only` of every check but DRC | SIGNOFF PARTIAL, 29 checks passed; no whole run |
+| 1.1 (125 MHz) | d4fa9d1 | route 31, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; every pin at release 1.0's place |
 
 To rebuild a release, check out its commit into a clean folder beside the locked
 limits and run `make signoff NUM_CORES=8`, then `make signoff-release`. For release
 1.0 take commit 08efcf3: it builds the same design as 044328f, whose own
 configuration times DRC out on a machine slower than route 16's. The whole run takes
-about 3.5 hours, most of it DRC, and the latch-up part of DRC alone up to 3 hours on
+about 3.5 to 4.5 hours, most of it DRC, and the latch-up part of DRC alone up to 3 hours on
 one thread. The flow repeats exactly at a fixed thread count, so the views and
 figures equal the committed ones.
 
