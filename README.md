@@ -7,8 +7,8 @@ blanking, and rebuilds the clipped channels of the replayed frame from the
 region's color ratios. It is one flat block, `varde_hlr`, in IHP SG13G2, with ten
 single-port SRAM macros, AXI4-Stream video ports and an APB4 register file.
 
-Release 1.0 runs at 117.5 MHz and release 1.1, the 125 MHz speed grade, at 8.0 ns.
-Both are signed off, and release 1.1 keeps release 1.0's outline, macro rows and
+Release 1.0 runs at 117.5 MHz, and release 1.1 is its 125 MHz speed grade (`clk` at
+8.0 ns). Both are signed off, and release 1.1 keeps release 1.0's outline, macro rows and
 every pin at its place, so it drops into the same chip floorplan.
 
 <img src="runs/varde_hlr_routed_125.png" width="640" alt="Routed layout of varde_hlr, release 1.1, route 31">
