@@ -69,29 +69,65 @@ into one update. Otherwise the update of pixel a comes before that of pixel b.
 Statistics arithmetic
 ~~~~~~~~~~~~~~~~~~~~~
 
-A statistics entry holds a red, green and blue mantissa of 18 bits, a shared
-exponent ``e`` and a count. The sum it stands for is the mantissa times
-``2^e``. Allocating a label sets its entry to zero. The count adds the number
-of pixels of every update and saturates at 15.
+A statistics entry holds a 4-bit count and a 20-bit word for each of red, green
+and blue. The count adds the number of pixels of every update and saturates at
+15. Allocating a label sets the whole entry to zero.
 
-Two helpers define every addition. ``align(v, k)`` is ``v`` when ``k`` is 0
-and ``(v + 2^(k-1)) >> k`` otherwise (round half up).
-``normalize(t, e)`` returns ``(t, e)`` when every channel of ``t`` is below
-``2^18``, and ``((t + 1) >> 1, e + 1)`` for all three channels otherwise.
+=========== ===================================================================
+bits        content
+=========== ===================================================================
+63:60       count
+59:40       red word
+39:20       green word
+19:0        blue word
+=========== ===================================================================
 
-* An update ``u`` is added to an entry ``m`` with exponent ``e`` as
-  ``normalize(m + align(u, e), e)``, channel by channel.
-* The resolver adds a child entry ``c`` into its root ``r`` by aligning both to
-  ``E = max(e_r, e_c)``:
-  ``normalize(align(m_r, E - e_r) + align(m_c, E - e_c), E)``. The counts
-  add and saturate at 15 here too.
+A channel word is a 5-bit code ``c`` over a 15-bit fraction ``f``. It stands
+for the sum ``M * 2^s``, where ``M = f`` and ``s = 0`` when ``c`` is 0, and
+``M = 2^15 + f`` and ``s = c - 1`` otherwise. Every channel has its own
+shift, so a dim channel keeps 16 significant bits however bright the others
+are. Sums below ``2^16`` are exact, and the order of the words is the order of
+their sums.
 
-The order of the additions is part of the function, because rounding makes
-it matter. Updates are added in stream order. Children are folded in
-ascending label order.
+Rounding is dithered, which makes it unbiased. One 32-bit dither word ``r``
+serves each addition, and the next word is ``r ^= r << 13; r ^= r >> 17;
+r ^= r << 5`` (xorshift). Two helpers define every addition:
 
-The exponent stays at or below 14 because no frame holds more than
-``1920 x 2047`` samples of at most 1023.
+* ``align(v, k) = (v + (r mod 2^16 mod 2^k)) >> k``, the value ``v / 2^k``
+  rounded up with the probability of its fraction.
+* ``encode(t, s)`` turns a mantissa ``t`` below ``2^17`` at shift ``s`` into a
+  word. When ``t`` is ``2^16`` or more it becomes ``(t + r[31]) >> 1`` at
+  shift ``s + 1``. A result of ``2^15`` or more has the code ``s + 1``, and a
+  smaller one (only at shift 0) the code 0.
+
+An update ``u`` (up to 13 bits a channel) is added to a channel ``(M, s)`` as
+``encode(M + align(u, s), s)``. The resolver adds a child channel into its
+root channel by aligning the one with the smaller shift to the larger shift
+``S``: ``encode(M_large + align(M_small, S - s_small), S)``. The counts add and
+saturate at 15 here too.
+
+Pass 1 starts each frame's dither from ``0x6d2b79f5`` and steps it after every
+update, in stream order. The resolver starts from the same seed for each frame
+and steps after every child that it folds, in ascending child order. The order
+of the additions is therefore part of the function, and the reference model
+follows it.
+
+Each rounding adds an error below one unit of the channel's last place
+``2^s``, which is at most ``2^-15`` of the channel's sum at that time. The
+expected error of every rounding is zero, and its variance is at most
+``2^s`` times the value aligned, so the errors of a channel add up as a random
+walk instead of drifting one way. Over pass 1 and the fold, the standard
+deviation of a channel's error is below 0.56% of its sum (``2^-7.5``),
+whatever the number of updates and folds, and pass 1 alone, which is all of
+it for a region of one label, gives below 0.40% (``2^-8``). This bound
+treats the dither as random. It is not a worst case: ``n`` roundings can be
+off by up to ``n * 2^-15`` of the sum, and a frame built against the dither
+sequence could come near that. The testbench run
+``border_drift`` holds the large regions and the comb of single-sample
+labels that make the error grow within 2% of the exact sums.
+
+The shift stays at or below 16, and the code at or below 17, because no frame
+holds more than ``1920 x 2047`` samples of at most 1023.
 
 Resolution
 ~~~~~~~~~~
@@ -120,10 +156,13 @@ bits        content
 14:0        second ratio: the other non-reference channel
 =========== =================================================================
 
-The reference is the channel with the smallest mantissa, with ties going to
+The reference is the channel with the smallest sum, with ties going to
 green, then red, then blue. Each ratio is ``min(32767, floor(x * 2048 /
 ref))``. The word is 0 when the root's count is below the minimum sample
-count of the frame, or when the reference mantissa is 0.
+count of the frame, or when the reference sum is 0. The ratios are taken
+from the sums that the words stand for. A channel whose shift is 5 or
+more above the reference's is at least 16 times the reference, so its ratio
+saturates without a division.
 
 The reference is the channel least likely to clip, so a clipped green channel
 is rebuilt from an unclipped red or blue one. Dividing by green alone, as

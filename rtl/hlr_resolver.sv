@@ -231,34 +231,63 @@ module hlr_resolver (
                        entry_parity_low ? st1_rdata[31:0] : st0_rdata[31:0]};
   assign rt_word   = rt_parity ? ratio_a1_rdata : ratio_a0_rdata;
 
+  // Decode the channels of an entry
+  // A channel word holds a 5-bit code over a 15-bit fraction. It stands for M * 2^s, with M
+  // the fraction behind a hidden bit that is set for every code above 0, and s the code less one.
+  function automatic logic [4:0] channel_shift(input logic [19:0] channel);
+    return (channel[19:15] == 5'd0) ? 5'd0 : channel[19:15] - 5'd1;
+  endfunction
+
+  function automatic logic [15:0] channel_mantissa(input logic [19:0] channel);
+    return {channel[19:15] != 5'd0, channel[14:0]};
+  endfunction
+
   // Pick the reference channel
   logic [3:0]  entry_count;
-  logic [17:0] entry_red;
-  logic [17:0] entry_green;
-  logic [17:0] entry_blue;
+  logic [19:0] entry_red;
+  logic [19:0] entry_green;
+  logic [19:0] entry_blue;
   logic        ref_is_green;
   logic        ref_is_red;
   logic [1:0]  entry_ref;
-  logic [17:0] entry_denominator;
-  logic [17:0] entry_first;
-  logic [17:0] entry_second;
+  logic [19:0] entry_reference;
+  logic [19:0] entry_first;
+  logic [19:0] entry_second;
   logic        entry_zero;
 
   assign entry_count = st_entry[63:60];
-  assign entry_red   = st_entry[53:36];
-  assign entry_green = st_entry[35:18];
-  assign entry_blue  = st_entry[17:0];
+  assign entry_red   = st_entry[59:40];
+  assign entry_green = st_entry[39:20];
+  assign entry_blue  = st_entry[19:0];
 
-  assign ref_is_green      = (entry_green <= entry_red) && (entry_green <= entry_blue);
-  assign ref_is_red        = !ref_is_green && (entry_red <= entry_blue);
-  assign entry_ref         = ref_is_green ? REF_GREEN : (ref_is_red ? REF_RED : REF_BLUE);
-  assign entry_denominator = ref_is_green ? entry_green : (ref_is_red ? entry_red : entry_blue);
-  assign entry_first       = ref_is_red ? entry_green : entry_red;
-  assign entry_second      = (ref_is_green || ref_is_red) ? entry_blue : entry_green;
+  // Compare channel words directly, since their order is the order of the values they stand for.
+  assign ref_is_green    = (entry_green <= entry_red) && (entry_green <= entry_blue);
+  assign ref_is_red      = !ref_is_green && (entry_red <= entry_blue);
+  assign entry_ref       = ref_is_green ? REF_GREEN : (ref_is_red ? REF_RED : REF_BLUE);
+  assign entry_reference = ref_is_green ? entry_green : (ref_is_red ? entry_red : entry_blue);
+  assign entry_first     = ref_is_red ? entry_green : entry_red;
+  assign entry_second    = (ref_is_green || ref_is_red) ? entry_blue : entry_green;
 
-  // Test every mantissa for zero, since the smallest is zero exactly when any is.
-  assign entry_zero = (entry_count < min_samples) || (entry_red == 18'd0) || (entry_green == 18'd0)
-                      || (entry_blue == 18'd0);
+  // Test every channel for zero, since the smallest is zero exactly when any is.
+  assign entry_zero = (entry_count < min_samples) || (entry_red == 20'd0) || (entry_green == 20'd0)
+                      || (entry_blue == 20'd0);
+
+  // Scale the numerators to the reference
+  // A channel is never below the reference, and one whose shift is 5 or more above it is at
+  // least 16 times the reference, so its ratio saturates.
+  logic [4:0]  gap_first;
+  logic [4:0]  gap_second;
+  logic        saturate_first;
+  logic        saturate_second;
+  logic [19:0] numerator_first;
+  logic [19:0] numerator_second;
+
+  assign gap_first        = channel_shift(entry_first) - channel_shift(entry_reference);
+  assign gap_second       = channel_shift(entry_second) - channel_shift(entry_reference);
+  assign saturate_first   = (gap_first > 5'd4);
+  assign saturate_second  = (gap_second > 5'd4);
+  assign numerator_first  = {4'd0, channel_mantissa(entry_first)} << gap_first[2:0];
+  assign numerator_second = {4'd0, channel_mantissa(entry_second)} << gap_second[2:0];
 
   // Divide by the reference
   logic        div_start;
@@ -270,9 +299,11 @@ module hlr_resolver (
     .clk              (work_clk),
     .rst_n            (rst_n),
     .start            (div_start),
-    .numerator_first  (entry_first),
-    .numerator_second (entry_second),
-    .denominator      (entry_denominator),
+    .numerator_first  (numerator_first),
+    .numerator_second (numerator_second),
+    .saturate_first   (saturate_first),
+    .saturate_second  (saturate_second),
+    .denominator      (channel_mantissa(entry_reference)),
     .done             (div_done),
     .quotient_first   (quotient_first),
     .quotient_second  (quotient_second)
@@ -575,72 +606,98 @@ module hlr_resolver (
   assign rt_active = active;
   assign eq_wdata  = {7'd0, root_label};
 
+  // Step the fold dither once per fold, from the seed at each start
+  localparam logic [31:0] DITHER_SEED = 32'h6d2b_79f5;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] current);
+    logic [31:0] value;
+    value = current ^ (current << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  logic [31:0] fold_dither;
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_dither <= DITHER_SEED;
+    end else if (start) begin
+      fold_dither <= DITHER_SEED;
+    end else if (fold_a_valid) begin
+      fold_dither <= xorshift(fold_dither);
+    end
+  end
+
   // Align in fold stage A
-  logic [5:0]       acc_exponent;
-  logic [5:0]       child_exponent;
-  logic [6:0]       child_gap;
-  logic [5:0]       acc_gap;
-  logic             acc_larger;
+  // Each channel aligns the operand with the smaller shift to the larger one. The carry of
+  // align() is the carry into bit k of the mantissa plus the low 16 dither bits, where k is
+  // the gap, and it becomes the carry-in of the addition in stage B.
   logic [4:0]       count_sum;
-  logic [2:0][17:0] acc_mantissa;
-  logic [2:0][17:0] child_mantissa;
-
-  assign acc_exponent   = acc[59:54];
-  assign child_exponent = child[59:54];
-  assign child_gap      = {1'b0, acc_exponent} - {1'b0, child_exponent};
-  assign acc_gap        = child_exponent - acc_exponent;
-  assign acc_larger     = !child_gap[6];
-  assign count_sum      = {1'b0, acc[63:60]} + {1'b0, child[63:60]};
-  assign acc_mantissa   = acc[53:0];
-  assign child_mantissa = child[53:0];
-
   logic [3:0]       align_count;
-  logic [5:0]       align_exponent;
-  logic [2:0][17:0] align_large;
-  logic [2:0][18:0] align_small;
-  logic             align_round;
+  logic             align_noise;
+  logic [2:0][4:0]  align_shift;
+  logic [2:0][15:0] align_large;
+  logic [2:0][15:0] align_small;
+  logic [2:0]       align_carry;
 
-  // Shift both entries by their own gap and pick after the shifters, to keep the exponent
-  // compare off the shift path. The smaller operand keeps one fraction bit, so the rounding
-  // of align() becomes the carry-in of the addition in stage B.
+  assign count_sum = {1'b0, acc[63:60]} + {1'b0, child[63:60]};
+
   always_ff @(posedge work_clk) begin
     if (fold_a_valid) begin
-      align_count    <= count_sum[4] ? 4'd15 : count_sum[3:0];
-      align_exponent <= acc_larger ? acc_exponent : child_exponent;
-      align_round    <= (acc_exponent != child_exponent);
+      align_count <= count_sum[4] ? 4'd15 : count_sum[3:0];
+      align_noise <= fold_dither[31];
       for (int channel = 0; channel < 3; channel++) begin
-        align_large[channel] <= acc_larger ? acc_mantissa[channel] : child_mantissa[channel];
-        align_small[channel] <= acc_larger ? ({child_mantissa[channel], 1'b0} >> child_gap[3:0])
-                                           : ({acc_mantissa[channel], 1'b0} >> acc_gap[3:0]);
+        logic [19:0] acc_channel;
+        logic [19:0] child_channel;
+        logic        acc_larger;
+        logic [15:0] lesser;
+        logic [4:0]  gap;
+        logic [16:0] carries;
+        acc_channel   = acc[40 - 20 * channel +: 20];
+        child_channel = child[40 - 20 * channel +: 20];
+        acc_larger    = (channel_shift(acc_channel) >= channel_shift(child_channel));
+        gap           = acc_larger ? channel_shift(acc_channel) - channel_shift(child_channel)
+                                   : channel_shift(child_channel) - channel_shift(acc_channel);
+        lesser         = acc_larger ? channel_mantissa(child_channel) : channel_mantissa(acc_channel);
+        carries       = ({1'b0, lesser} + {1'b0, fold_dither[15:0]}) ^ {1'b0, lesser} ^ {1'b0, fold_dither[15:0]};
+        align_shift[channel] <= acc_larger ? channel_shift(acc_channel) : channel_shift(child_channel);
+        align_large[channel] <= acc_larger ? channel_mantissa(acc_channel) : channel_mantissa(child_channel);
+        align_small[channel] <= (gap > 5'd16) ? 16'd0 : lesser >> gap;
+        align_carry[channel] <= (gap > 5'd16) ? 1'b0 : carries[gap];
       end
     end
   end
 
   // Add in fold stage B
   logic [3:0]       sum_count;
-  logic [5:0]       sum_exponent;
-  logic [2:0][18:0] sum_mantissa;
+  logic             sum_noise;
+  logic [2:0][4:0]  sum_shift;
+  logic [2:0][16:0] sum_mantissa;
 
   always_ff @(posedge work_clk) begin
     if (fold_b_valid) begin
-      sum_count    <= align_count;
-      sum_exponent <= align_exponent;
+      sum_count <= align_count;
+      sum_noise <= align_noise;
+      sum_shift <= align_shift;
       for (int channel = 0; channel < 3; channel++) begin
-        sum_mantissa[channel] <= 19'(({1'b0, align_large[channel], 1'b0} + {1'b0, align_small[channel]}
-                                      + {19'd0, align_round}) >> 1);
+        sum_mantissa[channel] <= {1'b0, align_large[channel]} + {1'b0, align_small[channel]}
+                                 + {16'd0, align_carry[channel]};
       end
     end
   end
 
   // Normalize in fold stage C
-  logic             sum_overflow;
-  logic [2:0][17:0] normal_mantissa;
-
-  assign sum_overflow = sum_mantissa[0][18] || sum_mantissa[1][18] || sum_mantissa[2][18];
+  // A sum that reaches 2^16 is halved with the top dither bit added, and the code is the shift
+  // plus one, or 0 for a sum below 2^15 at shift 0.
+  logic [2:0][19:0] normal_channel;
 
   for (genvar channel = 0; channel < 3; channel++) begin : g_normal
-    assign normal_mantissa[channel] = sum_overflow ? 18'((sum_mantissa[channel] + 19'd1) >> 1)
-                                                   : sum_mantissa[channel][17:0];
+    logic [16:0] halved;
+    assign halved = 17'((sum_mantissa[channel] + {16'd0, sum_noise}) >> 1);
+    assign normal_channel[channel] = sum_mantissa[channel][16] ? {sum_shift[channel] + 5'd2, halved[14:0]}
+                                   : (sum_mantissa[channel][15] ? {sum_shift[channel] + 5'd1, sum_mantissa[channel][14:0]}
+                                                                : {5'd0, sum_mantissa[channel][14:0]});
   end
 
   always_ff @(posedge work_clk) begin
@@ -648,7 +705,7 @@ module hlr_resolver (
       acc       <= st_entry;
       acc_label <= root_label;
     end else if (fold_c_valid) begin
-      acc <= {sum_count, sum_exponent + {5'd0, sum_overflow}, normal_mantissa};
+      acc <= {sum_count, normal_channel[0], normal_channel[1], normal_channel[2]};
     end
   end
 
@@ -664,7 +721,8 @@ module hlr_resolver (
                                && (parity == resolve_parity) && (rt_parity == resolve_parity)));
   assert property (@(posedge clk) disable iff (!rst_n) !frame_start || bank_free[frame_start_parity]);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !fold_a_valid || (acc_larger ? (child_gap <= 7'd14) : (acc_gap <= 6'd14)));
+                   !fold_c_valid || ((normal_channel[0][19:15] <= 5'd17) && (normal_channel[1][19:15] <= 5'd17)
+                                     && (normal_channel[2][19:15] <= 5'd17)));
   assert property (@(posedge clk) disable iff (!rst_n) !(acc_load && fold_c_valid));
   /* verilator lint_on SYNCASYNCNET */
 

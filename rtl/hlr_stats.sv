@@ -45,14 +45,15 @@ module hlr_stats (
     STEP_WRITE_BACK
   } step_t;
 
-  // Table word: count 63:60, exponent 59:54, mantissas 53:36, 35:18, 17:0
+  // Table word: count 63:60, then red, green and blue, each a 5-bit code and a 15-bit fraction
   typedef struct packed {
     logic [3:0]  count;
-    logic [3:0]  exponent;
-    logic [17:0] red;
-    logic [17:0] green;
-    logic [17:0] blue;
+    logic [19:0] red;
+    logic [19:0] green;
+    logic [19:0] blue;
   } entry_t;
+
+  localparam logic [31:0] DITHER_SEED = 32'h6d2b_79f5;
 
   // Bundle queue
   logic [DEPTH-1:0]  slot_busy;
@@ -131,7 +132,7 @@ module hlr_stats (
 
   // Update arithmetic
   logic [1:0]        read_select;
-  logic [1:0]        read_select_exponent;
+  logic [1:0]        read_select_code;
   logic [3:0]        held_way;
   logic [3:0]        write_way;
   logic [3:0]        clear_way;
@@ -141,20 +142,23 @@ module hlr_stats (
   logic [12:0]       arith_green;
   logic [12:0]       arith_blue;
   logic [3:0]        arith_count;
+  logic [17:0]       arith_carry_red;
+  logic [17:0]       arith_carry_green;
+  logic [17:0]       arith_carry_blue;
+  logic [12:0]       next_red;
+  logic [12:0]       next_green;
+  logic [12:0]       next_blue;
+  logic [31:0]       dither;
+  logic [31:0]       dither_stepped;
+  logic [31:0]       dither_next;
+  logic              dither_step;
   logic [63:0]       read_word;
-  logic [3:0]        read_exponent;
+  logic [14:0]       read_code;
   entry_t            operand;
   entry_t            updated;
   entry_t            spill;
   logic              spill_valid;
   logic [8:0]        spill_label;
-  logic [18:0]       sum_red;
-  logic [18:0]       sum_green;
-  logic [18:0]       sum_blue;
-  logic [17:0]       half_red;
-  logic [17:0]       half_green;
-  logic [17:0]       half_blue;
-  logic              carry_out;
   logic [4:0]        count_sum;
 
   // ---------------------------------------------------------------- bundle queue
@@ -330,7 +334,7 @@ module hlr_stats (
   assign st_write  = !x_read;
   assign st_bank   = x_parity;
   assign st_addr   = x_read ? x_label : spill_label;
-  assign st_wdata  = {spill.count, 2'b00, spill.exponent, spill.red, spill.green, spill.blue};
+  assign st_wdata  = spill;
 
   // ---------------------------------------------------------------- update arithmetic
 
@@ -347,77 +351,119 @@ module hlr_stats (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_select <= x_write_back ? {x_parity, !x_parity} : 2'b00;
+  // Pick the update of the next arithmetic cycle
+  always_comb begin
     if (l_go && !x_write_back) begin
-      arith_red   <= l_red;
-      arith_green <= l_green;
-      arith_blue  <= l_blue;
-      arith_count <= l_count;
+      next_red   = l_red;
+      next_green = l_green;
+      next_blue  = l_blue;
     end else begin
-      arith_red   <= x_red;
-      arith_green <= x_green;
-      arith_blue  <= x_blue;
-      arith_count <= x_count;
+      next_red   = x_red;
+      next_green = x_green;
+      next_blue  = x_blue;
     end
   end
 
-  // Keep a select of the exponent field of its own
-  // The exponent sets the alignment shift at the head of the update path, and the full select
+  // Step the dither once per applied update
+  // The word for the next update is the stepped one when an update is applied in this cycle,
+  // and the seed after the end of a frame, so that each frame's rounding starts afresh.
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  assign dither_step    = x_hit_update || f_valid;
+  assign dither_stepped = xorshift(dither);
+  assign dither_next    = (x_eof && x_done) ? DITHER_SEED : (dither_step ? dither_stepped : dither);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dither <= DITHER_SEED;
+    end else begin
+      dither <= dither_next;
+    end
+  end
+
+  // Find the rounding carries of the next update
+  // Bit k of the result is the carry that align() adds for the channel code k, that is the
+  // carry into bit k - 1 of the update plus the dither. Codes 0 and 1 align by no bits.
+  function automatic logic [17:0] code_carries(input logic [12:0] value, input logic [15:0] noise);
+    logic [16:0] total;
+    logic [16:0] carries;
+    total   = {4'd0, value} + {1'b0, noise};
+    carries = total ^ {4'd0, value} ^ {1'b0, noise};
+    return {carries[16:1], 2'b00};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    read_select       <= x_write_back ? {x_parity, !x_parity} : 2'b00;
+    arith_red         <= next_red;
+    arith_green       <= next_green;
+    arith_blue        <= next_blue;
+    arith_count       <= (l_go && !x_write_back) ? l_count : x_count;
+    arith_carry_red   <= code_carries(next_red, dither_next[15:0]);
+    arith_carry_green <= code_carries(next_green, dither_next[15:0]);
+    arith_carry_blue  <= code_carries(next_blue, dither_next[15:0]);
+  end
+
+  // Keep a select of the code fields of its own
+  // The codes set the alignment shift at the head of the update path, and the full select
   // fans out to 128 gates. The copy resets asynchronously, which keeps synthesis from merging
   // it with the full select. Its value in reset is never used.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_select_exponent <= 2'b00;
+      read_select_code <= 2'b00;
     end else begin
-      read_select_exponent <= x_write_back ? {x_parity, !x_parity} : 2'b00;
+      read_select_code <= x_write_back ? {x_parity, !x_parity} : 2'b00;
     end
   end
 
   // Form the operand
   always_comb begin
-    read_word     = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
-    read_exponent = (st0_rdata[57:54] & {4{read_select_exponent[0]}})
-                    | (st1_rdata[57:54] & {4{read_select_exponent[1]}});
-    operand       = {read_word[63:60], read_exponent, read_word[53:0]} | held;
+    read_word = (st0_rdata & {64{read_select[0]}}) | (st1_rdata & {64{read_select[1]}});
+    read_code = ({st0_rdata[59:55], st0_rdata[39:35], st0_rdata[19:15]} & {15{read_select_code[0]}})
+                | ({st1_rdata[59:55], st1_rdata[39:35], st1_rdata[19:15]} & {15{read_select_code[1]}});
+    operand   = {read_word[63:60], read_code[14:10], read_word[54:40], read_code[9:5], read_word[34:20],
+                 read_code[4:0], read_word[14:0]} | held;
   end
 
-  // Align the update to the entry exponent, rounding half up through the carry in.
-  function automatic logic [18:0] channel_sum(input logic [17:0] mantissa, input logic [12:0] value,
-                                              input logic [3:0] exponent);
-    logic [13:0] shifted;
-    shifted = {value, 1'b0} >> exponent;
-    return {1'b0, mantissa} + {6'd0, shifted[13:1]} + {18'd0, shifted[0]};
-  endfunction
-
-  // Form the same sum plus one, halved, as the normalized channel for a carry out of any channel.
-  // The rounding bit and the one come in as a two-bit addend, so that no increment follows the sum.
-  function automatic logic [17:0] channel_half(input logic [17:0] mantissa, input logic [12:0] value,
-                                               input logic [3:0] exponent);
-    logic [13:0] shifted;
-    logic [18:0] total;
-    shifted = {value, 1'b0} >> exponent;
-    total   = {1'b0, mantissa} + {6'd0, shifted[13:1]} + {17'd0, shifted[0], !shifted[0]};
-    return 18'(total >> 1);
+  // Add an update to one channel
+  // The channel stands for M * 2^s, with M the fraction behind a hidden bit that is set for
+  // every code above 0, and s the code less one. The update is aligned by s with the carry
+  // from the dither, and a sum that reaches 2^16 is halved with the top dither bit added.
+  function automatic logic [19:0] channel_add(input logic [19:0] channel, input logic [12:0] value,
+                                              input logic [17:0] carries, input logic half_noise);
+    logic [4:0]  code;
+    logic [15:0] mantissa;
+    logic [12:0] shifted;
+    logic        carry;
+    logic [16:0] total;
+    logic [16:0] halved;
+    code     = channel[19:15];
+    mantissa = {code != 5'd0, channel[14:0]};
+    shifted  = (code == 5'd0) ? value : 13'({value, 1'b0} >> code);
+    carry    = carries[code];
+    total    = {1'b0, mantissa} + {4'd0, shifted} + {16'd0, carry};
+    halved   = ({1'b0, mantissa} + {4'd0, shifted} + {15'd0, carry && half_noise, carry ^ half_noise}) >> 1;
+    if (code == 5'd0) begin
+      return {4'd0, total[15], total[14:0]};
+    end else if (total[16]) begin
+      return {code + 5'd1, halved[14:0]};
+    end
+    return {code, total[14:0]};
   endfunction
 
   // Add the update
-  assign sum_red    = channel_sum(operand.red, arith_red, operand.exponent);
-  assign sum_green  = channel_sum(operand.green, arith_green, operand.exponent);
-  assign sum_blue   = channel_sum(operand.blue, arith_blue, operand.exponent);
-  assign half_red   = channel_half(operand.red, arith_red, operand.exponent);
-  assign half_green = channel_half(operand.green, arith_green, operand.exponent);
-  assign half_blue  = channel_half(operand.blue, arith_blue, operand.exponent);
-  assign carry_out  = sum_red[18] || sum_green[18] || sum_blue[18];
-  assign count_sum  = {1'b0, operand.count} + {1'b0, arith_count};
+  assign count_sum = {1'b0, operand.count} + {1'b0, arith_count};
 
-  // Normalize in one step
   always_comb begin
-    updated.count    = count_sum[4] ? 4'd15 : count_sum[3:0];
-    updated.exponent = operand.exponent + {3'd0, carry_out};
-    updated.red      = carry_out ? half_red : sum_red[17:0];
-    updated.green    = carry_out ? half_green : sum_green[17:0];
-    updated.blue     = carry_out ? half_blue : sum_blue[17:0];
+    updated.count = count_sum[4] ? 4'd15 : count_sum[3:0];
+    updated.red   = channel_add(operand.red, arith_red, arith_carry_red, dither[31]);
+    updated.green = channel_add(operand.green, arith_green, arith_carry_green, dither[31]);
+    updated.blue  = channel_add(operand.blue, arith_blue, arith_carry_blue, dither[31]);
   end
 
   // ---------------------------------------------------------------- stage registers
@@ -550,10 +596,10 @@ module hlr_stats (
   // Check the queue for overflow, which the ingress reservation prevents.
   assert property (@(posedge clk) disable iff (!rst_n) !sb_valid || !slot_busy[tail] || (head_free && (head == tail)));
 
-  // Check the exponent bits
+  // Check the codes, which stay at or below 17 for sums under 2^32
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(x_hit_update || f_valid) || !(carry_out && (operand.exponent == 4'd15)));
-  assert property (@(posedge clk) disable iff (!rst_n) !f_valid || (read_word[59:58] == 2'b00));
+                   !(x_hit_update || f_valid) || ((updated.red[19:15] <= 5'd17) && (updated.green[19:15] <= 5'd17)
+                                                  && (updated.blue[19:15] <= 5'd17)));
 
   // Check no fill at write-back
   assert property (@(posedge clk) disable iff (!rst_n) !x_write_back || !f_valid);

@@ -2,7 +2,7 @@
 
 // Take the merge queue depth from the build, so that testbenches can run every accepted depth.
 `ifndef HLR_MERGE_QUEUE_DEPTH
-`define HLR_MERGE_QUEUE_DEPTH 4
+`define HLR_MERGE_QUEUE_DEPTH 8
 `endif
 
 module varde_hlr #(

@@ -34,12 +34,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Stream at full rate with the planned and the largest accepted merge queue depth.
+# Stream at full rate with the smallest and the largest accepted merge queue depth.
 [[extra_bench]]
 top = "varde_hlr_tb"
 files = ["tb/hlr_model.sv", "tb/hlr_frames.sv", "tb/hlr_bus_if.sv", "tb/hlr_bench.sv", "tb/varde_hlr_tb.sv"]
 plusargs = ["+test=backtoback"]
-defines = ["HLR_MERGE_QUEUE_DEPTH=8"]
+defines = ["HLR_MERGE_QUEUE_DEPTH=4"]
 
 [[extra_bench]]
 top = "varde_hlr_tb"

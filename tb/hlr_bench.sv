@@ -1451,8 +1451,8 @@ package hlr_bench_pkg;
     function automatic void show_root(hlr_frame frame, int label, string what);
       int     root  = frame.root[label];
       entry_t entry = frame.folded[root];
-      note($sformatf("%s: label %0d, root %0d, count %0d, exponent %0d, mantissas %0d %0d %0d, word %h", what, label,
-                     root, entry.count, entry.exponent, entry.red, entry.green, entry.blue, frame.words[label]));
+      note($sformatf("%s: label %0d, root %0d, count %0d, channels %h %h %h, word %h", what, label,
+                     root, entry.count, entry.red, entry.green, entry.blue, frame.words[label]));
     endfunction
 
     task automatic run_statistics();
@@ -1460,10 +1460,10 @@ package hlr_bench_pkg;
       hlr_frame frame;
       int       index;
 
-      note("statistics: exponent growth, folds that overflow, stale entries, minimum samples, zero references");
+      note("statistics: shift growth, folds that overflow, stale entries, minimum samples, zero references");
       reg_write(ADDR_IRQ_ENABLE, 32'h7f);
 
-      // Push the border sums past 2^18 many times, then change their color.
+      // Push the border sums past 2^16 many times, then change their color.
       configure(1920, 3, 1010, 1, 1'b1);
       image = new(1920, 3);
       fill_color(image, make_color(300, 300, 300));
@@ -1480,8 +1480,8 @@ package hlr_bench_pkg;
       frame_and_replay(image);
       frame = model.frames[index];
       show_root(frame, 1, "long bar");
-      if (frame.folded[1].exponent < 3) begin
-        fail($sformatf("the long bar reached exponent %0d in the model, not 3", frame.folded[1].exponent));
+      if (entry_shift(frame.folded[1]) < 3) begin
+        fail($sformatf("the long bar reached shift %0d in the model, not 3", entry_shift(frame.folded[1])));
       end
 
       // Overflow a two-label fold
@@ -1501,11 +1501,11 @@ package hlr_bench_pkg;
       frame_and_replay(image);
       frame = model.frames[index];
       show_root(frame, 2, "second bar");
-      if (frame.root[2] != 1 || frame.entries[1].exponent == frame.folded[1].exponent) begin
+      if (frame.root[2] != 1 || entry_shift(frame.entries[1]) == entry_shift(frame.folded[1])) begin
         fail("the two bars did not fold with an overflow in the model");
       end
 
-      // Merge a long bar under a small earlier label, so that the child has the larger exponent.
+      // Merge a long bar under a small earlier label, so that the child has the larger shift.
       configure(1920, 3, 1010, 1, 1'b1);
       image = new(1920, 3);
       fill_color(image, make_color(300, 320, 340));
@@ -1520,8 +1520,8 @@ package hlr_bench_pkg;
       frame_and_replay(image);
       frame = model.frames[index];
       show_root(frame, 2, "bar under a small root");
-      if (frame.root[2] != 1 || frame.entries[2].exponent <= frame.entries[1].exponent) begin
-        fail("the bar did not fold into a small root with a larger exponent in the model");
+      if (frame.root[2] != 1 || entry_shift(frame.entries[2]) <= entry_shift(frame.entries[1])) begin
+        fail("the bar did not fold into a small root with a larger shift in the model");
       end
 
       // Give labels samples, then reuse them without samples in the same bank.

@@ -3,7 +3,7 @@
 package hlr_model_pkg;
 
   localparam int LABEL_LIMIT    = 511;
-  localparam int MANTISSA_LIMIT = 1 << 18;
+  localparam int FRACTION_BITS  = 15;
   localparam int COUNT_LIMIT    = 15;
   localparam int RATIO_LIMIT    = 32767;
   localparam int OUTPUT_LIMIT   = 4095;
@@ -33,11 +33,11 @@ package hlr_model_pkg;
     bit rebuild_en;
   } settings_t;
 
+  // Each channel is a 20-bit word: a 5-bit code above a 15-bit fraction
   typedef struct {
     longint red;
     longint green;
     longint blue;
-    int     exponent;
     int     count;
   } entry_t;
 
@@ -85,21 +85,74 @@ package hlr_model_pkg;
   endfunction
 
   // Statistics arithmetic
-  function automatic longint align_value(longint value, int shift);
-    if (shift == 0) begin
-      return value;
-    end
-    return (value + (longint'(1) << (shift - 1))) >> shift;
+  localparam bit [31:0] DITHER_SEED = 32'h6d2b_79f5;
+
+  function automatic bit [31:0] xorshift(bit [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
   endfunction
 
-  function automatic entry_t normalize_entry(entry_t entry);
-    if (entry.red >= MANTISSA_LIMIT || entry.green >= MANTISSA_LIMIT || entry.blue >= MANTISSA_LIMIT) begin
-      entry.red      = (entry.red + 1) >> 1;
-      entry.green    = (entry.green + 1) >> 1;
-      entry.blue     = (entry.blue + 1) >> 1;
-      entry.exponent = entry.exponent + 1;
+  function automatic int code_of(longint channel);
+    return int'(channel >> FRACTION_BITS);
+  endfunction
+
+  function automatic int shift_of(longint channel);
+    return (code_of(channel) == 0) ? 0 : code_of(channel) - 1;
+  endfunction
+
+  function automatic longint mantissa_of(longint channel);
+    longint fraction = channel & ((longint'(1) << FRACTION_BITS) - 1);
+    return (code_of(channel) == 0) ? fraction : fraction + (longint'(1) << FRACTION_BITS);
+  endfunction
+
+  function automatic longint value_of(longint channel);
+    return mantissa_of(channel) << shift_of(channel);
+  endfunction
+
+  // Largest shift of an entry's channels
+  function automatic int entry_shift(entry_t entry);
+    int shift = shift_of(entry.red);
+    if (shift_of(entry.green) > shift) begin
+      shift = shift_of(entry.green);
     end
-    return entry;
+    if (shift_of(entry.blue) > shift) begin
+      shift = shift_of(entry.blue);
+    end
+    return shift;
+  endfunction
+
+  // Round v / 2^k with the low 16 bits of the dither word
+  function automatic longint align_value(longint value, int shift, bit [31:0] noise);
+    longint mask = (longint'(1) << shift) - 1;
+    return (value + (longint'(noise[15:0]) & mask)) >> shift;
+  endfunction
+
+  // Add an aligned addend to a mantissa with shift s and encode the result
+  function automatic longint encode_sum(longint mantissa, longint addend, int shift, bit [31:0] noise);
+    longint total = mantissa + addend;
+    if (total >= (longint'(1) << 16)) begin
+      total = (total + longint'(noise[31])) >> 1;
+      shift = shift + 1;
+    end
+    if (total < (longint'(1) << FRACTION_BITS)) begin
+      return total;
+    end
+    return (longint'(shift + 1) << FRACTION_BITS) | (total & ((longint'(1) << FRACTION_BITS) - 1));
+  endfunction
+
+  function automatic longint add_channel(longint channel, longint value, bit [31:0] noise);
+    return encode_sum(mantissa_of(channel), align_value(value, shift_of(channel), noise), shift_of(channel), noise);
+  endfunction
+
+  function automatic longint fold_channel(longint root, longint child, bit [31:0] noise);
+    if (shift_of(root) >= shift_of(child)) begin
+      return encode_sum(mantissa_of(root), align_value(mantissa_of(child), shift_of(root) - shift_of(child), noise),
+                        shift_of(root), noise);
+    end
+    return encode_sum(mantissa_of(child), align_value(mantissa_of(root), shift_of(child) - shift_of(root), noise),
+                      shift_of(child), noise);
   endfunction
 
   function automatic int saturate_count(int count);
@@ -108,33 +161,27 @@ package hlr_model_pkg;
 
   function automatic entry_t zero_entry();
     entry_t entry;
-    entry.red      = 0;
-    entry.green    = 0;
-    entry.blue     = 0;
-    entry.exponent = 0;
-    entry.count    = 0;
+    entry.red   = 0;
+    entry.green = 0;
+    entry.blue  = 0;
+    entry.count = 0;
     return entry;
   endfunction
 
-  function automatic entry_t add_update(entry_t entry, update_t update);
-    entry.red   = entry.red + align_value(update.red, entry.exponent);
-    entry.green = entry.green + align_value(update.green, entry.exponent);
-    entry.blue  = entry.blue + align_value(update.blue, entry.exponent);
-    entry       = normalize_entry(entry);
+  function automatic entry_t add_update(entry_t entry, update_t update, bit [31:0] noise);
+    entry.red   = add_channel(entry.red, update.red, noise);
+    entry.green = add_channel(entry.green, update.green, noise);
+    entry.blue  = add_channel(entry.blue, update.blue, noise);
     entry.count = saturate_count(entry.count + update.pixels);
     return entry;
   endfunction
 
-  function automatic entry_t fold_entry(entry_t root, entry_t child);
+  function automatic entry_t fold_entry(entry_t root, entry_t child, bit [31:0] noise);
     entry_t sum;
-    int top;
-    top          = (root.exponent > child.exponent) ? root.exponent : child.exponent;
-    sum.red      = align_value(root.red, top - root.exponent) + align_value(child.red, top - child.exponent);
-    sum.green    = align_value(root.green, top - root.exponent) + align_value(child.green, top - child.exponent);
-    sum.blue     = align_value(root.blue, top - root.exponent) + align_value(child.blue, top - child.exponent);
-    sum.exponent = top;
-    sum          = normalize_entry(sum);
-    sum.count    = saturate_count(root.count + child.count);
+    sum.red   = fold_channel(root.red, child.red, noise);
+    sum.green = fold_channel(root.green, child.green, noise);
+    sum.blue  = fold_channel(root.blue, child.blue, noise);
+    sum.count = saturate_count(root.count + child.count);
     return sum;
   endfunction
 
@@ -145,11 +192,15 @@ package hlr_model_pkg;
     return (quotient > RATIO_LIMIT) ? RATIO_LIMIT : quotient;
   endfunction
 
-  function automatic bit [31:0] ratio_word(entry_t entry, int min_samples);
+  function automatic bit [31:0] ratio_word(entry_t stored, int min_samples);
     bit [31:0] word;
-    if (entry.count < min_samples) begin
+    entry_t entry;
+    if (stored.count < min_samples) begin
       return 32'd0;
     end
+    entry.red   = value_of(stored.red);
+    entry.green = value_of(stored.green);
+    entry.blue  = value_of(stored.blue);
 
     // Take the smallest sum as the reference, with ties going to green, then red, then blue.
     if (entry.green <= entry.red && entry.green <= entry.blue) begin
@@ -228,6 +279,7 @@ package hlr_model_pkg;
     int        label_count;
     int        parent[512];
     entry_t    entries[512];
+    bit [31:0] dither;
     entry_t    folded[512];
     int        root[512];
     bit [31:0] words[512];
@@ -273,6 +325,7 @@ package hlr_model_pkg;
       this.replay_done    = -1;
       this.row            = 0;
       this.beat_in_row    = 0;
+      this.dither         = DITHER_SEED;
       above_clip    = new[settings.width];
       above_label   = new[settings.width];
       above_color   = new[settings.width];
@@ -451,7 +504,8 @@ package hlr_model_pkg;
       end
       updates++;
       line_updates[row]++;
-      entries[update.label] = add_update(entries[update.label], update);
+      entries[update.label] = add_update(entries[update.label], update, dither);
+      dither                = xorshift(dither);
     endfunction
 
     // Label one pixel beat
@@ -500,14 +554,17 @@ package hlr_model_pkg;
 
     // Flatten, fold and divide
     function automatic void resolve();
+      bit [31:0] noise;
       label_count = next_label - 1;
       for (int label = 1; label <= label_count; label++) begin
         root[label]   = find(label);
         folded[label] = entries[label];
       end
+      noise = DITHER_SEED;
       for (int child = 1; child <= label_count; child++) begin
         if (root[child] != child) begin
-          folded[root[child]] = fold_entry(folded[root[child]], folded[child]);
+          folded[root[child]] = fold_entry(folded[root[child]], folded[child], noise);
+          noise               = xorshift(noise);
         end
       end
       for (int label = 1; label <= label_count; label++) begin

@@ -5,7 +5,7 @@ SIM_SEED    ?= 1
 SIM_PERIOD  ?= 8.51
 SIM_TESTS   := workload backtoback backpressure labels511 merges statistics border framing apb \
                reset_core reset_apb reset_min
-SIM_DEPTH   ?= 4
+SIM_DEPTH   ?= 8
 SIM_DEPTHS  := 4 8 16
 SIM_SEEDS   := 1 2 3
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -3,8 +3,9 @@
 source $::env(VARDE_LIB)/varde.tcl
 
 # Take the SRAM clock pins off the tree
-# The tree builder would balance them with the registers, but the read path needs them
-# 0.6 to 0.8 ns early. clock_post.tcl hangs them on an earlier net of the built tree.
+# The tree builder would balance them with the registers, but each macro's reads need its
+# clock early by the lead window that sram_leads.tcl gives it. clock_post.tcl hangs them on
+# an earlier net of the built tree.
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 set taken 0
 foreach inst [::varde::macros] {
