@@ -69,7 +69,7 @@ GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_
 DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde_hlr/sram_leads.tcl flow/varde_hlr/layer_rc.tcl $(FLOW_LIB)
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts place-ir \
+.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts sim-extra place-ir \
         pin-table test-pins test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 
@@ -95,6 +95,7 @@ help:
 	@echo "make place-ir         static IR drop of the placed design at the slow corner"
 	@echo "make layout-png       picture of the placed layout"
 	@echo "make depth-counts     synthesized cell counts at merge queue depths 4, 8 and 16"
+	@echo "make sim-extra        the bench runs beyond sign-off's twelve: border_drift and merge_rate"
 	@echo "make tests            the checks' own tests on planted faults"
 	@echo "make check-scan       scan shift simulation of the latest database through every chain"
 	@echo "make check-clocks     skew, insertion delay, SRAM lead and clock slew at both corners"
@@ -105,7 +106,7 @@ help:
 	@echo "make signoff-release  sign-off run under the release bars, on the same build"
 	@echo "make signoff          from the RTL to the GDS, then the full sign-off run and the own checks beside it (RECORD=1 renews runs/signoff.csv)"
 	@echo "make check            what CI runs: sign-off function checks, reset simulation, flow to global placement and its checks"
-	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the frozen outline fits depth 4)"
+	@echo "Variables: MERGE_QUEUE_DEPTH=4..16 (synthesis counts; the block is built at depth 8)"
 
 # Stamp the inputs by content
 $(STAMPS)/params.txt: FORCE
@@ -383,9 +384,13 @@ ci-scan: $(RESULTS)/3_3_place_gp.odb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# Run the bench runs beyond the twelve that sign-off takes
+sim-extra:
+	$(MAKE) --no-print-directory -f tb/sim.mk sim-border_drift sim-merge_rate
+
 # Sign off the routed block
 # Make the views first, because the run holds the committed LEF and Liberty to them.
-SIGNOFF_STEPS := views signoff-full reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
+SIGNOFF_STEPS := views signoff-full sim-extra reset-x check-scan check-clocks check-tm2-final check-floorplan check-withdrawn-final \
   check-input-diodes check-antenna-strict
 # Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv;
 # RECORD=1 renews that row from the run instead, for a release run whose figures moved.
@@ -468,7 +473,7 @@ signoff: $(RESULTS)/6_final.gds
 
 # Run every CI step and count the results. A failed step does not stop the rest, but it fails
 # the target.
-CHECK_STEPS := signoff-function reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early \
+CHECK_STEPS := signoff-function sim-extra reset-x test-reset-x ci ci-scan test-withdrawn test-flow-check check-tm2 test-tm2 signoff-early \
   test-antenna-strict
 check:
 	@passed=0; failed=0; \

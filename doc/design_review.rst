@@ -25,8 +25,8 @@ Serious
    * - Folding a child into a root near full scale overflows the sums, and
        halving only the root weights the child double (R/G 1.33 came out
        0.17).
-     - Shared exponent per entry, both operands aligned to the larger
-       exponent with rounding before every addition.
+     - A shift for each channel, both operands aligned to the larger shift
+       with dithered rounding before every addition.
      - ``statistics``
    * - On a 3x3 blob 16 border pixels gave 26 samples (R/G 1.89 for 2.00),
        and a pixel between two dots never counted for the first.
@@ -59,7 +59,7 @@ Serious
    * - One label with 1,049 samples of G=1000, R=500 overflows and is
        halved without a record of it, then 524 samples of G=1000, R=1000 are
        added at full weight. The ratio comes out 0.75 for a true 0.667.
-     - The shared exponent (above) records every halving.
+     - The channel shifts (above) record every halving.
      - ``statistics``
    * - After two settings transfers the request and acknowledge toggles both
        read 0, so a core reset alone leaves the core on its defaults while
@@ -168,3 +168,71 @@ SRAM clock leads.
      - One variable in ``constraints/varde_hlr_grade.sdc``; the ``func``
        test-port budget is 2.0 ns.
      - ``signoff run --only design`` on the grade's configuration
+
+Statistics arithmetic and merge-queue depth
+-------------------------------------------
+
+Two faults of the delivered block, found on releases 1.0 and 1.1, changed the
+statistics arithmetic and the delivered merge-queue depth. The change was then
+reviewed in one round, by reading the specification only, with a bit-exact model of
+the arithmetic run over steady colors, large regions, combs, gradients, ties, the
+saturation edge and frames built against the dither. Its fixes are in the
+specification, sections Statistics arithmetic, Resolution, Units and Reservations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Failing case
+     - Fix
+     - Test or run
+   * - Serious. A 512 x 400 region with 102,144 single samples of (600, 300,
+       100) gives R/B 18,045 for the sums' 12,288. Each update was rounded to
+       the entry's shared exponent, always the same way for a steady color, so
+       the dim reference channel drifted with the number of updates. A comb of
+       64 teeth that miss the cache came out 8.9% low after the fold.
+     - A shift of its own for each channel, and dithered rounding of every
+       alignment and halving, in pass 1 and in the fold.
+     - ``border_drift``: 12,224 and 6,124 for 12,288 and 6,144; the comb's
+       G/B 25,600 for 25,600
+   * - Serious. At merge-queue depth 4 the reservations held clipped rows
+       without merges to 0.80 beats per cycle, and a line of merges within one
+       set to 2.0 cycles per merge against the engine's 1.5.
+     - The block is built at depth 8, the planned depth. Depth 6 is the
+       smallest that takes both at full rate.
+     - ``merge_rate`` at depths 4, 5, 6, 7, 8 and 16: 0 stalls and 749 cycles
+       for the row of 499 merges at depth 8
+   * - Serious. Dithered rounding meets 2% only in a statistical sense. A
+       1920 x 1080 frame whose blue border values follow the fixed dither
+       sequence gives R/B 28,383 for an exact 29,241.6 (-2.9%). Natural combs
+       reached 1.7%, and 1.9% over 4,500 seeds.
+     - None within the 64-bit entries: a bound for every frame needs exact
+       sums, about 100 bits a label. The specification states the statistical
+       bound and the deviation, and the README lists it as open.
+     - ``border_drift`` for the natural cases; the built frame is not in the
+       bench
+   * - Minor. The saturation of a quotient of 2^15 or more was not stated for a
+       reference of code 0 (sum 1 against 1,000: 16 quotient bits alone would
+       give 16,384).
+     - Stated.
+     - ``statistics``, a region with a blue sum of 1
+   * - Minor. Whether a sample counted for label 0 steps the dither was not
+       stated, and it changes a later ratio by about one unit.
+     - Stated: such a sample makes no update and does not step the dither.
+     - None: one unit of a ratio is below what the 12-bit outputs resolve
+   * - Minor. The wording of ``encode()`` could be read as giving the code from
+       the input shift, which halves a sum such as 70,000 at shift 0.
+     - Reworded.
+     - None (wording)
+   * - Minor. The depth paragraph called 8 the smallest depth that holds the
+       rates, but no depth from 5 to 7 had been run.
+     - Depths 5 to 7 run; the paragraph gives 6 as the smallest and the
+       figures of depths 4 and 5.
+     - ``merge_rate`` at depths 5, 6 and 7
+
+Found clean: ``encode()`` cannot overflow (the largest fold sum, 131,070, halves to
+65,535), codes 0 and 1 join without a gap and the order of all 2^20 words is the
+order of their sums, sums below 2^16 stay exact, the variance bounds follow, the
+saturation rule for a shift gap of 5 holds at every reference code, the shift and
+code limits hold for the largest exact sum (4,020,635,520), and the depth
+paragraph's figures follow from the reservation round trips.

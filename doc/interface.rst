@@ -91,7 +91,9 @@ Every pixel beat accepted within a frame gives exactly one label beat, and
 every replay beat gives exactly one output beat, in order. Without
 backpressure a label beat leaves 4 cycles after its pixel beat is accepted,
 and an output beat 7 cycles after its replay beat. A beat that starts a frame
-may wait longer for the frame's banks (pass 1) or ratios (pass 2).
+may wait longer for the frame's banks (pass 1) or ratios (pass 2). A tuser
+beat that cuts an open frame leaves one cycle later, and later still while the
+merge or statistics queue is full.
 
 Framing
 ~~~~~~~
@@ -110,19 +112,26 @@ beat without ``tuser`` while no frame is open    accepted and dropped (no
                                                  label beat),
                                                  ``P1_FRAME_ERROR``
 ``tlast`` not on beat ``width / 2 - 1`` of a      ``P1_LINE_ERROR``; the line
-line, or missing there                           still follows the count
+line, or missing there                           still follows the count.
+                                                 Only beats of an open frame
+                                                 are checked, so a dropped
+                                                 beat or a line cut short by
+                                                 ``tuser`` raises none.
 ================================================ ============================
 
 Pass 2 takes the geometry of the frame that it pairs a replayed frame with.
 A replay beat that comes after its frame's last beat and before the next
 ``tuser``, or a ``tuser`` that comes before the last beat, raises
 ``P2_FRAME_ERROR``. Such a beat, and every beat of a frame that passes
-through, leaves unrebuilt.
+through, leaves unrebuilt. Replay beats before the first ``tuser`` after a
+core reset, and frames that pass through, raise no ``P2_FRAME_ERROR``.
 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Transfers have no wait state. An
+Registers are 32 bits at word addresses. Transfers have no wait state, except
+one that starts in the first ``pclk`` cycle after ``presetn`` rises, which has
+one. An
 access to an address that is not listed, or whose two low bits are not 0,
 completes with ``apb_slverr`` high, writes nothing and reads 0. A write to a read-only register is ignored
 without an error. Byte strobes select the bytes that a write changes.
@@ -139,15 +148,15 @@ address name                 access content
 0x014   ``STATUS``           RO     0: ``CONFIG_BUSY``, 1: ``CORE_READY``
 0x018   ``IRQ_STATUS``       W1C    event bits, below, reset 0
 0x01C   ``IRQ_ENABLE``       RW     one enable per event bit, reset 0
-0x020   ``LABEL_COUNT``      RO     9:0: labels used by the last finished pass-1 frame
-0x024   ``RESOLVE_CYCLES``   RO     15:0: cycles of the last resolve, saturated
+0x020   ``LABEL_COUNT``      RO     9:0: labels used by the last finished pass-1 frame, reset 0
+0x024   ``RESOLVE_CYCLES``   RO     15:0: cycles of the last resolve, saturated, reset 0
 ======= ==================== ====== ========================================================
 
-A written width is made even and held to 64 to 1920, and a written height
-to 1 to 2047. The register reads the value that is used.
+A written width is made even and held to 64 to 1920, after the strobed bytes
+are merged with the old value, and a written height to 1 to 2047. The register reads the value that is used.
 
 ``CONFIG_BUSY`` is high from a write to ``CTRL``, ``CLIP_LEVEL``,
-``FRAME_SIZE`` or ``MIN_SAMPLES`` (with any byte strobes) until it has reached
+``FRAME_SIZE`` or ``MIN_SAMPLES`` (with any byte strobes, none included) until it has reached
 the core, and after ``presetn`` until the reset values have. A new setting
 applies from the first frame that pass 1 starts after it has reached the
 core. ``CORE_READY`` is high once the core has received the settings after
@@ -212,17 +221,18 @@ own clock, and its clock may stop while it is low.
 stream outputs drop ``tvalid``, and the stream inputs stay not ready. After
 the release the core asks the register file for a fresh copy of the settings.
 Both stream inputs stay not ready until it arrives (``CORE_READY``), within
-about 8 ``pclk`` cycles. Pass 1 then waits for a ``tuser``
+about 8 ``clk`` and 3 ``pclk`` cycles. Pass 1 then waits for a ``tuser``
 beat, and pass 2 passes replayed frames through until pass-1 frame 0 has
 ended. The registers keep their values, and an event raised before the reset
 may still be reported after it.
 
 ``presetn`` alone returns every register to its reset value and clears
 ``IRQ_STATUS``. The reset values are then sent to the core, which uses them
-from its next frame. Streams keep running. An event in flight when the reset
+from its next frame. Streams keep running, and ``CORE_READY`` stays high. An event in flight when the reset
 came is reported after it, so an event is never lost, and one whose report
 was not yet acknowledged may be reported twice. A transfer whose access phase
-spans ``presetn`` completes after the reset.
+spans ``presetn`` completes after the reset, and a write then takes effect
+after the reset values.
 
 While a domain is in reset, its ports accept nothing. ``apb_ready`` is low
 during ``presetn``, and ``s_pix_tready`` and ``s_rpl_tready`` are low during

@@ -97,8 +97,8 @@ r ^= r << 5`` (xorshift). Two helpers define every addition:
   rounded up with the probability of its fraction.
 * ``encode(t, s)`` turns a mantissa ``t`` below ``2^17`` at shift ``s`` into a
   word. When ``t`` is ``2^16`` or more it becomes ``(t + r[31]) >> 1`` at
-  shift ``s + 1``. A result of ``2^15`` or more has the code ``s + 1``, and a
-  smaller one (only at shift 0) the code 0.
+  shift ``s + 1``. A result of ``2^15`` or more then has its own shift plus 1
+  as the code, and a smaller one (only at shift 0) the code 0.
 
 An update ``u`` (up to 13 bits a channel) is added to a channel ``(M, s)`` as
 ``encode(M + align(u, s), s)``. The resolver adds a child channel into its
@@ -107,7 +107,8 @@ root channel by aligning the one with the smaller shift to the larger shift
 saturate at 15 here too.
 
 Pass 1 starts each frame's dither from ``0x6d2b79f5`` and steps it after every
-update, in stream order. The resolver starts from the same seed for each frame
+update, in stream order. A sample counted for label 0 makes no update, so it
+does not step the dither. The resolver starts from the same seed for each frame
 and steps after every child that it folds, in ascending child order. The order
 of the additions is therefore part of the function, and the reference model
 follows it.
@@ -120,9 +121,14 @@ walk instead of drifting one way. Over pass 1 and the fold, the standard
 deviation of a channel's error is below 0.56% of its sum (``2^-7.5``),
 whatever the number of updates and folds, and pass 1 alone, which is all of
 it for a region of one label, gives below 0.40% (``2^-8``). This bound
-treats the dither as random. It is not a worst case: ``n`` roundings can be
-off by up to ``n * 2^-15`` of the sum, and a frame built against the dither
-sequence could come near that. The testbench run
+treats the dither as random. A ratio combines the errors of two channels, so
+its standard deviation is about 0.5% for steady border colors, and 2% lies at
+about four of them. It is not a worst case: ``n`` roundings can be off by up to
+``n * 2^-15`` of the sum, and a frame whose colors follow the dither sequence
+can push a ratio past 2% (3% in a 1920 x 1080 frame built for it). The
+requirement of 2% for every legal frame is therefore met only in this
+statistical sense. A bound for every frame would need exact sums, about 100
+bits a label against the 64 of the planned statistics macros. The testbench run
 ``border_drift`` holds the large regions and the comb of single-sample
 labels that make the error grow within 2% of the exact sums.
 
@@ -162,7 +168,8 @@ ref))``. The word is 0 when the root's count is below the minimum sample
 count of the frame, or when the reference sum is 0. The ratios are taken
 from the sums that the words stand for. A channel whose shift is 5 or
 more above the reference's is at least 16 times the reference, so its ratio
-saturates without a division.
+saturates without a division. Otherwise a quotient of ``2^15`` or more, which
+a reference of code 0 can give, saturates as well.
 
 The reference is the channel least likely to clip, so a clipped green channel
 is rebuilt from an unclipped red or blue one. Dividing by green alone, as
@@ -238,14 +245,13 @@ module               function
 ``hlr_reset_sync``   reset synchronizer, bypassed by ``test_mode``
 ==================== ========================================================
 
-``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter. It is 4, the depth that
-comes nearest 31,000 placed cells: the first synthesis of the RTL gave 36,189
-cells without ABC buffers at depth 4, 37,746 at 8 and 40,360 at 16, about 650 cells for every
-four entries (run record *First synthesis of the RTL*). No depth reaches 31,000, because the
-flops of the design, each with a reset pin, come to over 6,000. Every run of
-the testbench passes at depths 4, 8 and 16, and at depth 4 the lines that only
-merge come within 2% of the rate bound that the testbench derives from the
-merge engine's rates.
+``MERGE_QUEUE_DEPTH`` (4 to 16) is the size parameter. It is 8, the planned
+depth. From depth 6 up, the merge queue's reservations hold back neither the
+clipped rows nor the merge rates of section Union-find (section Reservations).
+Synthesis of the RTL with the flow's settings (``make depth-counts``) gives
+30,640 cells without ABC buffers at depth 4, 31,252 at 8 and 32,240 at 16, so
+of these depths 8 is also the one nearest the plan's 31,000. Every run of the
+testbench passes at depths 4, 8 and 16.
 
 Pass-1 pipeline
 ~~~~~~~~~~~~~~~
@@ -265,7 +271,11 @@ edge   stage
 The pass-1 latency is 4 cycles against a limit of 5. The only stall is at
 ``s_pix_tready``, before a beat is accepted, and no stage ever stops. A beat
 that starts a frame may wait in the input register until its banks are free,
-and that wait counts as contention.
+and that wait counts as contention. A tuser beat that cuts an open frame first
+sends that frame's end marker to stage 1 and waits one cycle in the input
+register, so its label beat leaves 5 cycles after acceptance. The marker also
+waits for room in the merge and statistics queues, and that wait counts as
+contention too.
 
 The label decision of a beat depends on the label of pixel b of the beat
 before, which is W of pixel a, and pixel b depends on pixel a. The whole
@@ -340,10 +350,16 @@ once the window shows no clipped pixel among the causal neighbors either.
 A beat with a clipped pixel whose bundle turns out empty (no allocation, no
 merge and no end of frame) gives its merge reservation back at stage 3, and
 the empty bundle is not pushed. ``s_pix_tready`` is registered and high only
-when every counter has room for one more beat after the current cycle. With the merge return at stage 1, a
-merge queue of 4 takes clip-free video at one beat per cycle even while the
-previous frame's end bundle still waits in it. The label FIFO holds 7 beats:
-the pipeline, the ready round trip and one.
+when every counter has room for one more beat after the current cycle. With the
+merge return at stage 1, a merge queue of 4 takes clip-free video at one beat
+per cycle even while the previous frame's end bundle still waits in it. A
+clipped beat holds its merge reservation for about five cycles, and a merge
+bundle for about eight, until the engine takes it. A queue of 4 therefore holds
+clipped rows without merges to 0.80 beats per cycle (64 stalls in a row of 256
+beats) and a line of merges within one set to 2.0 cycles per merge. At depth 5
+the clipped rows stream and that line takes 1.6 cycles per merge. From depth 6
+up, the queue covers both round trips (the ``merge_rate`` run). The label FIFO holds 7 beats: the
+pipeline, the ready round trip and one.
 
 Union-find
 ~~~~~~~~~~
@@ -367,9 +383,10 @@ costs two cycles, because the macro's word is captured before it is used.
 A merge is compared with every waiting merge of the same frame, the bundle
 that the engine is working on included.
 
-The rates below were measured on the merge engine alone, and are the same at
-every queue depth. A line of 1080p60 offers 960 beats in 1,740.7 cycles, so a
-pattern sustains the line rate when it costs at most 1.8 cycles per beat.
+The rates below were measured on the merge engine alone. The stream reaches
+them from queue depth 6 up, within 2%. A line of 1080p60 offers 960 beats in
+1,740.7 cycles, so a pattern sustains the line rate when it costs at most 1.8
+cycles per beat.
 
 =============================================== ================ ============
 pattern                                         cycles           line rate
@@ -394,9 +411,7 @@ cycle, so updates of one label can follow each other every cycle. At the end
 of the frame every cached entry is written back. Because every update is
 applied to the full entry, the result does not depend on the cache. A miss
 costs two cycles, the least that one port allows for a write-back and a read,
-so a line in which most beats update a label that is not cached stalls. The
-exponent never exceeds 14, so it is held in 4 bits and bits 59:58 of a
-statistics word are 0.
+so a line in which most beats update a label that is not cached stalls.
 
 Resolver and divider
 ~~~~~~~~~~~~~~~~~~~~
@@ -404,8 +419,9 @@ Resolver and divider
 The resolver starts on frame *n* when pass 1 has ended it, the merge engine
 and the accumulator have both reported it done, and pass 2 has released ratio
 bank ``n mod 2``. It then owns the equivalence, statistics and ratio banks of
-that parity. The divider divides the two non-reference sums by the reference
-sum together, one quotient bit of each per cycle, in 16 steps, and a new
+that parity. The divider divides the mantissas of the two non-reference
+channels, shifted left by their shift less the reference's (at most 4), by the
+reference mantissa together, one quotient bit of each per cycle, in 16 steps, and a new
 division can start 17 cycles after the last. Flatten and fold run together
 in one ascending pass, which gives the same result as two, because a child's
 root is always a smaller label that has already been flattened. The last
@@ -445,7 +461,8 @@ the input register until the frame's ratio bank is ready, and that wait
 counts as contention.
 
 After a core reset, a replayed frame that starts before pass-1 frame 0 has
-ended belongs to the time before the reset, so it passes through unrebuilt.
+ended (a replay tuser accepted at the same edge as that last beat counts as
+before it) belongs to the time before the reset, so it passes through unrebuilt.
 The first replayed frame that starts after that is the replay of pass-1
 frame 0, and pairing goes on from there in order. A paired frame is finished
 when its last beat (by its stored geometry) has read its ratios, or when the
@@ -469,9 +486,8 @@ statistics      2 x 512x64           784.48 um    one bank per frame parity
 ratios          4 x 512x32           416.64 um    two banks of two copies
 =============== ==================== ============ ===========================
 
-An equivalence word holds the parent in bits 8:0. A statistics word holds
-the count in bits 63:60, the exponent in 59:54 and the red, green and blue
-mantissas in 53:36, 35:18 and 17:0.
+An equivalence word holds the parent in bits 8:0. A statistics word is laid
+out as section Statistics arithmetic gives.
 
 Every macro output is captured by a register in the wrapper, with no logic
 before it other than the register's load enable. The slow-corner clock to
@@ -528,7 +544,7 @@ estimates:
    over 80 ps early gets a buffer stage in front of it. Five passes settle it.
    Only ``sg13g2_buf_8`` and ``sg13g2_buf_16`` take moved leaves.
 5. The read select registers of the statistics engine (``u_stats.read_select``
-   and ``u_stats.read_select_exponent``) hang on a tree buffer within 400 um that
+   and ``u_stats.read_select_code``) hang on a tree buffer within 400 um that
    arrives 0.15 to 0.40 ns ahead of their own leaf. This branch is kept early on
    purpose: these registers launch the accumulator's update paths through the
    alignment shift and the adders into ``u_stats.held`` and ``u_stats.cache_entry``,
@@ -712,7 +728,7 @@ into the macro loses it, which is why each macro has a window of its own.
 A stream port's budget counts from the mean clock arrival at the registers. A
 3.8 ns input budget leaves about 4.2 ns inside the block for the input
 buffer, the wire from the west edge and the register's setup, and the 3.4 ns
-label output leaves about 4.8 ns for the output register's clock to output
+label output leaves about 4.6 ns for the output register's clock to output
 and the wire to the east edge.
 
 Budgets

@@ -211,6 +211,28 @@ package hlr_bench_pkg;
     endfunction
   endclass
 
+  // Regions of an image and their border sums, without rounding
+  class exact_regions;
+    int     width;
+    int     region[];
+    int     count;
+    longint red[$];
+    longint green[$];
+    longint blue[$];
+    longint samples[$];
+
+    function automatic int region_at(int x, int y);
+      return region[y * width + x];
+    endfunction
+
+    function automatic longint channel_sum(int index, int channel);
+      case (channel)
+        0:       return red[index];
+        1:       return green[index];
+        default: return blue[index];
+      endcase
+    endfunction
+  endclass
 
   class hlr_bench;
     virtual hlr_bus_if bus;
@@ -238,6 +260,8 @@ package hlr_bench_pkg;
     label_expect  label_queue[$];
     hlr_replay_beat output_queue[$];
     bit           core_in_reset = 1'b1;
+    bit           capture_outputs = 1'b0;
+    bit [71:0]    captured_outputs[$];
 
     function new(virtual hlr_bus_if bus);
       this.bus = bus;
@@ -392,6 +416,9 @@ package hlr_bench_pkg;
           fail($sformatf("output beat %h with no replay beat to match", actual));
         end else begin
           expected = output_queue.pop_front();
+          if (capture_outputs) begin
+            captured_outputs.push_back(actual[71:0]);
+          end
           if (expected.frame_index >= 0 && !model.frames[expected.frame_index].ended) begin
             fail($sformatf("output beat of replay paired with frame %0d left before that frame ended",
                            expected.frame_index));
@@ -808,11 +835,11 @@ package hlr_bench_pkg;
     endtask
 
     // Wait for a frame's labels
-    task automatic wait_labels(hlr_frame frame);
+    task automatic wait_labels(hlr_frame frame, longint limit = 200000);
       longint start = bus.cycle;
       while (!(frame.ended && frame.sent.size() == frame.beats_seen)) begin
         @(negedge bus.clk);
-        if (bus.cycle - start > 200000) begin
+        if (bus.cycle - start > limit) begin
           fail($sformatf("labels of frame %0d never all arrived", frame.index));
           return;
         end
@@ -1446,6 +1473,156 @@ package hlr_bench_pkg;
       return frame.accept_cycles[first + frame.beats_per_line - 1] - frame.accept_cycles[first] + 1;
     endfunction
 
+    // Merge queue reservations
+    // From depth 6 up, clipped rows that take N's label have nothing for the merge queue and must
+    // keep one beat per cycle, and a row of merges within one set, one label of each in the last
+    // request, must keep the engine's 1.5 cycles a merge within MERGE_RATE_PERCENT. Below depth 6
+    // the reservations bound both, to the stalls per clipped row of 256 beats and the cycles a
+    // merge that the specification gives for depths 4 and 5. A bench built without a depth runs
+    // the RTL's default, 8.
+`ifdef HLR_MERGE_QUEUE_DEPTH
+    localparam int  RATE_DEPTH = `HLR_MERGE_QUEUE_DEPTH;
+`else
+    localparam int  RATE_DEPTH = 8;
+`endif
+    localparam real MERGE_RATE_PERCENT   = 2.0;
+    localparam int  SHALLOW_ROW_STALLS   = (RATE_DEPTH == 4) ? 64 : 0;
+    localparam real SHALLOW_MERGE_CYCLES = (RATE_DEPTH == 4) ? 2.0 : 1.6;
+
+    task automatic check_clipped_rows();
+      hlr_image image = new(512, 8);
+      hlr_frame frame;
+      int       index;
+      int       beats;
+      longint   cycles;
+      longint   total = 0;
+
+      note("512 x 8 frame, rows 0 to 3 clipped, streamed at one beat per cycle");
+      configure(512, 8, 900, 0, 1'b1);
+      fill_color(image, make_color(400, 500, 600));
+      for (int y = 0; y < 4; y++) begin
+        for (int x = 0; x < 512; x++) begin
+          image.set(x, y, make_color(1023, 1023, 1023));
+        end
+      end
+
+      // Stream with the banks free
+      wait_streams();
+      index = model.frames.size();
+      queue_frame(image);
+      wait_frame(index);
+      wait_pixels_sent();
+      frame = model.frames[index];
+      beats = frame.beats_per_line;
+
+      // Check rows 1 to 3 take N's label
+      for (int row = 1; row < 4; row++) begin
+        if (frame.line_allocations[row] != 0 || frame.line_merges[row] != 0 || frame.line_updates[row] != 0) begin
+          fail($sformatf("clipped row %0d has %0d allocations, %0d merges and %0d updates in the model, not none",
+                         row, frame.line_allocations[row], frame.line_merges[row], frame.line_updates[row]));
+        end
+      end
+
+      // Count each row's stall cycles
+      // The source presents a beat in every cycle, so every cycle between two acceptances is a stall.
+      // Each row runs to the first beat of the next, and row 3 to its own last beat.
+      for (int row = 0; row < 4; row++) begin
+        int first;
+        first = row * beats;
+        if (row < 3) begin
+          cycles = frame.accept_cycles[first + beats] - frame.accept_cycles[first];
+        end else begin
+          cycles = frame.accept_cycles[first + beats - 1] - frame.accept_cycles[first] + 1;
+        end
+        total += cycles - beats;
+        note($sformatf("clipped row %0d: %0d beats in %0d cycles, %0d stalls, %0.2f beats per cycle", row, beats,
+                       cycles, cycles - beats, real'(beats) / real'(cycles)));
+      end
+      $display("FIGURE merge_rate_clipped_stalls %0d", total);
+      if (RATE_DEPTH >= 6 && total != 0) begin
+        fail($sformatf("s_pix_tready was low in %0d cycles of clipped rows 0 to 3, which need no merge", total));
+      end
+      if (RATE_DEPTH < 6 && (total < 4 * SHALLOW_ROW_STALLS - 8 || total > 4 * SHALLOW_ROW_STALLS + 8)) begin
+        fail($sformatf("s_pix_tready was low in %0d cycles of clipped rows 0 to 3 at depth %0d, not %0d within 8",
+                       total, RATE_DEPTH, 4 * SHALLOW_ROW_STALLS));
+      end
+      queue_replay(frame);
+      wait_streams();
+    endtask
+
+    task automatic check_merge_rows();
+      hlr_image image = new(1000, 6);
+      hlr_frame frame;
+      int       index;
+      int       beats;
+      int       merges;
+      longint   link_cycles;
+      longint   near_cycles;
+      real      target;
+
+      note("1000 x 6 frame, 499 merges of separate sets in row 1 and 499 within one set in row 3");
+      configure(1000, 6, 900, 0, 1'b1);
+      fill_color(image, make_color(400, 500, 600));
+      for (int y = 0; y < 6; y++) begin
+        for (int x = 0; x < 1000; x++) begin
+          if (y % 2 == 1 || x % 2 == 1) begin
+            image.set(x, y, make_color(1023, 1023, 1023));
+          end
+        end
+      end
+
+      // Stream with the banks free
+      wait_streams();
+      index = model.frames.size();
+      queue_frame(image);
+      wait_frame(index);
+      wait_pixels_sent();
+      frame  = model.frames[index];
+      beats  = frame.beats_per_line;
+      merges = beats - 1;
+
+      // Check the merges each row was built for
+      if (frame.label_count != beats || frame.line_merges[1] != merges || frame.line_links[1] != merges
+          || frame.line_merges[3] != merges || frame.line_links[3] != 0 || frame.line_updates[3] != 0
+          || frame.line_allocations[3] != 0) begin
+        fail($sformatf("the model has %0d labels, row 1 %0d merges (%0d linking), row 3 %0d merges (%0d linking), %0d updates and %0d allocations",
+                       frame.label_count, frame.line_merges[1], frame.line_links[1], frame.line_merges[3],
+                       frame.line_links[3], frame.line_updates[3], frame.line_allocations[3]));
+      end
+
+      // Time rows 1 and 3
+      // A row runs from the acceptance of its first beat to that of the next row's first beat. The first
+      // beat of each row makes no merge and takes one cycle.
+      link_cycles = frame.accept_cycles[2 * beats] - frame.accept_cycles[beats];
+      near_cycles = frame.accept_cycles[4 * beats] - frame.accept_cycles[3 * beats];
+      target      = (RATE_DEPTH >= 6 ? NEAR_MERGE_CYCLES : SHALLOW_MERGE_CYCLES) * merges + real'(beats - merges);
+      note($sformatf("row 1: %0d merges of separate sets in %0d cycles, %0.2f a merge (stated %0.1f, no bound)",
+                     merges, link_cycles, real'(link_cycles - (beats - merges)) / real'(merges), LINK_MERGE_CYCLES));
+      note($sformatf("row 3: %0d merges within one set in %0d cycles, %0.2f a merge, bound %0.1f within %0.0f%%",
+                     merges, near_cycles, real'(near_cycles - (beats - merges)) / real'(merges), target,
+                     MERGE_RATE_PERCENT));
+      $display("FIGURE merge_rate_link_row_cycles %0d", link_cycles);
+      $display("FIGURE merge_rate_near_row_cycles %0d", near_cycles);
+      if (real'(near_cycles) > target * (1.0 + MERGE_RATE_PERCENT / 100.0)
+          || real'(near_cycles) < target * (1.0 - MERGE_RATE_PERCENT / 100.0)) begin
+        fail($sformatf("row 3 took %0d cycles for %0d merges within one set, not %0.1f within %0.0f%%", near_cycles,
+                       merges, target, MERGE_RATE_PERCENT));
+      end
+      queue_replay(frame);
+      wait_streams();
+    endtask
+
+    task automatic run_merge_rate();
+      note("merge queue reservations: clipped rows without merges, then rows of merges at the engine's rates");
+`ifdef HLR_MERGE_QUEUE_DEPTH
+      note($sformatf("merge queue depth %0d", `HLR_MERGE_QUEUE_DEPTH));
+`endif
+      reg_write(ADDR_IRQ_ENABLE, 32'h7f);
+      check_clipped_rows();
+      check_merge_rows();
+      check_events("after the merge rate frames", 7'b0000111);
+    endtask
+
 
     // Report a label's root
     function automatic void show_root(hlr_frame frame, int label, string what);
@@ -1567,6 +1744,42 @@ package hlr_bench_pkg;
         frame_and_replay(image);
       end
 
+      // Fold two labels whose counts add to a sum with bit 2 clear
+      // The second frame sets the minimum to that sum with bit 2 set, so a fold that adds the
+      // counts wrongly in that bit rebuilds a region that must pass through.
+      configure(64, 2, 1010, 1, 1'b1);
+      image = new(64, 2);
+      fill_color(image, make_color(400, 1000, 200));
+      image.set(10, 0, make_color(400, 1023, 250));
+      image.set(12, 0, make_color(400, 1023, 250));
+      image.set(11, 1, make_color(400, 1023, 250));
+      image.set(13, 1, make_color(400, 1023, 250));
+      index = model.frames.size();
+      frame_and_replay(image);
+      frame = model.frames[index];
+      show_root(frame, 2, "two-label fold");
+      if (frame.root[2] != 1 || frame.entries[1].count == 0 || frame.entries[2].count == 0
+          || frame.folded[1].count >= 15 || (frame.folded[1].count & 4) != 0) begin
+        fail($sformatf("the two-label fold has counts %0d and %0d in the model, not a sum with bit 2 clear",
+                       frame.entries[1].count, frame.entries[2].count));
+      end
+      configure(64, 2, 1010, frame.folded[1].count | 4, 1'b1);
+      frame_and_replay(image);
+
+      // Saturate against a reference sum of 1
+      configure(64, 1, 1010, 1, 1'b1);
+      image = new(64, 1);
+      fill_color(image, make_color(400, 500, 600));
+      image.set(0, 0, make_color(1023, 1023, 250));
+      image.set(1, 0, make_color(1000, 1000, 1));
+      index = model.frames.size();
+      frame_and_replay(image);
+      show_root(model.frames[index], 1, "reference sum of 1");
+      if (model.frames[index].words[1] != {2'd3, 15'h7fff, 15'h7fff}) begin
+        fail($sformatf("the region with a blue sum of 1 has the word %h in the model, not both ratios saturated",
+                       model.frames[index].words[1]));
+      end
+
       // Zero and tied reference sums
       configure(64, 3, 1010, 1, 1'b1);
       image = new(64, 3);
@@ -1659,6 +1872,348 @@ package hlr_bench_pkg;
       end
       wait_streams();
       check_events("after the border frames", 7'b0000111);
+    endtask
+
+    // Border sums of large regions
+    // Every ratio must come within DRIFT_PERCENT of the ratio of the exact border sums. The test sees the
+    // ratios only at m_rgb, through probe pixels of the region whose reference value puts both rebuilt
+    // channels strictly between their clipped input and the output limit.
+    localparam int     DRIFT_PERCENT = 2;
+    localparam int     DRIFT_PROBES  = 12;
+    localparam int     DRIFT_CLIPPED = 1023;
+    localparam longint DRIFT_WAIT    = 2000000;
+
+    function automatic bit clipped_color(int color, int clip_level);
+      return red_of(color) >= clip_level || green_of(color) >= clip_level || blue_of(color) >= clip_level;
+    endfunction
+
+    // Label the regions and sum their borders
+    function automatic exact_regions measure_regions(hlr_image image, int clip_level);
+      exact_regions regions = new();
+      int           offset_x[8] = '{-1, 0, 1, -1, 1, -1, 0, 1};
+      int           offset_y[8] = '{-1, -1, -1, 0, 0, 1, 1, 1};
+      int           pending[$];
+      regions.width  = image.width;
+      regions.count  = 0;
+      regions.region = new[image.width * image.height];
+      foreach (regions.region[i]) begin
+        regions.region[i] = -1;
+      end
+
+      // Flood each clipped region
+      for (int start = 0; start < image.width * image.height; start++) begin
+        if (regions.region[start] < 0 && clipped_color(image.pixels[start], clip_level)) begin
+          regions.region[start] = regions.count;
+          pending.push_back(start);
+          while (pending.size() > 0) begin
+            int pixel;
+            int x;
+            int y;
+            pixel = pending.pop_back();
+            x     = pixel % image.width;
+            y     = pixel / image.width;
+            for (int k = 0; k < 8; k++) begin
+              int next;
+              if (image.contains(x + offset_x[k], y + offset_y[k])) begin
+                next = (y + offset_y[k]) * image.width + x + offset_x[k];
+                if (regions.region[next] < 0 && clipped_color(image.pixels[next], clip_level)) begin
+                  regions.region[next] = regions.count;
+                  pending.push_back(next);
+                end
+              end
+            end
+          end
+          regions.red.push_back(0);
+          regions.green.push_back(0);
+          regions.blue.push_back(0);
+          regions.samples.push_back(0);
+          regions.count++;
+        end
+      end
+
+      // Count each border pixel once
+      // The first clipped neighbor in the order NW, N, NE, W, E, SW, S, SE takes the pixel.
+      for (int y = 0; y < image.height; y++) begin
+        for (int x = 0; x < image.width; x++) begin
+          int color;
+          color = image.get(x, y);
+          if (!clipped_color(color, clip_level)) begin
+            for (int k = 0; k < 8; k++) begin
+              int index;
+              if (image.contains(x + offset_x[k], y + offset_y[k])
+                  && clipped_color(image.get(x + offset_x[k], y + offset_y[k]), clip_level)) begin
+                index = regions.region_at(x + offset_x[k], y + offset_y[k]);
+                regions.red[index]     = regions.red[index] + red_of(color);
+                regions.green[index]   = regions.green[index] + green_of(color);
+                regions.blue[index]    = regions.blue[index] + blue_of(color);
+                regions.samples[index] = regions.samples[index] + 1;
+                break;
+              end
+            end
+          end
+        end
+      end
+      return regions;
+    endfunction
+
+    // Scale a ratio of sums in 4.11
+    function automatic longint scaled_ratio(longint value, longint reference_sum, int percent);
+      longint quotient;
+      quotient = value * 2048 * percent / (reference_sum * 100);
+      return (quotient > RATIO_LIMIT) ? RATIO_LIMIT : quotient;
+    endfunction
+
+    function automatic int rebuilt_channel(int value, int reference_value, longint ratio, int clip_level);
+      longint product;
+      if (value < clip_level) begin
+        return value;
+      end
+      product = (longint'(reference_value) * ratio + 1024) >> 11;
+      if (product < value) begin
+        product = value;
+      end
+      return int'((product > OUTPUT_LIMIT) ? OUTPUT_LIMIT : product);
+    endfunction
+
+    task automatic check_border_drift(string name, hlr_image image, int clip_level, int probe_y, int probe_step);
+      string        channel_names[3] = '{"red", "green", "blue"};
+      string        ratio_names[2];
+      exact_regions regions;
+      hlr_frame     frame;
+      int           target;
+      longint       sums[3];
+      int           reference_channel;
+      int           channels[2];
+      longint       exact[2];
+      longint       low[2];
+      longint       high[2];
+      longint       measured_low[2];
+      longint       measured_high[2];
+      int           value_low;
+      int           value_high;
+      int           probe_x[DRIFT_PROBES];
+      int           probe_value[DRIFT_PROBES];
+      int           index;
+      int           outside[2];
+      longint       start;
+
+      note($sformatf("%s: %0d x %0d frame, clip level %0d", name, image.width, image.height, clip_level));
+      configure(image.width, image.height, clip_level, 1, 1'b1);
+
+      // Sum the probed region's border
+      regions = measure_regions(image, clip_level);
+      target  = regions.region_at(0, probe_y);
+      if (target < 0) begin
+        fail($sformatf("%s: pixel (0, %0d) is not clipped, so no region can be probed", name, probe_y));
+        return;
+      end
+      for (int c = 0; c < 3; c++) begin
+        sums[c] = regions.channel_sum(target, c);
+      end
+
+      // Choose the reference and its ratios
+      if (sums[1] <= sums[0] && sums[1] <= sums[2]) begin
+        reference_channel = 1;
+      end else if (sums[0] <= sums[2]) begin
+        reference_channel = 0;
+      end else begin
+        reference_channel = 2;
+      end
+      channels[0] = (reference_channel == 0) ? 1 : 0;
+      channels[1] = (reference_channel == 2) ? 1 : 2;
+      if (sums[reference_channel] == 0) begin
+        fail($sformatf("%s: the probed region's %s border sum is 0", name, channel_names[reference_channel]));
+        return;
+      end
+      for (int j = 0; j < 2; j++) begin
+        exact[j]       = scaled_ratio(sums[channels[j]], sums[reference_channel], 100);
+        low[j]         = scaled_ratio(sums[channels[j]], sums[reference_channel], 100 - DRIFT_PERCENT);
+        high[j]        = scaled_ratio(sums[channels[j]], sums[reference_channel], 100 + DRIFT_PERCENT);
+        ratio_names[j] = $sformatf("%s/%s", channel_names[channels[j]], channel_names[reference_channel]);
+      end
+      note($sformatf("%s: %0d regions, the probed one with %0d border samples, sums %0d %0d %0d, exact %s %0d and %s %0d",
+                     name, regions.count, regions.samples[target], sums[0], sums[1], sums[2], ratio_names[0], exact[0],
+                     ratio_names[1], exact[1]));
+
+      // Find the reference values that show both ratios
+      value_low  = 0;
+      value_high = 0;
+      for (int value = 1; value < clip_level; value++) begin
+        bit usable;
+        usable = 1'b1;
+        for (int j = 0; j < 2; j++) begin
+          if (rebuilt_channel(DRIFT_CLIPPED, value, low[j], clip_level) <= DRIFT_CLIPPED
+              || rebuilt_channel(DRIFT_CLIPPED, value, high[j], clip_level) >= OUTPUT_LIMIT) begin
+            usable = 1'b0;
+          end
+        end
+        if (usable && value_low == 0) begin
+          value_low = value;
+        end
+        if (usable) begin
+          value_high = value;
+        end
+      end
+      if (value_low == 0) begin
+        fail($sformatf("%s: no %s value below the clip level shows both ratios", name,
+                       channel_names[reference_channel]));
+        return;
+      end
+
+      // Place the probes
+      // A probe keeps its other channels at 1023, so it stays clipped and the border sums do not change.
+      for (int i = 0; i < DRIFT_PROBES; i++) begin
+        int channel[3];
+        probe_x[i]     = i * probe_step;
+        probe_value[i] = value_low + (value_high - value_low) * i / (DRIFT_PROBES - 1);
+        if (!image.contains(probe_x[i], probe_y) || regions.region_at(probe_x[i], probe_y) != target) begin
+          fail($sformatf("%s: probe (%0d, %0d) is outside the probed region", name, probe_x[i], probe_y));
+          return;
+        end
+        channel                    = '{DRIFT_CLIPPED, DRIFT_CLIPPED, DRIFT_CLIPPED};
+        channel[reference_channel] = probe_value[i];
+        image.set(probe_x[i], probe_y, make_color(channel[0], channel[1], channel[2]));
+      end
+      note($sformatf("%s: %0d probes in row %0d with %s from %0d to %0d", name, DRIFT_PROBES, probe_y,
+                     channel_names[reference_channel], value_low, value_high));
+
+      // Stream the frame
+      start = bus.cycle;
+      index = model.frames.size();
+      queue_frame(image);
+      wait_frame(index);
+      frame = model.frames[index];
+      wait_labels(frame, DRIFT_WAIT);
+      note($sformatf("%s: %0d beats labeled in %0d cycles", name, frame.beats_seen, bus.cycle - start));
+
+      // Replay it with its labels
+      start = bus.cycle;
+      captured_outputs.delete();
+      capture_outputs = 1'b1;
+      queue_replay(frame);
+      wait_streams(DRIFT_WAIT);
+      capture_outputs = 1'b0;
+      note($sformatf("%s: %0d beats rebuilt in %0d cycles", name, captured_outputs.size(), bus.cycle - start));
+      if (captured_outputs.size() != frame.beats_seen) begin
+        fail($sformatf("%s: %0d output beats for a replay of %0d beats", name, captured_outputs.size(),
+                       frame.beats_seen));
+        return;
+      end
+
+      // Check each probe against the exact ratios
+      for (int j = 0; j < 2; j++) begin
+        outside[j]       = 0;
+        measured_low[j]  = 0;
+        measured_high[j] = RATIO_LIMIT;
+      end
+      for (int i = 0; i < DRIFT_PROBES; i++) begin
+        int        beat;
+        bit [35:0] pixel;
+        bit [9:0]  field;
+        beat  = probe_y * frame.beats_per_line + probe_x[i] / 2;
+        pixel = (probe_x[i] % 2 == 0) ? captured_outputs[beat][35:0] : captured_outputs[beat][71:36];
+        field = (probe_x[i] % 2 == 0) ? frame.sent[beat][9:0] : frame.sent[beat][19:10];
+        if (!field[9] || field[8:0] == 0) begin
+          fail($sformatf("%s: probe (%0d, %0d) has the label field %h", name, probe_x[i], probe_y, field));
+        end
+        if (int'(pixel[12 * (2 - reference_channel) +: 12]) != probe_value[i]) begin
+          fail($sformatf("%s: probe (%0d, %0d) changed its reference value %0d to %0d", name, probe_x[i],
+                         probe_y, probe_value[i], pixel[12 * (2 - reference_channel) +: 12]));
+        end
+        for (int j = 0; j < 2; j++) begin
+          int rebuilt;
+          int least;
+          int most;
+          rebuilt = int'(pixel[12 * (2 - channels[j]) +: 12]);
+          least   = rebuilt_channel(DRIFT_CLIPPED, probe_value[i], low[j], clip_level);
+          most    = rebuilt_channel(DRIFT_CLIPPED, probe_value[i], high[j], clip_level);
+
+          // Narrow the ratio that the output allows
+          if (rebuilt > DRIFT_CLIPPED
+              && longint'(2048 * rebuilt - 1024 + probe_value[i] - 1) / probe_value[i] > measured_low[j]) begin
+            measured_low[j] = longint'(2048 * rebuilt - 1024 + probe_value[i] - 1) / probe_value[i];
+          end
+          if (rebuilt < OUTPUT_LIMIT && longint'(2048 * rebuilt + 1023) / probe_value[i] < measured_high[j]) begin
+            measured_high[j] = longint'(2048 * rebuilt + 1023) / probe_value[i];
+          end
+          if (rebuilt < least || rebuilt > most) begin
+            outside[j]++;
+            note($sformatf("%s: probe (%0d, %0d) with %s %0d rebuilt %s to %0d, outside %0d to %0d", name, probe_x[i],
+                           probe_y, channel_names[reference_channel], probe_value[i], channel_names[channels[j]],
+                           rebuilt, least, most));
+          end
+        end
+      end
+
+      // Report each ratio and its verdict
+      for (int j = 0; j < 2; j++) begin
+        note($sformatf("%s: %s measured %0d to %0d, exact %0d, allowed %0d to %0d: %s", name, ratio_names[j],
+                       measured_low[j], measured_high[j], exact[j], low[j], high[j],
+                       (outside[j] == 0) ? "within" : "outside"));
+        $display("FIGURE border_drift_%s_%s_%s %0d to %0d, exact %0d", name, channel_names[channels[j]],
+                 channel_names[reference_channel], measured_low[j], measured_high[j], exact[j]);
+        if (outside[j] != 0) begin
+          fail($sformatf("%s: %s measured %0d to %0d, outside %0d to %0d around the exact %0d (%0d of %0d probes)",
+                         name, ratio_names[j], measured_low[j], measured_high[j], low[j], high[j], exact[j],
+                         outside[j], DRIFT_PROBES));
+        end
+        if (measured_low[j] > measured_high[j]) begin
+          fail($sformatf("%s: the probes do not agree on one %s ratio", name, ratio_names[j]));
+        end
+      end
+    endtask
+
+    // Clip row 0 and the even columns, so that each odd-column pixel below row 0 is one sample.
+    function automatic hlr_image column_image(int width, int height, int color);
+      hlr_image image = new(width, height);
+      fill_color(image, color);
+      for (int x = 0; x < width; x++) begin
+        image.set(x, 0, make_color(1023, 1023, 1023));
+      end
+      for (int y = 1; y < height; y++) begin
+        for (int x = 0; x < width; x += 2) begin
+          image.set(x, y, make_color(1023, 1023, 1023));
+        end
+      end
+      return image;
+    endfunction
+
+    // Draw a tooth every four columns from row 0 down, all joined by the last row.
+    function automatic hlr_image tooth_comb_image(int width, int height, int color);
+      hlr_image image = new(width, height);
+      fill_color(image, color);
+      for (int y = 0; y < height; y++) begin
+        for (int x = 0; x < width; x += 4) begin
+          image.set(x, y, make_color(1023, 1023, 1023));
+        end
+      end
+      for (int x = 0; x < width; x++) begin
+        image.set(x, height - 1, make_color(1023, 1023, 1023));
+      end
+      return image;
+    endfunction
+
+    task automatic run_border_drift();
+      int heights[4] = '{24, 48, 120, 400};
+      int colors[4];
+
+      note("border sums of large regions: each ratio within 2% of the exact border sums, seen at m_rgb");
+      reg_write(ADDR_IRQ_ENABLE, 32'h7f);
+      watchdog_limit = 4000000;
+      colors[0] = make_color(900, 450, 225);
+      colors[1] = make_color(700, 250, 40);
+      colors[2] = make_color(600, 300, 100);
+      colors[3] = make_color(600, 300, 100);
+
+      // Sum single samples of one color
+      foreach (heights[k]) begin
+        check_border_drift($sformatf("h%0d", heights[k]), column_image(512, heights[k], colors[k]), 1000, 0, 2);
+      end
+
+      // Fold teeth that miss the cache
+      check_border_drift("comb", tooth_comb_image(256, 2047, make_color(1000, 500, 40)), 1010, 1023, 4);
+      wait_streams();
+      check_events("after the drift frames", 7'b0000111);
     endtask
 
     task automatic run_framing();
@@ -2406,6 +2961,8 @@ package hlr_bench_pkg;
         "reset_core": run_reset_core();
         "reset_apb":  run_reset_apb();
         "reset_min":  run_reset_min();
+        "border_drift": run_border_drift();
+        "merge_rate": run_merge_rate();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       if (!streams_idle()) begin

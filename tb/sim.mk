@@ -4,7 +4,7 @@ SIM_BUILD   := build/tb
 SIM_SEED    ?= 1
 SIM_PERIOD  ?= 8.51
 SIM_TESTS   := workload backtoback backpressure labels511 merges statistics border framing apb \
-               reset_core reset_apb reset_min
+               reset_core reset_apb reset_min border_drift merge_rate
 SIM_DEPTH   ?= 8
 SIM_DEPTHS  := 4 8 16
 SIM_SEEDS   := 1 2 3
