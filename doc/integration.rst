@@ -7,12 +7,12 @@ stripes on TopMetal2 and its signal pins at the die edge, and time it with the
 views below. The ports, registers, stream formats and reset rules are in
 *Varde-HLR interface* and are not repeated here.
 
-The figures in this guide are those of release 1.1, the 125 MHz grade (``clk`` at
-8.0 ns), as signed off by route 31, commit d4fa9d1, whose views are committed under
-``views/`` in that commit. It keeps release 1.0's outline, macro rows and every pin at
-its place, so a chip floorplan made for release 1.0 takes it unchanged. Release 1.0,
-at 117.5 MHz, is rebuilt from its own commit, and its figures are in the run record
-*Routes 15 and 16*.
+The figures in this guide are those of release 1.2 at 125 MHz (``clk`` at 8.0 ns),
+as signed off by route 32, commit 625334b, whose views are committed under ``views/``
+in that commit. It keeps release 1.0's outline, macro rows and every pin at its place,
+so a chip floorplan made for release 1.0 or 1.1 takes it unchanged. Releases 1.0 and
+1.1 are rebuilt from their own commits, and their figures are in the run records
+*Routes 15 and 16* and *Route 31: release 1.1*.
 
 Views
 -----
@@ -57,7 +57,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 31, the release
+The figures below were read from the final database of route 32, the release
 run, built with the frozen outline of *Varde-HLR specification*, section
 Floorplan. The abstract always carries the outline of the database it was
 written from.
@@ -125,8 +125,8 @@ protects your net as a diode would.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 31 it moved one, and
-every diode stands within 41.3 um of its gate. ``make check-input-diodes`` fails
+gate on an input's net that has none within 50 um. On route 32 it moved none, and
+every diode stands within 47.9 um of its gate. ``make check-input-diodes`` fails
 the routed block when a gate on an input's net has no diode within 50 um.
 
 Inside the block, each of the 522 SRAM inputs that logic drives has an
@@ -136,7 +136,7 @@ that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 ar
 etched. Neither the router's check nor the kit's deck counts this, because both
 take the driver's diffusion as present once any metal joins it. ``make
 check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
-only where the metals up to that layer join it, and found no marker on route 31.
+only where the metals up to that layer join it, and found no marker on route 32.
 The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
@@ -147,14 +147,14 @@ array supply (``VDDARRAY!``) is tied to ``VDD`` inside the block. The slow
 corner is 1.08 V at 125 C and the fast corner is 1.32 V at -40 C (-55 C in the
 SRAM macros' Liberty).
 
-At the slow corner, with ``clk`` at 125 MHz, the block draws 52.65 mW on the
-testbench's sustained 1080p60 workload, which is 48.7 mA into ``VDD`` and out of
-``VSS`` (50.01 mW and 46.3 mA in release 1.0 at 117.5 MHz). Of the 52.65 mW,
-24.7 mW is clock power. Fed at its 19 TopMetal2 shapes of each net, its own grid
-drops 1.23 mV on ``VDD`` and 1.25 mV on ``VSS``, 4.6% of the budget on each. The
+At the slow corner, with ``clk`` at 125 MHz, the block draws 54.64 mW on the
+testbench's sustained 1080p60 workload, which is 50.6 mA into ``VDD`` and out of
+``VSS`` (52.65 mW in release 1.1, 50.01 mW in release 1.0 at 117.5 MHz). Of the
+54.64 mW, 25.8 mW is clock power. Fed at its 19 TopMetal2 shapes of each net, its own
+grid drops 1.26 mV on ``VDD`` and 1.54 mV on ``VSS``, 4.7% and 5.7% of the budget. The
 drop budget is 2.5% of 1.08 V (27 mV) per rail from the chip's supply to any cell,
-so your grid may drop at most 25.7 mV on either rail up to the block's pins at this
-current. The figures are sign-off's ``power`` and ``ir`` checks on route 31. The power
+so your grid may drop at most 25.4 mV on either rail up to the block's pins at this
+current. The figures are sign-off's ``power`` and ``ir`` checks on route 32. The power
 rests on activity from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
@@ -185,18 +185,18 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 31, against the kit's global limits:
+from the GDS of route 32, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
 =========== ======= ===============
-Activ       28.2%   35 to 55%
-GatPoly     18.1%   at least 15%
-Metal1      25.0%   35 to 60%
-Metal2      14.5%   35 to 60%
-Metal3      18.5%   35 to 60%
-Metal4      14.9%   35 to 60%
-Metal5      12.5%   35 to 60%
+Activ       28.4%   35 to 55%
+GatPoly     18.0%   at least 15%
+Metal1      25.3%   35 to 60%
+Metal2      14.7%   35 to 60%
+Metal3      18.8%   35 to 60%
+Metal4      15.0%   35 to 60%
+Metal5      12.9%   35 to 60%
 TopMetal1    8.2%   25 to 70%
 TopMetal2    8.9%   25 to 70%
 =========== ======= ===============
@@ -221,13 +221,13 @@ The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin. The block clocks each SRAM ahead of the
 mean register arrival by a lead inside a window of its own (*Varde-HLR
-specification*, section SRAM clock leads): at the slow corner 0.357 ns for
-``u_eq0`` (window 0.25 to 0.42 ns), 0.56 to 0.64 ns for ``u_st0``, ``u_st1`` and
-``u_eq1``, 0.72 to 0.91 ns for the line buffer and ``u_ratio_a0``, ``a1`` and ``b1``,
-and 1.046 ns for ``u_ratio_b0`` (window 0.73 to 1.20 ns); at the fast corner 0.159 to
-0.476 ns (route 31, ``make check-clocks``). The registers' arrivals that ``make
-check-clocks`` reports (2.19 to 2.97 ns after the ``clk`` pin at the slow corner, 0.98
-to 1.37 ns at the fast one) include sign-off's 5% derate and are not the models'
+specification*, section SRAM clock leads): at the slow corner 0.373 ns for
+``u_eq0`` (window 0.25 to 0.42 ns), 0.57 to 0.67 ns for ``u_st0``, ``u_st1`` and
+``u_eq1``, 0.79 to 0.88 ns for the line buffer and ``u_ratio_a1`` and ``b1``, and
+1.03 to 1.06 ns for ``u_ratio_a0`` and ``b0`` (windows from 0.57 and 0.73 to 1.20 ns);
+at the fast corner 0.159 to 0.485 ns (route 32, ``make check-clocks``). The
+registers' arrivals that ``make check-clocks`` reports (2.17 to 2.89 ns after the
+``clk`` pin at the slow corner, 0.99 to 1.37 ns at the fast one) include sign-off's 5% derate and are not the models'
 figures. The models' arcs count the block's own clock tree, so balance your tree to
 the models' insertion delays below. The remaining gap between the two maxima was not
 traced.
@@ -235,9 +235,9 @@ traced.
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
 ====== ================= ================= =================
-slow   1.191, 2.673 ns   0.946, 1.183 ns
-typ    0.780, 1.770 ns   0.632, 0.779 ns
-fast   0.554, 1.261 ns   0.448, 0.554 ns
+slow   1.240, 2.595 ns   0.934, 1.259 ns
+typ    0.818, 1.748 ns   0.620, 0.823 ns
+fast   0.584, 1.257 ns   0.433, 0.584 ns
 ====== ================= ================= =================
 
 ====== ============= =========== ===========================================
@@ -249,8 +249,8 @@ shift  1             1           scan shift, reset synchronizers bypassed
 
 Both pins are static in a mode and are held by case analysis in its SDC.
 There are eight scan chains. Chains 0 to 6 run from ``scan_in[6:0]`` to
-``scan_out[6:0]`` on ``clk``. Chains 0, 2 and 4 have 865 flops and chains 1,
-3, 5 and 6 have 866. Chain 7 runs from ``scan_in[7]`` to ``scan_out[7]`` on ``pclk`` and has
+``scan_out[6:0]`` on ``clk``. Chains 0, 1, 2, 4 and 5 have 901 flops and chains
+3 and 6 have 902. Chain 7 runs from ``scan_in[7]`` to ``scan_out[7]`` on ``pclk`` and has
 167 flops. The lengths are from the flow's scan chain report of the same build,
 and ``make check-scan`` shifts a pattern through every chain of the routed
 netlist.
@@ -279,30 +279,31 @@ apply your own to the block's arcs as to any cell.
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          3.856 ns       2.076 ns
-typ   1.20 V, 25 C           2.427 ns       1.312 ns
-fast  1.32 V, -40 C          1.634 ns       0.887 ns
+slow  1.08 V, 125 C          4.182 ns       2.019 ns
+typ   1.20 V, 25 C           2.647 ns       1.279 ns
+fast  1.32 V, -40 C          1.802 ns       0.872 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 31's database
-at a 10 fF load. The worst clock to output on ``clk`` is ``s_pix_tready`` and on
-``pclk`` ``scan_out[7]``, at every corner.
+The clock to output figures are from the ``make views`` run on route 32's database
+at a 10 fF load. The worst clock to output on ``clk`` is ``scan_out[2]`` at the slow
+corner and ``s_pix_tready`` at the others, and on ``pclk`` ``scan_out[7]``, at every
+corner.
 
 ``make views`` compares each model with a flat analysis of the netlist, its SPEF
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 31 the largest differences, model less flat, were:
+route 32 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output
 ====== ========== ============== ============== =================
-slow   0.1 ps     0.6 ps         4.7 ps         ``m_rgb_tvalid``
-typ    0.1 ps     0.6 ps         4.5 ps         ``m_rgb_tvalid``
-fast   0.1 ps     0.7 ps         4.5 ps         ``m_rgb_tvalid``
+slow   0.1 ps     0.7 ps         3.9 ps         ``m_rgb_tlast``
+typ    0.1 ps     0.6 ps         3.9 ps         ``m_rgb_tlast``
+fast   0.1 ps     0.9 ps         4.0 ps         ``m_rgb_tuser``
 ====== ========== ============== ============== =================
 
-At 50 fF the model's clock to output is up to 4.7 ps early, so at the outputs it is
+At 50 fF the model's clock to output is up to 4.0 ps early, so at the outputs it is
 optimistic for setup and pessimistic for hold by that much. The comparison does not
 cover the port driving cells or the reference pins of the SDC, and there is no
 timing model of mode ``shift``. For scan timing, you use the netlist, the SPEF

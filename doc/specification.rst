@@ -572,8 +572,8 @@ stronger chain buffers or an earlier source (run record *Routes 5 and 6 and the
 repair on extracted wires*). The macros' input hold (about 1.0 ns at the slow
 corner and 0.4 ns at the fast one) is not fully covered by the leads, which shrink
 by about half at the fast corner, so hold delay cells on macro inputs are in the
-cell budget. On release 1.1 hold repair put three there, on data inputs of
-``u_st1`` (run record *Route 31: release 1.1*).
+cell budget. On release 1.2 hold repair put two there, on data inputs of
+``u_st1`` (run record *Route 32: release 1.2*).
 
 SRAM clock leads
 ~~~~~~~~~~~~~~~~

@@ -245,7 +245,21 @@ rebuilt by the make targets.
      - ``make signoff NUM_CORES=8 RECORD=1`` beside the locked limits, and
        ``make signoff-release``: the same DEF as route 30, SIGNOFF PASS under both,
        DRC 10,396 s, all 10 steps passed. Release 1.1.
-     - `route31.rst <route31.rst>`_,
+     - `route31.rst <route31.rst>`_
+   * - synthesis, depths
+     - RTL of commit 5aa620d, depths 4, 8 and 16
+     - synthesis
+     - ``make depth-counts``: 30,640, 31,252 and 32,240 cells without ABC buffers;
+       depth 8 is built.
+     - `route32.rst <route32.rst>`_
+   * - route 32
+     - statistics with a shift a channel and dithered rounding, merge queue 8 deep,
+       commits 5aa620d and 625334b
+     - GDS, full sign-off, own checks, release bars
+     - ``make signoff NUM_CORES=8 RECORD=1`` beside the locked limits on a new
+       machine, and ``make signoff-release``: +0.075 ns after two repair rounds,
+       release bars passed (31 checks); the whole run not finished at this commit. Release 1.2.
+     - `route32.rst <route32.rst>`_,
        `varde_hlr_routed_125.png <varde_hlr_routed_125.png>`_
 
 Clock tree to GDS
@@ -508,3 +522,11 @@ routing; area is the final cell area without fill, utilization over the core.
      - 0
      - 0
      - 1.83 mm2 with macros, 55.9%
+   * - route 32 (8.0 ns)
+     - GDS, full sign-off, release bars
+     - +0.075 (sign-off)
+     - 0
+     - +0.123, +0.033 (sign-off)
+     - 0
+     - 0
+     - 1.86 mm2 with macros, 56.9%

@@ -8,12 +8,14 @@ region's color ratios. It is one flat block, `varde_hlr`, in IHP SG13G2, with te
 single-port SRAM macros, AXI4-Stream video ports and an APB4 register file.
 
 Release 1.0 runs at 117.5 MHz, and release 1.1 is its 125 MHz speed grade (`clk` at
-8.0 ns). Both are signed off, and release 1.1 keeps release 1.0's outline, macro rows and
-every pin at its place, so it drops into the same chip floorplan.
+8.0 ns). Release 1.2 mends two faults of both, border sums that drifted on large regions
+and a merge queue that held clipped video below one beat per cycle, at 125 MHz. Each
+keeps release 1.0's outline, macro rows and every pin at its place, so each drops into
+the same chip floorplan.
 
-<img src="runs/varde_hlr_routed_125.png" width="640" alt="Routed layout of varde_hlr, release 1.1, route 31">
+<img src="runs/varde_hlr_routed_125.png" width="640" alt="Routed layout of varde_hlr, release 1.2, route 32">
 
-The picture is release 1.1's routed layout, drawn from route 31's database by
+The picture is release 1.2's routed layout, drawn from route 32's database by
 `make routed-png`; release 1.0's is `runs/varde_hlr_routed.png`. The documents are
 in `doc/`: the specification (*Varde-HLR specification*), the ports and registers
 (*Varde-HLR interface*), the unit connections (*Varde-HLR units*), the integration
@@ -23,79 +25,80 @@ guide for the chip team (*Varde-HLR integration*) and the design review table
 
 ## Targets
 
-Release 1.1's limits are the specification's with `clk` at 8.0 ns
-(`signoff/varde_hlr_125.limits.toml`). Route 31 is the whole `make signoff NUM_CORES=8
-RECORD=1` of commit d4fa9d1 from a clean checkout beside the locked limits, and `make
-signoff-release` on the same build (run record *Route 31: release 1.1*). Release 1.0
-is commit 044328f, signed off by route 16 at 8.51 ns (run record *Routes 15 and 16*).
-Each column's figures are that run's.
+Releases 1.1 and 1.2 are held to the specification's limits with `clk` at 8.0 ns
+(`signoff/varde_hlr_125.limits.toml`). Route 32 is the whole `make signoff NUM_CORES=8
+RECORD=1` of commit 625334b in a clean checkout beside the locked limits, and `make
+signoff-release` on the same build (run record *Route 32: release 1.2*). Route 31 is
+the same for commit d4fa9d1 (run record *Route 31: release 1.1*). Release 1.0 is commit
+044328f, signed off by route 16 at 8.51 ns (run record *Routes 15 and 16*). Each
+column's figures are that run's.
 
-| target | limit | release 1.1, route 31 (d4fa9d1) | release 1.0, route 16 (044328f) | source |
+| target | limit | release 1.2, route 32 (625334b) | release 1.1, route 31 (d4fa9d1) | source |
 |---|---|---|---|---|
 | pass-1 latency | at most 5 cycles | 4 | 4 | bench `workload`, `p1_latency_max` |
 | pass-2 latency | at most 8 cycles | 7 | 7 | bench `workload`, `p2_latency_max` |
 | lines late at 1080p60 | 0 | 0 | 0 | bench `workload`, `late_lines` |
 | resolver, 511 labels | 20,000 cycles | 10,226 | 10,226 | bench `labels511` |
-| RTL line and branch coverage | 90% | 99.7%, 99.3% | 99.7%, 99.1% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 93.3%, 80% | 96.7%, 80% | sign-off `mutants` |
-| `clk` period | 1.1: 8.0 ns; 1.0: 8.51 ns | 8.0 ns | 8.51 ns | sign-off `power` (bench against SDC) |
-| setup, slow corner, func and shift | 0 | +0.076 ns, +1.468 ns | +0.185 ns, +2.300 ns | sign-off `slack` |
-| hold, fast corner, func and shift | 0 | +0.044 ns, +0.044 ns | +0.041 ns, +0.041 ns | sign-off `slack` |
+| ratios against the exact border sums | within 2%, every legal frame | within 0.5% in every case of `border_drift`; about 0.5% standard deviation a ratio, not a bound for every frame | 47% high (R/B 18,045 for 12,288) and 8.9% low in the same cases | bench `border_drift` |
+| clipped rows without merges; merges within one set | one beat per cycle; 1.5 cycles a merge | 0 stalls; 749 cycles for 499 merges (depth 8) | 0.80 beats per cycle; 1,000 cycles (depth 4) | bench `merge_rate` |
+| RTL line and branch coverage | 90% | 99.3%, 98.6% | 99.7%, 99.3% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 96.7%, 80% | 93.3%, 80% | sign-off `mutants` |
+| `clk` period | 8.0 ns | 8.0 ns | 8.0 ns | sign-off `power` (bench against SDC) |
+| setup, slow corner, func and shift | 0 | +0.075 ns, +1.854 ns | +0.076 ns, +1.468 ns | sign-off `slack` |
+| hold, fast corner, func and shift | 0 | +0.033 ns, +0.033 ns | +0.044 ns, +0.044 ns | sign-off `slack` |
 | slew, load, fanout | Liberty's | no miss | no miss | sign-off `electrical` |
-| clock-pin slew, typical corner | 150 ps | 128 ps | 83 ps | sign-off `clocks` |
-| SRAM clock lead, slow corner | 1.1: each macro's window; 1.0: 0.6 to 0.8 ns | all inside, 0.357 to 1.046 ns | 0.625 to 0.754 ns | `make check-clocks` |
-| clk skew and insertion, slow | 1.1: aim 0.30 ns | 0.785 ns, 2.186 to 2.971 ns (0.295 ns over 98%) | 0.625 ns, 2.229 to 2.855 ns | `make check-clocks` |
+| clock-pin slew, typical corner | 150 ps | 80 ps | 128 ps | sign-off `clocks` |
+| SRAM clock lead, slow corner | each macro's window | all inside, 0.373 to 1.059 ns | all inside, 0.357 to 1.046 ns | `make check-clocks` |
+| clk skew and insertion, slow | aim 0.30 ns | 0.722 ns, 2.165 to 2.887 ns | 0.785 ns, 2.186 to 2.971 ns | `make check-clocks` |
 | outline | 2:1, die area in the limits | die 2,668.32 x 1,334.34 um (2.000), core 1.995 | the same | sign-off `goals`, `make check-floorplan` |
-| utilization at placement | 52% | 53.3% | 52.8% | `make check-floorplan` |
-| pins | 1.1: release 1.0's places | all 363 at release 1.0's places | | the pin step, *Varde-HLR integration* |
-| placed cells | about 31,000 | 40,230 without fill | 45,877 without fill | sign-off `placement` |
-| static IR drop | 27 mV per rail | 1.23 mV (VDD), 1.25 mV (VSS) | 1.44 mV (VDD), 1.27 mV (VSS) | sign-off `ir` |
-| power, slow corner | about 70 mW | 52.65 mW at 125 MHz | 50.01 mW at 117.5 MHz | sign-off `power` |
+| utilization at placement | 52% | 54.3% | 53.3% | `make check-floorplan` |
+| pins | release 1.0's places | all 363 at release 1.0's places | the same | the pin step, *Varde-HLR integration* |
+| placed cells | about 31,000 | 41,927 without fill | 40,230 without fill | sign-off `placement` |
+| static IR drop | 27 mV per rail | 1.26 mV (VDD), 1.54 mV (VSS) | 1.23 mV (VDD), 1.25 mV (VSS) | sign-off `ir` |
+| power, slow corner | about 70 mW | 54.64 mW at 125 MHz | 52.65 mW at 125 MHz | sign-off `power` |
 | scan chains flushed | 8 | 8 | 8 | `make check-scan` |
 | four-state reset, no unknown control output | pass | pass | pass | `make reset-x` |
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | no pair | `make check-tm2-final` |
 | withdrawn macro shape | none | none | none | `make check-withdrawn-final` |
-| antenna diode at every input gate | within 50 um | 203 gates, at most 41.3 um | 203 gates, at most 43.2 um | `make check-input-diodes` |
-| antennas, strict reading of the kit's deck | no marker | none | none | `make check-antenna-strict` |
-| timing models against flat timing | 20 ps | 0.1 ps at inputs, 4.7 ps at outputs | 0.1 ps, 6.0 ps | `make views` |
+| antenna diode at every input gate | within 50 um | 203 gates, at most 47.9 um | 203 gates, at most 41.3 um | `make check-input-diodes` |
+| antennas, strict reading of the kit's deck | no marker | not finished at this commit | none | `make check-antenna-strict` |
+| timing models against flat timing | 20 ps | 0.1 ps at inputs, 4.0 ps at outputs | 0.1 ps, 4.7 ps | `make views` |
 | routing, antennas, LVS | clean | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | no marker, 862 rules with the kit's extra rules (10,396 s); density not checked | no marker, 862 rules with the kit's extra rules; density not checked | sign-off `drc` |
-| committed views | equal to the build | equal | equal | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | SIGNOFF PASS, 31 checks; release bars passed; 10 of 10 `make signoff` steps passed | route 31, route 16 |
+| DRC | no marker | 590 rules without the kit's extra rules: no marker (1,061 s, release run); the whole run's 862 rules not finished at this commit | no marker, 862 rules with the kit's extra rules (10,396 s); density not checked | sign-off `drc` |
+| committed views | equal to the build | equal (release run) | equal | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | release bars passed, 31 checks; the whole run not finished at this commit | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | route 32, route 31 |
 
 ## Status
 
-Release 1.0 is **signed off** at 117.5 MHz (route 16, commit 044328f). A clean rebuild
-of that commit on a slower machine timed out in DRC; commit 08efcf3 triples every
-time-out and rebuilds it (route 17, run record *Route 17*).
+Release 1.0 is **signed off** at 117.5 MHz (route 16, commit 044328f), and release 1.1
+at 125 MHz (route 31, commit d4fa9d1). Both carry the two faults that release 1.2
+mends.
 
-Release 1.1 is **signed off** at 125 MHz (route 31, commit d4fa9d1). Its whole run
-from a clean checkout gave SIGNOFF PASS at the grade's limits with the lock checked,
-every own check passed, and its release run on the same build passed with
-`signoff/pending` empty. It has a designed `clk` tree with an early branch into the
-ratio macros' band, an SRAM lead window per macro, two RTL changes that move no cycle
-(run record *RTL changes after the freeze*), synthesis mapped for delay, repair rounds
-on the extracted wires after routing, and every pin at release 1.0's place (run records
-*Routes 18 to 25*, *Routes 26 to 30* and *Route 31: release 1.1*). Commit 2518b99
-(route 27) had signed off the grade too, but with 89 pins moved along their edges, and
-stays a candidate that was not released.
+Release 1.2 (commit 625334b, route 32) passed `make signoff-release`, SIGNOFF PASS
+with 31 checks under the release bars and `signoff/pending` empty. Its whole `make
+signoff` run, whose DRC runs the kit's extra rules, had not finished at this commit,
+so release 1.2 is not yet signed off by that run.
 
 These items stand open, and none of them fails a sign-off check:
 
-- The `clk` skew of release 1.1 is 0.785 ns at the slow corner against the aim of
-  0.30 ns; between the first and the last percentile of the registers it is 0.295 ns.
-  The ends are held by registers kept early on purpose for the statistics fold and the
-  divider, and by 27 registers of the resolver's fold on two long leaf wires, whose
-  paths have over 2 ns of slack (run record *Route 31: release 1.1*, section Clock
-  leaves by branch).
-- The block has 40,230 placed cells without fill, against the plan's estimate of
+- Border ratios meet the 2% of the exact sums in a statistical sense only. Every
+  rounding of the statistics is dithered and unbiased, and a ratio's error has a
+  standard deviation of about 0.5% for steady border colors, so 2% lies at about four
+  of them. A frame whose colors follow the fixed dither sequence can push a ratio to
+  3%, and a bound for every legal frame would need exact sums of about 100 bits a label
+  against the 64 of the planned statistics macros (*Varde-HLR specification*, section
+  Statistics arithmetic; *Varde-HLR design review*).
+- The `clk` skew of release 1.2 is 0.722 ns at the slow corner against the aim of
+  0.30 ns. The ends are held by registers kept early on purpose for the statistics fold
+  and the divider (the earliest is `u_stats.read_select_code[1]`), and by late
+  registers of the resolver (the latest is `u_resolver.rt_addr[2]`) whose paths have
+  slack to spare (run record *Route 32: release 1.2*).
+- The block has 41,927 placed cells without fill, against the plan's estimate of
   about 31,000 (run record *First synthesis of the RTL*). The size check passes,
   since the limits plan 62,000 cells and allow 1.5 times that.
-- Five mutants survive release 1.0's bench (*Surviving mutants*, in `tb/`). On release
-  1.1's RTL the draw changed and a sixth survives (mutant 30, the fold's count sum),
-  which the locked bench could not be given a test for (run record *RTL changes after
-  the freeze*).
+- Five mutants survive the bench (*Surviving mutants*, in `tb/`), each explained there
+  as equivalent or as changing only stall cycles that the specification does not bound.
 - The block's GDS carries no fill, and the kit's density rules were not run on it
   (*Varde-HLR integration*, section Fill and density).
 - The SRAM macros are black boxes to DRC and LVS, and the views were not run
@@ -109,14 +112,18 @@ These items stand open, and none of them fails a sign-off check:
 | 1.0, longer time-outs | 08efcf3 | route 17, `make signoff NUM_CORES=8` | SIGNOFF PASS, 10 of 10 steps |
 | 125 MHz candidate, pins moved | 2518b99 | route 27, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; not released, 89 pins moved along their edges |
 | 1.1 (125 MHz) | d4fa9d1 | route 31, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; every pin at release 1.0's place |
+| 1.2 (125 MHz, mended) | 625334b | route 32, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under the release bars; the whole run not finished at this commit |
 
-To rebuild a release, check out its commit into a clean folder beside the locked
-limits and run `make signoff NUM_CORES=8`, then `make signoff-release`. For release
-1.0 take commit 08efcf3: it builds the same design as 044328f, whose own
-configuration times DRC out on a machine slower than route 16's. The whole run takes
-about 3.5 to 4.5 hours, most of it DRC, and the latch-up part of DRC alone up to 3 hours on
-one thread. The flow repeats exactly at a fixed thread count, so the views and
-figures equal the committed ones.
+Releases 1.0 and 1.1 carry the two faults that release 1.2 mends: at the same frames
+their ratios drift (*Varde-HLR design review*, section Statistics arithmetic and
+merge-queue depth), and they are built at merge-queue depth 4. No ECO script or patch
+was made for them, so no such file stands in the tree. To rebuild a release, check out
+its commit into a clean folder beside the locked limits and run `make signoff
+NUM_CORES=8`, then `make signoff-release`. For release 1.0 take commit 08efcf3: it
+builds the same design as 044328f, whose own configuration times DRC out on a machine
+slower than route 16's. The whole run takes about 3.5 to 4.5 hours, most of it DRC, and
+the latch-up part of DRC alone up to 3 hours on one thread. The flow repeats exactly at
+a fixed thread count, so the views and figures equal the committed ones.
 
 ## Tools
 
@@ -129,13 +136,14 @@ the sign-off command. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests (the strict antenna check's among them) and `signoff run --early` |
-| `make -f tb/sim.mk sim` | all twelve testbench runs in Verilator, at the block's merge-queue depth of 4 |
+| `make check` | the test command that CI runs: lock, design, bench, coverage and mutants, the two bench runs beyond sign-off's twelve (`make sim-extra`), the four-state reset simulation and its planted fault, the flow through global placement with its checks, the scan shift simulation, the TopMetal2 spacing check, the checks' fault tests (the strict antenna check's among them) and `signoff run --early` |
+| `make -f tb/sim.mk sim` | all fourteen testbench runs in Verilator, at the block's merge-queue depth of 8 |
+| `make sim-extra` | `border_drift` and `merge_rate`, the two runs that sign-off's bench, limited to twelve, does not take |
 | `make -f tb/sim.mk sim-matrix` | every run at merge-queue depths 4, 8 and 16 and three seeds |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/varde_hlr` |
 | `make gds` | clock trees, antenna diodes, routing, the repair on extracted wires, filler cells and the GDS |
 | `make views` | the hand-off views and their comparison with flat timing (*Varde-HLR integration*) |
-| `make signoff NUM_CORES=8` | from the RTL to the GDS, the views, the full sign-off run and the own checks below; about 3.5 hours, most of it DRC; `RECORD=1` renews `runs/signoff.csv` from the run |
+| `make signoff NUM_CORES=8` | from the RTL to the GDS, the views, the full sign-off run, `make sim-extra` and the own checks below; about 3.5 hours, most of it DRC; `RECORD=1` renews `runs/signoff.csv` from the run |
 | `make signoff-release` | the sign-off run under the release bars, on the same build |
 | `make signoff-record` | a sign-off run that renews `runs/signoff.csv` after a change that moves the figures |
 | `make pin-table` | writes `flow/varde_hlr/pins_release.tcl`, release 1.0's pin places, from its committed abstract |
