@@ -105,8 +105,35 @@ check                            result
 ``check-floorplan``              pass, 54.3% at placement, 363 pins on their sides
 ``check-withdrawn-final``        pass
 ``check-input-diodes``           pass, every diode within 47.9 um of its gate
-``check-antenna-strict``         not finished at this commit
+``check-antenna-strict``         **fail**, 8 markers on 2 gate shapes, 31 rules run
 ================================ ==========================================================
+
+The strict antenna reading found one net over its limit, which signoff's ``antenna``
+check and the kit's deck pass::
+
+    FAIL antenna_strict gate shape at (2548.8, 689.1) um: cumulative ratio 200.5 against 200 (Ant.b_Metal4)
+    FAIL antenna_strict gate shape at (2548.8, 690.7) um: cumulative ratio 200.5 against 200 (Ant.b_Metal4)
+    antenna_strict: 8 markers on 2 gate shapes, 31 rules run
+
+Both shapes are the input ``A`` of ``place23073``, an ``sg13g2_buf_2`` of placement
+repair near the east edge, on net ``net23072`` with eight pins. The reading counts the
+driver's diffusion at a layer only where the metals up to that layer join it, which
+the router's check and the kit's deck do not. How the net's wires reach its driver was
+not traced. The miss stands in ``signoff/pending``.
+
+A trial ECO on a copy of route 32's final database placed an ``sg13g2_antennanp`` on
+that net 2.6 um from the gate, at (2549.28, 687.96) um in place of two filler cells
+(with one ``sg13g2_fill_1`` for the rest of the gap), and routed the net again
+(``global_route -start_incremental`` and ``-end_incremental``, then ``detailed_route``,
+which ended with no violation; ``check_antennas`` found none). Its GDS, streamed from
+the new DEF with the flow's KLayout script, gave::
+
+    antenna_strict: 0 markers on 0 gate shapes, 31 rules run
+    antenna_strict: PASS
+
+The ECO'd layout was not timed, checked for DRC or LVS, or signed off, and the trial
+script is not in the repository. A scripted ECO stage of the flow that takes the gate
+from the strict reading's report is the next step.
 
 Release 1.1 against release 1.2
 -------------------------------

@@ -61,7 +61,7 @@ column's figures are that run's.
 | TopMetal2 wide-line spacing | 5 um over 50 um | no pair | no pair | `make check-tm2-final` |
 | withdrawn macro shape | none | none | none | `make check-withdrawn-final` |
 | antenna diode at every input gate | within 50 um | 203 gates, at most 47.9 um | 203 gates, at most 41.3 um | `make check-input-diodes` |
-| antennas, strict reading of the kit's deck | no marker | not finished at this commit | none | `make check-antenna-strict` |
+| antennas, strict reading of the kit's deck | no marker | 8 markers on 2 gate shapes of one net (ratio 200.5 against 200), listed in `signoff/pending` | none | `make check-antenna-strict` |
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 4.0 ps at outputs | 0.1 ps, 4.7 ps | `make views` |
 | routing, antennas, LVS | clean | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
@@ -75,12 +75,16 @@ Release 1.0 is **signed off** at 117.5 MHz (route 16, commit 044328f), and relea
 at 125 MHz (route 31, commit d4fa9d1). Both carry the two faults that release 1.2
 mends.
 
-Release 1.2 (commit 625334b, route 32) passed `make signoff-release`, SIGNOFF PASS
-with 31 checks under the release bars and `signoff/pending` empty. Its whole `make
-signoff` run, whose DRC runs the kit's extra rules, had not finished at this commit,
-so release 1.2 is not yet signed off by that run.
+Release 1.2 (commit 625334b, route 32) is **not signed off**. `make signoff-release` on
+its build gave SIGNOFF PASS with 31 checks under the release bars, and the whole `make
+signoff` run, whose DRC runs the kit's extra rules, had not finished at this commit. Of
+the project's own checks, `check-antenna-strict` failed: one net, into `place23073/A`,
+reads a cumulative ratio of 200.5 against 200 on Metal4 under the strict reading of the
+kit's antenna deck, which sign-off's `antenna` check and the kit's own deck pass. The
+miss stands in `signoff/pending`. A trial diode ECO on a copy of the routed database
+cleared it, and no ECO'd layout has been signed off (run record *Route 32: release 1.2*).
 
-These items stand open, and none of them fails a sign-off check:
+These items stand open. Beside the strict antenna miss above, none of them fails a check:
 
 - Border ratios meet the 2% of the exact sums in a statistical sense only. Every
   rounding of the statistics is dithered and unbiased, and a ratio's error has a
@@ -91,9 +95,9 @@ These items stand open, and none of them fails a sign-off check:
   Statistics arithmetic; *Varde-HLR design review*).
 - The `clk` skew of release 1.2 is 0.722 ns at the slow corner against the aim of
   0.30 ns. The ends are held by registers kept early on purpose for the statistics fold
-  and the divider (the earliest is `u_stats.read_select_code[1]`), and by late
-  registers of the resolver (the latest is `u_resolver.rt_addr[2]`) whose paths have
-  slack to spare (run record *Route 32: release 1.2*).
+  and the divider (the earliest is `u_stats.read_select_code[1]`) and by late
+  registers of the resolver (the latest is `u_resolver.rt_addr[2]`). Every endpoint
+  still meets setup and hold (run record *Route 32: release 1.2*).
 - The block has 41,927 placed cells without fill, against the plan's estimate of
   about 31,000 (run record *First synthesis of the RTL*). The size check passes,
   since the limits plan 62,000 cells and allow 1.5 times that.
@@ -112,7 +116,7 @@ These items stand open, and none of them fails a sign-off check:
 | 1.0, longer time-outs | 08efcf3 | route 17, `make signoff NUM_CORES=8` | SIGNOFF PASS, 10 of 10 steps |
 | 125 MHz candidate, pins moved | 2518b99 | route 27, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; not released, 89 pins moved along their edges |
 | 1.1 (125 MHz) | d4fa9d1 | route 31, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; every pin at release 1.0's place |
-| 1.2 (125 MHz, mended) | 625334b | route 32, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under the release bars; the whole run not finished at this commit |
+| 1.2 (125 MHz, mended) | 625334b | route 32, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under the release bars; the whole run not finished at this commit; `check-antenna-strict` failed; not signed off |
 
 Releases 1.0 and 1.1 carry the two faults that release 1.2 mends: at the same frames
 their ratios drift (*Varde-HLR design review*, section Statistics arithmetic and
