@@ -258,7 +258,8 @@ rebuilt by the make targets.
      - GDS, full sign-off, own checks, release bars
      - ``make signoff NUM_CORES=8 RECORD=1`` beside the locked limits on a new
        machine, and ``make signoff-release``: +0.075 ns after two repair rounds,
-       release bars passed (31 checks); the whole run not finished at this commit; the strict antenna reading failed on one net. Release 1.2 candidate.
+       SIGNOFF PASS under both, DRC 13,097 s; ``check-antenna-strict`` failed on one net (200.5
+       against 200), the other 10 of 11 steps passed. Release 1.2, not signed off.
      - `route32.rst <route32.rst>`_,
        `varde_hlr_routed_125.png <varde_hlr_routed_125.png>`_
 

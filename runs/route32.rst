@@ -72,6 +72,23 @@ in the final DEF, two of them on ``u_st1``'s ``A_DIN``.
 Sign-off
 --------
 
+The whole run's sign-off printed every check as passed and ended::
+
+    PASS  lvs          12 of 12 items passed, 965 s
+    PASS  drc          3 of 3 items passed, 13097 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS varde_hlr_125: 30 passed; not applicable: frozen, levels, faults, record
+
+DRC ran 862 rules, the kit's extra rules included, and found no marker. The latch-up
+part (``extra4``) ran from 10:55 to 14:23 UTC, about 208 minutes on one thread, against
+164 on route 31, with the release run, the record run, a CI rehearsal and the own checks
+sharing the machine. The figures that the run wrote equal those of the record run below,
+so ``runs/signoff.csv`` came out the same. ``make signoff`` then ran its own steps, of
+which ``check-antenna-strict`` failed (section Own checks).
+
 ``make signoff-release`` ran on the same build once the views were written, while the
 whole run's DRC was going. With ``signoff/pending`` empty, it printed every check as
 passed and ended::
@@ -85,13 +102,13 @@ Its record check compared the figures that ``make signoff-record`` (every check 
 on the same build) had written to ``runs/signoff.csv``: setup +0.0749 ns, hold
 +0.0329 ns, 54.64 mW, 44,254 synthesized cells. That record run failed only its
 ``rebuilt`` check, which ran while the whole run's views step had the views removed for
-rewriting, and the release run passed it. The whole run had not finished at this
-commit.
+rewriting, and the release run and the whole run passed it.
 
 Own checks
 ----------
 
-The own checks ran on the same build beside the whole run, ahead of its own steps:
+The own checks ran on the same build beside the whole run, and again as its own steps,
+with the same results:
 
 ================================ ==========================================================
 check                            result

@@ -65,9 +65,9 @@ column's figures are that run's.
 | timing models against flat timing | 20 ps | 0.1 ps at inputs, 4.0 ps at outputs | 0.1 ps, 4.7 ps | `make views` |
 | routing, antennas, LVS | clean | clean | clean | sign-off `routing`, `antenna`, `lvs` |
 | equivalence to synthesis and RTL | proved | proved, `scan_en` at 0 | proved, `scan_en` at 0 | sign-off `equiv`, `rtl` |
-| DRC | no marker | 590 rules without the kit's extra rules: no marker (1,061 s, release run); the whole run's 862 rules not finished at this commit | no marker, 862 rules with the kit's extra rules (10,396 s); density not checked | sign-off `drc` |
+| DRC | no marker | no marker, 862 rules with the kit's extra rules (13,097 s); density not checked | no marker, 862 rules with the kit's extra rules (10,396 s); density not checked | sign-off `drc` |
 | committed views | equal to the build | equal (release run) | equal | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | release bars passed, 31 checks; the whole run not finished at this commit | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | route 32, route 31 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; `check-antenna-strict` of the 11 `make signoff` steps failed | SIGNOFF PASS, 30 checks (`record` written, not compared); release bars passed, 31 checks; 10 of 10 `make signoff` steps passed | route 32, route 31 |
 
 ## Status
 
@@ -75,10 +75,10 @@ Release 1.0 is **signed off** at 117.5 MHz (route 16, commit 044328f), and relea
 at 125 MHz (route 31, commit d4fa9d1). Both carry the two faults that release 1.2
 mends.
 
-Release 1.2 (commit 625334b, route 32) is **not signed off**. `make signoff-release` on
-its build gave SIGNOFF PASS with 31 checks under the release bars, and the whole `make
-signoff` run, whose DRC runs the kit's extra rules, had not finished at this commit. Of
-the project's own checks, `check-antenna-strict` failed: one net, into `place23073/A`,
+Release 1.2 (commit 625334b, route 32) is **not signed off**. Its whole `make signoff`
+run gave SIGNOFF PASS with 30 checks at the grade's limits, DRC with the kit's extra
+rules included, and `make signoff-release` on the same build gave SIGNOFF PASS with 31
+checks under the release bars. Of the project's own checks, `check-antenna-strict` failed: one net, into `place23073/A`,
 reads a cumulative ratio of 200.5 against 200 on Metal4 under the strict reading of the
 kit's antenna deck, which sign-off's `antenna` check and the kit's own deck pass. The
 miss stands in `signoff/pending`. A trial diode ECO on a copy of the routed database
@@ -116,7 +116,7 @@ These items stand open. Beside the strict antenna miss above, none of them fails
 | 1.0, longer time-outs | 08efcf3 | route 17, `make signoff NUM_CORES=8` | SIGNOFF PASS, 10 of 10 steps |
 | 125 MHz candidate, pins moved | 2518b99 | route 27, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; not released, 89 pins moved along their edges |
 | 1.1 (125 MHz) | d4fa9d1 | route 31, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both, 10 of 10 steps; every pin at release 1.0's place |
-| 1.2 (125 MHz, mended) | 625334b | route 32, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under the release bars; the whole run not finished at this commit; `check-antenna-strict` failed; not signed off |
+| 1.2 (125 MHz, mended) | 625334b | route 32, `make signoff NUM_CORES=8 RECORD=1` and `make signoff-release` | SIGNOFF PASS under both; `check-antenna-strict` failed, the other 10 of 11 steps passed; not signed off |
 
 Releases 1.0 and 1.1 carry the two faults that release 1.2 mends: at the same frames
 their ratios drift (*Varde-HLR design review*, section Statistics arithmetic and
