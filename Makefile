@@ -37,11 +37,12 @@ DEPTH_ARGS := VERILOG_DEFINES=-DHLR_MERGE_QUEUE_DEPTH=$(MERGE_QUEUE_DEPTH)
 endif
 
 # Call the OpenROAD flow scripts
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) \
+  RESULTS_DIR=$(CURDIR)/$(RESULTS) LOG_DIR=$(CURDIR)/$(LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/varde_hlr/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) \
-  RESULTS_DIR=$(CURDIR)/$(RESULTS) LOG_DIR=$(CURDIR)/$(LOGS) \
-  REPORTS_DIR=$(CURDIR)/$(REPORTS) OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
   VARDE_ROOT=$(CURDIR) \
   VARDE_SOURCES="$(abspath $(SOURCES))" \
   VARDE_KIT_MK=$(CURDIR)/$(KIT_MK) \
@@ -69,7 +70,7 @@ GRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_
 DRT_INPUTS    := flow/varde_hlr/route.mk flow/varde_hlr/route_eco.tcl flow/varde_hlr/sram_leads.tcl flow/varde_hlr/layer_rc.tcl $(FLOW_LIB)
 FINAL_INPUTS  := flow/varde_hlr/route.mk flow/varde_hlr/layer_rc.tcl flow/varde_hlr/final_post.tcl $(FLOW_LIB)
 
-.PHONY: all help setup synth floorplan place gp cts grt route final gds routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts sim-extra place-ir \
+.PHONY: all help setup synth floorplan place gp cts grt route final gds eco routed-png design-json ci check-floorplan place-timing signoff-early tests layout-png depth-counts sim-extra place-ir \
         pin-table test-pins test-withdrawn test-flow-check test-check-floorplan check-tm2 test-tm2 ci-scan signoff-function check signoff signoff-full check-tm2-final check-input-diodes test-input-diodes signoff-record signoff-release test-models density check-withdrawn-final check-antenna-strict test-antenna-strict clean-flow views FORCE
 FORCE:
 
@@ -85,6 +86,8 @@ help:
 	@echo "make route            detailed routing and fill cells"
 	@echo "make final            extraction and final timing, then the GDS with the macros merged"
 	@echo "make gds              the same as make final"
+	@echo "make eco              diodes at the gates that the strict antenna reading flags, those nets routed again,"
+	@echo "                      final timing and the GDS that sign-off reads"
 	@echo "make routed-png       picture of the routed layout"
 	@echo "make views            hand-off views of the routed block: GDS, LEF, netlist, SPEF, timing models, SDC"
 	@echo "make pin-table        the pin table of release 1.0 from its committed abstract (flow/varde_hlr/pins_release.tcl)"
@@ -182,6 +185,46 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	@test -s $@
 
+# Repair the strict antenna misses
+# Sign-off's antenna check and the kit's deck pass a gate that its driver joins only through
+# a metal above the one being etched. The ECO reads the strict reading of the routed GDS,
+# puts a diode beside each gate that it flags, routes those nets again, and writes the
+# database and GDS that sign-off reads.
+ECO        := $(BUILD)/antenna_eco
+FINAL      := $(ECO)/results
+ECO_INPUTS := flow/varde_hlr/config.mk flow/varde_hlr/antenna_eco.tcl flow/varde_hlr/fastroute.tcl \
+              scripts/check_antenna_strict.py $(FLOW_LIB)
+ECO_ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) \
+  RESULTS_DIR=$(CURDIR)/$(FINAL) LOG_DIR=$(CURDIR)/$(ECO)/logs \
+  REPORTS_DIR=$(CURDIR)/$(ECO)/reports OBJECTS_DIR=$(CURDIR)/$(ECO)/objects
+$(STAMPS)/eco.in: FORCE
+	@scripts/stamp.sh $@ $(ECO_INPUTS)
+
+eco: $(FINAL)/6_final.gds
+$(ECO)/base/antenna.lyrdb: $(RESULTS)/6_final.gds
+	$(call antenna_strict,$<,$(ECO)/base)
+$(FINAL)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO)/base/antenna.lyrdb $(STAMPS)/eco.in
+	@mkdir -p $(FINAL) $(ECO)/logs
+	@rm -f $(ECO)/gates.txt
+	$(PYTHON) scripts/check_antenna_strict.py --points $(ECO)/gates.txt $(ECO)/base/antenna.lyrdb \
+	  > $(ECO)/base/check.txt || test -f $(ECO)/gates.txt || { cat $(ECO)/base/check.txt; exit 1; }
+	@grep '^antenna_strict' $(ECO)/base/check.txt
+	VARDE_LIB=$(CURDIR)/flow/lib VARDE_FLOW=$(CURDIR)/flow/varde_hlr $(FLOW_ENV) \
+	  $$(sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) *= *\(.*\)/\1=\2/p' flow/varde_hlr/config.mk) \
+	  VARDE_DB=$(CURDIR)/$(RESULTS)/6_final.odb VARDE_ECO_GATES=$(CURDIR)/$(ECO)/gates.txt \
+	  VARDE_ECO_WORK=$(CURDIR)/$(ECO) VARDE_ECO_OUT=$(CURDIR)/$(FINAL)/6_1_fill.tmp.odb \
+	  $(OPENROAD) flow/varde_hlr/antenna_eco.tcl > $(ECO)/logs/antenna_eco.log 2>&1 \
+	  || { tail -20 $(ECO)/logs/antenna_eco.log; exit 1; }
+	@grep 'antenna eco:' $(ECO)/logs/antenna_eco.log
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	mv $(FINAL)/6_1_fill.tmp.odb $@
+$(FINAL)/6_final.odb: $(FINAL)/6_1_fill.odb $(STAMPS)/final.in
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+$(FINAL)/6_final.gds: $(FINAL)/6_final.odb
+	$(ECO_ORFS) do-gds
+	@test -s $@
+
 # Write the pin table of release 1.0, from its committed abstract, which the pin placement
 # step keeps every later build to.
 PIN_RELEASE        := 1.0
@@ -232,7 +275,7 @@ layout-png: $(RESULTS)/3_place.odb
 	@test -s $(REPORTS)/3_place.png
 
 # Draw the routed layout
-routed-png: $(RESULTS)/6_final.odb
+routed-png: $(FINAL)/6_final.odb
 	VARDE_DB=$(CURDIR)/$< VARDE_PNG=$(CURDIR)/$(REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui -exit scripts/routed_png.tcl 2>&1 | grep -E 'routed_png|ERROR|Error'
 	@test -s $(REPORTS)/6_final.png
@@ -247,20 +290,20 @@ MODEL_LOADS    := 0.005 0.05
 MODEL_BOUND_PS := 20
 # Run extraction first, then the SDC, because the timing models read the SDC.
 VIEW_SESSIONS := extract:slow extract:fast extract:typ sdc:func sdc:shift model:slow model:fast model:typ layout:all
-views: $(RESULTS)/6_final.gds
+views: $(FINAL)/6_final.gds
 	@mkdir -p $(VARDE_VIEWS_OUT)/logs
 	@cd $(VARDE_VIEWS_OUT) && rm -f $(VIEW_FILES)
 	@failed=0; \
 	for session in $(VIEW_SESSIONS); do \
 	  view=$${session%%:*}; which=$${session#*:}; log=$(VARDE_VIEWS_OUT)/logs/$${view}_$$which.log; \
 	  echo "views: $$view $$which"; \
-	  VARDE_VIEW=$$view VARDE_CORNER=$$which VARDE_MODE=$$which VARDE_DB=$(CURDIR)/$(RESULTS)/6_final.odb \
+	  VARDE_VIEW=$$view VARDE_CORNER=$$which VARDE_MODE=$$which VARDE_DB=$(CURDIR)/$(FINAL)/6_final.odb \
 	    VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) $(FLOW_ENV) $(OPENROAD) scripts/write_views.tcl > $$log 2>&1 \
 	    || { failed=1; echo "views: $$view $$which stopped, see $$log"; }; \
 	  grep -E '^(views|FAIL|Error|\[ERROR)' $$log || true; \
 	done; \
-	echo "views: copying $(RESULTS)/6_final.gds"; \
-	cp $(RESULTS)/6_final.gds $(VARDE_VIEWS_OUT)/varde_hlr.gds || failed=1; \
+	echo "views: copying $(FINAL)/6_final.gds"; \
+	cp $(FINAL)/6_final.gds $(VARDE_VIEWS_OUT)/varde_hlr.gds || failed=1; \
 	for view in gds compare; do \
 	  VARDE_VIEW=$$view VARDE_VIEWS_OUT=$(abspath $(VARDE_VIEWS_OUT)) $(FLOW_ENV) $(OPENROAD) scripts/write_views.tcl \
 	    > $(VARDE_VIEWS_OUT)/logs/$$view.log 2>&1 || failed=1; \
@@ -297,8 +340,8 @@ views: $(RESULTS)/6_final.gds
 	echo "views: PASS"
 
 # Report the GDS layer densities
-density: $(RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/layer_density.py $(RESULTS)/6_final.gds varde_hlr | tee $(REPORTS)/layer_density.txt
+density: $(FINAL)/6_final.gds
+	$(PYTHON_EXE) scripts/layer_density.py $(FINAL)/6_final.gds varde_hlr | tee $(REPORTS)/layer_density.txt
 
 # Test the model comparison
 test-models:
@@ -394,28 +437,28 @@ SIGNOFF_STEPS := views signoff-full sim-extra reset-x check-scan check-clocks ch
   check-input-diodes check-antenna-strict
 # Run the full sign-off. Its record check compares the run's figures with runs/signoff.csv;
 # RECORD=1 renews that row from the run instead, for a release run whose figures moved.
-signoff-full: $(RESULTS)/6_final.gds
+signoff-full: $(FINAL)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(RECORD)),--record) --out build/signoff/full
 
 # Renew the sign-off record
-signoff-record: $(RESULTS)/6_final.gds
+signoff-record: $(FINAL)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --record $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out build/signoff/record
 
 # Apply the release bars, under which nothing may stand open.
-signoff-release: $(RESULTS)/6_final.gds
+signoff-release: $(FINAL)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 # Check for withdrawn shapes
-check-withdrawn-final: $(RESULTS)/6_final.gds
-	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_synth.v $(RESULTS)/6_final.def \
+check-withdrawn-final: $(FINAL)/6_final.gds
+	$(PYTHON) scripts/check_withdrawn.py $(WITHDRAWN) $(RESULTS)/1_synth.v $(FINAL)/6_final.def \
 	  $(shell sed -n 's/^VARDE_MACRO_LEFS = //p' $(KIT_MK))
 	@echo "check-withdrawn-final: PASS"
 
 # Check the input pin diodes
-check-input-diodes: $(RESULTS)/6_final.odb
+check-input-diodes: $(FINAL)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_input_diodes.tcl
 
-test-input-diodes: $(RESULTS)/6_final.odb
+test-input-diodes: $(FINAL)/6_final.odb
 	@mkdir -p $(BUILD)/tests
 	VARDE_DB=$(CURDIR)/$< VARDE_OUT=$(CURDIR)/$(BUILD)/tests/bad_diodes.odb openroad -no_init -no_splash -exit \
 	  tests/cases/diodes_bad/mutate.tcl | grep '^mutate' | tee $(BUILD)/tests/mutate_diodes.log
@@ -435,16 +478,19 @@ test-input-diodes: $(RESULTS)/6_final.odb
 # joins it, even through a higher metal than the one being etched.
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_STRICT := $(BUILD)/antenna_strict
-check-antenna-strict: $(RESULTS)/6_final.gds
-	@mkdir -p $(ANTENNA_STRICT)
-	@rm -f $(ANTENNA_STRICT)/antenna.lyrdb
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_STRICT)/strict.drc
-	@test $$(diff $(ANTENNA_DECK) $(ANTENNA_STRICT)/strict.drc | grep -c '^>') -eq 4 \
-	  || { echo "FAIL antenna_strict: the kit's deck no longer takes the four edits"; exit 1; }
-	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CURDIR)/$< -rd topcell=varde_hlr \
-	  -rd report=$(CURDIR)/$(ANTENNA_STRICT)/antenna.lyrdb > $(ANTENNA_STRICT)/klayout.log 2>&1 \
-	  || { tail -5 $(ANTENNA_STRICT)/klayout.log; echo "FAIL antenna_strict: klayout stopped"; exit 1; }
+define antenna_strict
+@mkdir -p $(2)
+@rm -f $(2)/antenna.lyrdb
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(2)/strict.drc
+@test $$(diff $(ANTENNA_DECK) $(2)/strict.drc | grep -c '^>') -eq 4 \
+  || { echo "FAIL antenna_strict: the kit's deck no longer takes the four edits"; exit 1; }
+klayout -b -r $(2)/strict.drc -rd input=$(CURDIR)/$(1) -rd topcell=varde_hlr \
+  -rd report=$(CURDIR)/$(2)/antenna.lyrdb > $(2)/klayout.log 2>&1 \
+  || { tail -5 $(2)/klayout.log; echo "FAIL antenna_strict: klayout stopped"; exit 1; }
+endef
+check-antenna-strict: $(FINAL)/6_final.gds
+	$(call antenna_strict,$<,$(ANTENNA_STRICT))
 	$(PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT)/antenna.lyrdb
 
 # Test the strict antenna check
@@ -457,11 +503,11 @@ test-antenna-strict:
 	@echo "test-antenna-strict: PASS (the marker and the missing rules failed, the clean report passed)"
 
 # Check routed TopMetal2 spacing
-check-tm2-final: $(RESULTS)/6_final.odb
+check-tm2-final: $(FINAL)/6_final.odb
 	VARDE_CHECK_DB=$(CURDIR)/$< openroad -no_init -no_splash -exit scripts/check_tm2_spacing.tcl
 
 # Run every sign-off step
-signoff: $(RESULTS)/6_final.gds
+signoff: $(FINAL)/6_final.gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \

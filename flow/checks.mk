@@ -1,12 +1,12 @@
 # Scan shift and clock tree checks
 
 # Default to the latest database
-SCAN_DB     ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+SCAN_DB     ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) $(FINAL)/6_final.odb))
 SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
 SCAN_SEED   ?= 1
 SCAN_OUT     = build/scan/$(basename $(notdir $(SCAN_DB)))
 SCAN_TEST   := build/scan/test
-CLOCK_DB    ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))
+CLOCK_DB    ?= $(lastword $(wildcard $(addprefix $(RESULTS)/,4_cts.odb 5_route.odb 6_final.odb) $(FINAL)/6_final.odb))
 CLOCK_SDC   ?= constraints/varde_hlr_func.sdc
 CLOCK_OUT    = build/clocks/$(basename $(notdir $(CLOCK_DB)))
 CLOCK_TEST  := build/clocks/test

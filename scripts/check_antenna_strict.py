@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("report", help="marker database written by klayout")
 parser.add_argument("--limit", type=float, default=200.0)
+parser.add_argument("--points", help="also write each flagged gate shape's centre, for the diode ECO")
 args = parser.parse_args()
 
 # Read the marker database
@@ -51,6 +52,13 @@ for rule, x, y, ratio in markers:
 for (x, y), (rule, ratio) in sorted(gates.items()):
     print(f"FAIL antenna_strict gate shape at ({x:.1f}, {y:.1f}) um: cumulative ratio {ratio:.1f} "
           f"against {args.limit:.0f} ({rule})")
+
+
+# Write the gate shapes for the ECO
+if args.points:
+    with open(args.points, "w") as out:
+        for (x, y), (rule, ratio) in sorted(gates.items()):
+            out.write(f"{x:.3f} {y:.3f} {ratio:.2f} {rule}\n")
 
 print(f"antenna_strict: {len(markers)} markers on {len(gates)} gate shapes, {len(rules)} rules run")
 if markers:

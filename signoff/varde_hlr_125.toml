@@ -6,10 +6,11 @@ design = "design.json"
 # ran out of time.
 patience = 3
 
+# Read the layout after the antenna diode ECO
 [files]
 synth = "build/varde_hlr/results/1_synth.v"
-odb = "build/varde_hlr/results/6_final.odb"
-gds = "build/varde_hlr/results/6_final.gds"
+odb = "build/varde_hlr/antenna_eco/results/6_final.odb"
+gds = "build/varde_hlr/antenna_eco/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
