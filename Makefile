@@ -209,7 +209,7 @@ $(FINAL)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO)/base/antenna.lyrdb $(STAMPS
 	$(PYTHON) scripts/check_antenna_strict.py --points $(ECO)/gates.txt $(ECO)/base/antenna.lyrdb \
 	  > $(ECO)/base/check.txt || test -f $(ECO)/gates.txt || { cat $(ECO)/base/check.txt; exit 1; }
 	@grep '^antenna_strict' $(ECO)/base/check.txt
-	VARDE_LIB=$(CURDIR)/flow/lib VARDE_FLOW=$(CURDIR)/flow/varde_hlr $(FLOW_ENV) \
+	env VARDE_LIB=$(CURDIR)/flow/lib VARDE_FLOW=$(CURDIR)/flow/varde_hlr $(FLOW_ENV) \
 	  $$(sed -n 's/^export \(M[AI][XN]_ROUTING_LAYER\) *= *\(.*\)/\1=\2/p' flow/varde_hlr/config.mk) \
 	  VARDE_DB=$(CURDIR)/$(RESULTS)/6_final.odb VARDE_ECO_GATES=$(CURDIR)/$(ECO)/gates.txt \
 	  VARDE_ECO_WORK=$(CURDIR)/$(ECO) VARDE_ECO_OUT=$(CURDIR)/$(FINAL)/6_1_fill.tmp.odb \
