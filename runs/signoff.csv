@@ -30,16 +30,16 @@ varde_hlr_125,bench_p1_start_wait_max,0
 varde_hlr_125,bench_p2_latency_max,7
 varde_hlr_125,bench_p2_start_wait_max,0
 varde_hlr_125,bench_resolve_cycles,10226
-varde_hlr_125,cell_area_um2,853681
+varde_hlr_125,cell_area_um2,853686
 varde_hlr_125,core_area_um2,3.27531e+06
 varde_hlr_125,die_area_um2,3.56045e+06
-varde_hlr_125,excepted_endpoints,1488
+varde_hlr_125,excepted_endpoints,1490
 varde_hlr_125,exceptions,10
-varde_hlr_125,hold_slack_ns,0.032917
+varde_hlr_125,hold_slack_ns,0.033805
 varde_hlr_125,max_delays_ns,8
 varde_hlr_125,period_ns,8
-varde_hlr_125,power_mw,54.642
-varde_hlr_125,setup_slack_ns,0.074888
+varde_hlr_125,power_mw,54.6404
+varde_hlr_125,setup_slack_ns,0.075996
 varde_hlr_125,synth_cells,44254
-varde_hlr_125,timed_endpoints,28402
-varde_hlr_125,wire_length_um,2.98539e+06
+varde_hlr_125,timed_endpoints,28403
+varde_hlr_125,wire_length_um,2.98537e+06
