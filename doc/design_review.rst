@@ -206,9 +206,10 @@ specification, sections Statistics arithmetic, Resolution, Units and Reservation
        1920 x 1080 frame whose blue border values follow the fixed dither
        sequence gives R/B 28,383 for an exact 29,241.6 (-2.9%). Natural combs
        reached 1.7%, and 1.9% over 4,500 seeds.
-     - None within the 64-bit entries: a bound for every frame needs exact
-       sums, about 100 bits a label. The specification states the statistical
-       bound and the deviation, and the README lists it as open.
+     - None within the 64-bit entries: exact sums, about 100 bits a label,
+       bound every frame, and no arithmetic within 64 bits that does was found.
+       The specification states the statistical bound and the deviation, and
+       the README lists it as open.
      - ``border_drift`` for the natural cases; the built frame is not in the
        bench
    * - Minor. The saturation of a quotient of 2^15 or more was not stated for a

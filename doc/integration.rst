@@ -7,8 +7,8 @@ stripes on TopMetal2 and its signal pins at the die edge, and time it with the
 views below. The ports, registers, stream formats and reset rules are in
 *Varde-HLR interface* and are not repeated here.
 
-The figures in this guide are those of release 1.2 at 125 MHz (``clk`` at 8.0 ns),
-as signed off by route 32, commit 625334b, whose views are committed under ``views/``
+The figures in this guide are those of release 1.3 at 125 MHz (``clk`` at 8.0 ns),
+as signed off by route 33, commit 9ffe594, whose views are committed under ``views/``
 in that commit. It keeps release 1.0's outline, macro rows and every pin at its place,
 so a chip floorplan made for release 1.0 or 1.1 takes it unchanged. Releases 1.0 and
 1.1 are rebuilt from their own commits, and their figures are in the run records
@@ -19,8 +19,8 @@ Views
 
 ``make views`` writes the views of the routed block into
 ``build/varde_hlr/views`` (``VARDE_VIEWS_OUT`` names another folder). It reads
-the routed database and GDS in ``build/varde_hlr/results`` and changes
-neither. Because the target depends on the routed GDS, make first runs the
+the database and GDS of the flow's last stage, the antenna ECO, in
+``build/varde_hlr/antenna_eco/results`` and changes neither. Because the target depends on the routed GDS, make first runs the
 flow when that GDS is out of date. It ends with ``views: PASS`` only when every
 file below exists and is not empty, the GDS holds the block and every SRAM
 master it places, the fast model's clock to output is below three quarters of
@@ -57,7 +57,7 @@ register names.
 Outline and pins
 ----------------
 
-The figures below were read from the final database of route 32, the release
+The figures below were read from the final database of route 33, the release
 run, built with the frozen outline of *Varde-HLR specification*, section
 Floorplan. The abstract always carries the outline of the database it was
 written from.
@@ -125,8 +125,8 @@ protects your net as a diode would.
 
 Timing repair after global routing can put a hold buffer between a pin and its
 first gate. The repair after detailed routing therefore moves a diode beside any
-gate on an input's net that has none within 50 um. On route 32 it moved none, and
-every diode stands within 47.9 um of its gate. ``make check-input-diodes`` fails
+gate on an input's net that has none within 50 um. On route 32, whose layout route 33
+keeps, it moved none, and every diode stands within 47.9 um of its gate. ``make check-input-diodes`` fails
 the routed block when a gate on an input's net has no diode within 50 um.
 
 Inside the block, each of the 522 SRAM inputs that logic drives has an
@@ -136,7 +136,9 @@ that meets its driver only on Metal5 charges the gate while Metal3 and Metal4 ar
 etched. Neither the router's check nor the kit's deck counts this, because both
 take the driver's diffusion as present once any metal joins it. ``make
 check-antenna-strict`` runs the kit's deck with the diffusion counted at each layer
-only where the metals up to that layer join it, and found no marker on route 32.
+only where the metals up to that layer join it. On route 32 it found one gate of the
+block's own logic at a ratio of 200.5, and the flow's antenna ECO put a diode beside
+it, so that route 33 reads no marker.
 The same reading of your chip's GDS also judges your nets into the block's pins.
 
 Supplies and power
@@ -154,7 +156,7 @@ testbench's sustained 1080p60 workload, which is 50.6 mA into ``VDD`` and out of
 grid drops 1.26 mV on ``VDD`` and 1.54 mV on ``VSS``, 4.7% and 5.7% of the budget. The
 drop budget is 2.5% of 1.08 V (27 mV) per rail from the chip's supply to any cell,
 so your grid may drop at most 25.4 mV on either rail up to the block's pins at this
-current. The figures are sign-off's ``power`` and ``ir`` checks on route 32. The power
+current. The figures are sign-off's ``power`` and ``ir`` checks on route 33. The power
 rests on activity from a simulation without cell delays, so glitch power is left out.
 
 Keep-out and supply connection
@@ -185,7 +187,7 @@ Fill and density
 
 The block's GDS carries no metal or active fill, and the kit's density rules
 were not run on it. Over its outline, ``make density`` read these densities
-from the GDS of route 32, against the kit's global limits:
+from the GDS of route 33, against the kit's global limits:
 
 =========== ======= ===============
 layer       block   kit, global
@@ -235,9 +237,9 @@ traced.
 ====== ================= ================= =================
 corner ``clk`` min, max  ``pclk`` min, max
 ====== ================= ================= =================
-slow   1.240, 2.595 ns   0.934, 1.259 ns
-typ    0.818, 1.748 ns   0.620, 0.823 ns
-fast   0.584, 1.257 ns   0.433, 0.584 ns
+slow   1.234, 2.588 ns   0.927, 1.254 ns
+typ    0.813, 1.743 ns   0.615, 0.819 ns
+fast   0.580, 1.252 ns   0.430, 0.582 ns
 ====== ================= ================= =================
 
 ====== ============= =========== ===========================================
@@ -279,12 +281,12 @@ apply your own to the block's arcs as to any cell.
 view  Liberty                ``clk`` to     ``pclk`` to
                              output         output
 ===== ====================== ============== ===============
-slow  1.08 V, 125 C          4.182 ns       2.019 ns
-typ   1.20 V, 25 C           2.647 ns       1.279 ns
-fast  1.32 V, -40 C          1.802 ns       0.872 ns
+slow  1.08 V, 125 C          4.176 ns       2.014 ns
+typ   1.20 V, 25 C           2.641 ns       1.275 ns
+fast  1.32 V, -40 C          1.798 ns       0.870 ns
 ===== ====================== ============== ===============
 
-The clock to output figures are from the ``make views`` run on route 32's database
+The clock to output figures are from the ``make views`` run on route 33's database
 at a 10 fF load. The worst clock to output on ``clk`` is ``scan_out[2]`` at the slow
 corner and ``s_pix_tready`` at the others, and on ``pclk`` ``scan_out[7]``, at every
 corner.
@@ -293,14 +295,14 @@ corner.
 and the resolved constraints. At each corner both sides time every port against
 its clock with zero port delays, at 5 fF and at 50 fF on every output, and it
 fails when the setup or hold slack of a port differs by more than 20 ps. On
-route 32 the largest differences, model less flat, were:
+route 33 the largest differences, model less flat, were:
 
 ====== ========== ============== ============== =================
 corner inputs     outputs, 5 fF  outputs, 50 fF worst output
 ====== ========== ============== ============== =================
 slow   0.1 ps     0.7 ps         3.9 ps         ``m_rgb_tlast``
 typ    0.1 ps     0.6 ps         3.9 ps         ``m_rgb_tlast``
-fast   0.1 ps     0.9 ps         4.0 ps         ``m_rgb_tuser``
+fast   0.1 ps     0.8 ps         4.0 ps         ``m_rgb_tuser``
 ====== ========== ============== ============== =================
 
 At 50 fF the model's clock to output is up to 4.0 ps early, so at the outputs it is

@@ -127,8 +127,9 @@ about four of them. It is not a worst case: ``n`` roundings can be off by up to
 ``n * 2^-15`` of the sum, and a frame whose colors follow the dither sequence
 can push a ratio past 2% (3% in a 1920 x 1080 frame built for it). The
 requirement of 2% for every legal frame is therefore met only in this
-statistical sense. A bound for every frame would need exact sums, about 100
-bits a label against the 64 of the planned statistics macros. The testbench run
+statistical sense. Exact sums, which would bound every frame, need about 100
+bits a label against the 64 of the planned statistics macros, and no other
+arithmetic within 64 bits that bounds every frame was found. The testbench run
 ``border_drift`` holds the large regions and the comb of single-sample
 labels that make the error grow within 2% of the exact sums.
 
@@ -713,6 +714,12 @@ The block is delivered as a hard macro, so a long net of the chip can end at any
 input pin. Every gate that an input pin drives has an ``sg13g2_antennanp`` beside
 it, placed before global routing and moved to a new first gate when a later repair
 puts one ahead of it, and the abstract gives each pin's gate and diffusion area.
+
+The router's antenna check and the kit's deck count a driver's diffusion once any
+metal joins it to the gate. After routing, the flow therefore reads the GDS with the
+kit's deck changed to count that diffusion at each layer only where the metals up to
+the layer join it. Its last stage (``make eco``) puts a diode beside each gate that
+this reading flags and routes that net again, and sign-off reads the result.
 
 Timing margins
 ~~~~~~~~~~~~~~
