@@ -223,13 +223,13 @@ The insertion delays below are the clock tree paths of the timing models
 (rising edge, no derate), which is what your clock tree balancing sees. The
 minimum on ``clk`` is an SRAM clock pin. The block clocks each SRAM ahead of the
 mean register arrival by a lead inside a window of its own (*Varde-HLR
-specification*, section SRAM clock leads): at the slow corner 0.373 ns for
+specification*, section SRAM clock leads): at the slow corner 0.372 ns for
 ``u_eq0`` (window 0.25 to 0.42 ns), 0.57 to 0.67 ns for ``u_st0``, ``u_st1`` and
-``u_eq1``, 0.79 to 0.88 ns for the line buffer and ``u_ratio_a1`` and ``b1``, and
+``u_eq1``, 0.79 to 0.89 ns for the line buffer and ``u_ratio_a1`` and ``b1``, and
 1.03 to 1.06 ns for ``u_ratio_a0`` and ``b0`` (windows from 0.57 and 0.73 to 1.20 ns);
-at the fast corner 0.159 to 0.485 ns (route 32, ``make check-clocks``). The
-registers' arrivals that ``make check-clocks`` reports (2.17 to 2.89 ns after the
-``clk`` pin at the slow corner, 0.99 to 1.37 ns at the fast one) include sign-off's 5% derate and are not the models'
+at the fast corner 0.159 to 0.485 ns (route 33, ``make check-clocks``). The
+registers' arrivals that ``make check-clocks`` reports (2.16 to 2.88 ns after the
+``clk`` pin at the slow corner, 0.99 to 1.36 ns at the fast one) include sign-off's 5% derate and are not the models'
 figures. The models' arcs count the block's own clock tree, so balance your tree to
 the models' insertion delays below. The remaining gap between the two maxima was not
 traced.

@@ -260,7 +260,16 @@ rebuilt by the make targets.
        machine, and ``make signoff-release``: +0.075 ns after two repair rounds,
        SIGNOFF PASS under both, DRC 13,097 s; ``check-antenna-strict`` failed on one net (200.5
        against 200), the other 10 of 11 steps passed. Release 1.2, not signed off.
-     - `route32.rst <route32.rst>`_,
+     - `route32.rst <route32.rst>`_
+   * - route 33
+     - route 32's layout and the antenna diode ECO stage, commits 035fcb9 and
+       9ffe594
+     - ECO, GDS, full sign-off, own checks, release bars
+     - ``make eco``: one diode on ``net23072``, 0 routing violations, the strict
+       reading clean; ``make signoff NUM_CORES=8`` and ``make signoff-release`` on
+       route 32's build: +0.076 ns, SIGNOFF PASS under both, DRC 7,706 s, all 11 steps
+       passed; a fresh clone rebuilt the same DEF and views. Release 1.3.
+     - `route33.rst <route33.rst>`_,
        `varde_hlr_routed_125.png <varde_hlr_routed_125.png>`_
 
 Clock tree to GDS
@@ -528,6 +537,14 @@ routing; area is the final cell area without fill, utilization over the core.
      - +0.075 (sign-off)
      - 0
      - +0.123, +0.033 (sign-off)
+     - 0
+     - 0
+     - 1.86 mm2 with macros, 56.9%
+   * - route 33 (8.0 ns)
+     - ECO, GDS, full sign-off, release bars
+     - +0.076 (sign-off)
+     - 0
+     - +0.124, +0.034 (sign-off)
      - 0
      - 0
      - 1.86 mm2 with macros, 56.9%
