@@ -202,16 +202,20 @@ specification, sections Statistics arithmetic, Resolution, Units and Reservation
        smallest that takes both at full rate.
      - ``merge_rate`` at depths 4, 5, 6, 7, 8 and 16: 0 stalls and 749 cycles
        for the row of 499 merges at depth 8
-   * - Serious. Dithered rounding meets 2% only in a statistical sense. A
-       1920 x 1080 frame whose blue border values follow the fixed dither
-       sequence gives R/B 28,383 for an exact 29,241.6 (-2.9%). Natural combs
-       reached 1.7%, and 1.9% over 4,500 seeds.
-     - None within the 64-bit entries: exact sums, about 100 bits a label,
-       bound every frame, and no arithmetic within 64 bits that does was found.
-       The specification states the statistical bound and the deviation, and
-       the README lists it as open.
-     - ``border_drift`` for the natural cases; the built frame is not in the
-       bench
+   * - Serious. Dithered rounding bounds the error only statistically.
+       Colors chosen against the fixed dither sequence make every rounding go
+       up. A 512 x 400 region of 102,144 single samples (900, 900, b), each
+       blue value picked from the entry's shift and that update's dither word,
+       puts the blue word at 14,454,272 for an exact 9,266,269 (56% high) and
+       gives R/B 13,027 for 20,317 (36% low). Natural combs reached 1.7%, and
+       1.9% over 4,500 seeds.
+     - None within the 64-bit entries. Any rounding to 16 significant bits can
+       be steered by chosen colors, and exact sums need about 100 bits a
+       label. The statement of work sets no precision for the border sums.
+       The specification states the statistical bound and the worst case of
+       ``n * 2^-15`` of the sum.
+     - ``border_drift`` for the natural cases. The chosen frame was worked
+       through the specification's arithmetic and is not in the bench.
    * - Minor. The saturation of a quotient of 2^15 or more was not stated for a
        reference of code 0 (sum 1 against 1,000: 16 quotient bits alone would
        give 16,384).

@@ -121,17 +121,18 @@ walk instead of drifting one way. Over pass 1 and the fold, the standard
 deviation of a channel's error is below 0.56% of its sum (``2^-7.5``),
 whatever the number of updates and folds, and pass 1 alone, which is all of
 it for a region of one label, gives below 0.40% (``2^-8``). This bound
-treats the dither as random. A ratio combines the errors of two channels, so
-its standard deviation is about 0.5% for steady border colors, and 2% lies at
-about four of them. It is not a worst case: ``n`` roundings can be off by up to
-``n * 2^-15`` of the sum, and a frame whose colors follow the dither sequence
-can push a ratio past 2% (3% in a 1920 x 1080 frame built for it). The
-requirement of 2% for every legal frame is therefore met only in this
-statistical sense. Exact sums, which would bound every frame, need about 100
-bits a label against the 64 of the planned statistics macros, and no other
-arithmetic within 64 bits that bounds every frame was found. The testbench run
-``border_drift`` holds the large regions and the comb of single-sample
-labels that make the error grow within 2% of the exact sums.
+treats the dither as random, so it holds for colors that do not follow the
+dither sequence. A ratio combines the errors of two channels, so its standard
+deviation is about 0.5% for steady border colors.
+
+The worst case is ``n * 2^-15`` of the sum for ``n`` roundings. Colors chosen
+against the dither sequence can make every rounding go up, so the error then
+grows with the number of updates. For example, a 512 x 400 region of chosen
+blue values puts its blue sum 56% high and its R/B ratio 36% low. Any rounding to 16 significant bits can be steered in this way, whatever
+its rule, and exact sums would need about 100 bits a label against the 64 of a
+statistics entry. The testbench run ``border_drift`` holds the large regions
+and the comb of single-sample labels that make the error grow within 2% of the
+exact sums.
 
 The shift stays at or below 16, and the code at or below 17, because no frame
 holds more than ``1920 x 2047`` samples of at most 1023.

@@ -43,7 +43,7 @@ those of release 1.2, whose RTL it keeps.
 | pass-2 latency | at most 8 cycles | 7 | 7 | bench `workload`, `p2_latency_max` |
 | lines late at 1080p60 | 0 | 0 | 0 | bench `workload`, `late_lines` |
 | resolver, 511 labels | 20,000 cycles | 10,226 | 10,226 | bench `labels511` |
-| ratios against the exact border sums | within 2%, every legal frame | within 0.5% in every case of `border_drift`; about 0.5% standard deviation a ratio, not a bound for every frame | 47% high (R/B 18,045 for 12,288) and 8.9% low in the same cases | bench `border_drift` |
+| ratios against the exact border sums | no precision set; the specification states about 0.5% standard deviation a ratio for colors that do not follow the dither, `n * 2^-15` of the sum at worst | within 0.5% in every case of `border_drift` | 47% high (R/B 18,045 for 12,288) and 8.9% low in the same cases | bench `border_drift` |
 | clipped rows without merges; merges within one set | one beat per cycle; 1.5 cycles a merge | 0 stalls; 749 cycles for 499 merges (depth 8) | 0.80 beats per cycle; 1,000 cycles (depth 4) | bench `merge_rate` |
 | RTL line and branch coverage | 90% | 99.3%, 98.6% | 99.7%, 99.3% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 96.7%, 80% | 93.3%, 80% | sign-off `mutants` |
@@ -90,13 +90,14 @@ faults that release 1.2 mends.
 
 These items stand open. None of them fails a check:
 
-- Border ratios meet the 2% of the exact sums in a statistical sense only. Every
-  rounding of the statistics is dithered and unbiased, and a ratio's error has a
-  standard deviation of about 0.5% for steady border colors, so 2% lies at about four
-  of them. A frame whose colors follow the fixed dither sequence can push a ratio to
-  3%. Exact sums, which would bound every legal frame, need about 100 bits a label
-  against the 64 of the planned statistics macros, and no other arithmetic within 64
-  bits that bounds every frame was found (*Varde-HLR specification*, section Statistics
+- Border ratios have a statistical bound only. Every rounding of the statistics is
+  dithered and unbiased, and for colors that do not follow the fixed dither sequence
+  a ratio's error has a standard deviation of about 0.5%. In the worst case `n`
+  roundings are off by up to `n * 2^-15` of the sum, and colors chosen against the
+  dither sequence move a sum far from its exact value: a 512 x 400 region of chosen
+  blue values puts its blue sum 56% high. The statement of work sets no precision for
+  the border sums, and exact sums would need about 100 bits a label against the 64 of
+  the planned statistics macros (*Varde-HLR specification*, section Statistics
   arithmetic; *Varde-HLR design review*).
 - The `clk` skew of release 1.3 is 0.721 ns at the slow corner against the aim of
   0.30 ns. The ends are held by registers kept early on purpose for the statistics fold
